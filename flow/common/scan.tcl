@@ -516,7 +516,7 @@ proc cluster_pins {pins size {span 0}} {
 proc tree_buffer {pins master prefix} {
     set index [incr ::tree_buffers]
     set inst [odb::dbInst_create [block] $master ${prefix}_$index]
-    set net [odb::dbNet_create [block] ${prefix}_$index]
+    set net [odb::dbNet_create [block] ${prefix}_net_$index]
     set x 0
     set y 0
     foreach pin $pins {
@@ -595,7 +595,7 @@ proc build_fanout_tree {net prefix leaf_master branch_master {most_levels 100} {
     set ::dead_nets {}
     if {[llength $inverted] > 0} {
         set inverter [odb::dbInst_create [block] [[ord::get_db] findMaster $::tree_inverter] ${prefix}_inverted]
-        set inverted_net [odb::dbNet_create [block] ${prefix}_inverted]
+        set inverted_net [odb::dbNet_create [block] ${prefix}_inverted_net]
         [$inverter findITerm A] connect $net
         [$inverter findITerm Y] connect $inverted_net
         lassign [pin_location [lindex $inverted 0]] x y

@@ -246,19 +246,19 @@ present time.
 Each class of each port has two words in the class table. Word 0 holds the
 credit state, and word 1 the configuration.
 
-=========  ==========  =========================================================
-Bits       Field       Description
-=========  ==========  =========================================================
+=========  ===========  =========================================================
+Bits       Field        Description
+=========  ===========  =========================================================
 word 0
-63:32      credit      signed, octets with 5 fraction bits
-31:16      last_update ``time_ns[18:3]`` of the last update
-15:0       .           reads 0
+63:32      credit       signed, octets with 5 fraction bits
+31:16      last_update  ``time_ns[18:3]`` of the last update
+15:0       .            reads 0
 word 1
-63:48      idle_slope  units of 2^-14 octets per 8 ns, as the stream rate
-47:32      hi_credit   upper credit limit, octets
-31:16      lo_credit   magnitude of the lower credit limit, octets
-15:0       .           reads 0
-=========  ==========  =========================================================
+63:48      idle_slope   units of 2^-14 octets per 8 ns, as the stream rate
+47:32      hi_credit    upper credit limit, octets
+31:16      lo_credit    magnitude of the lower credit limit, octets
+15:0       .            reads 0
+=========  ===========  =========================================================
 
 A class is active while it has a candidate on the port, discards included,
 or a frame grant outstanding. The credit is updated at every grant and done of the class,
@@ -360,14 +360,14 @@ delays the words by one ``clk_ring`` cycle. An access is a packet of six
 consecutive words with ``ring_in_valid`` high, and packets must be separated
 by at least one idle cycle. The words are given in the table below.
 
-=====  ==========================================================================
-Word   Contents
-=====  ==========================================================================
-0      header: bit 15 write, bit 14 fetch, bits 13:11 hop, bit 10 ack,
-       bit 9 status, bits 8:0 zero
-1      address
-2 to 5 data bits 63:48, 47:32, 31:16 and 15:0
-=====  ==========================================================================
+======  ==========================================================================
+Word    Contents
+======  ==========================================================================
+0       header: bit 15 write, bit 14 fetch, bits 13:11 hop, bit 10 ack,
+        bit 9 status, bits 8:0 zero
+1       address
+2 to 5  data bits 63:48, 47:32, 31:16 and 15:0
+======  ==========================================================================
 
 The top's node is hop 0 and partition k is hop k+1. A node that sees a
 packet with ack 0 and hop 0 takes it and sets ack to 1. A node that sees a
@@ -414,25 +414,25 @@ Each partition node decodes the 16-bit word address below. Unused addresses
 read 0, and writes to them are accepted and ignored. Register fields not
 listed read 0.
 
-===================  ==========================  ==================================
-Address              Name                        Contents
-===================  ==========================  ==================================
-0x0000 to 0x00FF     STREAM_BANK0                stream words, ``{port[0], stream}``
-                                                 of local ports 0 and 1
-0x0100 to 0x01FF     STREAM_BANK1                local ports 2 and 3
-0x0200 to 0x02FF     GATE_LIST                   ``{port, half, entry}``, bits 31:0
-0x0300 to 0x033F     CLASS_TABLE                 ``{port, class, word}``
-0x0400 + 16q + 0     PORT_CTRL q                 see below
-0x0400 + 16q + 1     ADMIN_BASE_TIME q           64 bits, ns
-0x0400 + 16q + 2     GRANT_LEAD q                bits 15:0, ns, reset 256
-0x0400 + 16q + 3     DROPS q                     see below
-0x0400 + 16q + 4     PORT_STATUS q               read only, see below
-0x0400 + 16q + 8 + c CLASS_CFG q c               bits 13:0 ``MAX_LENGTH`` (reset
-                                                 16,383), bits 31:16 ``QUANTUM``
-                                                 (reset 0)
-0x0500               CAPS                        read only: bits 3:0
-                                                 ``CANDIDATES``
-===================  ==========================  ==================================
+=====================  ==========================  ==================================
+Address                Name                        Contents
+=====================  ==========================  ==================================
+0x0000 to 0x00FF       STREAM_BANK0                stream words, ``{port[0], stream}``
+                                                   of local ports 0 and 1
+0x0100 to 0x01FF       STREAM_BANK1                local ports 2 and 3
+0x0200 to 0x02FF       GATE_LIST                   ``{port, half, entry}``, bits 31:0
+0x0300 to 0x033F       CLASS_TABLE                 ``{port, class, word}``
+0x0400 + 16q + 0       PORT_CTRL q                 see below
+0x0400 + 16q + 1       ADMIN_BASE_TIME q           64 bits, ns
+0x0400 + 16q + 2       GRANT_LEAD q                bits 15:0, ns, reset 256
+0x0400 + 16q + 3       DROPS q                     see below
+0x0400 + 16q + 4       PORT_STATUS q               read only, see below
+0x0400 + 16q + 8 + c   CLASS_CFG q c               bits 13:0 ``MAX_LENGTH`` (reset
+                                                   16,383), bits 31:16 ``QUANTUM``
+                                                   (reset 0)
+0x0500                 CAPS                        read only: bits 3:0
+                                                   ``CANDIDATES``
+=====================  ==========================  ==================================
 
 The gate list's ``half`` bit selects the memory half. The half in use as the
 operational list is shown in ``PORT_CTRL``, and a ring write to it changes

@@ -225,20 +225,42 @@ Bits       Field         Description
 2:0        class         traffic class of the stream
 =========  ============  ===================================================
 
-A rate of 16,384 is 1 Gb/s. The bucket is refilled whenever the word is
-processed, by a functional event or by the background sweep:
+A rate of 16,384 is 1 Gb/s, so one unit of rate is 61.0 kb/s. The stored
+word is refilled and written back at every frame grant of the stream and at
+every visit of the full sweep:
 
 - ``elapsed = (time_ns[18:3] - last_update) mod 65536``
 - ``level = min(burst * 512, level + floor(rate * elapsed / 512))``
 - ``last_update = time_ns[18:3]``
 
-The sweep refills every word of every stream at least once in 4,096 cycles,
-so ``elapsed`` never wraps. A stream's head candidate is bucket-eligible when
+An arrival and the head refresh read the word and compute the same refill
+for the bucket-eligible bit, but write nothing back. The full sweep visits
+every word of a bank once in about 3,072 cycles (21.9 us) while the bank
+has spare cycles, and at least once in 4,096 cycles, so ``elapsed`` never
+wraps. A stream's head candidate is bucket-eligible when
 ``level >= 32 * length``. A frame grant debits the bucket by
 ``32 * length`` after refilling it, and the level never falls below 0. A
-ring write of a stream word stores the
-written level, rate, burst and class, and sets ``last_update`` to the
-present time.
+ring write of a stream word stores the written level, rate,
+burst and class, and sets ``last_update`` to the present time.
+
+The refill adds whole level units of 1/32 octet and drops the rest of the
+product, ``(rate * elapsed) mod 512`` units of 2^-14 octets. Each write-back
+therefore loses less than 1/32 octet. No time is lost, because
+``last_update`` takes the same stamp from which ``elapsed`` was measured. A
+rate that is a multiple of 512 (31.25 Mb/s) loses nothing, and neither does
+a refill that is clipped at the burst. For any other rate the loss is
+bounded as the table below gives.
+
+=====================  ===============================  ==========================
+Write-back             How often                        Loss
+=====================  ===============================  ==========================
+frame grant            once per granted frame           under 1/32 octet each
+full sweep visit       at most once in about 3,072      under 1/32 octet each,
+                       cycles, 45,600 times a second    under 1,425 octets/s
+=====================  ===============================  ==========================
+
+The sweep's share, under 11.4 kb/s, is less than a fifth of one unit of
+rate.
 
 5.2 Class credit
 ----------------

@@ -36,8 +36,9 @@ lock:
 # Landing checks
 # --------------------------------------------------------------------------
 
-# Function checks on both levels. Mutants join once the bench passes.
-CI_CHECKS ?= lock,design,bench,mutants
+# Function checks on both levels: mutants since the bench first passed,
+# coverage since RTL freeze.
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-signoff:
 	@mkdir -p build/ci

@@ -36,7 +36,11 @@ set_case_analysis 1 [get_ports {rst_core_n rst_ptp_n rst_ring_n}]
 # Port environment
 # --------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Leave the drivers out (views_without_drivers 1) when the top's own
+# timing views are written, because they would count into every arc.
+if {![info exists ::views_without_drivers] || !$::views_without_drivers} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl

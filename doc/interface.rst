@@ -456,14 +456,37 @@ Address                Name                        Contents
                                                    ``CANDIDATES``
 =====================  ==========================  ==================================
 
-The gate list's ``half`` bit selects the memory half. The half in use as the
-operational list is shown in ``PORT_CTRL``, and a ring write to it changes
-the running list.
+The gate list's ``half`` bit (address bit 5) selects the memory half. The
+half in use as the operational list is shown in ``PORT_CTRL``, and a ring
+write to it changes the running list.
 
-``PORT_CTRL`` holds ``GATE_ENABLE`` (bit 0, reset 0), ``ADMIN_LENGTH``
-(bits 13:8, 1 to 32, reset 1), ``OPER_LENGTH`` (bits 21:16, read only),
-``CONFIG_CHANGE`` (bit 24, write 1 to request, reads 1 until done) and
-``OPER_HALF`` (bit 25, read only). ``DROPS`` holds ``DROP_FULL`` (bits
+The fields of ``PORT_CTRL`` are given in the table below. A write sets
+``GATE_ENABLE`` and ``ADMIN_LENGTH`` to the written values, and a 0 in bit
+24 leaves a pending change as it is.
+
+=====  ===============  ======  =====  ==================================================
+Bits   Field            Access  Reset  Description
+=====  ===============  ======  =====  ==================================================
+0      GATE_ENABLE      rw      0      gate control of the port (section 6)
+13:8   ADMIN_LENGTH     rw      1      entries of the administrative list, 1 to 32
+21:16  OPER_LENGTH      ro      0      entries of the operational list, 0 until the
+                                       first change
+24     CONFIG_CHANGE    rw      0      write 1 to request a change, reads 1 until it is
+                                       made
+25     OPER_HALF        ro      0      memory half that holds the operational list
+=====  ===============  ======  =====  ==================================================
+
+``OPER_HALF`` is 0 after a core reset, so half 0 holds the operational list
+and the administrative list is written to half 1. It is inverted at every
+list change and at no other time, in the same cycle in which
+``OPER_LENGTH`` takes ``ADMIN_LENGTH`` and ``CONFIG_CHANGE`` returns to 0,
+so a read of ``PORT_CTRL`` shows the three fields either all before or all
+after a change. A change requested while ``GATE_ENABLE`` is 0 inverts it
+too, at ``ADMIN_BASE_TIME`` or at once if that time has passed (section 6).
+The administrative list of a port is therefore always the half
+``1 - OPER_HALF``.
+
+``DROPS`` holds ``DROP_FULL`` (bits
 15:0), ``DROP_LENGTH`` (bits 31:16) and ``SPURIOUS_DONE`` (bits 47:32), each
 saturating at 65,535, and a write of any value clears all three. An
 increment in the cycle of the clearing write still counts.

@@ -323,7 +323,8 @@ safe until the next one, the time term of the check is taken as
 ``time_ns + GRANT_LEAD + 8 * (CANDIDATES + 5) + 100`` ns, and as
 ``time_ns + GRANT_LEAD + 8 * (2 * CANDIDATES + 7) + 100`` ns for the
 judgement prepared for a done. A frame therefore never runs past its gate's
-close, and a frame that would fit with less spare than this margin on an
+close within one operational list (section 6 gives the case of a list
+change), and a frame that would fit with less spare than this margin on an
 idle port waits for the next window.
 
 5.4 Selection
@@ -360,7 +361,47 @@ gates closed. Setting ``GATE_ENABLE`` restarts an existing operational list
 at entry 0 at once. A change requested while the port is disabled swaps the
 halves at the base time, and the list starts when the port is enabled.
 ``ADMIN_BASE_TIME`` must not be written while ``CONFIG_CHANGE`` reads 1.
-The gate state follows ``time_ns`` within 6 cycles.
+On an enabled port, entry 0 of the administrative list is read when the
+change is requested, so the list must be written before ``CONFIG_CHANGE``.
+A later write of entry 0 is not seen by the change and takes effect from the
+list's second pass on. The gate state follows ``time_ns`` within 6 cycles.
+
+When the change is requested before ``ADMIN_BASE_TIME``, entry 0 of the new
+list ends at ``ADMIN_BASE_TIME`` plus its interval, whatever the cycle in
+which the change is made, so the new list keeps its phase to the base time.
+When it is requested later, entry 0 starts when it has been read, a few
+cycles after the request.
+
+For each port, the end of the current entry and ``ADMIN_BASE_TIME`` are
+compared with the same value of ``time_ns``, in one cycle out of every 4. A
+compare that finds both reached makes the list change, and the next entry
+of the old list is then never applied. The outcome when the current entry of
+the old list ends at ``T_end``, near ``ADMIN_BASE_TIME``, is given in the
+table below. It holds for a change requested at least 1 us before
+``ADMIN_BASE_TIME`` and for ``tod_ns`` advancing at its nominal rate, so that
+``time_ns`` steps by 32 ns.
+
+=====================================  ===================================================
+``T_end``                              Outcome
+=====================================  ===================================================
+at ``ADMIN_BASE_TIME`` or later        The change is made at ``ADMIN_BASE_TIME``. An open
+                                       or close of class c that the old list would make
+                                       at ``T_end`` is not made, and each gate goes
+                                       straight to its state in entry 0 of the new list.
+64 ns or more before                   The next entry of the old list is applied at
+``ADMIN_BASE_TIME``                    ``T_end``, and the change follows at
+                                       ``ADMIN_BASE_TIME``.
+less than 64 ns before                 The order is free. The next entry of the old list
+``ADMIN_BASE_TIME``                    may be applied from ``T_end`` until the change, or
+                                       not at all.
+=====================================  ===================================================
+
+The close times of the window check (section 5.3) come from the operational
+list alone, and a pending change does not shorten them. A frame granted
+before ``ADMIN_BASE_TIME`` is therefore judged against the old list and can
+still be on the wire when the new list closes its gate. To avoid that, the
+old list must keep every gate of the port closed for at least the longest
+frame's wire time before ``ADMIN_BASE_TIME``.
 
 ``close(c)`` is the end of the run of consecutive entries, from the current
 one on, in which class c is open. The engine looks ahead at most 8 entries.

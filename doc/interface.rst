@@ -201,10 +201,22 @@ a core reset and the memory clear, ``mac_gate`` is all ones.
 
 The block makes one selection per port per minimum frame, 94 cycles
 (672 ns at 1 Gb/s). When a port has an eligible candidate, the grant that a
-transmit-done makes room for reaches ``qm_grant_valid`` at most 19 cycles
-after the cycle in which the report is presented on ``mac_done_valid``,
-while ``qm_grant_ready`` is high. This holds when all 16 ports report in 16
-consecutive cycles.
+transmit-done makes room for reaches ``qm_grant_valid`` at least 9 and at
+most 19 cycles after the cycle in which the report is presented on
+``mac_done_valid``, while ``qm_grant_ready`` is high. This holds when all 16
+ports report in 16 consecutive cycles.
+
+A port's grant interval is the interval between its reports plus the change
+in its done-to-grant time. The grants of every port are exactly as far apart
+as its reports when each port's report takes the same place in every burst
+of reports on the shared bus, because each grant then meets the same waits
+in every burst. The sustained workload runs so: every MAC starts its frames
+on one grid of 94 cycles, so the 16 reports of a burst are due in the same
+cycle, and they are presented in port order, port p in cycle p of every
+burst. Every port is then granted every 94 cycles. In any other order a
+port whose report comes d cycles later in its burst than in the burst
+before can be granted up to 94 + d + 10 cycles after its previous grant.
+The derivation is in the Issoire-SHP Specification, section 3.4.
 
 5. Shaping
 ==========

@@ -341,7 +341,15 @@ Cycle  Where            Registers loaded
 The new busy-until of a port depends only on ``time_ns`` and the held length
 of its next outstanding frame, so it is computed ahead and chosen by the
 done in cycle 3. More than 8 candidates need a third tree stage in cycle 6,
-and every later row moves one cycle.
+and every later row moves one cycle. The grant buses of partitions 0 and 3,
+the two farthest from the arbiter, carry one more register at the top
+(section 10.2), so their grants are visible in cycle 10.
+
+The partition's grant register passes one grant every two cycles. Its
+``grant_ready`` input is registered, so a transfer is seen one cycle late,
+and ``grant_valid`` is never high in two consecutive cycles. A port whose
+selection is ready while other ports of its partition are ahead of it in the
+port round robin waits 2 cycles for each of them.
 
 The grant needs no memory read before it leaves, because every eligibility
 input is held in flip-flops: the bucket bit of each slot, the credit and
@@ -385,29 +393,82 @@ reads, still inside the 19 cycles.
 
 The budget of the loop is given in the table below.
 
-==================================================  ======
-Item                                                Cycles
-==================================================  ======
-report to visible grant, 8 candidates, no wait      9
-third tree stage, more than 8 candidates            1
-wait at the top arbiter, one round of 4 partitions  3
-worst planned loop                                  13
-requirement                                         19
-margin                                              6
-==================================================  ======
+=====================================================  ======
+Item                                                   Cycles
+=====================================================  ======
+report to visible grant, 8 candidates, no wait         9
+third tree stage, more than 8 candidates               1
+grant bus register of partitions 0 and 3               1
+wait in the partition's grant register, four reports   5
+in consecutive cycles in the worst order
+wait at the top arbiter, one round of 4 partitions     3
+worst planned loop                                     19
+requirement                                            19
+margin                                                 0
+=====================================================  ======
 
-The margin also covers one register stage on the grant bus, should the
-boundary path of section 10.2 need it.
+With ``CANDIDATES`` at 4 the margin is 1 cycle. The sum takes the worst
+wait in the partition and at the arbiter together. With the reports in port
+order the partition wait is at most 3 cycles, and the sustained run measures
+13 cycles (section 3.4).
 
 3.4 In-phase burst
 ------------------
 
-In the sustained run all 16 ports report in 16 consecutive cycles. Reports
-arrive one per cycle, and every stage of the loop takes one event per cycle,
-so the grants leave one per cycle in the order of the reports. Each is
-visible 9 cycles after its report (10 with more than 8 candidates), and none
-waits at an arbiter. The partition's grant interface and the top's arbiter
-must therefore pass one grant per cycle.
+In the sustained run all 16 ports report in 16 consecutive cycles, in port
+order. Every stage of the loop up to the partition's grant register takes
+one event per cycle. That register passes one grant every two cycles
+(section 3.3), so the four ports of a partition wait 0, 1, 2 and 3 cycles
+there. The arbiter then passes one grant per cycle, round robin over the
+partitions. Where grants of two partitions reach it in the same cycle, one
+of them waits a cycle. In this order the last grant before each such
+meeting comes from partition 0 or 2, so the round robin serves partition 1
+first, and ports 8 and 9 wait. The done-to-grant times that follow are given
+in the table below. The testbench reports only the worst, 13 cycles at port
+3 (section 11.1).
+
+=========  =========  ============  ==========
+Partition  Ports      Without wait  With waits
+=========  =========  ============  ==========
+0          0 to 3     10            10 to 13
+1          4 to 7     9             9 to 12
+2          8 to 11    9             10 to 12
+3          12 to 15   10            10 to 13
+=========  =========  ============  ==========
+
+A port's grant interval is the interval between its reports plus the change
+in its done-to-grant time from one burst to the next. That time depends on
+the places of the other reports of the burst, through the waits in the
+partition and at the arbiter, and on the arbiter's round-robin state, which
+the burst before leaves. When every port reports at the same place in every
+burst, each grant meets the same waits in every burst, and a port's grants
+are exactly as far apart as its reports. The sustained run's MACs start their
+frames on one grid of 94 cycles and present the reports of a burst in port
+order, so every port is granted every 94 cycles.
+
+In another order the done-to-grant time of a port can change from one burst
+to the next by as much as its range allows, which is 9 to 19 cycles. A port
+whose report comes d cycles later in its burst than in the burst before
+has a report interval of 94 + d, and its grant interval is at most
+94 + d + 10. The table below applies this to some orders.
+
+==================================================  ============  ============
+Order of the reports of a burst                     Report        Grant
+                                                    interval      interval, at
+                                                                  most
+==================================================  ============  ============
+the same in every burst                             94            94
+every port one place later than in the burst        95, or 79     105
+before, the last moved to the front once in 16      once
+bursts
+every port one place earlier, the first moved to    93, or 109    119
+the end once in 16 bursts                           once
+any order                                           79 to 109     119
+==================================================  ============  ============
+
+MACs whose frames do not start on a common grid report at places that drift
+from burst to burst, so the 94-cycle grant interval is a figure of the
+in-phase workload and not a bound for every traffic pattern.
 
 The memory work of the burst is given in the table below, for the worst
 case in which the four reports of one partition come in four consecutive
@@ -416,13 +477,14 @@ cycles.
 ==============  ============================================  ====================
 Memory          Accesses in the burst                         Last write-back
 ==============  ============================================  ====================
-stream bank     2 debits x 2                                  cycle 16
-class table     4 dones x 2 + 4 frame grants x 3 = 20         by cycle 32
+stream bank     2 debits x 2                                  cycle 19
+class table     4 dones x 2 + 4 frame grants x 3 = 20         by cycle 35
 counter memory  16 updates x 4 = 64, plus 2 ring cycles       by cycle 67
 ==============  ============================================  ====================
 
 The class-table figure counts one access per cycle from cycle 3, two ring
-cycles and six cycles of pipeline after the last read. All of this ends
+cycles, six cycles of pipeline after the last read and the 3 cycles by which
+the partition's grant register delays the fourth grant. All of this ends
 before the next report of any port, which comes at least 94.1 cycles after
 that port's last report. That is the wire time of a 64-octet frame with its
 preamble and gap, 672 ns.
@@ -1013,10 +1075,12 @@ rst_core_n, rst_ring_n                 async     .           .            synchr
 The longest boundary path is the grant bus, from a partition's grant
 register through up to 2 mm of wire and the round robin to the arbiter
 register at the middle of the north band. It must fit the 4.0 ns that the
-partition leaves outside. If it does not, a register per partition is added
-next to its pins, at a cost of one cycle of the loop's margin (section
-3.3). The hold side of every budget is 0 ns, and hold across the boundary
-is judged by the flat timing run with the real clock arrivals.
+partition leaves outside. Partitions 0 and 3, the two farthest from the
+arbiter, therefore have one more register on their grant bus at the top, at
+a cost of one cycle of the loop (section 3.3). Partitions 1 and 2 write
+their grants straight into the arbiter's buffer. The hold side of every
+budget is 0 ns, and hold across the boundary is judged by the flat timing
+run with the real clock arrivals.
 
 10.3 Stage budget
 -----------------
@@ -1039,7 +1103,8 @@ written from the manual and this specification, independently of the RTL.
 The model keeps every descriptor, grant, bucket, credit, gate list, counter
 and register and judges each grant and each ring answer. The testbench's
 queue manager keeps the credit rule, and its MACs hold one frame behind the
-frame on the wire. Its runs are given in the table below. The sign-off
+frame on the wire. In the workload run the MACs start their frames on one
+94-cycle grid and report in port order (section 3.4). Its runs are given in the table below. The sign-off
 command's bench check ran the first eleven on the RTL and all passed, with a
 worst transmit-done to grant time of 13 cycles and a worst grant interval of
 94 cycles. None has been run on a netlist yet.

@@ -9,8 +9,10 @@ Issoire-SHP Specification
 
 Issoire-SHP is the egress stream shaper of a 16-port Gigabit TSN bridge,
 built on IHP SG13G2 for a 20-year, 125 C mission profile. It runs at
-140 MHz and holds about 69,500 placed cells and 17 single-port SRAMs in four
-identical hardened partitions and a top. Each partition shapes four egress
+140 MHz and holds 17 single-port SRAMs in four identical hardened partitions
+and a top. The requirements estimate about 69,500 placed cells. Synthesis of
+the present RTL gives 43,482 cells for each partition and 7,018 for the
+top's own logic, 180,946 in all (section 1.1). Each partition shapes four egress
 ports. A frame is granted when its stream's token bucket, its class's
 credit-based shaper and its port's gate control list allow it, and a
 deficit-weighted tree picks one eligible frame for each port. The top steers
@@ -43,16 +45,22 @@ Partition k serves ports 4k to 4k+3. The partitions are instantiated without
 parameter overrides, so one layout serves all four, and every value that
 differs between them is a port or a ring register.
 
-The planned cell counts and the ceilings held by the sign-off limits are
-given in the table below.
+The cell counts of each level are given in the table below. The estimate
+is that of the requirements, for placed cells. The synthesis figures are
+those of the present RTL with ``CANDIDATES`` at 4, before scan insertion
+and layout, with registers in parentheses. The sign-off limits hold a
+planned size, and the sign-off size check allows a synthesized netlist of
+up to 1.5 times that size. Placed figures follow from the layout runs.
 
-=========  ===================  ================
-Level      Planned cells        Sign-off ceiling
-=========  ===================  ================
-partition  15,000               30,000
-top        9,500 of its own     19,000
-block      69,500               .
-=========  ===================  ================
+=========  ==========  =================  ==============  ==========
+Level      Estimate    Synthesis          Planned size    Size check
+                                          in the limits   ceiling
+=========  ==========  =================  ==============  ==========
+partition  15,000      43,482 (9,552)     30,000          45,000
+top, own   9,500       7,018 (1,961)      19,000          28,500
+logic
+block      69,500      180,946 (40,169)   .               .
+=========  ==========  =================  ==============  ==========
 
 1.2 Sizing
 ----------

@@ -1,0 +1,503 @@
+# ------------------------------------------------------------------
+# cts.tcl  Top clock trunks, balanced forks and repair
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. common procs.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
+start_level top
+read_views_at {slow fast}
+load_stage 6_place
+read_func_sdc
+read_wire_rc
+set_routing_layers -signal $top_min_layer-$top_max_layer \
+    -clock Metal4-$top_max_layer
+
+# The trunks run on Metal4 to TopMetal1 at twice the minimum width, far
+# from the platform's estimate for clock wires, which the tree builder
+# and the balance below would otherwise take for every clock net.
+set_wire_rc -clock -layer Metal5
+
+# ==================================================================
+# Clock cells placed by script
+# ==================================================================
+set trunk_master  sg13g2_buf_16
+set leaf_master   sg13g2_buf_8
+set pad_master    sg13g2_buf_1
+set trunk_spacing 1000.0
+set clock_cells   {}
+set clock_nets    {}
+
+proc clock_cell {master_name name x y} {
+    set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master_name] $name]
+    set net [odb::dbNet_create [block] $name]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    $inst setLocation [expr {round($x * [dbu])}] [expr {round($y * [dbu])}]
+    $inst setPlacementStatus PLACED
+    lappend ::clock_cells $inst
+    lappend ::clock_nets $net
+    return $inst
+}
+
+proc cell_output {inst} {
+    return [[$inst findITerm X] getNet]
+}
+
+# Buffers along the L-shaped way from one point to another, one at
+# least every trunk_spacing microns and the last at the far point. The
+# horizontal leg comes first unless asked otherwise. Returns that last
+# buffer.
+proc buffer_line {net from to master_name prefix {first horizontal}} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set run [expr {abs($x1 - $x0)}]
+    set drop [expr {abs($y1 - $y0)}]
+    set length [expr {$run + $drop}]
+    set count [expr {max(1, int(ceil($length / $::trunk_spacing - 1e-6)))}]
+    set step_x [expr {$x1 > $x0 ? 1 : -1}]
+    set step_y [expr {$y1 > $y0 ? 1 : -1}]
+    for {set k 1} {$k <= $count} {incr k} {
+        set along [expr {$length * $k / $count}]
+        if {$first eq "horizontal"} {
+            set x [expr {$x0 + $step_x * min($along, $run)}]
+            set y [expr {$y0 + $step_y * max(0.0, $along - $run)}]
+        } else {
+            set x [expr {$x0 + $step_x * max(0.0, $along - $drop)}]
+            set y [expr {$y0 + $step_y * min($along, $drop)}]
+        }
+        set inst [clock_cell $master_name ${prefix}_$k $x $y]
+        [$inst findITerm A] connect $net
+        set net [cell_output $inst]
+    }
+    return $inst
+}
+
+# A balanced fork from a point to targets on one band: the targets are
+# halved by x, each half is reached at the mean x of its members, and so
+# on down to single targets, so that mirrored branches have equal
+# length. Returns {target buffer ...} with the buffer that ends at each.
+proc balanced_fork {net from targets prefix} {
+    if {[llength $targets] == 1} {
+        set target [lindex $targets 0]
+        set last [buffer_line $net $from [lrange $target 1 2] $::leaf_master $prefix]
+        return [list [lindex $target 0] $last]
+    }
+    set sorted [lsort -real -index 1 $targets]
+    set half [expr {[llength $sorted] / 2}]
+    set ends {}
+    foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] side {w e} {
+        set x [expr {[tcl::mathop::+ {*}[lmap target $part {lindex $target 1}]] / [llength $part]}]
+        set y [lindex $part 0 2]
+        if {[llength $part] == 1} {
+            lappend ends {*}[balanced_fork $net $from $part $prefix$side]
+            continue
+        }
+        set fork [buffer_line $net $from [list $x $y] $::trunk_master $prefix$side]
+        lappend ends {*}[balanced_fork [cell_output $fork] [list $x $y] $part $prefix$side]
+    }
+    return $ends
+}
+
+# ==================================================================
+# Partition clock latency
+# ==================================================================
+# A partition pin stands for the registers behind it. Its timing view
+# gives their latency as a table over the pin's slew (the clock tree
+# path arc of the pin), read here straight from the view of a corner.
+proc view_latency {pin_name corner slew} {
+    set path [file join $::part_views shp_part_$::cell_corner($corner).lib]
+    require_file $path "partition timing view"
+    set handle [open $path]
+    set whole [read $handle]
+    close $handle
+    set start [string first "pin(\"$pin_name\")" $whole]
+    if {$start < 0} {
+        error "$path has no pin $pin_name"
+    }
+    set text [string range $whole $start end]
+    if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} \
+              $text -> template values]} {
+        error "$path has no clock tree path on $pin_name"
+    }
+    set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $template]
+    if {![regexp $pattern $whole -> index]} {
+        error "$path has no template $template"
+    }
+    set slews [split [string map {" " ""} $index] ,]
+    set delays [split [string map {" " ""} $values] ,]
+    set last [expr {[llength $slews] - 2}]
+    for {set k 0} {$k < $last && $slew > [lindex $slews $k+1]} {incr k} {}
+    lassign [lrange $slews $k $k+1] x0 x1
+    lassign [lrange $delays $k $k+1] y0 y1
+    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+# ==================================================================
+# Trunk, forks and taps of one clock
+# ==================================================================
+# The clock runs from its west pin along the north band to the middle
+# of its partition pins, and forks from there to each pin. The top's
+# own sinks hang on taps: in the north band on the buffer that ends at
+# each partition pin, behind padding, and in the south band on a second
+# fork that reaches the band down the channels. The tree builder then
+# builds the leaves below each tap.
+set part_box [[[block] findInst u_part0] getBBox]
+set core [[block] getCoreArea]
+set north_floor [expr {[um [$part_box yMax]] + 1.5 * $row_height}]
+set south_row [expr {[um [$core yMin]] + ($top_south_rows - 2.5) * $row_height}]
+set partitions [lsort [lmap inst [[block] getInsts] {
+    expr {[[$inst getMaster] getName] eq "shp_part" ? [$inst getName] : [continue]}}]]
+
+proc build_clock {clock_name port_name pin_name row_y} {
+    set net [port_net $port_name]
+    set ::dead_nets {}
+    foreach {iterm parity} [port_sinks $net] {
+        if {$parity} {
+            error "[[$iterm getInst] getName] takes $port_name inverted"
+        }
+        $iterm disconnect
+        $iterm connect $net
+    }
+    foreach dead $::dead_nets {
+        odb::dbNet_destroy $dead
+    }
+    set ::dead_nets {}
+    $net setSigType CLOCK
+
+    # Partition pins and the top's own sinks
+    set pins {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[[[$iterm getInst] getMaster] getName] eq "shp_part"} {
+            lappend pins [list [$iterm getInst] [iterm_x $iterm] $row_y]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    if {[llength $pins] != [llength $::partitions]} {
+        error "$port_name reaches [llength $pins] partition pins"
+    }
+
+    # Trunk
+    set bterm [[block] findBTerm $port_name]
+    set port_box [[lindex [$bterm getBPins] 0] getBBox]
+    set port_y [um [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+    set entry [clock_cell $::trunk_master ${clock_name}_entry [expr {[um [$port_box xMax]] + 2.0}] $port_y]
+    [$entry findITerm A] connect $net
+    set middle [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / [llength $pins]}]
+    set root [buffer_line [cell_output $entry] [list [um [$port_box xMax]] $port_y] \
+                  [list $middle $row_y] $::trunk_master ${clock_name}_trunk vertical]
+    set feed [[$root findITerm A] getNet]
+
+    # Fork to the partition pins, each ended by a leaf buffer
+    set leaves [balanced_fork [cell_output $root] [list $middle $row_y] $pins ${clock_name}_fork_]
+    foreach {part leaf} $leaves {
+        set iterm [$part findITerm $pin_name]
+        $iterm disconnect
+        $iterm connect [cell_output $leaf]
+    }
+
+    # Taps: a north one beside each leaf buffer, on the same net, and a
+    # south one at the end of a second fork below each partition
+    set ys [lmap iterm $sinks {um [lindex [pin_location $iterm] 1]}]
+    set south {}
+    set north {}
+    foreach iterm $sinks y $ys {
+        if {$y < [um [$::part_box yMin]]} {
+            lappend south $iterm
+        } else {
+            lappend north $iterm
+        }
+    }
+    set taps {}
+    foreach {part leaf} $leaves {
+        set x [iterm_x [$part findITerm $pin_name]]
+        lappend taps [list north [$part getName] $x $leaf]
+    }
+    if {[llength $south] > 0} {
+        set south_root [clock_cell $::trunk_master ${clock_name}_south $middle $row_y]
+        [$south_root findITerm A] connect $feed
+        set targets [lmap tap $taps {list [lindex $tap 1] [lindex $tap 2] $::south_row}]
+        foreach {part leaf} [balanced_fork [cell_output $south_root] [list $middle $row_y] $targets ${clock_name}_south_] {
+            lappend taps [list south $part [lindex [lsearch -inline -index 1 $taps $part] 2] $leaf]
+        }
+    }
+
+    # Sinks go to the nearest tap of their band
+    set groups [dict create]
+    foreach iterm $sinks y $ys {
+        set band [expr {$y < [um [$::part_box yMin]] ? "south" : "north"}]
+        set best ""
+        foreach tap $taps {
+            lassign $tap tap_band part x
+            if {$tap_band ne $band} {
+                continue
+            }
+            set distance [expr {abs([iterm_x $iterm] - $x)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best "$tap_band $part"
+                set best_distance $distance
+            }
+        }
+        dict lappend groups $best $iterm
+    }
+
+    # Each group hangs on a tap buffer of its own: beside the leaf
+    # buffer in the north band, and the fork's last buffer in the south.
+    # Pads in front of a leaf or a tap then move its group alone.
+    set tap_nets {}
+    set tap_cells {}
+    foreach tap $taps {
+        lassign $tap band part x leaf
+        if {![dict exists $groups "$band $part"]} {
+            continue
+        }
+        if {$band eq "north"} {
+            set location [pin_location [$leaf findITerm X]]
+            set tap_cell [clock_cell $::leaf_master ${clock_name}_tap_$part \
+                              [um [lindex $location 0]] [expr {[um [lindex $location 1]] + 2 * $::row_height}]]
+            [$tap_cell findITerm A] connect [[$leaf findITerm A] getNet]
+        } else {
+            set tap_cell $leaf
+        }
+        foreach iterm [dict get $groups "$band $part"] {
+            $iterm disconnect
+            $iterm connect [cell_output $tap_cell]
+        }
+        lappend tap_nets [[cell_output $tap_cell] getName]
+        lappend tap_cells $band $part $tap_cell
+        puts [format "%s tap %-5s %-8s %5d sinks" $clock_name $band $part \
+                  [llength [dict get $groups "$band $part"]]]
+    }
+    set ::clock_taps($clock_name) $tap_cells
+    set ::clock_leaves($clock_name) $leaves
+    return $tap_nets
+}
+
+set core_taps [build_clock clk_core clk_core clk_core $north_floor]
+set ring_taps [build_clock clk_ring clk_ring clk_ring [expr {$north_floor + 8 * $row_height}]]
+puts "clock cells placed by script: [llength $clock_cells]"
+
+# The script's cells go to legal sites near their places, and stay
+# there.
+detailed_placement
+foreach inst $clock_cells {
+    $inst setPlacementStatus FIRM
+}
+
+# ==================================================================
+# Leaves below the taps
+# ==================================================================
+# The PTP clock reaches only the time-of-day capture at the west end,
+# and the tree builder takes it from its port.
+set leaf_skew 0.08
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [concat $core_taps $ring_taps [[port_net clk_ptp] getName]] \
+    -sink_clustering_size $clock_leaf_size -max_skew $leaf_skew \
+    -max_sink_slew $clock_sink_slew -apply_ndr none
+
+# ==================================================================
+# Clock rule
+# ==================================================================
+# Every clock net takes twice the minimum width and spacing, before the
+# balance, since the wider wires are faster. The nets above the leaves
+# are kept on Metal4 to TopMetal1 at global route.
+require_file $clock_rule_file "clock routing rule"
+source $clock_rule_file
+set ruled 0
+foreach {net leaf} [clock_net_levels] {
+    assign_ndr -ndr $clock_rule -net [$net getName]
+    incr ruled
+}
+puts "clock rule: $clock_rule on $ruled nets"
+
+# ==================================================================
+# Balance
+# ==================================================================
+# Every group of sinks should see the clock when the registers behind
+# the partition pins do: a partition pin counts with its view's latency
+# and a tap with the mean arrival of its sinks. The earlier groups get
+# pads of small buffers in front of their leaf or tap buffer, a few
+# rounds, until each is within the tolerance of the latest.
+set pad_tolerance 0.04
+read_func_sdc_propagated
+
+proc group_arrivals {clock_name pin_name} {
+    set arrivals {}
+    foreach {part leaf} $::clock_leaves($clock_name) {
+        set pin [get_pins [$part getName]/$pin_name]
+        set slew [get_property $pin slew_max_rise]
+        set arrival [get_property $pin arrival_max_rise]
+        lappend arrivals [list partition [$part getName] $leaf \
+                              [expr {$arrival + [view_latency $pin_name slow $slew]}]]
+    }
+    foreach {band part tap} $::clock_taps($clock_name) {
+        set sum 0.0
+        set count 0
+        foreach pin [all_registers -clock_pins -clock [get_clocks $clock_name]] {
+            set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst eq "NULL" || ![tap_reaches $tap $inst]} {
+                continue
+            }
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+        if {$count > 0} {
+            lappend arrivals [list $band $part $tap [expr {$sum / $count}]]
+        }
+    }
+    return $arrivals
+}
+
+# Whether a tap's tree reaches an instance, walked back from its clock
+# pin through the tree builder's buffers.
+proc tap_reaches {tap inst} {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+        set iterm [$inst findITerm A_CLK]
+    }
+    if {$iterm eq "NULL"} {
+        return 0
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        if {$driver eq $tap} {
+            return 1
+        }
+        if {[$driver findITerm A] eq "NULL"} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+proc add_pads {clock_name inst count} {
+    set input [$inst findITerm A]
+    lassign [pin_location $input] x y
+    for {set k 0} {$k < $count} {incr k} {
+        set index [incr ::pad_count]
+        set pad [insert_buffer -load_pins [list [get_pins [$inst getName]/A]] -buffer_cell $::pad_master \
+                     -location [list [um $x] [um $y]] \
+                     -buffer_name ${clock_name}_pad_$index -net_name ${clock_name}_pad_$index]
+    }
+}
+
+# A pad's delay is taken from the last round's gain, so a round rarely
+# overshoots the latest group.
+set pad_count 0
+foreach {clock_name pin_name} {clk_core clk_core clk_ring clk_ring} {
+    set pad_delay 0.12
+    set before {}
+    for {set round 1} {$round <= 8} {incr round} {
+        estimate_parasitics -placement
+        set arrivals [group_arrivals $clock_name $pin_name]
+        set latest [tcl::mathfunc::max {*}[lmap item $arrivals {lindex $item 3}]]
+        set earliest [tcl::mathfunc::min {*}[lmap item $arrivals {lindex $item 3}]]
+        set gain 0.0
+        set added 0
+        foreach item $arrivals {
+            lassign $item band part inst arrival
+            if {[dict exists $before "$band $part"]} {
+                lassign [dict get $before "$band $part"] was count
+                set gain [expr {$gain + $arrival - $was}]
+                incr added $count
+            }
+        }
+        if {$added > 0 && $gain > 0} {
+            set pad_delay [expr {$gain / $added}]
+        }
+        puts [format "%s balance, round %d: groups from %.3f to %.3f ns, pad %.3f ns" \
+                  $clock_name $round $earliest $latest $pad_delay]
+        if {$latest - $earliest <= $pad_tolerance} {
+            break
+        }
+        set before [dict create]
+        foreach item $arrivals {
+            lassign $item band part inst arrival
+            set count [expr {int(($latest - $arrival) / $pad_delay + 0.25)}]
+            if {$count > 0} {
+                add_pads $clock_name $inst $count
+                dict set before "$band $part" [list $arrival $count]
+            }
+        }
+        if {[dict size $before] == 0} {
+            break
+        }
+        detailed_placement
+    }
+    foreach item [group_arrivals $clock_name $pin_name] {
+        lassign $item band part inst arrival
+        puts [format "%s %-9s %-8s %.3f ns" $clock_name $band $part $arrival]
+    }
+}
+puts "clock pads: $pad_count $pad_master"
+
+# The trunks, pads and leaves are kept from the repairs, which would
+# undo the balance.
+foreach {net leaf} [clock_net_levels] {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [tree_cell_output [$iterm getInst]] ne ""} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}
+
+# ==================================================================
+# Repair behind the tree
+# ==================================================================
+read_func_sdc_propagated
+add_sram_hold_margin $sram_hold_margin
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set area_before [cell_area]
+repair_timing -hold -hold_margin $hold_margin
+set hold_area [expr {[cell_area] - $area_before}]
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ==================================================================
+# Reports
+# ==================================================================
+estimate_parasitics -placement
+set report [report_file 7_cts.rpt]
+report_clock_slacks
+report_clock_sinks
+foreach {clock_name pin_name} {clk_core clk_core clk_ring clk_ring} {
+    foreach item [group_arrivals $clock_name $pin_name] {
+        lassign $item band part inst arrival
+        puts [format "%s %-9s %-8s %.3f ns" $clock_name $band $part $arrival]
+    }
+    foreach {part leaf} $clock_leaves($clock_name) {
+        puts [format "%s pin %s/%s arrival %.3f ns" $clock_name [$part getName] $pin_name \
+                  [get_property [get_pins [$part getName]/$pin_name] arrival_max_rise]]
+    }
+}
+report_cell_counts
+report_utilization cts
+puts [format "hold repair: %.0f um2, %.2f %% of cell area" \
+          $hold_area [expr {100 * $hold_area / [cell_area]}]]
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_clock_latency -digits 3 > $report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $report
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+save_stage 7_cts

@@ -50,7 +50,8 @@ endef
         part-cts part-global-route part-route part-gds part-picture part-abstract \
         part-check part-layout \
         top-floorplan top-pdn top-scan top-global-place top-stitch top-place \
-        top-picture top-check top-layout ci-layout
+        top-cts top-global-route top-route top-gds top-picture top-check top-layout \
+        ci-layout
 
 # --------------------------------------------------------------------------
 # Partition
@@ -151,9 +152,32 @@ top-stitch: top-global-place
 top-place: top-stitch
 	$(call layout_stage,$(TOP_DIR),6_place,flow/top/detail_place.tcl,$(TOP_DIR)/5_stitch.stamp constraints/shp_top.func.sdc)
 
-top-picture: top-place
-	@LEVEL=top LAYOUT_DIR=$(TOP_DIR) $(VIEW_RUN) flow/common/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 \
-	    || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
+top-cts: top-place
+	$(call layout_stage,$(TOP_DIR),7_cts,flow/top/cts.tcl,$(TOP_DIR)/6_place.stamp constraints/shp_top.func.sdc build/grade/clock_ndr.tcl $(TOP_PART_VIEWS))
+
+# The top's trunks may use TopMetal1 too, with the same laypnr range.
+TOP_ROUTE_HOOK ?= tools/hooks/top_clock_layers.tcl
+
+top-global-route: top-cts
+	$(call layout_stage,$(TOP_DIR),8_grt,flow/top/global_route.tcl,$(TOP_DIR)/7_cts.stamp constraints/shp_top.func.sdc $(TOP_ROUTE_HOOK),ROUTE_HOOK=$(TOP_ROUTE_HOOK))
+
+top-route: top-global-route
+	$(call layout_stage,$(TOP_DIR),9_route,flow/top/detail_route.tcl,$(TOP_DIR)/8_grt.stamp constraints/shp_top.func.sdc)
+
+# GDS of the routed top: the DEF with the cells', the SRAM's and the
+# partition's layouts.
+TOP_LEFS = $(PART_LEFS) $(PART_DIR)/shp_part.lef
+TOP_GDS  = $(PART_GDS) $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds $(PART_DIR)/final.gds
+
+top-gds: top-route
+	@$(GDS_PYTHON) flow/common/gds_merge.py --tech $(PLATFORM_DIR)/sg13g2.lyt --def $(TOP_DIR)/final.def \
+	    --lef $(TOP_LEFS) --gds $(TOP_GDS) --top shp_top --out $(TOP_DIR)/final.gds \
+	    > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(TOP_DIR)/logs/gds.log
+
+top-picture: top-route
+	@LEVEL=top LAYOUT_DIR=$(TOP_DIR) PICTURE_DEF=$(TOP_DIR)/final.def $(VIEW_RUN) flow/common/picture.tcl \
+	    > $(TOP_DIR)/logs/picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
 
 top-check: top-place
 	@LEVEL=top LAYOUT_DIR=$(TOP_DIR) $(VIEW_RUN) checks/sram_supply.tcl > $(TOP_DIR)/logs/sram_supply.log 2>&1; \
@@ -161,7 +185,7 @@ top-check: top-place
 	@LEVEL=top LAYOUT_DIR=$(TOP_DIR) CHECK_STAGE=placed $(VIEW_RUN) checks/floorplan_check.tcl > $(TOP_DIR)/logs/check_placed.log 2>&1; \
 	    status=$$?; grep "FAIL\|checked\|chain\|floorplan_check" $(TOP_DIR)/logs/check_placed.log; test $$status -eq 0
 
-top-layout: top-place top-picture top-check
+top-layout: top-route top-gds top-picture top-check
 
 # --------------------------------------------------------------------------
 # Landing checks

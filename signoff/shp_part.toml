@@ -111,6 +111,15 @@ stage  = "layout"
 reason = "scan flops and chains are added after the floorplan"
 
 # ==========================================================================
+# Structure
+# ==========================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["done_len"]
+reason = "the partition port list carries the transmit-done length, which only the top's counters use; a done changes the partition's state by its port alone, because each frame's length was charged at its grant and is held per outstanding frame"
+
+# ==========================================================================
 # Crossings
 # ==========================================================================
 

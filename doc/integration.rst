@@ -15,8 +15,13 @@ ordering rules are specified in the Issoire-SHP Interface and Register
 Manual, and its structure and budgets in the Issoire-SHP Specification,
 cited below as the manual and the specification.
 
-No layout run exists at this revision. Every figure below is marked as an
-estimate, with its basis, or as pending until the run that measures it.
+At this revision the partition is routed to GDS with ``CANDIDATES`` at 4
+(run part_next_1), and the sign-off command's layout and timing checks have
+passed on the partition routed from the earlier netlist with ``CANDIDATES``
+at 8 (run part_route_2). The top is placed on the partition's views (run
+top_place_5) and has no routed run yet. Every figure of the macro below is
+marked as measured, with its run, as an estimate, with its basis, or as
+pending until the run that measures it.
 
 1. Key figures
 ==============
@@ -26,9 +31,14 @@ The main figures of the macro are given in the table below.
 =============================  ========================  ==========================
 Figure                         Value                     Status
 =============================  ========================  ==========================
-die                            5,103 x 1,021 um          estimate, specification
-                                                         section 5.2
-placed cells                   69,500                    planned
+die                            7,239 x 1,448 um, 5.00:1  placed top, run
+                                                         top_place_5
+cells, synthesized             180,946, of which 7,018   synthesis of the present
+                               are the top's own         RTL
+placed cells, top's own        10,359                    placed top, run
+                                                         top_place_5
+placed cells, macro            .                         pending, about 69,500 in
+                                                         the requirements' estimate
 SRAMs                          17                        design
 supply                         VDD and VSS, 1.20 V       kit
 clk_core insertion delay       at most 4.8 ns            budget, pending
@@ -108,8 +118,9 @@ from the mean clock arrival at the port registers. An input must arrive no
 earlier than 0 ns and no later than the given delay after that clock edge.
 For an output the chip's own path, from the pin to its capturing register
 and including its setup, must fit in the given delay, and the chip meets
-the hold of that path by itself. Each pin is characterized with a
-``sg13g2_buf_4`` driver and a 20 fF load. The derivation is in the
+the hold of that path by itself. The macro's own timing drives each input
+with a ``sg13g2_buf_4`` and loads each output with 20 fF, and its Liberty
+views leave that driver out (section 7). The derivation is in the
 specification, section 10.1.
 
 =====================================  ========  ============  =============
@@ -143,8 +154,10 @@ and MACs          it starts on an idle wire within GRANT_LEAD of the window
 MACs              Report at most one transmit-done per cycle on the common    4.1
                   bus, for each port in the order of its grants, with the
                   frame's length.
-MACs              Hold one granted frame behind the frame on the wire, so     4.1
-                  that a port can be granted every 94 cycles.
+MACs              Hold one granted frame behind the frame on the wire, so     4.1, 4.3
+                  that a port can be granted every 94 cycles. That interval
+                  holds when each port's report takes the same place in
+                  every in-phase burst on the shared bus.
 queue manager     Reset with rst_core_n. After it, hold no ungranted          8
 and MACs          descriptor and report no done for a frame granted before.
 PTP timer         Drive tod_ns in nanoseconds on clk_ptp, never decreasing    9
@@ -155,37 +168,56 @@ ring master       Send packets of six words with at least one idle cycle      7.
 software          Set each class's MAX_LENGTH no longer than its shortest     3.1, 6
                   open window, and set GATE_ENABLE only after the port's
                   list is written.
+software          Write the administrative list before CONFIG_CHANGE, and     6
+                  keep every gate of the port closed for the longest
+                  frame's wire time before ADMIN_BASE_TIME.
 ================  ==========================================================  ===========
 
-The block takes at most 10 cycles (71 ns) from its window check to
-``qm_grant_valid``, counting one round of arbitration (specification,
-section 3.3). The lag of ``time_ns`` behind ``tod_ns`` varies by up to
-39 ns (specification, section 3.7), and that comes off the same allowance.
-With ``GRANT_LEAD`` at its reset value of 256 ns, the queue manager and the
-MAC therefore have about 145 ns from ``qm_grant_valid`` to the first bit on
-an idle wire. A larger ``GRANT_LEAD`` gives them more time and costs each
-window the same amount at its end.
+The block takes at most 16 cycles (114 ns) from its window check to
+``qm_grant_valid``. That counts the grant bus register of partitions 0 and
+3, the wait in the partition's grant register, which passes one grant every
+two cycles, and one round of arbitration (specification, section 3.3). The
+lag of ``time_ns`` behind ``tod_ns`` varies by up to 39 ns (specification,
+section 3.7), and that comes off the same allowance. With ``GRANT_LEAD`` at
+its reset value of 256 ns, the queue manager and the MAC therefore have
+about 100 ns from ``qm_grant_valid`` to the first bit on an idle wire. A
+larger ``GRANT_LEAD`` gives them more time and costs each window the same
+amount at its end.
 
 7. Hand-off views
 =================
 
-The Makefile builds the views below from a clean checkout. The timing views
-are written from the graded cell and SRAM views, so they include the 8%
-delay grade of the specification, section 9. All are pending until the first
-routed run.
+The layout flow builds the partition's views, which the top reads, and the
+macro's views are written the same way once the top is routed. They are
+written from the graded cell and SRAM views, so they include the 8% delay
+grade of the specification, section 9. Each corner's Liberty view comes
+from a session of its own, on the routed database with its extracted
+parasitics and the functional constraints read with propagated clocks,
+because with several corners loaded in one session every view took the
+slow corner's clock-to-output. The constraints are read without their
+``set_driving_cell`` line, so no driver delay counts into the arcs, and the
+chip times its own drivers into the pins. The LEF abstract is written in
+the slow corner's session. The views and their state are given in the
+table below. The partition's are those of the routed 43,482-cell netlist
+(runs part_route_2 and part_next_1).
 
-=========  ==============================================================  ========
-View       Content                                                         Status
-=========  ==============================================================  ========
-GDS        merged layout of the top with its partitions and SRAMs          pending
-LEF        abstract of shp_top: outline, pins and obstructions             pending
-Liberty    timing view for each corner: slow_1p08V_125C, typ_1p20V_25C     pending
+=========  ==================================================  =========  ========
+View       Content                                             Partition  Macro
+=========  ==================================================  =========  ========
+GDS        merged layout with the kit's cells and SRAMs, and   built      pending
+           in the macro the partitions' layouts
+LEF        abstract: outline, pins and obstructions            built      pending
+Liberty    one per corner, slow_1p08V_125C, typ_1p20V_25C      built      pending
            and fast_1p32V_m40C
-netlist    Verilog netlists of the routed top and of the partition         pending
-SPEF       parasitics of the top and of the partition, at the maximum,     pending
-           nominal and minimum RC
-SDC        constraints of the func and shift modes at the macro's ports    pending
-=========  ==============================================================  ========
+netlist    Verilog netlist of the routed level                 built      pending
+SPEF       parasitics of the routed level, from the flow's     built      pending
+           own extraction rules
+SDC        constraints of the func and shift modes at the      written    pending
+           level's ports
+=========  ==================================================  =========  ========
 
-The fast corner's SRAM arcs come from the kit's views at -55 C, the only fast
-SRAM views that the kit has.
+The constraint files of the repository take the port budgets from the mean
+clock arrival at the port registers through the sign-off command's helper.
+An SDC for the chip, with that arrival written as a number for each corner,
+has still to be written. The fast corner's SRAM arcs come from the kit's
+views at -55 C, the only fast SRAM views that the kit has.

@@ -217,7 +217,7 @@ SDC        constraints of the func and shift modes at the      written    pendin
 =========  ==================================================  =========  ========
 
 The constraint files of the repository take the port budgets from the mean
-clock arrival at the port registers through the sign-off command's helper.
-An SDC for the chip, with that arrival written as a number for each corner,
-has still to be written. The fast corner's SRAM arcs come from the kit's
-views at -55 C, the only fast SRAM views that the kit has.
+clock arrival at the port registers through a procedure of the sign-off
+command. An SDC for the chip, with that arrival written as a number for
+each corner, has still to be written. The fast corner's SRAM arcs come from
+the kit's views at -55 C, the only fast SRAM views that the kit has.

@@ -1194,6 +1194,8 @@ from RTL freeze. It also runs the flow through global placement of the
 partition, the equivalence checker on that netlist, an early sign-off of
 each level and the floorplan check. A miss that is not yet closed stands in
 the pending list with its figure. At this revision the partition is routed
-and passes the sign-off command's layout and timing checks (run
-part_signoff_1), while the top is placed only (run top_place_4), so the
-top's and the flat checks are pending.
+to GDS with ``CANDIDATES`` at 4 (run part_next_1). The sign-off command's
+layout and timing checks passed on the partition routed from the earlier
+netlist with ``CANDIDATES`` at 8 (run part_route_2) and have not yet been
+run at 4. The top is placed only (run top_place_5), so the top's and the
+flat checks are pending.

@@ -50,7 +50,7 @@ endef
         part-cts part-global-route part-route part-gds part-picture part-abstract \
         part-check part-layout \
         top-floorplan top-pdn top-scan top-global-place top-stitch top-place \
-        top-cts top-global-route top-route top-gds top-picture top-check top-layout \
+        top-cts top-global-route top-detail-route top-route top-gds top-picture top-check top-layout \
         ci-layout
 
 # --------------------------------------------------------------------------
@@ -161,8 +161,15 @@ TOP_ROUTE_HOOK ?= tools/hooks/top_clock_layers.tcl
 top-global-route: top-cts
 	$(call layout_stage,$(TOP_DIR),8_grt,flow/top/global_route.tcl,$(TOP_DIR)/7_cts.stamp constraints/shp_top.func.sdc $(TOP_ROUTE_HOOK),ROUTE_HOOK=$(TOP_ROUTE_HOOK))
 
-top-route: top-global-route
+top-detail-route: top-global-route
 	$(call layout_stage,$(TOP_DIR),9_route,flow/top/detail_route.tcl,$(TOP_DIR)/8_grt.stamp constraints/shp_top.func.sdc)
+
+# Repair on the extracted routes with laypnr's own command, and the
+# final layout.
+REPAIR_HOOK ?= tools/hooks/routed_repair.tcl
+
+top-route: top-detail-route
+	$(call layout_stage,$(TOP_DIR),final,flow/top/route_repair.tcl,$(TOP_DIR)/9_route.stamp constraints/shp_top.func.sdc $(REPAIR_HOOK),REPAIR_HOOK=$(REPAIR_HOOK))
 
 # GDS of the routed top: the DEF with the cells', the SRAM's and the
 # partition's layouts.

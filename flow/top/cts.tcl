@@ -27,9 +27,11 @@ set trunk_spacing 1000.0
 set clock_cells   {}
 set clock_nets    {}
 
+# A cell's output net takes the cell's name with _out, since a netlist
+# cannot hold a wire and an instance of one name.
 proc clock_cell {master_name name x y} {
     set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master_name] $name]
-    set net [odb::dbNet_create [block] $name]
+    set net [odb::dbNet_create [block] ${name}_out]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     $inst setLocation [expr {round($x * [dbu])}] [expr {round($y * [dbu])}]
@@ -226,9 +228,15 @@ proc build_clock {clock_name port_name pin_name row_y} {
         }
     }
 
-    # Sinks go to the nearest tap of their band
+    # Sinks go to the nearest tap of their band, and an SRAM clock pin
+    # to a tap of its own, beside the north one
     set groups [dict create]
+    set memories {}
     foreach iterm $sinks y $ys {
+        if {[[[$iterm getInst] getMaster] getName] in $::sram_masters} {
+            lappend memories $iterm
+            continue
+        }
         set band [expr {$y < [um [$::part_box yMin]] ? "south" : "north"}]
         set best ""
         foreach tap $taps {
@@ -271,6 +279,20 @@ proc build_clock {clock_name port_name pin_name row_y} {
         lappend tap_cells $band $part $tap_cell
         puts [format "%s tap %-5s %-8s %5d sinks" $clock_name $band $part \
                   [llength [dict get $groups "$band $part"]]]
+    }
+    foreach iterm $memories {
+        set x [iterm_x $iterm]
+        set nearest [lindex [lsort -real -index 1 [lmap {part leaf} $leaves {
+            list $leaf [expr {abs([iterm_x [$part findITerm $pin_name]] - $x)}]}]] 0 0]
+        set name [[$iterm getInst] getName]
+        regsub -all {[^A-Za-z0-9_]} ${clock_name}_tap_$name _ tap_name
+        set pin_y [um [[$iterm getBBox] yMin]]
+        set tap_cell [clock_cell $::leaf_master $tap_name $x [expr {$pin_y - $::part_macro_halo - $::row_height}]]
+        [$tap_cell findITerm A] connect [[$nearest findITerm A] getNet]
+        $iterm disconnect
+        $iterm connect [cell_output $tap_cell]
+        lappend tap_cells sram $name $tap_cell
+        puts [format "%s tap sram  %s" $clock_name $name]
     }
     set ::clock_taps($clock_name) $tap_cells
     set ::clock_leaves($clock_name) $leaves
@@ -322,7 +344,14 @@ puts "clock rule: $clock_rule on $ruled nets"
 # and a tap with the mean arrival of its sinks. The earlier groups get
 # pads of small buffers in front of their leaf or tap buffer, a few
 # rounds, until each is within the tolerance of the latest.
+#
+# The counter memory is clocked earlier by a lead. Its inputs need
+# 1.1 ns of hold at the slow corner, and hold repair pads them at the
+# memory's pins, which also delays the counter's increment into it,
+# the top's longest path. The lead cuts that padding and gives the
+# memory's read path as much more time.
 set pad_tolerance 0.04
+set sram_clock_lead 0.5
 read_func_sdc_propagated
 
 proc group_arrivals {clock_name pin_name} {
@@ -335,6 +364,11 @@ proc group_arrivals {clock_name pin_name} {
                               [expr {$arrival + [view_latency $pin_name slow $slew]}]]
     }
     foreach {band part tap} $::clock_taps($clock_name) {
+        if {$band eq "sram"} {
+            set pin [get_pins $part/A_CLK]
+            lappend arrivals [list $band $part $tap [expr {[get_property $pin arrival_max_rise] + $::sram_clock_lead}]]
+            continue
+        }
         set sum 0.0
         set count 0
         foreach pin [all_registers -clock_pins -clock [get_clocks $clock_name]] {
@@ -391,7 +425,7 @@ proc add_pads {clock_name inst count} {
         set index [incr ::pad_count]
         set pad [insert_buffer -load_pins [list [get_pins [$inst getName]/A]] -buffer_cell $::pad_master \
                      -location [list [um $x] [um $y]] \
-                     -buffer_name ${clock_name}_pad_$index -net_name ${clock_name}_pad_$index]
+                     -buffer_name ${clock_name}_pad_$index -net_name ${clock_name}_pad_${index}_out]
     }
 }
 
@@ -465,6 +499,61 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set area_before [cell_area]
+
+# Hold into the counter memory is padded on the short branches, at the
+# first pin of each short path that has the setup slack for it. Repair
+# would pad at the memory's own pins, which the increment path shares,
+# and that path cannot give up the memory's 1.1 ns of hold.
+set hold_cells {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_1 0.08}
+set setup_guard 0.2
+set memory_pins {}
+foreach master $sram_masters {
+    foreach inst [insts_of_master $master] {
+        lappend memory_pins {*}[get_pins -quiet [$inst getName]/A_*]
+    }
+}
+for {set round 1} {$round <= 6 && [llength $memory_pins] > 0} {incr round} {
+    estimate_parasitics -placement
+    set padded [dict create]
+    foreach path [find_timing_paths -path_delay min -to $memory_pins -group_path_count 1000 \
+                      -slack_max $hold_margin -sort_by_slack] {
+        set need [expr {$hold_margin - [get_property $path slack]}]
+        set end [get_full_name [get_property $path endpoint]]
+        foreach point [lrange [get_property $path points] 1 end] {
+            set pin [get_property $point pin]
+            set name [get_full_name $pin]
+            if {$name eq $end} {
+                break
+            }
+            if {[dict exists $padded $name]} {
+                break
+            }
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            set setup [get_property $pin slack_max]
+            set left $need
+            set spent 0.0
+            foreach {master delay} $hold_cells {
+                while {$delay <= $left + 0.02 && $setup > $spent + $delay + $setup_guard} {
+                    insert_buffer -load_pins [list $pin] -buffer_cell $master \
+                        -buffer_name hold -net_name hold_net
+                    dict lappend padded $name $master
+                    set left [expr {$left - $delay}]
+                    set spent [expr {$spent + $delay}]
+                }
+            }
+            if {[dict exists $padded $name]} {
+                break
+            }
+        }
+    }
+    puts "memory hold, round $round: [dict size $padded] short branches padded"
+    if {[dict size $padded] == 0} {
+        break
+    }
+    detailed_placement
+}
 repair_timing -hold -hold_margin $hold_margin
 set hold_area [expr {[cell_area] - $area_before}]
 detailed_placement

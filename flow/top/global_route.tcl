@@ -25,7 +25,7 @@ set_routing_layers -signal $top_min_layer-$top_max_layer \
 set antenna_master [[ord::get_db] findMaster $antenna_cell]
 set antennas 0
 proc add_antenna {iterm x y} {
-    set name [string map {/ _ [ _ ] _ . _} "antenna_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
+    regsub -all {[^A-Za-z0-9_]} "antenna_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]" _ name
     set inst [odb::dbInst_create [block] $::antenna_master $name]
     set net [$iterm getNet]
     set kept [$net isDoNotTouch]

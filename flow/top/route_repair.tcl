@@ -1,0 +1,86 @@
+# ------------------------------------------------------------------
+# route_repair.tcl  Top repair on extracted routes, final layout
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. common procs.tcl]
+start_level top
+read_views_at {slow fast}
+load_stage 9_route
+read_func_sdc_propagated
+add_sram_hold_margin $sram_hold_margin
+read_wire_rc
+set_routing_layers -signal $top_min_layer-$top_max_layer \
+    -clock Metal4-$top_max_layer
+set extraction_rules $platform_dir/rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+
+# ==================================================================
+# Repair on extracted wires
+# ==================================================================
+# Repair before routing works on estimated wires, which read the
+# counter memory's input paths up to 0.4 ns faster and the reset
+# trees' slews far lower than the extracted routes do. The fill comes
+# out to leave room and goes back after.
+extract_parasitics -ext_model_file $extraction_rules
+puts "before repair:"
+report_clock_slacks
+report_worst_slack -min
+
+set violations_file [report_file drc.rpt]
+remove_fillers
+set hook [setting_from_env REPAIR_HOOK ""]
+if {$hook ne ""} {
+    require_file $hook "repair hook"
+    source $hook
+} else {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    file delete -force $violations_file
+    detailed_route -output_drc $violations_file -verbose 0
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+set violations [count_violations $violations_file]
+
+# ==================================================================
+# Final layout
+# ==================================================================
+# A net that shares its name with an instance is renamed, because the
+# netlist cannot hold both (the repeater lines name both alike).
+set renamed 0
+foreach net [[block] getNets] {
+    set name [$net getName]
+    if {[[block] findInst $name] ne "NULL"} {
+        $net rename ${name}_out
+        incr renamed
+    }
+}
+puts "nets renamed apart from instances: $renamed"
+save_stage final
+write_def [stage_file final.def]
+write_verilog [stage_file final.v]
+
+# ==================================================================
+# Reports
+# ==================================================================
+extract_parasitics -ext_model_file $extraction_rules
+write_spef [stage_file final.spef]
+read_spef [stage_file final.spef]
+set report [report_file final.rpt]
+report_clock_slacks
+report_clock_sinks
+report_cell_counts
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+puts "antennas: [check_antennas] nets over the ratio"
+puts "router violations: $violations"
+report_clock_latency -digits 3 > $report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $report
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

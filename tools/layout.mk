@@ -153,16 +153,16 @@ top-place: top-stitch
 	$(call layout_stage,$(TOP_DIR),6_place,flow/top/detail_place.tcl,$(TOP_DIR)/5_stitch.stamp constraints/shp_top.func.sdc)
 
 top-cts: top-place
-	$(call layout_stage,$(TOP_DIR),7_cts,flow/top/cts.tcl,$(TOP_DIR)/6_place.stamp constraints/shp_top.func.sdc build/grade/clock_ndr.tcl $(TOP_PART_VIEWS))
+	$(call layout_stage,$(TOP_DIR),7_cts,flow/top/cts.tcl,$(TOP_DIR)/6_place.stamp flow/top/clock_balance.tcl constraints/shp_top.func.sdc build/grade/clock_ndr.tcl $(TOP_PART_VIEWS))
 
 # The top's trunks may use TopMetal1 too, with the same laypnr range.
 TOP_ROUTE_HOOK ?= tools/hooks/top_clock_layers.tcl
 
 top-global-route: top-cts
-	$(call layout_stage,$(TOP_DIR),8_grt,flow/top/global_route.tcl,$(TOP_DIR)/7_cts.stamp constraints/shp_top.func.sdc $(TOP_ROUTE_HOOK),ROUTE_HOOK=$(TOP_ROUTE_HOOK))
+	$(call layout_stage,$(TOP_DIR),8_grt,flow/top/global_route.tcl,$(TOP_DIR)/7_cts.stamp flow/top/clock_balance.tcl constraints/shp_top.func.sdc $(TOP_ROUTE_HOOK),ROUTE_HOOK=$(TOP_ROUTE_HOOK))
 
 top-detail-route: top-global-route
-	$(call layout_stage,$(TOP_DIR),9_route,flow/top/detail_route.tcl,$(TOP_DIR)/8_grt.stamp constraints/shp_top.func.sdc)
+	$(call layout_stage,$(TOP_DIR),9_route,flow/top/detail_route.tcl,$(TOP_DIR)/8_grt.stamp flow/top/clock_balance.tcl constraints/shp_top.func.sdc $(TOP_ROUTE_HOOK),ROUTE_HOOK=$(TOP_ROUTE_HOOK))
 
 # Repair on the extracted routes with laypnr's own command, and the
 # final layout.

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] .. common procs.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 start_level top
 read_views_at {slow fast}
 load_stage 6_place
@@ -22,7 +23,6 @@ set_wire_rc -clock -layer Metal5
 # ==================================================================
 set trunk_master  sg13g2_buf_16
 set leaf_master   sg13g2_buf_8
-set pad_master    sg13g2_buf_1
 set trunk_spacing 1000.0
 set clock_cells   {}
 set clock_nets    {}
@@ -101,40 +101,6 @@ proc balanced_fork {net from targets prefix} {
 }
 
 # ==================================================================
-# Partition clock latency
-# ==================================================================
-# A partition pin stands for the registers behind it. Its timing view
-# gives their latency as a table over the pin's slew (the clock tree
-# path arc of the pin), read here straight from the view of a corner.
-proc view_latency {pin_name corner slew} {
-    set path [file join $::part_views shp_part_$::cell_corner($corner).lib]
-    require_file $path "partition timing view"
-    set handle [open $path]
-    set whole [read $handle]
-    close $handle
-    set start [string first "pin(\"$pin_name\")" $whole]
-    if {$start < 0} {
-        error "$path has no pin $pin_name"
-    }
-    set text [string range $whole $start end]
-    if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} \
-              $text -> template values]} {
-        error "$path has no clock tree path on $pin_name"
-    }
-    set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $template]
-    if {![regexp $pattern $whole -> index]} {
-        error "$path has no template $template"
-    }
-    set slews [split [string map {" " ""} $index] ,]
-    set delays [split [string map {" " ""} $values] ,]
-    set last [expr {[llength $slews] - 2}]
-    for {set k 0} {$k < $last && $slew > [lindex $slews $k+1]} {incr k} {}
-    lassign [lrange $slews $k $k+1] x0 x1
-    lassign [lrange $delays $k $k+1] y0 y1
-    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
-}
-
-# ==================================================================
 # Trunk, forks and taps of one clock
 # ==================================================================
 # The clock runs from its west pin along the north band to the middle
@@ -200,6 +166,7 @@ proc build_clock {clock_name port_name pin_name row_y} {
         set iterm [$part findITerm $pin_name]
         $iterm disconnect
         $iterm connect [cell_output $leaf]
+        mark_group $leaf $clock_name partition [$part getName]
     }
 
     # Taps: a north one beside each leaf buffer, on the same net, and a
@@ -257,7 +224,6 @@ proc build_clock {clock_name port_name pin_name row_y} {
     # buffer in the north band, and the fork's last buffer in the south.
     # Pads in front of a leaf or a tap then move its group alone.
     set tap_nets {}
-    set tap_cells {}
     foreach tap $taps {
         lassign $tap band part x leaf
         if {![dict exists $groups "$band $part"]} {
@@ -276,7 +242,7 @@ proc build_clock {clock_name port_name pin_name row_y} {
             $iterm connect [cell_output $tap_cell]
         }
         lappend tap_nets [[cell_output $tap_cell] getName]
-        lappend tap_cells $band $part $tap_cell
+        mark_group $tap_cell $clock_name $band $part
         puts [format "%s tap %-5s %-8s %5d sinks" $clock_name $band $part \
                   [llength [dict get $groups "$band $part"]]]
     }
@@ -291,11 +257,9 @@ proc build_clock {clock_name port_name pin_name row_y} {
         [$tap_cell findITerm A] connect [[$nearest findITerm A] getNet]
         $iterm disconnect
         $iterm connect [cell_output $tap_cell]
-        lappend tap_cells sram $name $tap_cell
+        mark_group $tap_cell $clock_name sram $name
         puts [format "%s tap sram  %s" $clock_name $name]
     }
-    set ::clock_taps($clock_name) $tap_cells
-    set ::clock_leaves($clock_name) $leaves
     return $tap_nets
 }
 
@@ -340,142 +304,15 @@ puts "clock rule: $clock_rule on $ruled nets"
 # Balance
 # ==================================================================
 # Every group of sinks should see the clock when the registers behind
-# the partition pins do: a partition pin counts with its view's latency
-# and a tap with the mean arrival of its sinks. The earlier groups get
-# pads of small buffers in front of their leaf or tap buffer, a few
-# rounds, until each is within the tolerance of the latest.
-#
-# The counter memory is clocked earlier by a lead. Its inputs need
-# 1.1 ns of hold at the slow corner, and hold repair pads them at the
-# memory's pins, which also delays the counter's increment into it,
-# the top's longest path. The lead cuts that padding and gives the
-# memory's read path as much more time.
-set pad_tolerance 0.04
-set sram_clock_lead 0.5
+# the partition pins do. The earlier groups get pads of small buffers
+# in front of their leaf or tap buffer, a few rounds, until each is
+# within the tolerance of the latest. The detailed route stage tunes
+# them again on the extracted wires.
 read_func_sdc_propagated
-
-proc group_arrivals {clock_name pin_name} {
-    set arrivals {}
-    foreach {part leaf} $::clock_leaves($clock_name) {
-        set pin [get_pins [$part getName]/$pin_name]
-        set slew [get_property $pin slew_max_rise]
-        set arrival [get_property $pin arrival_max_rise]
-        lappend arrivals [list partition [$part getName] $leaf \
-                              [expr {$arrival + [view_latency $pin_name slow $slew]}]]
-    }
-    foreach {band part tap} $::clock_taps($clock_name) {
-        if {$band eq "sram"} {
-            set pin [get_pins $part/A_CLK]
-            lappend arrivals [list $band $part $tap [expr {[get_property $pin arrival_max_rise] + $::sram_clock_lead}]]
-            continue
-        }
-        set sum 0.0
-        set count 0
-        foreach pin [all_registers -clock_pins -clock [get_clocks $clock_name]] {
-            set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
-            if {$inst eq "NULL" || ![tap_reaches $tap $inst]} {
-                continue
-            }
-            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-            incr count
-        }
-        if {$count > 0} {
-            lappend arrivals [list $band $part $tap [expr {$sum / $count}]]
-        }
-    }
-    return $arrivals
-}
-
-# Whether a tap's tree reaches an instance, walked back from its clock
-# pin through the tree builder's buffers.
-proc tap_reaches {tap inst} {
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL"} {
-        set iterm [$inst findITerm A_CLK]
-    }
-    if {$iterm eq "NULL"} {
-        return 0
-    }
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver [$other getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return 0
-        }
-        if {$driver eq $tap} {
-            return 1
-        }
-        if {[$driver findITerm A] eq "NULL"} {
-            return 0
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return 0
-}
-
-proc add_pads {clock_name inst count} {
-    set input [$inst findITerm A]
-    lassign [pin_location $input] x y
-    for {set k 0} {$k < $count} {incr k} {
-        set index [incr ::pad_count]
-        set pad [insert_buffer -load_pins [list [get_pins [$inst getName]/A]] -buffer_cell $::pad_master \
-                     -location [list [um $x] [um $y]] \
-                     -buffer_name ${clock_name}_pad_$index -net_name ${clock_name}_pad_${index}_out]
-    }
-}
-
-# A pad's delay is taken from the last round's gain, so a round rarely
-# overshoots the latest group.
 set pad_count 0
 foreach {clock_name pin_name} {clk_core clk_core clk_ring clk_ring} {
-    set pad_delay 0.12
-    set before {}
-    for {set round 1} {$round <= 8} {incr round} {
-        estimate_parasitics -placement
-        set arrivals [group_arrivals $clock_name $pin_name]
-        set latest [tcl::mathfunc::max {*}[lmap item $arrivals {lindex $item 3}]]
-        set earliest [tcl::mathfunc::min {*}[lmap item $arrivals {lindex $item 3}]]
-        set gain 0.0
-        set added 0
-        foreach item $arrivals {
-            lassign $item band part inst arrival
-            if {[dict exists $before "$band $part"]} {
-                lassign [dict get $before "$band $part"] was count
-                set gain [expr {$gain + $arrival - $was}]
-                incr added $count
-            }
-        }
-        if {$added > 0 && $gain > 0} {
-            set pad_delay [expr {$gain / $added}]
-        }
-        puts [format "%s balance, round %d: groups from %.3f to %.3f ns, pad %.3f ns" \
-                  $clock_name $round $earliest $latest $pad_delay]
-        if {$latest - $earliest <= $pad_tolerance} {
-            break
-        }
-        set before [dict create]
-        foreach item $arrivals {
-            lassign $item band part inst arrival
-            set count [expr {int(($latest - $arrival) / $pad_delay + 0.25)}]
-            if {$count > 0} {
-                add_pads $clock_name $inst $count
-                dict set before "$band $part" [list $arrival $count]
-            }
-        }
-        if {[dict size $before] == 0} {
-            break
-        }
-        detailed_placement
-    }
-    foreach item [group_arrivals $clock_name $pin_name] {
-        lassign $item band part inst arrival
-        puts [format "%s %-9s %-8s %.3f ns" $clock_name $band $part $arrival]
-    }
+    incr pad_count [balance_clock $clock_name $pin_name 8 {estimate_parasitics -placement}]
+    report_groups $clock_name $pin_name
 }
 puts "clock pads: $pad_count $pad_master"
 
@@ -568,14 +405,7 @@ set report [report_file 7_cts.rpt]
 report_clock_slacks
 report_clock_sinks
 foreach {clock_name pin_name} {clk_core clk_core clk_ring clk_ring} {
-    foreach item [group_arrivals $clock_name $pin_name] {
-        lassign $item band part inst arrival
-        puts [format "%s %-9s %-8s %.3f ns" $clock_name $band $part $arrival]
-    }
-    foreach {part leaf} $clock_leaves($clock_name) {
-        puts [format "%s pin %s/%s arrival %.3f ns" $clock_name [$part getName] $pin_name \
-                  [get_property [get_pins [$part getName]/$pin_name] arrival_max_rise]]
-    }
+    report_groups $clock_name $pin_name
 }
 report_cell_counts
 report_utilization cts

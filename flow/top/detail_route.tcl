@@ -1,62 +1,112 @@
 # ------------------------------------------------------------------
-# detail_route.tcl  Top fill and detailed route
+# detail_route.tcl  Top fill, detailed route and clock balance
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. common procs.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 start_level top
 read_views_at {slow fast}
 load_stage 8_grt
 read_func_sdc_propagated
 read_wire_rc
+set clock_min_layer Metal4
+set clock_max_layer $top_max_layer
 set clock_layers [list Metal4 Metal5 $top_max_layer]
 set_routing_layers -signal $top_min_layer-$top_max_layer \
-    -clock [lindex $clock_layers 0]-[lindex $clock_layers end]
+    -clock $clock_min_layer-$clock_max_layer
+set extraction_rules $platform_dir/rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+set violations_file [report_file drc.rpt]
 
 # ==================================================================
-# Fill
+# Fill and detailed route
 # ==================================================================
 # Filler cells only, and before the wires: the kit's decap cells break
-# a Metal1 rule.
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# ==================================================================
-# Detailed route
-# ==================================================================
-set violations_file [report_file drc.rpt]
-file delete -force $violations_file
-detailed_route -output_drc $violations_file -verbose 1
-
-# A clock net above the leaves that the router leaves narrow or off its
-# layers away from its pins is routed again, a few times at most.
-for {set round 1} {$round <= $clock_reroutes} {incr round} {
-    set misses [clock_rule_misses $clock_layers $pin_access_reach]
-    puts "clock rule, round $round: [llength $misses] nets narrow or off their layers"
-    if {[llength $misses] == 0} {
-        break
-    }
-    foreach net $misses {
-        odb::dbWire_destroy [$net getWire]
-    }
-    detailed_route -output_drc $violations_file -verbose 0 -or_seed $round
-}
-set misses [clock_rule_misses $clock_layers $pin_access_reach]
-puts "clock rule: [llength $misses] nets left narrow or off their layers"
-
-# Nets that still break the antenna ratio on their detailed routes get
-# diodes in room made by taking the fill out, and are routed again.
-for {set round 1} {$round <= 2} {incr round} {
-    set antenna_nets [check_antennas]
-    puts "antennas, round $round: $antenna_nets nets over the ratio"
-    if {$antenna_nets == 0} {
-        break
-    }
-    remove_fillers
-    repair_antennas $antenna_cell -ratio_margin $antenna_margin
-    filler_placement $fill_cells
+# a Metal1 rule. A clock net above the leaves that the router leaves
+# narrow or off its layers away from its pins is routed again, and so
+# is a net that still breaks the antenna ratio, with a diode in room
+# made by taking the fill out.
+proc route_top {} {
+    filler_placement $::fill_cells
     global_connect
-    detailed_route -output_drc $violations_file -verbose 0
+    check_placement -verbose
+    file delete -force $::violations_file
+    detailed_route -output_drc $::violations_file -verbose 1
+
+    for {set round 1} {$round <= $::clock_reroutes} {incr round} {
+        set misses [clock_rule_misses $::clock_layers $::pin_access_reach]
+        puts "clock rule, round $round: [llength $misses] nets narrow or off their layers"
+        if {[llength $misses] == 0} {
+            break
+        }
+        foreach net $misses {
+            odb::dbWire_destroy [$net getWire]
+        }
+        detailed_route -output_drc $::violations_file -verbose 0 -or_seed $round
+    }
+    set misses [clock_rule_misses $::clock_layers $::pin_access_reach]
+    puts "clock rule: [llength $misses] nets left narrow or off their layers"
+
+    for {set round 1} {$round <= 2} {incr round} {
+        set antenna_nets [check_antennas]
+        puts "antennas, round $round: $antenna_nets nets over the ratio"
+        if {$antenna_nets == 0} {
+            break
+        }
+        remove_fillers
+        repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
+        filler_placement $::fill_cells
+        global_connect
+        detailed_route -output_drc $::violations_file -verbose 0
+    }
+}
+
+proc extract_routes {} {
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef [stage_file 9_route.spef]
+    read_spef [stage_file 9_route.spef]
+}
+
+route_top
+
+# ==================================================================
+# Clock balance on the routes
+# ==================================================================
+# Routing adds more to the tree builder's leaves than to the trunks:
+# the taps of the north band came out 0.1 to 0.2 ns later against the
+# partition pins than at global route. The groups are padded again on
+# the extracted wires, and the design is routed afresh with the pads,
+# the trunks kept to their layers as at global route.
+set hook [setting_from_env ROUTE_HOOK ""]
+for {set round 1} {$round <= 2} {incr round} {
+    extract_routes
+    remove_fillers
+    set pads 0
+    foreach {clock_name pin_name} {clk_core clk_core clk_ring clk_ring} {
+        incr pads [balance_clock $clock_name $pin_name 1 {} 0.11]
+    }
+    puts "clock balance on the routes, round $round: $pads pads"
+    if {$pads == 0} {
+        filler_placement $fill_cells
+        global_connect
+        break
+    }
+    foreach net [[block] getNets] {
+        if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set clock_trunk_nets [clock_trunk_net_names]
+    if {$hook ne ""} {
+        require_file $hook "routing hook"
+        source $hook
+    }
+    global_route -allow_congestion
+    route_top
+}
+foreach {clock_name pin_name} {clk_core clk_core clk_ring clk_ring} {
+    report_groups $clock_name $pin_name
 }
 set violations [count_violations $violations_file]
 save_stage 9_route
@@ -64,10 +114,9 @@ save_stage 9_route
 # ==================================================================
 # Reports
 # ==================================================================
-# The ECO stage repairs on these wires, extracted, and writes the final
-# layout.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The repair stage works on these wires, extracted, and writes the
+# final layout.
+extract_routes
 set report [report_file 9_route.rpt]
 report_clock_slacks
 report_clock_sinks

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] .. common procs.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 start_level top
 read_views_at {slow fast}
 load_stage 7_cts
@@ -85,19 +86,7 @@ foreach {layer adjustment} $top_route_adjustments {
 
 # Every clock net above the leaves, those into the partition pins
 # included, is kept on the clock layers by the make include's hook.
-set clock_trunk_nets {}
-foreach {net leaf} [clock_net_levels] {
-    set reaches_register 0
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && ([is_flop_master $master] || [$master getName] in $sram_masters)} {
-            set reaches_register 1
-        }
-    }
-    if {!$reaches_register} {
-        lappend clock_trunk_nets [$net getName]
-    }
-}
+set clock_trunk_nets [clock_trunk_net_names]
 set hook [setting_from_env ROUTE_HOOK ""]
 if {$hook ne ""} {
     require_file $hook "routing hook"

@@ -21,7 +21,7 @@ define_process_corner -ext_model_index 0 X
 # counter memory's input paths up to 0.4 ns faster and the reset
 # trees' slews far lower than the extracted routes do. The fill comes
 # out to leave room and goes back after.
-extract_parasitics -ext_model_file $extraction_rules
+read_spef [stage_file 9_route.spef]
 puts "before repair:"
 report_clock_slacks
 report_worst_slack -min

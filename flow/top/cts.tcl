@@ -13,6 +13,55 @@ read_wire_rc
 set_routing_layers -signal $top_min_layer-$top_max_layer \
     -clock Metal4-$top_max_layer
 
+# ==================================================================
+# Tie cells
+# ==================================================================
+# Placement's repair can string a tie cell's net through buffers to
+# loads across the strip. Such a net is constant, so no timing repair
+# sees its slew, which sign-off measured at 2.2 ns on 1.4 mm behind a
+# small buffer. Its buffers come out, and every load of every tie cell
+# gets a tie of its own.
+set tie_cells {sg13g2_tiehi sg13g2_tielo}
+set ::dead_nets {}
+set strung 0
+set ties [concat {*}[lmap master $tie_cells {insts_of_master $master}]]
+foreach inst $ties {
+    set master [[$inst getMaster] getName]
+    set output [lindex [lmap iterm [$inst getITerms] {
+        expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set net [$output getNet]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [tree_cell_output [$iterm getInst]] ne ""} {
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        continue
+    }
+    incr strung
+    foreach {iterm parity} [port_sinks $net] {
+        $iterm disconnect
+        if {$parity} {
+            set other [lindex $tie_cells [expr {1 - [lsearch $tie_cells $master]}]]
+            set opposite [odb::dbInst_create [block] [[ord::get_db] findMaster $other] [$inst getName]_opposite_[incr strung]]
+            set opposite_net [odb::dbNet_create [block] [$opposite getName]_out]
+            [lindex [lmap o [$opposite getITerms] {expr {[$o getSigType] eq "SIGNAL" ? $o : [continue]}}] 0] connect $opposite_net
+            $iterm connect $opposite_net
+            $opposite setLocation {*}[pin_location $iterm]
+            $opposite setPlacementStatus PLACED
+        } else {
+            $iterm connect $net
+        }
+    }
+}
+foreach dead $::dead_nets {
+    odb::dbNet_destroy $dead
+}
+set ::dead_nets {}
+repair_tie_fanout
+puts "tie cells: $strung buffered nets taken apart, a tie for every load"
+
 # The trunks run on Metal4 to TopMetal1 at twice the minimum width, far
 # from the platform's estimate for clock wires, which the tree builder
 # and the balance below would otherwise take for every clock net.

@@ -3,6 +3,8 @@
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. common procs.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 start_level top
 read_views_at {slow fast}
 load_stage 9_route
@@ -18,33 +20,46 @@ define_process_corner -ext_model_index 0 X
 # Repair on extracted wires
 # ==================================================================
 # Repair before routing works on estimated wires, which read the
-# counter memory's input paths up to 0.4 ns faster and the reset
-# trees' slews far lower than the extracted routes do. The fill comes
-# out to leave room and goes back after.
+# counter memory's input paths up to 0.4 ns faster than the extracted
+# routes do. Sign-off read setup up to 0.12 ns below this extraction,
+# so the repair runs below a floor of 0.15 ns, on any hold miss and on
+# any slew, load or fanout over its limit. It routes the design again,
+# which moves the clock groups apart by up to 0.2 ns, so a clean route
+# is kept as it is. The fill comes out to leave room and goes back
+# after.
+set setup_floor 0.15
 read_spef [stage_file 9_route.spef]
-puts "before repair:"
+set worst_setup [worst_slack -max]
+set worst_hold [worst_slack -min]
+set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                            + [sta::max_fanout_violation_count]}]
+puts [format "before repair: setup %.3f ns, hold %.3f ns, %d pins over a limit" \
+          $worst_setup $worst_hold $limit_misses]
 report_clock_slacks
-report_worst_slack -min
 
 set violations_file [report_file drc.rpt]
-remove_fillers
-set hook [setting_from_env REPAIR_HOOK ""]
-if {$hook ne ""} {
-    require_file $hook "repair hook"
-    source $hook
+if {$worst_setup < $setup_floor || $worst_hold < 0 || $limit_misses > 0} {
+    remove_fillers
+    set hook [setting_from_env REPAIR_HOOK ""]
+    if {$hook ne ""} {
+        require_file $hook "repair hook"
+        source $hook
+    } else {
+        global_route -start_incremental
+        repair_design
+        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -hold -hold_margin $hold_margin
+        detailed_placement
+        global_route -end_incremental
+        file delete -force $violations_file
+        detailed_route -output_drc $violations_file -verbose 0
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
 } else {
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
-    detailed_placement
-    global_route -end_incremental
-    file delete -force $violations_file
-    detailed_route -output_drc $violations_file -verbose 0
+    puts "repair: none needed"
 }
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
 set violations [count_violations $violations_file]
 
 # ==================================================================
@@ -74,6 +89,9 @@ read_spef [stage_file final.spef]
 set report [report_file final.rpt]
 report_clock_slacks
 report_clock_sinks
+foreach {clock_name pin_name} {clk_core clk_core clk_ring clk_ring} {
+    report_groups $clock_name $pin_name
+}
 report_cell_counts
 report_tns
 report_worst_slack -max

@@ -6,13 +6,13 @@
 # Settings
 # ==================================================================
 # The counter memory is clocked earlier by a lead. Its inputs need
-# 1.1 ns of hold at the slow corner, and hold repair pads them at the
-# memory's pins, which also delays the counter's increment into it,
-# the top's longest path. The lead cuts that padding and gives the
-# memory's read path as much more time.
+# 1.1 ns of hold at the slow corner, and the lead cuts the padding that
+# this takes. It is taken from the counter's increment into the memory
+# and given to the memory's read path, which had 0.88 ns to spare at
+# a lead of 0.5 ns where the increment had 0.08 ns.
 set pad_master      sg13g2_buf_1
 set pad_tolerance   0.04
-set sram_clock_lead 0.5
+set sram_clock_lead 0.25
 
 # ==================================================================
 # Groups

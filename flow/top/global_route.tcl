@@ -105,6 +105,16 @@ estimate_parasitics -global_routing
 report_clock_slacks
 global_route -start_incremental
 repair_design
+
+# Case analysis holds scan_en and scan_mode in both modes, so the timer
+# gives their trees no slew and repair passes them by, while sign-off
+# measured up to 1.3 ns on them. Their trees are repaired with the case
+# analysis lifted, and the constraints are then read again.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+read_func_sdc_propagated
+add_sram_hold_margin $sram_hold_margin
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

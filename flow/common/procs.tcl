@@ -106,6 +106,7 @@ proc read_views_at {corners} {
 
 proc read_wire_rc {} {
     source $::platform_dir/setRC.tcl
+    use_lef_cut_resistance
 }
 
 # A constraint that matches nothing stops the flow, since it would
@@ -194,6 +195,37 @@ proc load_stage {name} {
     set path [stage_file $name.odb]
     require_file $path "stage database"
     read_db $path
+    use_lef_cut_resistance
+}
+
+# The database came up with a tenth of each cut layer's resistance in the
+# technology LEF (2 ohms for Via1 against 20), so extraction missed most
+# of the via stacks' resistance and read via-heavy clock nets up to
+# 0.15 ns fast. Every cut layer takes the LEF's value, in extraction and
+# in the wire estimates.
+proc use_lef_cut_resistance {} {
+    set lef [lindex [lef_files] 0]
+    set handle [open $lef]
+    set text [read $handle]
+    close $handle
+    set layer ""
+    set type ""
+    set count 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set type ""
+        } elseif {[regexp {^\s*TYPE\s+(\S+)\s*;} $line -> kind]} {
+            set type $kind
+        } elseif {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "no cut layer resistance found in $lef"
+    }
 }
 
 proc save_stage {name} {

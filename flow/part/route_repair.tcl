@@ -1,0 +1,77 @@
+# ------------------------------------------------------------------
+# route_repair.tcl  Partition hold repair on extracted routes
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. common procs.tcl]
+start_level part
+read_views_at {slow fast}
+load_stage final
+read_func_sdc_propagated
+read_wire_rc
+set_routing_layers -signal $part_min_layer-$part_max_layer \
+    -clock $part_clock_min_layer-$part_clock_max_layer
+set extraction_rules $platform_dir/rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+
+# ==================================================================
+# Repair on extracted wires
+# ==================================================================
+# Gated clock nets climb to Metal5 and back through many vias, and
+# their routed delay reaches 0.25 ns where the estimate gave 0.1 ns.
+# Scan links behind them missed hold at the fast corner by up to
+# 0.04 ns after routing, so timing is repaired on the extracted routes.
+extract_parasitics -ext_model_file $extraction_rules
+puts "before repair:"
+report_worst_slack -max
+report_worst_slack -min
+
+set violations_file [report_file drc.rpt]
+remove_fillers
+set hook [setting_from_env REPAIR_HOOK ""]
+if {$hook ne ""} {
+    require_file $hook "repair hook"
+    source $hook
+} else {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    file delete -force $violations_file
+    detailed_route -output_drc $violations_file -verbose 0
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+set violations [count_violations $violations_file]
+set misses [clock_rule_misses [list $part_clock_min_layer $part_clock_max_layer] $pin_access_reach]
+puts "clock rule: [llength $misses] nets narrow or off their layers"
+
+# ==================================================================
+# Final layout
+# ==================================================================
+save_stage 10_repair
+save_stage final
+write_def [stage_file final.def]
+write_verilog [stage_file final.v]
+
+# ==================================================================
+# Reports
+# ==================================================================
+extract_parasitics -ext_model_file $extraction_rules
+write_spef [stage_file final.spef]
+read_spef [stage_file final.spef]
+set report [report_file final.rpt]
+report_clock_slacks
+report_cell_counts
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+puts "antennas: [check_antennas] nets over the ratio"
+puts "router violations: $violations"
+report_clock_latency -digits 3 > $report
+report_clock_skew -digits 3 >> $report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $report
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

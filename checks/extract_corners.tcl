@@ -12,6 +12,7 @@ foreach lef [lef_files] {
     read_lef $lef
 }
 read_db [routed_database]
+use_lef_cut_resistance
 
 # ==================================================================
 # Extraction

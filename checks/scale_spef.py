@@ -8,18 +8,19 @@ import pathlib
 import sys
 
 # The slow corner takes maximum and the fast corner minimum RC. The kit
-# gives one nominal rule set, so both are taken 11 % from it, the spread
-# that sign-off assumes for this kit's corners.
+# gives one nominal rule set, so the capacitance is taken 12 % from it,
+# the spread that sign-off assumes for this kit's corners. Resistance
+# stays nominal, as sign-off keeps it.
 CORNER_SCALE = {
-    "slow": 1.11,
+    "slow": 1.12,
     "typ": 1.00,
-    "fast": 0.89,
+    "fast": 0.88,
 }
 
 
 def scale_line(line, section, factor):
     fields = line.split()
-    if section in ("*CAP", "*RES") and len(fields) in (3, 4) and not line.startswith("*"):
+    if section == "*CAP" and len(fields) in (3, 4) and not line.startswith("*"):
         fields[-1] = "%.6g" % (float(fields[-1]) * factor)
         return " ".join(fields) + "\n"
     if line.startswith("*D_NET") and len(fields) == 3:

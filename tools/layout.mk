@@ -50,7 +50,7 @@ endef
         part-cts part-global-route part-detail-route part-route part-gds part-picture part-abstract \
         part-check part-layout \
         top-floorplan top-pdn top-scan top-global-place top-stitch top-place \
-        top-cts top-global-route top-detail-route top-route top-gds top-picture top-check top-layout \
+        top-cts top-global-route top-detail-route top-route top-gds top-picture top-abstract top-check top-layout \
         ci-layout
 
 # --------------------------------------------------------------------------
@@ -189,13 +189,21 @@ top-picture: top-route
 	@LEVEL=top LAYOUT_DIR=$(TOP_DIR) PICTURE_DEF=$(TOP_DIR)/final.def $(VIEW_RUN) flow/common/picture.tcl \
 	    > $(TOP_DIR)/logs/picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
 
+# Each corner's view of the routed top comes from a session of its own.
+top-abstract: top-route
+	@for corner in slow typ fast; do \
+	    echo "top abstract: $$corner"; \
+	    CORNER=$$corner LAYOUT_DIR=$(TOP_DIR) $(LAYOUT_RUN) flow/top/abstract.tcl > $(TOP_DIR)/logs/abstract_$$corner.log 2>&1 \
+	        || { tail -20 $(TOP_DIR)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
 top-check: top-place
 	@LEVEL=top LAYOUT_DIR=$(TOP_DIR) $(VIEW_RUN) checks/sram_supply.tcl > $(TOP_DIR)/logs/sram_supply.log 2>&1; \
 	    status=$$?; grep -v "^\[INFO ODB" $(TOP_DIR)/logs/sram_supply.log | tail -8; test $$status -eq 0
 	@LEVEL=top LAYOUT_DIR=$(TOP_DIR) CHECK_STAGE=placed $(VIEW_RUN) checks/floorplan_check.tcl > $(TOP_DIR)/logs/check_placed.log 2>&1; \
 	    status=$$?; grep "FAIL\|checked\|chain\|floorplan_check" $(TOP_DIR)/logs/check_placed.log; test $$status -eq 0
 
-top-layout: top-route top-gds top-picture top-check
+top-layout: top-route top-gds top-picture top-abstract top-check
 
 # --------------------------------------------------------------------------
 # Landing checks

@@ -24,6 +24,7 @@ help:
 	@echo "make signoff   every level from RTL to GDS, then the sign-off command"
 	@echo "make grade     graded views of the kit into build/grade"
 	@echo "make synth     synthesis of both levels"
+	@echo "make handoff   GDS, LEF, Liberty, netlists, SPEF and SDC of the routed top"
 
 # --------------------------------------------------------------------------
 # Lock
@@ -84,6 +85,26 @@ signoff: signoff-layout
 	    tail -15 build/signoff-logs/$$target.log; \
 	done; \
 	exit $$status
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+HANDOFF_DIR ?= build/handoff
+
+.PHONY: handoff
+
+handoff: part-layout top-layout checks-extract
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/spef
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/shp_top.gds
+	cp $(TOP_DIR)/shp_top.lef $(TOP_DIR)/shp_top_*.lib $(HANDOFF_DIR)/
+	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/shp_top.v
+	cp $(PART_DIR)/final.v $(HANDOFF_DIR)/shp_part.v
+	for level in top part; do for corner in slow typ fast; do \
+	    cp $(CHECK_DIR)/$$level/$$corner.spef $(HANDOFF_DIR)/spef/shp_$${level}_$$corner.spef || exit 1; \
+	done; done
+	cp constraints/shp_top.func.sdc constraints/shp_top.shift.sdc $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR) $(HANDOFF_DIR)/spef
 
 clean:
 	rm -rf build/*

@@ -5,14 +5,8 @@
 # ==================================================================
 # Settings
 # ==================================================================
-# The counter memory is clocked earlier by a lead. Its inputs need
-# 1.1 ns of hold at the slow corner, and the lead cuts the padding that
-# this takes. It is taken from the counter's increment into the memory
-# and given to the memory's read path, which had 0.88 ns to spare at
-# a lead of 0.5 ns where the increment had 0.08 ns.
-set pad_master      sg13g2_buf_1
-set pad_tolerance   0.04
-set sram_clock_lead 0.25
+set pad_master    sg13g2_buf_1
+set pad_tolerance 0.04
 
 # ==================================================================
 # Groups
@@ -102,8 +96,8 @@ proc tap_reaches {tap iterm} {
 }
 
 # Late arrival of each group at the slow corner: a partition pin with
-# its view's latency, a tap as the mean over its sinks, an SRAM pin
-# with the lead. Returns {band part inst arrival} items.
+# its view's latency, a tap as the mean over its sinks. Returns
+# {band part inst arrival} items.
 proc group_arrivals {clock_name pin_name} {
     set arrivals {}
     set sinks {}
@@ -133,11 +127,7 @@ proc group_arrivals {clock_name pin_name} {
         if {$count == 0} {
             continue
         }
-        set mean [expr {$sum / $count}]
-        if {$band eq "sram"} {
-            set mean [expr {$mean + $::sram_clock_lead}]
-        }
-        lappend arrivals [list $band $part $inst $mean]
+        lappend arrivals [list $band $part $inst [expr {$sum / $count}]]
     }
     return $arrivals
 }

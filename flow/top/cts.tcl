@@ -244,8 +244,10 @@ proc build_clock {clock_name port_name pin_name row_y} {
         }
     }
 
-    # Sinks go to the nearest tap of their band, and an SRAM clock pin
-    # to a tap of its own, beside the north one
+    # Sinks go to the nearest tap of their band. The counter memory at
+    # the middle of the north edge gets a tap of its own on the trunk's
+    # end beside it, so that its clock pin is balanced by pads like the
+    # other groups and no fork net runs out to it.
     set groups [dict create]
     set memories {}
     foreach iterm $sinks y $ys {
@@ -297,13 +299,11 @@ proc build_clock {clock_name port_name pin_name row_y} {
     }
     foreach iterm $memories {
         set x [iterm_x $iterm]
-        set nearest [lindex [lsort -real -index 1 [lmap {part leaf} $leaves {
-            list $leaf [expr {abs([iterm_x [$part findITerm $pin_name]] - $x)}]}]] 0 0]
         set name [[$iterm getInst] getName]
         regsub -all {[^A-Za-z0-9_]} ${clock_name}_tap_$name _ tap_name
         set pin_y [um [[$iterm getBBox] yMin]]
         set tap_cell [clock_cell $::leaf_master $tap_name $x [expr {$pin_y - $::part_macro_halo - $::row_height}]]
-        [$tap_cell findITerm A] connect [[$nearest findITerm A] getNet]
+        [$tap_cell findITerm A] connect [cell_output $root]
         $iterm disconnect
         $iterm connect [cell_output $tap_cell]
         mark_group $tap_cell $clock_name sram $name
@@ -311,6 +311,21 @@ proc build_clock {clock_name port_name pin_name row_y} {
     }
     return $tap_nets
 }
+
+# The PTP clock reaches only the time-of-day capture at the west end.
+# It gets an entry buffer at its pin like the others, and the tree
+# builder builds the rest.
+set ptp_net [port_net clk_ptp]
+set ptp_box [[lindex [[[block] findBTerm clk_ptp] getBPins] 0] getBBox]
+set ptp_entry [clock_cell $trunk_master clk_ptp_entry [expr {[um [$ptp_box xMax]] + 2.0}] \
+                   [um [expr {([$ptp_box yMin] + [$ptp_box yMax]) / 2}]]]
+set ptp_sinks [lmap iterm [$ptp_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+foreach iterm $ptp_sinks {
+    $iterm disconnect
+    $iterm connect [cell_output $ptp_entry]
+}
+[$ptp_entry findITerm A] connect $ptp_net
+$ptp_net setSigType CLOCK
 
 set core_taps [build_clock clk_core clk_core clk_core $north_floor]
 set ring_taps [build_clock clk_ring clk_ring clk_ring [expr {$north_floor + 8 * $row_height}]]
@@ -326,11 +341,9 @@ foreach inst $clock_cells {
 # ==================================================================
 # Leaves below the taps
 # ==================================================================
-# The PTP clock reaches only the time-of-day capture at the west end,
-# and the tree builder takes it from its port.
 set leaf_skew 0.08
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [concat $core_taps $ring_taps [[port_net clk_ptp] getName]] \
+clock_tree_synthesis -clk_nets [concat $core_taps $ring_taps [[cell_output $ptp_entry] getName]] \
     -sink_clustering_size $clock_leaf_size -max_skew $leaf_skew \
     -max_sink_slew $clock_sink_slew -apply_ndr none
 
@@ -398,7 +411,7 @@ foreach master $sram_masters {
         lappend memory_pins {*}[get_pins -quiet [$inst getName]/A_*]
     }
 }
-for {set round 1} {$round <= 6 && [llength $memory_pins] > 0} {incr round} {
+for {set round 1} {$round <= 10 && [llength $memory_pins] > 0} {incr round} {
     estimate_parasitics -placement
     set padded [dict create]
     foreach path [find_timing_paths -path_delay min -to $memory_pins -group_path_count 1000 \

@@ -36,17 +36,21 @@ foreach net_name {VDD VSS} {
     if {[llength $straps] == 0} {
         error "$net_name has no TopMetal2 strap"
     }
-    set points {}
+    set rows {}
+    set total 0
     foreach strap [lsort -real -index 2 $straps] {
         lassign $strap xl xh y
         set count [expr {int(($xh - $xl) / $feed_pitch)}]
         set start [expr {$xl + (($xh - $xl) - $count * $feed_pitch) / 2}]
+        set points {}
         for {set k 0} {$k <= $count} {incr k} {
             lappend points [format {["TopMetal2", %.2f, %.2f]} [expr {$start + $k * $feed_pitch}] $y]
         }
+        lappend rows "    [join $points {, }],"
+        incr total [llength $points]
     }
-    puts "power sources: $net_name, [llength $straps] straps, [llength $points] points every $feed_pitch um"
-    lappend lines "sources.$net_name = \[[join $points {, }]\]"
+    puts "power sources: $net_name, [llength $straps] straps, $total points every $feed_pitch um"
+    lappend lines "sources.$net_name = \[" {*}$rows "\]"
 }
 set path [report_file power_sources.toml]
 set handle [open $path w]

@@ -62,6 +62,95 @@ set ::dead_nets {}
 repair_tie_fanout
 puts "tie cells: $strung buffered nets taken apart, a tie for every load"
 
+# ==================================================================
+# Kept lines across the strip
+# ==================================================================
+# The reset lines run along each band and are kept from repair. A load
+# in the other band then hangs on a branch across a partition, which
+# sign-off read at 1.25 ns of slew. Such a load moves to the nearest
+# kept net of its own band that carries the same signal, found back
+# through buffers to the net they share.
+proc buffered_root {net} {
+    for {set depth 0} {$depth < 50} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [$driver findITerm X] eq "NULL" || [tree_cell_output $driver] eq ""} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
+proc band_of {iterm} {
+    set y [lindex [pin_location $iterm] 1]
+    if {$y < [$::part_box yMin]} {
+        return south
+    } elseif {$y > [$::part_box yMax]} {
+        return north
+    }
+    return middle
+}
+
+set part_box [[[block] findInst u_part0] getBBox]
+set kept_nets [dict create]
+foreach net [[block] getNets] {
+    if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [tree_cell_output [$iterm getInst]] ne ""} {
+            dict lappend kept_nets [[buffered_root $net] getName] [list $net [band_of $iterm] [iterm_x $iterm]]
+        }
+    }
+}
+set moved 0
+dict for {root entries} $kept_nets {
+    foreach entry $entries {
+        lassign $entry net band
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set own [band_of $iterm]
+            if {$own eq $band || $own eq "middle" || $band eq "middle"} {
+                continue
+            }
+            set best ""
+            foreach other $entries {
+                lassign $other other_net other_band other_x
+                if {$other_band ne $own} {
+                    continue
+                }
+                set distance [expr {abs($other_x - [iterm_x $iterm])}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $other_net
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                continue
+            }
+            set kept [list [$inst isDoNotTouch] [$best isDoNotTouch]]
+            $inst setDoNotTouch 0
+            $net setDoNotTouch 0
+            $best setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $best
+            $net setDoNotTouch 1
+            $best setDoNotTouch [lindex $kept 1]
+            $inst setDoNotTouch [lindex $kept 0]
+            incr moved
+        }
+    }
+}
+puts "kept lines: $moved loads moved to a line of their own band"
+
 # The trunks run on Metal4 to TopMetal1 at twice the minimum width, far
 # from the platform's estimate for clock wires, which the tree builder
 # and the balance below would otherwise take for every clock net.
@@ -400,18 +489,19 @@ repair_timing -setup -setup_margin $setup_margin
 set area_before [cell_area]
 
 # Hold into the counter memory is padded on the short branches, at the
-# first pin of each short path that has the setup slack for it. Repair
-# would pad at the memory's own pins, which the increment path shares,
-# and that path cannot give up the memory's 1.1 ns of hold.
+# first pin of each short path that has the setup slack for it, with
+# 0.4 ns kept for routing, which took 0.3 ns from a pin padded with less.
+# Repair would pad at the memory's own pins, which the increment path
+# shares, and that path cannot give up the memory's 1.1 ns of hold.
 set hold_cells {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_1 0.08}
-set setup_guard 0.2
+set setup_guard 0.4
 set memory_pins {}
 foreach master $sram_masters {
     foreach inst [insts_of_master $master] {
         lappend memory_pins {*}[get_pins -quiet [$inst getName]/A_*]
     }
 }
-for {set round 1} {$round <= 10 && [llength $memory_pins] > 0} {incr round} {
+for {set round 1} {$round <= 16 && [llength $memory_pins] > 0} {incr round} {
     estimate_parasitics -placement
     set padded [dict create]
     foreach path [find_timing_paths -path_delay min -to $memory_pins -group_path_count 1000 \

@@ -21,13 +21,15 @@ define_process_corner -ext_model_index 0 X
 # ==================================================================
 # Repair before routing works on estimated wires, which read the
 # counter memory's input paths up to 0.4 ns faster than the extracted
-# routes do. Sign-off read setup up to 0.12 ns below this extraction,
-# so the repair runs below a floor of 0.15 ns, on any hold miss and on
-# any slew, load or fanout over its limit. It routes the design again,
-# which moves the clock groups apart by up to 0.2 ns, so a clean route
-# is kept as it is. The fill comes out to leave room and goes back
-# after.
-set setup_floor 0.15
+# routes do. Sign-off, with 12% more wire capacitance at the slow
+# corner, read setup up to 0.18 ns below this extraction, so the repair
+# runs below a floor of 0.25 ns and aims at 0.2 ns, and it runs on any
+# hold miss and on any slew, load or fanout over its limit. It routes
+# the design again, which moves the clock groups apart by up to 0.2 ns,
+# so a route that needs none is kept as it is. The fill comes out to
+# leave room and goes back after.
+set setup_floor 0.25
+set repair_setup_margin 0.2
 read_spef [stage_file 9_route.spef]
 set worst_setup [worst_slack -max]
 set worst_hold [worst_slack -min]
@@ -47,7 +49,7 @@ if {$worst_setup < $setup_floor || $worst_hold < 0 || $limit_misses > 0} {
     } else {
         global_route -start_incremental
         repair_design
-        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -setup -setup_margin $repair_setup_margin
         repair_timing -hold -hold_margin $hold_margin
         detailed_placement
         global_route -end_incremental

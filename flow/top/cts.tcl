@@ -69,7 +69,7 @@ puts "tie cells: $strung buffered nets taken apart, a tie for every load"
 # in the other band then hangs on a branch across a partition, which
 # sign-off read at 1.25 ns of slew. Such a load moves to the nearest
 # kept net of its own band that carries the same signal, found back
-# through buffers to the net they share.
+# through buffers to the net they share, and not fed by the load.
 proc buffered_root {net} {
     for {set depth 0} {$depth < 50} {incr depth} {
         set driver ""
@@ -84,6 +84,26 @@ proc buffered_root {net} {
         set net [[$driver findITerm A] getNet]
     }
     return $net
+}
+
+# Whether a buffer feeds a net, through buffers only.
+proc feeds {inst net} {
+    for {set depth 0} {$depth < 50} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq $inst} {
+            return 1
+        }
+        if {$driver eq "" || [$driver findITerm X] eq "NULL" || [tree_cell_output $driver] eq ""} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
 }
 
 proc band_of {iterm} {
@@ -124,7 +144,7 @@ dict for {root entries} $kept_nets {
             set best ""
             foreach other $entries {
                 lassign $other other_net other_band other_x
-                if {$other_band ne $own} {
+                if {$other_band ne $own || [feeds $inst $other_net]} {
                     continue
                 }
                 set distance [expr {abs($other_x - [iterm_x $iterm])}]

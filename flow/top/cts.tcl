@@ -69,7 +69,9 @@ puts "tie cells: $strung buffered nets taken apart, a tie for every load"
 # in the other band then hangs on a branch across a partition, which
 # sign-off read at 1.25 ns of slew. Such a load moves to the nearest
 # kept net of its own band that carries the same signal, found back
-# through buffers to the net they share, and not fed by the load.
+# through buffers to the net they share, not fed by the load and below
+# the fanout limit of eight. The lines' own repeaters stay, since the head of the south line hangs on
+# the north band's driver by design.
 proc buffered_root {net} {
     for {set depth 0} {$depth < 50} {incr depth} {
         set driver ""
@@ -134,7 +136,8 @@ dict for {root entries} $kept_nets {
         lassign $entry net band
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+            if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]
+                || [[$inst getMaster] getName] eq $line_master} {
                 continue
             }
             set own [band_of $iterm]
@@ -144,7 +147,9 @@ dict for {root entries} $kept_nets {
             set best ""
             foreach other $entries {
                 lassign $other other_net other_band other_x
-                if {$other_band ne $own || [feeds $inst $other_net]} {
+                set loads [llength [lmap other_iterm [$other_net getITerms] {
+                    expr {[$other_iterm isInputSignal] ? 1 : [continue]}}]]
+                if {$other_band ne $own || $loads >= $::clock_leaf_size || [feeds $inst $other_net]} {
                     continue
                 }
                 set distance [expr {abs($other_x - [iterm_x $iterm])}]

@@ -119,6 +119,15 @@ what   = "unread_input"
 names  = ["done_len"]
 reason = "the partition port list carries the transmit-done length, which only the top's counters use; a done changes the partition's state by its port alone, because each frame's length was charged at its grant and is held per outstanding frame"
 
+# The reader and synthesis name the bits of the credit unit's unpacked
+# arrays apart (held_count[0] against held_count[0][0], pipe_valid[1:6]
+# from 1 against from 0), so its registers find no partner. The
+# equivalence checker proves the placed partition equal to the RTL with
+# these registers in it (make equiv-part-placed, in every landing check).
+[[retimed]]
+registers = ["u_credit.*"]
+reason    = "register names of the credit unit's unpacked arrays differ between the RTL reader and synthesis; the unit is proved equal to the RTL by the equivalence checker on the placed partition"
+
 # ==========================================================================
 # Crossings
 # ==========================================================================

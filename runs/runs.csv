@@ -21,3 +21,4 @@ ci_landing_1,part,place,0.632,0.000,-0.50,,,990047,559b251,clean checkout; CANDI
 part_route_2,part,route,0.262,0.000,0.027,1,0,1152587,5f6bf05,sign-off 8 of 8 checks; clock trunks kept to Metal4-Metal5 by hook (23 nets off to 1); tree bound 0.12 ns with the rule on leaves; spread 0.239 ns; 5 nets with narrow jogs
 part_next_1,part,route,0.357,0.000,0.08,4,0,1039658,5f6bf05,43482 cells (CANDIDATES 4); die 1737 x 1244 um at 52.00%; flow extraction; spread 0.207 ns insertion 1.864 ns; clock wiring 11 off and 14 narrow; sign-off not run
 top_place_5,top,place,0.523,0.000,-0.27,,,201914,2ca0281,lines both ways from the driver; recovery +0.95 ns; on the 43.5k partition clk_core +0.596 ns and recovery +0.08 ns at 7239 x 1448 um (5.00:1)
+clock_wiring_1,part,route,0.361,0.000,0.065,4,0,1039658,99d6781,same global routes as part_next_1; faulty clock pieces obstructed and rerouted; clock wiring 0 off and 0 narrow (from 11 and 14); spread 0.213 ns insertion 1.869 ns; with cut resistance 0.290 ns and +0.027 ns hold (old stage -0.061 ns); sign-off not run

@@ -25,6 +25,7 @@ puts "before repair:"
 report_worst_slack -max
 report_worst_slack -min
 
+set repair_setup_margin $setup_margin
 set violations_file [report_file drc.rpt]
 remove_fillers
 set hook [setting_from_env REPAIR_HOOK ""]
@@ -34,7 +35,7 @@ if {$hook ne ""} {
 } else {
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $repair_setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental

@@ -42,12 +42,14 @@ if {$hook ne ""} {
     file delete -force $violations_file
     detailed_route -output_drc $violations_file -verbose 0
 }
+
+# The repair's routes can push a clock net off its rule again.
+source [file join [file dirname [info script]] clock_rule.tcl]
+mend_clock_rule [list $part_clock_min_layer $part_clock_max_layer] $pin_access_reach 20 $violations_file
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 set violations [count_violations $violations_file]
-set misses [clock_rule_misses [list $part_clock_min_layer $part_clock_max_layer] $pin_access_reach]
-puts "clock rule: [llength $misses] nets narrow or off their layers"
 
 # ==================================================================
 # Final layout

@@ -86,14 +86,14 @@ part-global-route: part-cts
 	$(call layout_stage,$(PART_DIR),8_grt,flow/part/global_route.tcl,$(PART_DIR)/7_cts.stamp constraints/shp_part.func.sdc $(ROUTE_HOOK),ROUTE_HOOK=$(ROUTE_HOOK))
 
 part-detail-route: part-global-route
-	$(call layout_stage,$(PART_DIR),9_route,flow/part/detail_route.tcl,$(PART_DIR)/8_grt.stamp constraints/shp_part.func.sdc)
+	$(call layout_stage,$(PART_DIR),9_route,flow/part/detail_route.tcl,$(PART_DIR)/8_grt.stamp flow/part/clock_rule.tcl constraints/shp_part.func.sdc)
 
 # Repair on the extracted routes with laypnr's own command, and the
 # final layout.
 REPAIR_HOOK ?= tools/hooks/routed_repair.tcl
 
 part-route: part-detail-route
-	$(call layout_stage,$(PART_DIR),10_repair,flow/part/route_repair.tcl,$(PART_DIR)/9_route.stamp constraints/shp_part.func.sdc $(REPAIR_HOOK),REPAIR_HOOK=$(REPAIR_HOOK))
+	$(call layout_stage,$(PART_DIR),10_repair,flow/part/route_repair.tcl,$(PART_DIR)/9_route.stamp flow/part/clock_rule.tcl constraints/shp_part.func.sdc $(REPAIR_HOOK),REPAIR_HOOK=$(REPAIR_HOOK))
 
 # GDS of the routed partition: the DEF with the kit's cell and SRAM layouts.
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -172,7 +172,7 @@ top-detail-route: top-global-route
 	$(call layout_stage,$(TOP_DIR),9_route,flow/top/detail_route.tcl,$(TOP_DIR)/8_grt.stamp flow/top/clock_balance.tcl constraints/shp_top.func.sdc $(TOP_ROUTE_HOOK),ROUTE_HOOK=$(TOP_ROUTE_HOOK))
 
 top-route: top-detail-route
-	$(call layout_stage,$(TOP_DIR),final,flow/top/route_repair.tcl,$(TOP_DIR)/9_route.stamp flow/top/clock_balance.tcl constraints/shp_top.func.sdc $(REPAIR_HOOK),REPAIR_HOOK=$(REPAIR_HOOK))
+	$(call layout_stage,$(TOP_DIR),final,flow/top/route_repair.tcl,$(TOP_DIR)/9_route.stamp flow/top/clock_balance.tcl constraints/shp_top.func.sdc $(REPAIR_HOOK) $(TOP_ROUTE_HOOK),REPAIR_HOOK=$(REPAIR_HOOK) ROUTE_HOOK=$(TOP_ROUTE_HOOK))
 
 # GDS of the routed top: the DEF with the cells', the SRAM's and the
 # partition's layouts.

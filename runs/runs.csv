@@ -22,3 +22,5 @@ part_route_2,part,route,0.262,0.000,0.027,1,0,1152587,5f6bf05,sign-off 8 of 8 ch
 part_next_1,part,route,0.357,0.000,0.08,4,0,1039658,5f6bf05,43482 cells (CANDIDATES 4); die 1737 x 1244 um at 52.00%; flow extraction; spread 0.207 ns insertion 1.864 ns; clock wiring 11 off and 14 narrow; sign-off not run
 top_place_5,top,place,0.523,0.000,-0.27,,,201914,2ca0281,lines both ways from the driver; recovery +0.95 ns; on the 43.5k partition clk_core +0.596 ns and recovery +0.08 ns at 7239 x 1448 um (5.00:1)
 clock_wiring_1,part,route,0.361,0.000,0.065,4,0,1039658,99d6781,same global routes as part_next_1; faulty clock pieces obstructed and rerouted; clock wiring 0 off and 0 narrow (from 11 and 14); spread 0.213 ns insertion 1.869 ns; with cut resistance 0.290 ns and +0.027 ns hold (old stage -0.061 ns); sign-off not run
+part_signoff_2,part,route,0.276,0.000,-0.036,,,,e075c23,whole sign-off on the CANDIDATES 4 partition; hold misses at 11 scan links behind gated clocks (via resistance a tenth of the LEF's in the flow's extraction); done_len unread; credit unit registers unmatched by name
+part_signoff_3,part,route,0.367,0.000,0.110,,0,1052200,d8095d8,cut resistance from the LEF and repair on extracted routes; 23 checks pass with DRC 3 of 3 and LVS 12 of 12; IR 0.02 %; power 38.8 mW; bench checks failed on a testbench being edited

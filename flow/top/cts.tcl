@@ -176,6 +176,60 @@ dict for {root entries} $kept_nets {
 }
 puts "kept lines: $moved loads moved to a line of their own band"
 
+# The head of the south line hangs on its driver in the north band, a
+# drop of 1.3 mm round a partition that sign-off read at 1.22 ns of
+# slew. Such a drop gets a repeater halfway, in the nearest channel or
+# end of the strip.
+set passages {}
+set parts [lsort -integer -index 0 [lmap inst [[block] getInsts] {
+    expr {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "shp_part"
+          ? [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]] : [continue]}}]]
+set edge [[[block] getCoreArea] xMin]
+foreach part $parts {
+    lappend passages [expr {($edge + [lindex $part 0]) / 2}]
+    set edge [lindex $part 1]
+}
+lappend passages [expr {($edge + [[[block] getCoreArea] xMax]) / 2}]
+set repeated 0
+foreach net [[block] getNets] {
+    if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || [tree_cell_output [$driver getInst]] eq "" || [band_of $driver] eq "middle"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]
+            || [band_of $iterm] eq "middle" || [band_of $iterm] eq [band_of $driver]} {
+            continue
+        }
+        set x [expr {([lindex [pin_location $driver] 0] + [lindex [pin_location $iterm] 0]) / 2}]
+        set passage [lindex [lsort -real -index 1 [lmap candidate $passages {
+            list $candidate [expr {abs($candidate - $x)}]}]] 0 0]
+        set y [expr {([$part_box yMin] + [$part_box yMax]) / 2}]
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        set made [insert_buffer -load_pins [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]]] \
+                      -buffer_cell $line_master -location [list [um $passage] [um $y]] \
+                      -buffer_name [$net getName]_drop -net_name [$net getName]_drop_out]
+        set drop [[block] findInst [get_full_name $made]]
+        $drop setDoNotTouch 1
+        [[$drop findITerm X] getNet] setDoNotTouch 1
+        $net setDoNotTouch 1
+        $inst setDoNotTouch $kept
+        incr repeated
+    }
+}
+puts "kept lines: $repeated drops across the strip given a repeater"
+
 # The trunks run on Metal4 to TopMetal1 at twice the minimum width, far
 # from the platform's estimate for clock wires, which the tree builder
 # and the balance below would otherwise take for every clock net.
@@ -274,7 +328,15 @@ proc balanced_fork {net from targets prefix} {
 # builds the leaves below each tap.
 set part_box [[[block] findInst u_part0] getBBox]
 set core [[block] getCoreArea]
-set north_floor [expr {[um [$part_box yMax]] + 1.5 * $row_height}]
+# The trunks run a third and two thirds of the way up the free band
+# below the counter memory's halo, clear of the partition pins' access
+# wires along the partitions' edge, which took the rows just above it
+# and pushed the forks' Metal5 runs down to Metal3.
+set memory [lindex [insts_of_master $counter_master] 0]
+set band_floor [expr {[um [$part_box yMax]] + 1.5 * $row_height}]
+set band_free [expr {[um [[$memory getBBox] yMin]] - $part_macro_halo - $band_floor}]
+set core_row [expr {$band_floor + max(0.0, $band_free / 3)}]
+set ring_row [expr {$band_floor + max(0.0, 2 * $band_free / 3)}]
 set south_row [expr {[um [$core yMin]] + ($top_south_rows - 2.5) * $row_height}]
 set partitions [lsort [lmap inst [[block] getInsts] {
     expr {[[$inst getMaster] getName] eq "shp_part" ? [$inst getName] : [continue]}}]]
@@ -441,8 +503,8 @@ foreach iterm $ptp_sinks {
 [$ptp_entry findITerm A] connect $ptp_net
 $ptp_net setSigType CLOCK
 
-set core_taps [build_clock clk_core clk_core clk_core $north_floor]
-set ring_taps [build_clock clk_ring clk_ring clk_ring [expr {$north_floor + 8 * $row_height}]]
+set core_taps [build_clock clk_core clk_core clk_core $core_row]
+set ring_taps [build_clock clk_ring clk_ring clk_ring $ring_row]
 puts "clock cells placed by script: [llength $clock_cells]"
 
 # The script's cells go to legal sites near their places, and stay

@@ -41,6 +41,15 @@ report_clock_slacks
 
 set violations_file [report_file drc.rpt]
 if {$worst_setup < $setup_floor || $worst_hold < 0 || $limit_misses > 0} {
+    # The trunks keep their layers when the repair routes them again.
+    set clock_trunk_nets [clock_trunk_net_names]
+    set clock_min_layer Metal4
+    set clock_max_layer $top_max_layer
+    set layer_hook [setting_from_env ROUTE_HOOK ""]
+    if {$layer_hook ne ""} {
+        require_file $layer_hook "routing hook"
+        source $layer_hook
+    }
     remove_fillers
     set hook [setting_from_env REPAIR_HOOK ""]
     if {$hook ne ""} {

@@ -142,4 +142,118 @@ package shp_tb_pkg;
     return $rtoi((8.0 * (length + 20)) / period_ns + 0.5);
   endfunction
 
+  // ==========================================================================
+  // Selection judge
+  // ==========================================================================
+
+  // Class deficits of every port, kept by the rules of the selection, and
+  // the ports whose grants are judged against them. A judged port must hold
+  // unshaped classes behind full buckets with its gates disabled, and take
+  // its candidates while its grants stand still, so that no arrival races
+  // the refill of the deficits. Grants near a change of the gate
+  // configuration are not judged, because the slots follow it one by one.
+  localparam longint SETTLED_NS = 400;
+
+  int     deficit [PORTS][CLASSES];
+  bit     deficit_judged [PORTS];
+  longint recent_ns [PORTS];
+  int     recent_class [PORTS];
+  int     recent_stream [PORTS];
+  int     judged_grants;
+
+  function automatic void clear_deficits();
+    foreach (deficit[p, c])
+      deficit[p][c] = 0;
+    foreach (deficit_judged[p]) begin
+      deficit_judged[p] = 0;
+      recent_ns[p]      = -1000000;
+      recent_class[p]   = -1;
+      recent_stream[p]  = -1;
+    end
+  endfunction
+
+  function automatic int clamp_deficit(int value);
+    return value > 65535 ? 65535 : value < -65536 ? -65536 : value;
+  endfunction
+
+  function automatic bit class_waiting(int port, int traffic_class);
+    foreach (model.ports[port].candidates[i])
+      if (model.ports[port].candidates[i].traffic_class == traffic_class)
+        return 1;
+    return 0;
+  endfunction
+
+  // A grant of a judged port must not pass over a settled head candidate of
+  // a class with a larger deficit, or an older one of an equal deficit. The
+  // class and stream of a grant made just before may still wait on their
+  // write-back, so their candidates are not counted against it.
+  function automatic void judge_selection(longint now_ns, bit [13:0] data);
+    shp_port      port_state;
+    shp_candidate granted;
+    shp_candidate other;
+    int           port;
+    int           index;
+    bit           recent;
+    port       = data[13:10];
+    port_state = model.ports[port];
+    if (!deficit_judged[port] || data[2:0] == 3'd7
+        || model.ports[port].gate.steady_phase(now_ns - SETTLED_NS - model.gate_lag_ns, now_ns) == null)
+      return;
+    index = -1;
+    foreach (port_state.candidates[i])
+      if (index < 0 && port_state.candidates[i].stream == data[9:3])
+        index = i;
+    if (index < 0 || port_state.candidates[index].discard)
+      return;
+    granted = port_state.candidates[index];
+    recent  = now_ns - recent_ns[port] < SETTLED_NS;
+    judged_grants++;
+    foreach (port_state.candidates[i]) begin
+      other = port_state.candidates[i];
+      if (i == index || other.discard || !port_state.is_head(i) || now_ns - other.arrival_ns < SETTLED_NS)
+        continue;
+      if (recent && (other.traffic_class == recent_class[port] || other.stream == recent_stream[port]))
+        continue;
+      if (deficit[port][other.traffic_class] > deficit[port][granted.traffic_class]
+          || (deficit[port][other.traffic_class] == deficit[port][granted.traffic_class] && i < index))
+        fail($sformatf("port %0d granted stream %0d of class %0d (deficit %0d) over stream %0d of class %0d (deficit %0d)%s",
+                       port, granted.stream, granted.traffic_class, deficit[port][granted.traffic_class],
+                       other.stream, other.traffic_class, deficit[port][other.traffic_class],
+                       i < index ? ", which is older" : ""));
+    end
+  endfunction
+
+  // Deficits after a grant that the model has taken. A class left without
+  // candidates has a deficit of 0. A frame grant charges its class, and when
+  // no class with candidates is left at 0 or more, each of them gains its
+  // quantum.
+  function automatic void update_deficits(longint now_ns, int port, shp_frame frame, int discard_class);
+    bit any_ready;
+    bit any_waiting;
+    if (frame == null) begin
+      if (discard_class >= 0 && !class_waiting(port, discard_class))
+        deficit[port][discard_class] = 0;
+      return;
+    end
+    recent_ns[port]     = now_ns;
+    recent_class[port]  = frame.traffic_class;
+    recent_stream[port] = frame.stream;
+    if (!class_waiting(port, frame.traffic_class))
+      deficit[port][frame.traffic_class] = 0;
+    else
+      deficit[port][frame.traffic_class] = clamp_deficit(deficit[port][frame.traffic_class] - (frame.length + 20));
+    any_ready   = 0;
+    any_waiting = 0;
+    for (int c = 0; c < CLASSES; c++)
+      if (class_waiting(port, c)) begin
+        any_waiting = 1;
+        if (deficit[port][c] >= 0)
+          any_ready = 1;
+      end
+    if (any_waiting && !any_ready)
+      for (int c = 0; c < CLASSES; c++)
+        if (class_waiting(port, c))
+          deficit[port][c] = clamp_deficit(deficit[port][c] + model.ports[port].quantum[c]);
+  endfunction
+
 endpackage

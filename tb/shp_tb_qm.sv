@@ -80,6 +80,7 @@ module shp_tb_qm (
     sent           = 0;
     dropped        = 0;
     feeding        = 0;
+    clear_deficits();
   endfunction
 
   // ==========================================================================
@@ -217,6 +218,7 @@ module shp_tb_qm (
     int        result;
     int        port;
     int        stream;
+    int        named_class;
     if (qm_grant_valid !== 1'b1) begin
       if (qm_grant_valid !== 1'b0)
         fail("qm_grant_valid is unknown");
@@ -240,10 +242,16 @@ module shp_tb_qm (
     grant_pending = 0;
     port          = grant_data[13:10];
     stream        = grant_data[9:3];
+    named_class   = -1;
+    foreach (model.ports[port].candidates[i])
+      if (named_class < 0 && model.ports[port].candidates[i].stream == stream)
+        named_class = model.ports[port].candidates[i].traffic_class;
+    judge_selection(grant_first_ns - longint'(period_ns), grant_data);
     result        = model.grant(grant_first_ns - longint'(period_ns), grant_data,
                                 ready_percent < 100 ? longint'(64 * period_ns) : 0, frame);
     if (result < 0)
       return;
+    update_deficits(grant_first_ns - longint'(period_ns), port, frame, named_class);
     ungranted[port]--;
     per_stream[port][stream]--;
     if (result == 1) begin

@@ -229,7 +229,7 @@
     finish_checks();
   endtask
 
-  // The odd ports but port 5 hold frames of classes 0 and 2 at all times,
+  // The odd ports but ports 5 and 9 hold frames of classes 0 and 2 at all times,
   // with quanta of 252 and 84 octets (three minimum frames and one), so the
   // deficits give class 0 three quarters of their frames in each partition.
   // The even ports stay idle.
@@ -241,7 +241,7 @@
       first  = 0;
       second = 0;
       for (int p = 4 * part + 1; p < 4 * part + 4; p += 2) begin
-        if (p == 5)
+        if (p == 5 || p == 9)
           continue;
         first  += model.class_grants[p][0];
         second += model.class_grants[p][2];
@@ -291,20 +291,66 @@
   // window: a long frame ahead of a short one near a gate close
   // ==========================================================================
 
+  localparam bit [PORTS-1:0] JUDGED = 16'b1111_1011_1101_1111;
+
+  // The odd ports hold two streams of classes 0 and 2, the even ports and
+  // port 9 two streams of each of two classes with random lengths. Each port
+  // is held closed, with GATE_ENABLE set and no list, until its candidates
+  // are in, so its deficits start from a known state, and the selection of
+  // every grant is judged from then on.
+  task automatic start_judged(bit [PORTS-1:0] ports);
+    int waited;
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p])
+        void'(u_ring.post_write(hop_of(p), register_address(p, REG_PORT_CTRL), 64'h0000_0000_0000_0101));
+    u_ring.flush();
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p] && p % 2 == 1 && p != 9) begin
+        u_qm.feed(p, 5, 64, (model.candidates + 1) / 2);
+        u_qm.feed(p, 6, 64, (model.candidates + 1) / 2);
+      end else if (ports[p])
+        for (int stream = 5; stream <= 8; stream++)
+          u_qm.feed(p, stream, 0, (model.candidates + 3) / 4);
+    u_qm.feeding = 1;
+    waited = 0;
+    while (waited < 400) begin
+      bit filling;
+      filling = 0;
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p] && u_qm.ungranted[p] != model.candidates)
+          filling = 1;
+      if (!filling)
+        break;
+      wait_cycles(1);
+      waited++;
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p]) begin
+        if (u_qm.frame_grants[p] != 0 || u_qm.ungranted[p] != model.candidates)
+          fail($sformatf("port %0d holds %0d candidates and gave %0d grants with its gates closed",
+                         p, u_qm.ungranted[p], u_qm.frame_grants[p]));
+        deficit_judged[p] = 1;
+        void'(u_ring.post_write(hop_of(p), register_address(p, REG_PORT_CTRL), 64'h0000_0000_0000_0100));
+      end
+    u_ring.flush();
+  endtask
+
   task automatic run_window();
     longint base;
     watchdog_ns = 300000.0;
     power_on(64'h0000_0006_4000_0000);
     configure_streams(4);
     configure_classes(4);
+    start_judged(JUDGED);
     base = tod_now + 8000;
     configure_gates(4, 5, base);
-    for (int p = 1; p < PORTS; p += 2)
-      if (p != 5) begin
-        u_qm.feed(p, 5, 64, (model.candidates + 1) / 2);
-        u_qm.feed(p, 6, 64, (model.candidates + 1) / 2);
-      end
-    u_qm.feeding = 1;
+
+    // Port 10 sends minimum frames of class 2, open 6 us in every 8 us, with
+    // a 3 us lead. After a done the frame behind the one retired ends within
+    // the lead, so the lead sets the start of the window.
+    set_grant_lead(10, 3000);
+    configure_gates(4, 10, base);
+    u_qm.feed(10, 5, 64, model.candidates);
 
     // Class 1 is open from base to base + 10 us in every 16 us, class 0
     // always. The short frame would fit before the close on an idle wire,
@@ -332,7 +378,10 @@
       fail("the minimum frame was not granted in the window after GRANT_LEAD held it");
     u_qm.stop_feeds();
     check_shares();
-    drain(20000.0, "window");
+    $display("INFO %0d grants judged against the deficits", judged_grants);
+    if (judged_grants < 100)
+      fail($sformatf("only %0d grants were judged against the deficits", judged_grants));
+    drain(40000.0, "window");
     check_status(5);
   endtask
 
@@ -384,7 +433,7 @@
     int     waited;
     int     granted;
     if (!$value$plusargs("idle_ns=%d", idle_ns))
-      idle_ns = 100000;
+      idle_ns = 60000;
     watchdog_ns = idle_ns + 200000.0;
     power_on(64'h0000_0006_5000_0000);
     configure_streams(5);
@@ -429,6 +478,45 @@
     wait_cycles(300);
     check_idle_stream(9, 3);
     check_idle_stream(2, 7);
+    check_time_step();
+  endtask
+
+  // A forward step of the time of day, as a PTP servo makes when it locks,
+  // makes the next refill of a fast stream span about 3,600 units of
+  // elapsed time, which reaches the multiplier's upper columns. Each word is
+  // written empty, and a frame is granted just after the step. The level read
+  // back, plus the debit, must then be a whole number of refill steps that
+  // leads back to a last_update inside the write.
+  localparam longint TIME_STEP_NS = 27000;
+
+  task automatic check_time_step();
+    shp_ring_op writes [PORTS];
+    shp_ring_op reads  [PORTS];
+    longint     level;
+    longint     update_ns;
+    longint     write_ns;
+    int         rate;
+    for (int p = 0; p < PORTS; p++)
+      writes[p] = u_ring.post_write(hop_of(p), stream_address(p, 12), stream_word(0, 512 * (96 + p % 8), 1023, 0));
+    u_ring.flush();
+    $display("INFO time step of %0d ns at %0d ns", TIME_STEP_NS, tod_now);
+    u_ptp.set_time(tod_now + TIME_STEP_NS);
+    for (int p = 0; p < PORTS; p++)
+      u_qm.push(p, 12, 64);
+    drain(10000.0, "idle, time step");
+    for (int p = 0; p < PORTS; p++)
+      reads[p] = u_ring.post_read(hop_of(p), stream_address(p, 12));
+    u_ring.flush();
+    for (int p = 0; p < PORTS; p++) begin
+      rate      = 96 + p % 8;
+      level     = reads[p].read_data[63:45] + 32 * 64;
+      update_ns = unwrap_update(reads[p].read_data[44:29], tod_now);
+      write_ns  = update_ns - 8 * (level / rate);
+      if (level % rate != 0 || write_ns < writes[p].first_ns - model.gate_lag_ns - 8
+          || write_ns > writes[p].last_word_ns + 400 || update_ns - write_ns < TIME_STEP_NS)
+        fail($sformatf("port %0d stream 12 holds %0d/32 octets at %0d ns, written empty from %0d to %0d ns at %0d/32 octets per 8 ns",
+                       p, level - 32 * 64, update_ns, writes[p].first_ns, writes[p].last_word_ns + 400, rate));
+    end
   endtask
 
   // ==========================================================================
@@ -537,6 +625,57 @@
     wait_cycles(100);
     check_held_classes();
     check_shaped_classes();
+    check_done_updates();
+  endtask
+
+  // One frame of class 1 and then one of class 2 on every port, the second
+  // granted only once the first is done, so the configuration held for the
+  // first frame is released first. The done of the second frame must update
+  // the credit word of its own class.
+  task automatic check_done_updates();
+    longint    granted_ns [PORTS];
+    int        granted_before [PORTS];
+    int        waited;
+    bit        busy;
+    bit [63:0] word;
+    for (int p = 0; p < PORTS; p++) begin
+      void'(u_ring.post_write(hop_of(p), stream_address(p, 22), stream_word(1536, 16384, 96, 1)));
+      void'(u_ring.post_write(hop_of(p), stream_address(p, 23), stream_word(1536, 16384, 96, 2)));
+      for (int traffic_class = 1; traffic_class <= 2; traffic_class++)
+        void'(u_ring.post_write(hop_of(p), class_address(p, traffic_class, 1), class_word(16384, 1000, 3000)));
+    end
+    u_ring.flush();
+    for (int stream = 22; stream <= 23; stream++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        granted_before[p] = u_qm.frame_grants[p];
+        granted_ns[p]     = -1;
+        u_qm.push(p, stream, 300);
+      end
+      waited = 0;
+      do begin
+        wait_cycles(1);
+        waited++;
+        busy = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (granted_ns[p] < 0 && u_qm.frame_grants[p] != granted_before[p])
+            granted_ns[p] = tod_now;
+          if (granted_ns[p] < 0 || model.ports[p].outstanding.size() != 0)
+            busy = 1;
+        end
+      end while (busy && waited < 3000);
+      if (busy)
+        fail($sformatf("the frames of stream %0d were not all granted and sent", stream));
+    end
+    wait_cycles(20);
+    for (int p = 0; p < PORTS; p++) begin
+      longint update_ns;
+      u_ring.read(hop_of(p), class_address(p, 2, 0), word);
+      update_ns = unwrap_update(word[31:16], tod_now);
+      if (update_ns < granted_ns[p] + wire_ns(300) - model.gate_lag_ns - 8)
+        fail($sformatf("port %0d class 2 credit was last updated at %0d ns, before the done of its frame granted at %0d ns",
+                       p, update_ns, granted_ns[p]));
+      model.check_credit(p, 2, word, tod_now);
+    end
   endtask
 
   task automatic check_shaped_classes();
@@ -787,6 +926,31 @@
     for (int p = 0; p < PORTS; p++)
       if (model.ports[p].candidates.size() != 0)
         check_status(p);
+
+    // A discard on every port, whose count only a write to DROPS clears
+    for (int p = 0; p < PORTS; p++)
+      u_qm.push(p, 50, 64, 7);
+    drain(5000.0, "ringmap discards");
+    for (int p = 0; p < PORTS; p++) begin
+      void'(u_ring.post_write(hop_of(p), register_address(p, REG_GRANT_LEAD), 64'd400 + p));
+      void'(u_ring.post_write(hop_of(p), register_address(p, REG_CLASS_CFG + 7), {32'd0, 16'(p), 2'd0, 14'd9000}));
+    end
+    u_ring.flush();
+    for (int p = 0; p < PORTS; p++)
+      post_check(hop_of(p), register_address(p, REG_DROPS));
+    finish_checks();
+
+    // Every slot of every port holds a head whose bucket fills from empty at
+    // 62.5 Mb/s, so each is granted only once its refill covers it, and then
+    // at once
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < model.candidates; i++)
+        void'(u_ring.post_write(hop_of(p), stream_address(p, 40 + i), stream_word(0, 1024, 96, 0)));
+    u_ring.flush();
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < model.candidates; i++)
+        u_qm.push(p, 40 + i, 64 + 16 * i);
+    drain(40000.0, "ringmap heads");
   endtask
 
   // ==========================================================================
@@ -795,13 +959,21 @@
   // ==========================================================================
 
   task automatic run_stress();
-    localparam bit [PORTS-1:0] GATED = 16'b0011_1111_1100_0110;
+    localparam bit [PORTS-1:0] GATED = 16'b0011_1111_1100_1111;
+    localparam bit [PORTS-1:0] LONG_LEAD = 16'b0010_0110_0100_0110;
     bit [63:0] word;
     int        port;
     watchdog_ns = 300000.0;
     power_on(64'h0000_0006_a000_0000);
     configure_streams(10);
     configure_classes(10);
+
+    // Every gated port closes the class of its fastest stream for 9 us in
+    // 18 us, and some take a 2 us lead, which the judgement after a done
+    // must count as well
+    for (int p = 0; p < PORTS; p++)
+      if (LONG_LEAD[p])
+        void'(u_ring.post_write(hop_of(p), register_address(p, REG_GRANT_LEAD), 64'd2000));
     configure_gates_many(10, GATED, tod_now + 12000, 1);
     for (int i = 0; i + 6 < 4096 && stream_table[i] != '1; i += 7)
       if (stream_table[i] == 10)
@@ -834,7 +1006,7 @@
       finish_checks();
     end
     u_qm.stop_feeds();
-    drain(40000.0, "stress");
+    drain(80000.0, "stress");
     u_qm.ready_percent = 100;
     wait_cycles(200);
     for (int p = 0; p < PORTS; p++) begin

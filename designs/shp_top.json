@@ -94,6 +94,7 @@
       "+test=credit",
       "+test=gates",
       "+test=ringmap",
+      "+test=stress",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_ptp"

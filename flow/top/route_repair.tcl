@@ -21,15 +21,15 @@ define_process_corner -ext_model_index 0 X
 # ==================================================================
 # Repair before routing works on estimated wires, which read the
 # counter memory's input paths up to 0.4 ns faster than the extracted
-# routes do. Sign-off, with 12% more wire capacitance at the slow
-# corner, read setup up to 0.18 ns below this extraction, so the repair
-# runs below a floor of 0.25 ns and aims at 0.2 ns, and it runs on any
-# hold miss and on any slew, load or fanout over its limit. It routes
-# the design again, which moves the clock groups apart by up to 0.2 ns,
-# so a route that needs none is kept as it is. The fill comes out to
-# leave room and goes back after.
-set setup_floor 0.25
-set repair_setup_margin 0.2
+# routes do. Sign-off's slow corner has 12% more wire capacitance than
+# this nominal extraction, and read a long path across the strip 0.5 ns
+# slower, so the repair runs below a floor of 0.4 ns and aims at
+# 0.35 ns, and it runs on any hold miss and on any slew, load or fanout
+# over its limit. It routes the design again, which moves the clock
+# groups apart by up to 0.2 ns, so a route that needs none is kept as
+# it is. The fill comes out to leave room and goes back after.
+set setup_floor 0.4
+set repair_setup_margin 0.35
 read_spef [stage_file 9_route.spef]
 set worst_setup [worst_slack -max]
 set worst_hold [worst_slack -min]

@@ -176,6 +176,36 @@ dict for {root entries} $kept_nets {
 }
 puts "kept lines: $moved loads moved to a line of their own band"
 
+# A repeater left without loads at a line's end goes, and so does any
+# repeater that drove only it.
+set removed 0
+for {set found 1} {$found} {} {
+    set found 0
+    foreach inst [[block] getInsts] {
+        set output [tree_cell_output $inst]
+        if {$output eq "" || [$inst findITerm GCLK] ne "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set net [$output getNet]
+        if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0
+            || [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] > 0} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set kept [$input isDoNotTouch]
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        $input setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        $input setDoNotTouch $kept
+        incr removed
+        set found 1
+        break
+    }
+}
+puts "kept lines: $removed repeaters without loads removed"
+
 # The head of the south line hangs on its driver in the north band, a
 # drop of 1.3 mm round a partition that sign-off read at 1.22 ns of
 # slew. Such a drop gets a repeater halfway, in the nearest channel or

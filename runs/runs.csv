@@ -24,3 +24,4 @@ top_place_5,top,place,0.523,0.000,-0.27,,,201914,2ca0281,lines both ways from th
 clock_wiring_1,part,route,0.361,0.000,0.065,4,0,1039658,99d6781,same global routes as part_next_1; faulty clock pieces obstructed and rerouted; clock wiring 0 off and 0 narrow (from 11 and 14); spread 0.213 ns insertion 1.869 ns; with cut resistance 0.290 ns and +0.027 ns hold (old stage -0.061 ns); sign-off not run
 part_signoff_2,part,route,0.276,0.000,-0.036,,,,e075c23,whole sign-off on the CANDIDATES 4 partition; hold misses at 11 scan links behind gated clocks (via resistance a tenth of the LEF's in the flow's extraction); done_len unread; credit unit registers unmatched by name
 part_signoff_3,part,route,0.367,0.000,0.110,,0,1052200,d8095d8,cut resistance from the LEF and repair on extracted routes; 23 checks pass with DRC 3 of 3 and LVS 12 of 12; IR 0.02 %; power 38.8 mW; bench checks failed on a testbench being edited
+mutants_2,part,rtl,,,,,,,b012b47,27 of 30 and 15 of 20 caught (from 20 and 13); top 25 of 30 and 12 of 20 (from 22 and 10) stays below the bars; stress run added; coverage 99.1/97.5 % part and 99.1/97.7 % top

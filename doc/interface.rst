@@ -246,7 +246,10 @@ every visit of the full sweep:
 - ``last_update = time_ns[18:3]``
 
 An arrival and the head refresh read the word and compute the same refill
-for the bucket-eligible bit, but write nothing back. The full sweep visits
+for the bucket-eligible bit, but write nothing back. The head refresh
+reads the word of every head candidate at least once in 64 cycles, so a
+head whose level has refilled becomes bucket-eligible within 64 cycles
+(457 ns) of the refill. The full sweep visits
 every word of a bank once in about 3,072 cycles (21.9 us) while the bank
 has spare cycles, and at least once in 4,096 cycles, so ``elapsed`` never
 wraps. A stream's head candidate is bucket-eligible when

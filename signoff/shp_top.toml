@@ -106,10 +106,10 @@ sdc  = ["constraints/shp_top.shift.sdc"]
 # ==========================================================================
 
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0, scan_mode = 0, "u_part*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains are added after the floorplan"
+reason = "scan flops and chains are added after the floorplan, and the top's own flops join the chains ahead of the partitions' scan inputs; those inputs reach only deselected scan data pins while scan_en is 0, as the partition's own equivalence check proves at its level"
 
 # ==========================================================================
 # Crossings
@@ -134,6 +134,13 @@ reason = "held in the core domain while the acknowledge is high, and loaded in t
 scheme = "qualified"
 from   = ["u_time.tod_held"]
 reason = "held for four PTP cycles after each toggle, and loaded in the core domain only on a change of the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_ring_n"]
+to     = ["u_part*.rst_core_n", "u_part*.rst_ring_n"]
+modes  = ["func"]
+reason = "each partition releases its resets through two-flop reset synchronizers of its own domains, which the partition's own crossings check judges"
 
 [[crossing]]
 scheme = "reset"

@@ -25,3 +25,6 @@ clock_wiring_1,part,route,0.361,0.000,0.065,4,0,1039658,99d6781,same global rout
 part_signoff_2,part,route,0.276,0.000,-0.036,,,,e075c23,whole sign-off on the CANDIDATES 4 partition; hold misses at 11 scan links behind gated clocks (via resistance a tenth of the LEF's in the flow's extraction); done_len unread; credit unit registers unmatched by name
 part_signoff_3,part,route,0.367,0.000,0.110,,0,1052200,d8095d8,cut resistance from the LEF and repair on extracted routes; 23 checks pass with DRC 3 of 3 and LVS 12 of 12; IR 0.02 %; power 38.8 mW; bench checks failed on a testbench being edited
 mutants_2,part,rtl,,,,,,,b012b47,27 of 30 and 15 of 20 caught (from 20 and 13); top 25 of 30 and 12 of 20 (from 22 and 10) stays below the bars; stress run added; coverage 99.1/97.5 % part and 99.1/97.7 % top
+top_route_1,top,global_route,0.019,0.000,,23904,,,611c9a7,committed floorplan overflows round the counter memory (32 um gap under it; 915 nets); 142 um gap and no adjustments give 0; partition LEF obstruction 0.5 um over its north pins leaves 577 pins without access
+top_route_2,top,route,-0.394,-4.389,0.086,0,0,,88bb892,first routed top on the scratch floorplan and view; sign-off setup missed at the counter memory input behind 1.73 ns of hold cells; slew on tie and scan enable nets; names broke SPEF and netlist
+top_route_3,top,route,0.212,0.000,0.119,0,0,229643,3d193c0,sign-off timing and layout 15 of 15 on the scratch floorplan and view; skew 0.087 ns; IR 0.063%; own checks pass but clock wiring (one fork 261 um on Metal3); decks not run

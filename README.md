@@ -8,55 +8,62 @@ stream's token bucket, its class's credit-based shaper and its port's gate
 control list allow it. The block has 17 single-port SRAMs and is built for
 a 20-year, 125 C mission profile.
 
-![Top placed on the 5:1 strip](runs/shp_top_placed.png)
+![Routed top on the 5:1 strip](runs/shp_top_routed.png)
 
-The picture shows the top placed on its 5:1 strip with the four partitions
-(run top_place_4, `CANDIDATES` 8). `runs/shp_part_routed.png` shows the
-routed partition (run part_signoff_1, `CANDIDATES` 8). Both are written by the layout flow's picture stage.
+The picture shows the routed top on its 7,239 x 1,448 um strip with the
+four routed partitions (run so_top1). `runs/shp_part_routed.png` shows the
+routed partition (run so_part5), scaled down from the flow's picture
+stage.
 
-**Status.** The design is not signed off. With `CANDIDATES` at 4, the
-partition is routed to GDS (run part_next_1) and the top is placed on the
-partition's views (run top_place_5). The sign-off command's layout and
-timing checks passed on the partition routed from the earlier netlist at
-`CANDIDATES` = 8 (run part_route_2) and have not yet been run at 4. The top
-has no clock tree or routing. RTL freeze has not been declared. Open items
-are listed in `signoff/pending` and in the table below.
+**Status.** The design is not signed off. The partition passes the whole
+sign-off run (`SIGNOFF PASS shp_part`, 28 checks, run so_part5). The top
+passes 25 checks of its whole run (so_top1). It misses on 75 spacing
+markers of the router's checker along the partitions' north edges and on
+the mutant bars, and its own clock wiring check finds one net off its
+layers. Every miss is listed in `signoff/pending`. RTL freeze is declared
+at commit 789dae3, the last commit that changed `rtl/`. Later RTL changes
+need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The table gives each target against the last measured figure, with the run
-record in `runs/` and the commit that made it. A dash means not yet run.
+The table gives each target against the last measured figure, with the
+run and the commit that made it. Sign-off figures come from the runs
+excerpted in `runs/signoff_shp_part.txt` and `runs/signoff_shp_top.txt`
+and recorded in `runs/signoff.csv`. Own-check figures come from
+`make own-checks` on the same layouts (run own_checks_2).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Done to next grant, sustained run | 19 cycles | 13 | ci_landing_1 (bench check, both levels) | 559b251 |
-| Grant interval, sustained run | 94 cycles | 94 | ci_landing_1 | 559b251 |
-| Partition cells, synthesized | estimate 15,000, size check 45,000 | 43,482 at `CANDIDATES` = 4 | synth_candidates | 90faa5c |
-| Top's own cells, synthesized | estimate 9,500 | 7,051 | ci_landing_1 | 559b251 |
-| Partition utilization at floorplan | 52% | 52.00% (die 1,737 x 1,244 um) | ci_landing_1 | 559b251 |
-| Partition `clk_core` slack, placed, ideal clocks | -0.36 ns (placement goal) | +0.632 ns | ci_landing_1 | 559b251 |
-| Die aspect | 5:1 | 5.00:1 (7,239 x 1,448 um) | top_place_5 | 2ca0281 |
-| Partition setup slack, routed, slow corner (router's extraction) | 0 ns | +0.357 ns | part_next_1 | 5f6bf05 |
-| Partition hold slack, routed, fast corner (router's extraction) | 0 ns | +0.08 ns | part_next_1 | 5f6bf05 |
-| Partition setup and hold, sign-off, `CANDIDATES` 8 netlist | 0 ns | +0.262 ns, +0.027 ns | part_route_2 | 5f6bf05 |
-| Top `clk_core` slack, placed, ideal clocks | -0.36 ns (placement goal) | +0.596 ns | top_place_5 | 2ca0281 |
-| Partition insertion delay, slow | 2.0 ns | 1.760 ns | own_checks_1 | 96eae9c |
-| Partition skew, slow | 0.25 ns | 0.248 ns | own_checks_1 | 96eae9c |
-| Clock slew, register and SRAM clock pins, slow | 0.2 ns | 0.167 ns | own_checks_1 | 96eae9c |
-| Clock slew, every clock net | 0.6 ns | 0.271 ns | own_checks_1 | 96eae9c |
-| Hold buffers, partition | 10% of cell area | 0.53% | own_checks_1 | 96eae9c |
-| Grade check 1 (graded views only tighten) | clean | clean | ci_landing_1 | 559b251 |
-| Grade check 2 (clock nets on their layers and rule) | clean | 23 nets fail in the partition | own_checks_1 | 96eae9c |
-| Scan shift through every chain | every chain | every chain, partition and placed top | scan_shift_1 | 79f15d3 |
-| No unknown control output after reset | none | none, RTL and placed top | xprop_1 | 79f15d3 |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 19 and 11, top 21 and 10 | landing checks | 31b688f |
-| Top insertion delay, flat skew and insertion | 2.8 ns, 0.6 ns, 5.1 ns | - | top not routed | |
-| Static IR drop | 2.0% partition, 1.0% top | - | | |
-| DRC and LVS | clean | - | | |
+| Done to next grant, sustained run | 19 cycles | 13 | so_part5, so_top1 | b012b47 |
+| Grant interval, sustained run | 94 cycles | 94 | so_part5, so_top1 | b012b47 |
+| Partition cells, synthesized | estimate 15,000, size check 45,000 | 43,478 at `CANDIDATES` = 4 | so_part5 | 439ae4a |
+| Top's own cells, synthesized | estimate 9,500 | 7,013 | so_top1 | 43d7851 |
+| Partition utilization at floorplan | 52% | 52.00% (die 1,737 x 1,244 um) | so_part5 | 439ae4a |
+| Die aspect | 5:1 | 5.00:1 (7,239 x 1,448 um) | so_top1 | 43d7851 |
+| Partition setup and hold, sign-off | 0 ns | +0.370 ns, +0.110 ns | so_part5 | 439ae4a |
+| Top setup and hold, sign-off (partition views) | 0 ns | +0.212 ns, +0.119 ns | so_top1 | 43d7851 |
+| Flat setup and hold, slow and fast corner | 0 ns | +0.209 ns, +0.092 ns | own_checks_2 | 43d7851 |
+| Partition insertion delay and skew, slow | 2.0 ns, 0.25 ns | 1.979 ns, 0.228 ns | own_checks_2 | 439ae4a |
+| Top insertion delay and skew, slow | 2.8 ns, 0.25 ns | 2.338 ns, 0.153 ns | own_checks_2 | 43d7851 |
+| Flat insertion delay and skew, slow | 5.1 ns, 0.6 ns | 4.142 ns, 0.287 ns | own_checks_2 | 43d7851 |
+| Clock slew, every clock-tree pin, slow | 0.6 ns | 0.332 ns partition, 0.210 ns top | own_checks_2 | 43d7851 |
+| Hold buffers | 10% of cell area | 2.22% partition, 5.33% top | own_checks_2 | 43d7851 |
+| Static IR drop | 2.0% partition, 1.0% top | 0.02% partition (pins fed), met at the top | so_part5, so_top1 | 43d7851 |
+| Power, sustained workload | none | 39.3 mW partition, 173.1 mW block | so_part5, so_top1 | 43d7851 |
+| DRC and LVS | clean | clean at both levels | so_part5, so_top1 | 43d7851 |
+| Router checker markers | 0 | 0 partition, 75 top | so_part5, so_top1 | 43d7851 |
+| Grade check 1 (graded views only tighten) | clean | clean | landing checks | f78bbe9 |
+| Grade check 2 (clock nets on their layers and rule) | clean | partition clean (731 nets), top 2 of 272 nets fail | own_checks_2 | 43d7851 |
+| Coverage, lines and branches | 90% | 99.1% and 97.5% partition, 99.1% and 97.7% top | mutants_2 | b012b47 |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 27 and 15, top 25 and 12 | so_part5, so_top1 | b012b47 |
+| Scan shift through every chain | every chain | every chain of the routed partition (8) and routed top (9) | own_checks_2 | f78bbe9 |
+| No unknown control output after reset | none | none, routed netlists of both levels | own_checks_2 | f78bbe9 |
 
-Figures of layout runs rest on the kit's SRAM timing views, with the -55 C
-view standing in at the fast corner, and those of the own checks on the
-project's own extraction, so they are estimates of what sign-off reads.
+Layout figures rest on the kit's SRAM timing views, with the -55 C view
+standing in at the fast corner. The top's power and IR drop count each
+partition only as its Liberty view and its own run give it, so they are
+estimates. Flat timing is the project's own check on both netlists and
+parasitics.
 
 ## Tools
 
@@ -74,7 +81,7 @@ The landing checks are the test command:
 
 `.ci/run` installs what is missing and runs it. It runs the grade set-up
 and its check, synthesis of both levels, the sign-off command's lock,
-design, bench and mutants checks on both levels, the partition's layout
+design, bench, coverage and mutants checks on both levels, the partition's layout
 flow through placement with its floorplan and scan checks, the equivalence
 proof of the placed partition against the RTL, and the sign-off command's
 early check on both levels. `make signoff` rebuilds every level to GDS and

@@ -220,13 +220,97 @@
     end
     if (model.ports[0].candidates.size() != 0 || model.ports[0].outstanding.size() != 0)
       fail("port 0 did not drain in its open windows");
-    u_qm.stop_feeds();
     measuring = 0;
     check_throughput("isolation, ports 1 to 15");
+    u_qm.stop_feeds();
     drain(40000.0, "isolation");
     u_ring.write(hop_of(0), register_address(0, REG_DROPS), 64'd0);
     post_check(hop_of(0), register_address(0, REG_DROPS));
     finish_checks();
+    check_port_rotation();
+  endtask
+
+  // Local ports of each partition in the order of their grants
+  int rotation [4][$];
+  bit rotation_on;
+
+  initial
+    rotation_on = 0;
+
+  always @(posedge clk_core)
+    if (rotation_on && qm_grant_valid === 1'b1 && qm_grant_ready === 1'b1)
+      rotation[qm_grant_data[13:12]].push_back(qm_grant_data[11:10]);
+
+  // Every port holds discards of its own streams while the queue manager
+  // takes one grant in every 16 to 19 cycles, so the ports of a partition
+  // wait together and each has judged its next discard long before its turn.
+  // Round robin must then grant them in turn, passing over only the ports
+  // that have no discard left. A partition's first seven grants may have
+  // been chosen while its discards were still arriving, so its order is
+  // judged from the eighth grant on.
+  localparam int ROTATION_SETTLED = 7;
+
+  task automatic check_port_rotation();
+    int left [4];
+    int expected;
+    int waited;
+    int total;
+    foreach (rotation[k])
+      rotation[k].delete();
+    live_on            = 0;
+    u_qm.ready_percent = 0;
+    wait_cycles(4);
+    rotation_on = 1;
+    for (int i = 0; i < model.candidates; i++)
+      for (int p = 0; p < PORTS; p++)
+        u_qm.push(p, 60 + i, 64, 7);
+    waited = 0;
+    while ((u_qm.queued_all() != 0 || u_qm.holding) && waited < 1000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(200);
+
+    waited = 0;
+    do begin
+      total = 0;
+      foreach (u_qm.ungranted[p])
+        total += u_qm.ungranted[p];
+      u_qm.ready_percent = 100;
+      wait_cycles(1);
+      u_qm.ready_percent = 0;
+      wait_cycles(15 + $urandom_range(3));
+      waited++;
+    end while (total != 0 && waited < 200);
+    rotation_on        = 0;
+    u_qm.ready_percent = 100;
+    live_on            = 1;
+    if (total != 0)
+      fail($sformatf("%0d discards of the rotation check were not granted", total));
+
+    for (int k = 0; k < 4; k++) begin
+      if (rotation[k].size() != 4 * model.candidates) begin
+        fail($sformatf("partition %0d gave %0d discard grants in the rotation check, expected %0d",
+                       k, rotation[k].size(), 4 * model.candidates));
+        continue;
+      end
+      foreach (left[q])
+        left[q] = model.candidates;
+      for (int i = 0; i + 1 < rotation[k].size(); i++) begin
+        left[rotation[k][i]]--;
+        if (i + 1 < ROTATION_SETTLED)
+          continue;
+        expected = rotation[k][i];
+        for (int step = 1; step <= 4; step++)
+          if (left[(rotation[k][i] + step) % 4] != 0) begin
+            expected = (rotation[k][i] + step) % 4;
+            break;
+          end
+        if (rotation[k][i + 1] != expected)
+          fail($sformatf("partition %0d granted port %0d after port %0d, round robin gives port %0d (grant %0d)",
+                         k, 4 * k + rotation[k][i + 1], 4 * k + rotation[k][i], 4 * k + expected, i + 2));
+      end
+    end
   endtask
 
   // The odd ports but ports 5 and 9 hold frames of classes 0 and 2 at all times,
@@ -780,6 +864,84 @@
     if (mac_gate[8 * 1 +: 8] !== 8'hff || mac_gate[8 * 14 +: 8] !== 8'hff)
       fail("the gates of ports 1 and 14 are not all open after GATE_ENABLE was cleared");
     drain(40000.0, "gates");
+    check_time_steps();
+  endtask
+
+  // A forward step of the time of day, with the gate checks held off while
+  // the lists catch up. Every list keeps its phase to its base time, so the
+  // gates must follow the schedule again once the steps are passed.
+  task automatic step_time(longint target_ns);
+    monitors_on = 0;
+    $display("INFO time step from %0d to %0d ns", tod_now, target_ns);
+    u_ptp.set_time(target_ns);
+    #(1500.0);
+    monitors_on = 1;
+  endtask
+
+  // Writes the rows of a run to both halves of a port's list
+  task automatic write_both_halves(int run, int port);
+    for (int i = 0; i + 4 < 4096 && gate_table[i] != '1; i += 5)
+      if (gate_table[i] == run && gate_table[i + 1] == port)
+        for (int half = 0; half < 2; half++)
+          void'(u_ring.post_write(hop_of(port), gate_address(port, half, gate_table[i + 2]),
+                                  {32'd0, 8'(gate_table[i + 3]), 24'(gate_table[i + 4])}));
+    u_ring.flush();
+  endtask
+
+  task automatic check_time_steps();
+    shp_gate_phase phase;
+    shp_gate       gate;
+    int            entry;
+    longint        entry_start;
+    longint        next_end;
+    longint        base;
+
+    // Local port 2 of partitions 0 to 2 runs five entries, and each step
+    // lands 24 to 108 ns before the end of the entry after the current one,
+    // so the list changes entry twice in quick succession while it reads
+    // ahead.
+    base = tod_now + 20000;
+    configure_gates_many(8'h37, 16'h0444, base, 1);
+    wait_until_ns(base + 4000);
+    gate = model.ports[2].gate;
+    for (int trial = 0; trial < 8; trial++) begin
+      phase = gate.last_phase();
+      gate.locate(phase, tod_now, phase.start_ns, entry, entry_start);
+      next_end = entry_start + gate.interval(phase.half, entry)
+               + gate.interval(phase.half, (entry + 1) % phase.length);
+      step_time(next_end - 24 - 12 * trial);
+      #(1000.0);
+    end
+
+    // Ports 12 to 15 hold one list in both halves and change to it again at
+    // a base time that a step passes, landing inside a later entry, so the
+    // list starts with its first entry already over and every list of the
+    // block catches up over several entries.
+    for (int p = 12; p < 16; p++) begin
+      write_both_halves(8'h47, p);
+      void'(u_ring.post_write(hop_of(p), register_address(p, REG_PORT_CTRL), 64'h0000_0000_0000_0401));
+    end
+    u_ring.flush();
+    for (int trial = 0; trial < 4; trial++) begin
+      base = tod_now + 9000;
+      for (int p = 12; p < 16; p++) begin
+        void'(u_ring.post_write(hop_of(p), register_address(p, REG_ADMIN_BASE), base));
+        void'(u_ring.post_write(hop_of(p), register_address(p, REG_PORT_CTRL), 64'h0000_0000_0100_0401));
+      end
+      u_ring.flush();
+      if (tod_now > base - 1000) begin
+        fail("the list changes of ports 12 to 15 were requested too late for the time steps");
+        break;
+      end
+      wait_until_ns(base - 500);
+      gate = model.ports[12].gate;
+      step_time(base + gate.interval(gate.oper_half, 0) + 100 + 5000 * trial);
+      #(1500.0);
+    end
+    wait_cycles(100);
+    for (int p = 12; p < 16; p++)
+      post_check(hop_of(p), register_address(p, REG_PORT_CTRL));
+    finish_checks();
   endtask
 
   // ==========================================================================

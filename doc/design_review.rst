@@ -73,10 +73,10 @@ R7    medium    Sixteen reports in 16 cycles need   One pending update per port,
                 64 accesses of the counter          drained within 66 cycles, before    over the ring),
                 memory, and with one request        the port's next report              passed
                 register 12 counts are lost.        (specification, section 3.4).
-R8    medium    Sign-off holds register clock       0.2 ns at the slow corner on every  own_checks_1,
-                pins to 150 ps at the typical       register and SRAM clock pin,        partition slew
-                corner. A leaf built to 0.6 ns      0.6 ns on every clock net, and a    passes, top not run
-                reads about 0.39 ns there, and a    buffer after each clock gate that
+R8    medium    Sign-off holds register clock       0.2 ns at the slow corner on every  own_checks_2, clock
+                pins to 150 ps at the typical       register and SRAM clock pin,        slew passes on both
+                corner. A leaf built to 0.6 ns      0.6 ns on every clock net, and a    routed levels at
+                reads about 0.39 ns there, and a    buffer after each clock gate that   every corner and mode
                 clock gate into 8 scan flip-flops   drives more than four flip-flops
                 about 0.19 ns.                      (specification, section 6.1).
 R9    medium    After reset the gate engine reads   A gate enable per port, reset to 0  xprop_1 on the RTL
@@ -85,19 +85,19 @@ R9    medium    After reset the gate engine reads   A gate enable per port, rese
                 unknown. Stream, class and          after the core reset, with          reset_core, passed
                 counter words are read before       qm_desc_ready low (specification,
                 they are written.                   section 2.5).
-R10   medium    Each partition clock pin is about   Insertion and skew of 2.0 ns and    own_checks_1,
-                4.4 mm of balanced path from the    0.25 ns in the partition and        partition 1.760 ns
-                west pin, 3.4 to 3.7 ns of stock    2.8 ns and 0.25 ns in the top, a    and 0.248 ns pass,
-                tree, and the partition adds 1.8    trunk built by script, and the      top and flat not
-                to 2.0 ns, over the 5.1 ns          top's registers clocked with the    run
-                target. Balancing the top's         partition's latency
+R10   medium    Each partition clock pin is about   Insertion and skew of 2.0 ns and    own_checks_2,
+                4.4 mm of balanced path from the    0.25 ns in the partition and        partition 1.979 and
+                west pin, 3.4 to 3.7 ns of stock    2.8 ns and 0.25 ns in the top, a    0.228 ns, top 2.338
+                tree, and the partition adds 1.8    trunk built by script, and the      and 0.153 ns, flat
+                to 2.0 ns, over the 5.1 ns          top's registers clocked with the    4.142 and 0.287 ns
+                target. Balancing the top's         partition's latency                 pass
                 registers to the partition pins     (specification, section 6.1).
                 gives 1.8 ns of flat skew.
-R11   medium    The turned stream banks' Metal4     TopMetal1 straps cross each pin     part_pdn_1, every
-                supply pins run parallel to the     band of a turned bank and join it   SRAM of the
-                Metal5 stripes, which reach them    by stacked vias, and a script       partition passes,
-                only by chance.                     checks all three supply pins of     top not run
-                                                    every SRAM (specification,
+R11   medium    The turned stream banks' Metal4     TopMetal1 straps cross each pin     part_pdn_1, sram
+                supply pins run parallel to the     band of a turned bank and join it   supply check passes
+                Metal5 stripes, which reach them    by stacked vias, and a script       on the routed
+                only by chance.                     checks all three supply pins of     partition (4 SRAMs)
+                                                    every SRAM (specification,          and top (1 SRAM)
                                                     section 7).
 S1    high      A class's credit falls below zero   A refresh visits every active       credit, passed
                 with its last frame, and no grant   class with a negative credit at

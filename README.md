@@ -10,7 +10,7 @@ a 20-year, 125 C mission profile.
 
 ![Routed top on the 5:1 strip](runs/shp_top_routed.png)
 
-The picture shows the routed top on its 7,239 x 1,448 um strip with the
+The picture shows the routed top on its 7,787 x 1,557 um strip with the
 four routed partitions (run so_top1). `runs/shp_part_routed.png` shows the
 routed partition (run so_part5), scaled down from the flow's picture
 stage.
@@ -20,7 +20,13 @@ sign-off run (`SIGNOFF PASS shp_part`, 28 checks, run so_part5). The top
 passes 25 checks of its whole run (so_top1). It misses on 75 spacing
 markers of the router's checker along the partitions' north edges and on
 the mutant bars, and its own clock wiring check finds one net off its
-layers. Every miss is listed in `signoff/pending`. RTL freeze is declared
+layers. Every miss is listed in `signoff/pending`. The routed top of run so_top1
+was built with two changes that are not yet in the committed scripts: a
+north band 110 um taller, and the partition's LEF obstruction cut back to
+its die (a partition clock wire ends 0.5 um outside it and shuts in the
+north pins). Without them the committed top floorplan overflows in global
+route, so `make signoff` does not yet rebuild that top from a clean
+checkout (run record top_route_1). RTL freeze is declared
 at commit 789dae3, the last commit that changed `rtl/`. Later RTL changes
 need a reason from a report, a review or a failing test.
 
@@ -39,7 +45,7 @@ and recorded in `runs/signoff.csv`. Own-check figures come from
 | Partition cells, synthesized | estimate 15,000, size check 45,000 | 43,478 at `CANDIDATES` = 4 | so_part5 | 439ae4a |
 | Top's own cells, synthesized | estimate 9,500 | 7,013 | so_top1 | 43d7851 |
 | Partition utilization at floorplan | 52% | 52.00% (die 1,737 x 1,244 um) | so_part5 | 439ae4a |
-| Die aspect | 5:1 | 5.00:1 (7,239 x 1,448 um) | so_top1 | 43d7851 |
+| Die aspect | 5:1 | 5.00:1 (7,787 x 1,557 um) | so_top1 | 43d7851 |
 | Partition setup and hold, sign-off | 0 ns | +0.370 ns, +0.110 ns | so_part5 | 439ae4a |
 | Top setup and hold, sign-off (partition views) | 0 ns | +0.212 ns, +0.119 ns | so_top1 | 43d7851 |
 | Flat setup and hold, slow and fast corner | 0 ns | +0.209 ns, +0.092 ns | own_checks_2 | 43d7851 |

@@ -199,8 +199,13 @@ pin_group south_west [concat done_* $low_gate_state scan_in* scan_en scan_mode] 
                                                                    bottom $west_end $south_west
 pin_group south_east [concat $high_gate_state scan_out*]           bottom $south_east $east_end
 
+# The location is the pin's centre: half its height below the edge keeps
+# the whole pin inside the die, so the abstract's obstruction, which
+# covers every shape, ends at the die too.
+set clock_pin_size {0.3 1.0}
 place_pin -pin_name clk_core -layer $pin_layer_ver \
-    -location [list $middle $die_height] -pin_size {0.3 1.0}
+    -location [list $middle [expr {$die_height - [lindex $clock_pin_size 1] / 2.0}]] \
+    -pin_size $clock_pin_size
 
 # Every port must fall in exactly one group.
 set assigned {clk_core}
@@ -219,6 +224,19 @@ foreach bterm [[block] getBTerms] {
 }
 
 place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 0.96
+
+# No pin may reach past the die.
+set die [[block] getDieArea]
+foreach bterm [[block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
+                || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+                error "pin [$bterm getName] reaches past the die"
+            }
+        }
+    }
+}
 
 # ==================================================================
 # Routing layers

@@ -27,13 +27,19 @@ if {[llength $counters] != 1} {
 }
 set counter [lindex $counters 0]
 
-# The partitions' row, the counter memory with its halos in the north
-# band and ten rows of output registers in the south band set the
-# height, and the strip is five times as long as it is high.
+# The partitions' row, the north band and ten rows of output registers
+# in the south band set the height, and the strip is five times as long
+# as it is high. The north band holds the counter memory with its halos
+# and a channel below it: about 915 nets pass under the memory (its 270
+# pins on the south edge, the nets between the two halves of the strip
+# and the counter unit), and with only the halo's gap there global route
+# overflowed by 23,904 tracks around the memory. A channel of 110 um
+# (142 um below the memory with the halos) left no overflow.
+set north_channel 110.0
 lassign [master_size shp_part] part_width part_height
 lassign [master_size $counter_master] counter_width counter_height
 set south_band [expr {$top_south_rows * $row_height}]
-set north_band [snap_up [expr {$counter_height + 2 * $halo}] $row_height]
+set north_band [snap_up [expr {$counter_height + 2 * $halo + $north_channel}] $row_height]
 set core_height [expr {$south_band + $part_height + $north_band}]
 set row_length [expr {4 * $part_width + 3 * $top_channel}]
 

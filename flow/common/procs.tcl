@@ -743,7 +743,8 @@ proc tree_cell_output {inst} {
 
 # Walks each clock from its port through buffers, inverters and clock
 # gates. Returns {net leaf} pairs, where a leaf net reaches a clock pin
-# of a register or macro and every other net feeds tree cells only.
+# of a register or macro and every other net feeds tree cells only
+# (antenna diodes aside).
 proc clock_net_levels {} {
     set found {}
     set nets {}
@@ -765,7 +766,9 @@ proc clock_net_levels {} {
         dict set seen [$net getName] 1
         set leaf 0
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
+            # An antenna diode is neither a tree cell nor a sink.
+            if {![$iterm isInputSignal]
+                || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
                 continue
             }
             set output [tree_cell_output [$iterm getInst]]
@@ -823,55 +826,6 @@ proc report_clock_sinks {} {
         puts $line
     }
     return $lines
-}
-
-# Clock nets above the leaves whose routed wire, farther than reach
-# microns from every pin of the net, leaves the given layers or is
-# narrower than twice the layer's minimum width. Patches where vias
-# land are left out.
-proc clock_rule_misses {layers reach} {
-    set misses {}
-    set gap [expr {round($reach * [dbu])}]
-    foreach {net leaf} [clock_net_levels] {
-        set wire [$net getWire]
-        if {$leaf || $wire eq "NULL"} {
-            continue
-        }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins [$iterm getBBox]
-        }
-        set shapes [odb::dbWireShapeItr]
-        set shape [odb::dbShape]
-        $shapes begin $wire
-        set missed 0
-        while {!$missed && [$shapes next $shape]} {
-            if {[$shape isVia] || [$shapes isPatch]} {
-                continue
-            }
-            set near 0
-            foreach pin $pins {
-                set dx [expr {max(0, max([$pin xMin] - [$shape xMax], [$shape xMin] - [$pin xMax]))}]
-                set dy [expr {max(0, max([$pin yMin] - [$shape yMax], [$shape yMin] - [$pin yMax]))}]
-                if {max($dx, $dy) <= $gap} {
-                    set near 1
-                    break
-                }
-            }
-            if {$near} {
-                continue
-            }
-            set layer [$shape getTechLayer]
-            if {[$layer getName] ni $layers
-                || min([$shape getDX], [$shape getDY]) < 2 * [$layer getWidth]} {
-                set missed 1
-            }
-        }
-        if {$missed} {
-            lappend misses $net
-        }
-    }
-    return $misses
 }
 
 # Hold into the SRAMs' inputs lost up to 0.2 ns between repair on

@@ -126,6 +126,7 @@ set route_overflow_limit 10
 set route_slack_floor    -0.36
 set antenna_cell         sg13g2_antennanp
 set antenna_margin       10
-set clock_reroutes       3
+# Obstruction rounds of the top's clock rule in each routing pass.
+set clock_reroutes       8
 set pin_access_reach     [expr {2 * $row_height}]
 set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] .. common procs.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] .. part clock_rule.tcl]
 start_level top
 read_views_at {slow fast}
 load_stage 8_grt
@@ -24,7 +25,8 @@ set violations_file [report_file drc.rpt]
 # ==================================================================
 # Filler cells only, and before the wires: the kit's decap cells break
 # a Metal1 rule. A clock net above the leaves that the router leaves
-# narrow or off its layers away from its pins is routed again, and so
+# narrow or off its layers beyond its pins' reach is routed again with
+# the faulty pieces blocked (the partition's obstruction rounds), and so
 # is a net that still breaks the antenna ratio, with a diode in room
 # made by taking the fill out.
 proc route_top {} {
@@ -34,19 +36,7 @@ proc route_top {} {
     file delete -force $::violations_file
     detailed_route -output_drc $::violations_file -verbose 1
 
-    for {set round 1} {$round <= $::clock_reroutes} {incr round} {
-        set misses [clock_rule_misses $::clock_layers $::pin_access_reach]
-        puts "clock rule, round $round: [llength $misses] nets narrow or off their layers"
-        if {[llength $misses] == 0} {
-            break
-        }
-        foreach net $misses {
-            odb::dbWire_destroy [$net getWire]
-        }
-        detailed_route -output_drc $::violations_file -verbose 0 -or_seed $round
-    }
-    set misses [clock_rule_misses $::clock_layers $::pin_access_reach]
-    puts "clock rule: [llength $misses] nets left narrow or off their layers"
+    mend_clock_rule $::clock_layers $::pin_access_reach $::clock_reroutes $::violations_file
 
     for {set round 1} {$round <= 2} {incr round} {
         set antenna_nets [check_antennas]

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] .. common procs.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] .. part clock_rule.tcl]
 start_level top
 read_views_at {slow fast}
 load_stage 9_route
@@ -65,6 +66,8 @@ if {$worst_setup < $setup_floor || $worst_hold < 0 || $limit_misses > 0} {
         file delete -force $violations_file
         detailed_route -output_drc $violations_file -verbose 0
     }
+    # The repair's routes can push a clock net off its rule again.
+    mend_clock_rule [list Metal4 Metal5 $top_max_layer] $pin_access_reach $clock_reroutes $violations_file
     filler_placement $fill_cells
     global_connect
     check_placement -verbose

@@ -11,8 +11,9 @@ read_mode_sdc [mode_sdc $design func]
 # ==================================================================
 # Targets
 # ==================================================================
-# Wires below the allowed layers are accepted only as pin access,
-# within two rows of a pin of the same net.
+# Wires below the allowed layers or narrower than the rule are accepted
+# only as pin access: the length of a piece within two rows of a pin of
+# the same net. What runs on beyond that reach counts.
 if {$level eq "part"} {
     set allowed_layers {Metal4 Metal5}
 } else {
@@ -54,12 +55,31 @@ proc rule_faults {rule} {
 # ==================================================================
 # Wires
 # ==================================================================
-proc box_gap {a b} {
-    lassign $a axl ayl axh ayh
-    lassign $b bxl byl bxh byh
-    set dx [expr {max(0, max($bxl - $axh, $axl - $bxh))}]
-    set dy [expr {max(0, max($byl - $ayh, $ayl - $byh))}]
-    return [expr {max($dx, $dy)}]
+# Length (dbu) of a piece {xl yl xh yh} that lies beyond the reach of
+# the pin nearest to it: the piece's length less what of it lies along
+# the pin's box grown by reach on each side.
+proc beyond_pin_reach {box pins reach} {
+    lassign $box xl yl xh yh
+    set horizontal [expr {$xh - $xl >= $yh - $yl}]
+    set full [expr {$horizontal ? $xh - $xl : $yh - $yl}]
+    set best $full
+    foreach pin $pins {
+        lassign $pin pxl pyl pxh pyh
+        set rxl [expr {$pxl - $reach}]
+        set ryl [expr {$pyl - $reach}]
+        set rxh [expr {$pxh + $reach}]
+        set ryh [expr {$pyh + $reach}]
+        if {$xh < $rxl || $xl > $rxh || $yh < $ryl || $yl > $ryh} {
+            continue
+        }
+        if {$horizontal} {
+            set inside [expr {min($xh, $rxh) - max($xl, $rxl)}]
+        } else {
+            set inside [expr {min($yh, $ryh) - max($yl, $ryl)}]
+        }
+        set best [expr {min($best, $full - max(0, $inside))}]
+    }
+    return $best
 }
 
 proc net_pin_boxes {net} {
@@ -119,6 +139,8 @@ dict for {net_name leaf} [dict get $network nets] {
     set pins [net_pin_boxes $net]
     set off_length 0.0
     set narrow_length 0.0
+    set items {}
+    set wide_boxes [dict create]
     set shapes [odb::dbWireShapeItr]
     set shape [odb::dbShape]
     $shapes begin $wire
@@ -128,32 +150,51 @@ dict for {net_name leaf} [dict get $network nets] {
         }
         set layer [[$shape getTechLayer] getName]
         set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        set size [um [expr {max([$shape getDX], [$shape getDY])}]]
+        set min_width [um [[[ord::get_db_tech] findLayer $layer] getWidth]]
         set width [um [expr {min([$shape getDX], [$shape getDY])}]]
-        dict set length $layer [expr {([dict exists $length $layer] ? [dict get $length $layer] : 0.0) + $size}]
-        set near 0
-        foreach pin $pins {
-            if {[box_gap $box $pin] <= $reach} {
-                set near 1
-                break
-            }
+        set is_wide [expr {$width >= $rule_factor * $min_width - 1e-6}]
+        if {$is_wide} {
+            dict lappend wide_boxes $layer $box
         }
-        if {$near} {
-            dict set access $layer [expr {([dict exists $access $layer] ? [dict get $access $layer] : 0.0) + $size}]
+        lappend items [list $layer $box $is_wide [$shapes isPatch]]
+    }
+    foreach item $items {
+        lassign $item layer box is_wide is_patch
+        lassign $box xl yl xh yh
+        set size [um [expr {max($xh - $xl, $yh - $yl)}]]
+        dict set length $layer [expr {([dict exists $length $layer] ? [dict get $length $layer] : 0.0) + $size}]
+        # Only the length beyond the reach of the nearest pin is judged.
+        set beyond [um [beyond_pin_reach $box $pins $reach]]
+        set near_size [expr {$size - $beyond}]
+        if {$near_size > 0} {
+            dict set access $layer [expr {([dict exists $access $layer] ? [dict get $access $layer] : 0.0) + $near_size}]
+        }
+        if {$beyond <= 0} {
             continue
         }
         if {$layer ni $allowed_layers} {
-            set off_length [expr {$off_length + $size}]
-            dict set stray $layer [expr {([dict exists $stray $layer] ? [dict get $stray $layer] : 0.0) + $size}]
+            set off_length [expr {$off_length + $beyond}]
+            dict set stray $layer [expr {([dict exists $stray $layer] ? [dict get $stray $layer] : 0.0) + $beyond}]
             continue
         }
-        # Patches fill the minimum area where vias land, at any width.
-        if {[$shapes isPatch]} {
+        # Patches fill the minimum area where vias land, at any width,
+        # and a narrow piece wholly inside a wide one of the same layer
+        # adds no narrow metal.
+        if {$is_wide || $is_patch} {
             continue
         }
-        set min_width [um [[[ord::get_db_tech] findLayer $layer] getWidth]]
-        if {$width < $rule_factor * $min_width - 1e-6} {
-            set narrow_length [expr {$narrow_length + $size}]
+        set covered 0
+        if {[dict exists $wide_boxes $layer]} {
+            foreach cover [dict get $wide_boxes $layer] {
+                lassign $cover cxl cyl cxh cyh
+                if {$cxl <= $xl && $cyl <= $yl && $cxh >= $xh && $cyh >= $yh} {
+                    set covered 1
+                    break
+                }
+            }
+        }
+        if {!$covered} {
+            set narrow_length [expr {$narrow_length + $beyond}]
         }
     }
     if {$off_length > 0} {

@@ -8,7 +8,7 @@
 # --------------------------------------------------------------------------
 
 LAYOUT_TOOL    ?= laypnr
-LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 8
 LAYOUT_VIEWS   ?= grade
 VIEW_TOOL      ?= openroad
 
@@ -169,10 +169,10 @@ top-global-route: top-cts
 	$(call layout_stage,$(TOP_DIR),8_grt,flow/top/global_route.tcl,$(TOP_DIR)/7_cts.stamp flow/top/clock_balance.tcl constraints/shp_top.func.sdc $(TOP_ROUTE_HOOK),ROUTE_HOOK=$(TOP_ROUTE_HOOK))
 
 top-detail-route: top-global-route
-	$(call layout_stage,$(TOP_DIR),9_route,flow/top/detail_route.tcl,$(TOP_DIR)/8_grt.stamp flow/top/clock_balance.tcl constraints/shp_top.func.sdc $(TOP_ROUTE_HOOK),ROUTE_HOOK=$(TOP_ROUTE_HOOK))
+	$(call layout_stage,$(TOP_DIR),9_route,flow/top/detail_route.tcl,$(TOP_DIR)/8_grt.stamp flow/top/clock_balance.tcl flow/part/clock_rule.tcl constraints/shp_top.func.sdc $(TOP_ROUTE_HOOK),ROUTE_HOOK=$(TOP_ROUTE_HOOK))
 
 top-route: top-detail-route
-	$(call layout_stage,$(TOP_DIR),final,flow/top/route_repair.tcl,$(TOP_DIR)/9_route.stamp flow/top/clock_balance.tcl constraints/shp_top.func.sdc $(REPAIR_HOOK) $(TOP_ROUTE_HOOK),REPAIR_HOOK=$(REPAIR_HOOK) ROUTE_HOOK=$(TOP_ROUTE_HOOK))
+	$(call layout_stage,$(TOP_DIR),final,flow/top/route_repair.tcl,$(TOP_DIR)/9_route.stamp flow/top/clock_balance.tcl flow/part/clock_rule.tcl constraints/shp_top.func.sdc $(REPAIR_HOOK) $(TOP_ROUTE_HOOK),REPAIR_HOOK=$(REPAIR_HOOK) ROUTE_HOOK=$(TOP_ROUTE_HOOK))
 
 # GDS of the routed top: the DEF with the cells', the SRAM's and the
 # partition's layouts.

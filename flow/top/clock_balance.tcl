@@ -157,6 +157,7 @@ proc add_pads {clock_name inst count} {
                       -location [list $x $y] -buffer_name ${clock_name}_pad -net_name ${clock_name}_pad_out]
         set pad [[block] findInst [get_full_name $made]]
         set output [[$pad findITerm X] getNet]
+        lappend ::padded_nets [$net getName] [$output getName]
         assign_ndr -ndr $::clock_rule -net [$output getName]
         $pad setDoNotTouch 1
         lappend touched $output 1

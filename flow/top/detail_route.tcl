@@ -66,24 +66,24 @@ route_top
 # Routing adds more to the tree builder's leaves than to the trunks:
 # the taps of the north band came out 0.1 to 0.2 ns later against the
 # partition pins than at global route. The groups are padded again on
-# the extracted wires, and the design is routed afresh with the pads,
-# the trunks kept to their layers as at global route.
+# the extracted wires, and only the nets that the pads cut are routed
+# again. Routing the whole design afresh moved two west forks onto
+# 1.7 mm of Metal3 each, because the north band's Metal5 between the
+# straps' via stacks was taken by then.
 set hook [setting_from_env ROUTE_HOOK ""]
 for {set round 1} {$round <= 2} {incr round} {
     extract_routes
     remove_fillers
+    global_route -start_incremental
+    set ::padded_nets {}
     set pads 0
     foreach {clock_name pin_name} {clk_core clk_core clk_ring clk_ring} {
         incr pads [balance_clock $clock_name $pin_name 1 {} 0.11]
     }
     puts "clock balance on the routes, round $round: $pads pads"
-    if {$pads == 0} {
-        filler_placement $fill_cells
-        global_connect
-        break
-    }
-    foreach net [[block] getNets] {
-        if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
+    foreach name [lsort -unique $::padded_nets] {
+        set net [[block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
@@ -92,7 +92,12 @@ for {set round 1} {$round <= 2} {incr round} {
         require_file $hook "routing hook"
         source $hook
     }
-    global_route -allow_congestion
+    global_route -end_incremental
+    if {$pads == 0} {
+        filler_placement $fill_cells
+        global_connect
+        break
+    }
     route_top
 }
 foreach {clock_name pin_name} {clk_core clk_core clk_ring clk_ring} {

@@ -65,8 +65,10 @@ ci: lock grade-check grade-check-cases synth ci-signoff ci-layout equiv-part-pla
 
 # Every level is rebuilt to GDS, then the sign-off command runs on the
 # partition and the top, and the project's own checks follow. Every step
-# runs even after a failure, so one run shows every miss.
+# runs even after a failure, so one run shows every miss. SIGNOFF_FLAGS
+# passes options such as --record to the sign-off command.
 SIGNOFF_CORES ?= 12
+SIGNOFF_FLAGS ?=
 TOP_LAYOUT    ?= top-layout
 
 signoff-layout:
@@ -77,7 +79,7 @@ signoff-layout:
 signoff: signoff-layout
 	@mkdir -p build/signoff-logs; status=0; \
 	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > build/signoff-logs/$$level.log 2>&1 || status=1; \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-logs/$$level.log 2>&1 || status=1; \
 	    tail -40 build/signoff-logs/$$level.log; \
 	done; \
 	for target in own-checks scan-sim xprop; do \

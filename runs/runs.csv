@@ -28,6 +28,6 @@ mutants_2,part,rtl,,,,,,,b012b47,27 of 30 and 15 of 20 caught (from 20 and 13); 
 top_route_1,top,global_route,0.019,0.000,,23904,,,611c9a7,committed floorplan overflows round the counter memory (32 um gap under it; 915 nets); 142 um gap and no adjustments give 0; partition LEF obstruction 0.5 um over its north pins leaves 577 pins without access
 top_route_2,top,route,-0.394,-4.389,0.086,0,0,,88bb892,first routed top on the scratch floorplan and view; sign-off setup missed at the counter memory input behind 1.73 ns of hold cells; slew on tie and scan enable nets; names broke SPEF and netlist
 top_route_3,top,route,0.212,0.000,0.119,0,0,229643,3d193c0,sign-off timing and layout 15 of 15 on the scratch floorplan and view; skew 0.087 ns; IR 0.063%; own checks pass but clock wiring (one fork 261 um on Metal3); decks not run
-so_part5,part,signoff,0.370,0.000,0.110,,0,1051470,439ae4a,whole sign-off run SIGNOFF PASS (28 checks) with the record; DRC and LVS clean; IR 0.02 %; 39.3 mW; mutants 27 of 30 and 15 of 20
+so_part5,part,signoff,0.370,0.000,0.110,,0,1051470,439ae4a,whole sign-off run SIGNOFF PASS (28 checks) with the record; DRC and LVS clean; IR 0.02 %; 38.8 mW; mutants 27 of 30 and 15 of 20
 so_top1,top,signoff,0.212,0.000,0.119,,75,229640,43d7851,whole sign-off run 25 checks pass with DRC and LVS clean; 75 router checker markers at the partitions' north edges; mutants 25 of 30 and 12 of 20; crossings rtl and equiv passed after fbc8dc4
 own_checks_2,top,signoff,0.209,,0.092,,,,f78bbe9,flat timing and clock trees within budget (flat 4.142 ns and 0.287 ns); hold buffers 2.22 and 5.33 %; top clock wiring 2 of 272 nets fail; scan shift and four-state pass on both routed netlists

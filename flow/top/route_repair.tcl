@@ -66,6 +66,56 @@ if {$worst_setup < $setup_floor || $worst_hold < 0 || $limit_misses > 0} {
         file delete -force $violations_file
         detailed_route -output_drc $violations_file -verbose 0
     }
+
+    # The repair's rebuffering can leave a buffer whose loads all moved
+    # to another driver (rebuffer1155 on a scan link). Such a buffer and
+    # its input diode come out, and its input net is routed again.
+    set unloaded_inputs {}
+    foreach inst [[block] getInsts] {
+        set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+        if {$cell eq "NULL" || ![$cell is_buffer]} {
+            continue
+        }
+        set loaded 0
+        set input_net NULL
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                set loaded [expr {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0}]
+            } else {
+                set input_net $net
+            }
+        }
+        if {!$loaded && $input_net ne "NULL"} {
+            lappend unloaded_inputs [$input_net getName] [$inst getName]
+        }
+    }
+    if {[llength $unloaded_inputs] > 0} {
+        global_route -start_incremental
+    }
+    foreach {net_name inst_name} $unloaded_inputs {
+        foreach iterm [[[block] findNet $net_name] getITerms] {
+            set other [$iterm getInst]
+            if {[string match "antenna_${inst_name}_*" [$other getName]]} {
+                odb::dbInst_destroy $other
+            }
+        }
+        puts "unloaded buffer removed: $inst_name"
+        odb::dbInst_destroy [[block] findInst $inst_name]
+    }
+    if {[llength $unloaded_inputs] > 0} {
+        foreach {name inst_name} $unloaded_inputs {
+            set net [[block] findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $violations_file -verbose 0
+    }
     # The repair's routes can push a clock net off its rule again.
     mend_clock_rule [list Metal4 Metal5 $top_max_layer] $pin_access_reach $clock_reroutes $violations_file
     filler_placement $fill_cells

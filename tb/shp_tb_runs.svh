@@ -137,6 +137,7 @@
     finish_checks();
     if (u_ring.refusals != refusals_before)
       fail($sformatf("%0d ring accesses were refused under load", u_ring.refusals - refusals_before));
+    check_sweep_age(8);
 
     wait_cycles(12 * wire_cycles(64));
     u_qm.stop_feeds();
@@ -165,6 +166,26 @@
       post_check(hop_of(p), register_address(p, REG_DROPS));
     end
     finish_checks();
+  endtask
+
+  // Idle stream words of one port's bank read under load. The sweep must
+  // have refilled each within 4,096 cycles, however busy the bank is.
+  task automatic check_sweep_age(int port);
+    bit [63:0] word;
+    longint    age;
+    longint    oldest;
+    oldest = 0;
+    for (int i = 0; i < 32; i++) begin
+      u_ring.read(hop_of(port), stream_address(port + i % 2, 64 + (29 * i) % 64), word);
+      age = tod_now - unwrap_update(word[44:29], tod_now);
+      if (age > oldest)
+        oldest = age;
+    end
+    if (oldest > longint'(4096 * period_ns) + 1500)
+      fail($sformatf("an idle stream word of ports %0d and %0d was last refilled %0d ns before its read",
+                     port, port + 1, oldest));
+    $display("INFO idle stream words of ports %0d and %0d refilled at most %0d ns before their reads",
+             port, port + 1, oldest);
   endtask
 
   // ==========================================================================

@@ -31,3 +31,4 @@ top_route_3,top,route,0.212,0.000,0.119,0,0,229643,3d193c0,sign-off timing and l
 so_part5,part,signoff,0.370,0.000,0.110,,0,1051470,439ae4a,whole sign-off run SIGNOFF PASS (28 checks) with the record; DRC and LVS clean; IR 0.02 %; 38.8 mW; mutants 27 of 30 and 15 of 20
 so_top1,top,signoff,0.212,0.000,0.119,,75,229640,43d7851,whole sign-off run 25 checks pass with DRC and LVS clean; 75 router checker markers at the partitions' north edges; mutants 25 of 30 and 12 of 20; crossings rtl and equiv passed after fbc8dc4
 own_checks_2,top,signoff,0.209,,0.092,,,,f78bbe9,flat timing and clock trees within budget (flat 4.142 ns and 0.287 ns); hold buffers 2.22 and 5.33 %; top clock wiring 2 of 272 nets fail; scan shift and four-state pass on both routed netlists
+mutants_3,top,rtl,,,,,,,840b26c,top 26 of 30 and 14 of 20 caught (from 26 and 13) with the sweep age case of the workload run; partition stays at 27 of 30 and 15 of 20; coverage 99.1/97.7 % top and 99.1/97.5 % part

@@ -51,12 +51,12 @@ runs of the top used the same draw.
 ==========  ==================  ==================  ==================  ==================
 Level       all, before         control, before     all, after          control, after
 ==========  ==================  ==================  ==================  ==================
-partition   27 of 30 (pass)     15 of 20 (pass)     27 of 30 (pass)            15 of 20 (pass)
-top         26 of 30 (pass)     13 of 20 (fails)    26 of 30 (pass)             14 of 20 (pass)
+partition   27 of 30 (pass)     15 of 20 (pass)     27 of 30 (pass)     15 of 20 (pass)
+top         26 of 30 (pass)     13 of 20 (fails)    26 of 30 (pass)     14 of 20 (pass)
 ==========  ==================  ==================  ==================  ==================
 
-The partition's figures before are those of run 2, since its check was not
-repeated on 052f53e. The partition keeps the same survivors (5, 6 and 7
+The partition's figures before are those of its whole sign-off run
+so_part8 on 052f53e. The partition keeps the same survivors (5, 6 and 7
 over the whole RTL and 95, 96, 99, 102 and 110 in control logic), whose
 reasons stand in run 2. With mutant 93 the mutant check's own run of the
 workload failed as the scratch run did:

@@ -32,6 +32,11 @@ define_process_corner -ext_model_index 0 X
 set setup_floor 0.4
 set repair_setup_margin 0.35
 read_spef [stage_file 9_route.spef]
+
+# Signal slew is held 10% inside its limit here, for the same reason:
+# sign-off read 1.23 ns against 1.2 ns at a time bus register that this
+# extraction had passed.
+set_max_transition [expr {0.9 * $max_transition}] [current_design]
 set worst_setup [worst_slack -max]
 set worst_hold [worst_slack -min]
 set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \

@@ -32,3 +32,8 @@ so_part5,part,signoff,0.370,0.000,0.110,,0,1051470,439ae4a,whole sign-off run SI
 so_top1,top,signoff,0.212,0.000,0.119,,75,229640,43d7851,whole sign-off run 25 checks pass with DRC and LVS clean; 75 router checker markers at the partitions' north edges; mutants 25 of 30 and 12 of 20; crossings rtl and equiv passed after fbc8dc4
 own_checks_2,top,signoff,0.209,,0.092,,,,f78bbe9,flat timing and clock trees within budget (flat 4.142 ns and 0.287 ns); hold buffers 2.22 and 5.33 %; top clock wiring 2 of 272 nets fail; scan shift and four-state pass on both routed netlists
 mutants_3,top,rtl,,,,,,,840b26c,top 26 of 30 and 14 of 20 caught (from 26 and 13) with the sweep age case of the workload run; partition stays at 27 of 30 and 15 of 20; coverage 99.1/97.7 % top and 99.1/97.5 % part
+so_part8,part,signoff,0.168,0.000,0.116,,0,1037080,052f53e,clean make signoff; SIGNOFF PASS (28 checks) with the same figures as so_part7; clk_core pin inside the die; own skew check 0.258 ns over 0.25 ns; hold-buffer check failed on 4 rebuffer delay cells
+so_top2,top,signoff,0.259,0.000,0.107,0,0,231160,052f53e,clean make signoff from committed scripts; 28 checks pass; router checker markers 862 to 0; routing failed only on its stale pending row; mutants 26 of 30 and 13 of 20; own clock wiring 0 of 253 nets fail; DRC 5817 s
+part_skew_1,part,route,0.26,0.000,0.12,,0,,a64ce7a,scratch build; clock tree of 8x and 16x buffers only; own skew 0.258 to 0.204 ns and insertion 1.861 to 1.922 ns; routed clock-tree repair tried on the old tree and undone by the router (0.240 to 0.279 ns)
+so_part9,part,signoff,0.062,0.000,0.104,,0,1062400,a64ce7a,whole sign-off run SIGNOFF PASS (28 checks) on the tree of 8x and 16x buffers; power 44.5 mW (from 38.2); DRC and LVS clean; mutants 27 of 30 and 15 of 20
+own_checks_3,top,signoff,0.005,,0.106,,,,673ff01,every own check passes on so_part9 and the top of so_top3: partition skew 0.204 ns insertion 1.922 ns; top 0.186 and 2.448; flat 0.326 and 4.269; slew 0.253 and 0.219 ns; hold buffers 1.92 and 7.02 %; clock wiring 683 and 267 nets clean; flat setup +0.005 ns at slow; scan shift and four-state pass

@@ -38,3 +38,4 @@ part_skew_1,part,route,0.26,0.000,0.12,,0,,a64ce7a,scratch build; clock tree of 
 so_part9,part,signoff,0.062,0.000,0.104,,0,1062400,a64ce7a,whole sign-off run SIGNOFF PASS (28 checks) on the tree of 8x and 16x buffers; power 44.5 mW (from 38.2); DRC and LVS clean; mutants 27 of 30 and 15 of 20
 own_checks_3,top,signoff,0.005,,0.106,,,,673ff01,every own check passes on so_part9 and the top of so_top3: partition skew 0.204 ns insertion 1.922 ns; top 0.186 and 2.448; flat 0.326 and 4.269; slew 0.253 and 0.219 ns; hold buffers 1.92 and 7.02 %; clock wiring 683 and 267 nets clean; flat setup +0.005 ns at slow; scan shift and four-state pass
 top_slew_1,top,route,0.28,0.000,0.11,0,0,231311,b09362f,scratch rebuild of the top's repair stage with signal slew held at 90% of 1.2 ns; sign-off --only electrical 19 of 19 (2 pins over in so_top3); own checks pass; flat setup +0.005 ns; whole sign-off not run
+so_top3,top,signoff,,,,0,0,231307,673ff01,whole sign-off run on the partition of so_part9 stopped for landing with DRC and LVS still running; 26 checks pass with mutants 26 of 30 and 14 of 20; electrical fails on 2 pins at 1.23 ns slew (limit 1.2); no figures recorded

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 30000
+cells = 43500
 
 [limits]
 ir_drop_pct = 2.0
@@ -44,3 +44,7 @@ name = "clk_ring"
 modes = ["func"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+[[goal]]
+figure = "die_area_um2"
+max = 2180000

@@ -89,3 +89,7 @@ max = 19
 [[goal]]
 figure = "bench_grant_interval_cycles"
 max = 94
+
+[[goal]]
+figure = "die_area_um2"
+max = 11500000

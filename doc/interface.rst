@@ -381,11 +381,14 @@ change is requested, so the list must be written before ``CONFIG_CHANGE``.
 A later write of entry 0 is not seen by the change and takes effect from the
 list's second pass on. The gate state follows ``time_ns`` within 6 cycles.
 
-When the change is requested before ``ADMIN_BASE_TIME``, entry 0 of the new
-list ends at ``ADMIN_BASE_TIME`` plus its interval, whatever the cycle in
-which the change is made, so the new list keeps its phase to the base time.
-When it is requested later, entry 0 starts when it has been read, a few
-cycles after the request.
+When the change is requested at least 1 us before ``ADMIN_BASE_TIME``,
+entry 0 of the new list ends at ``ADMIN_BASE_TIME`` plus its interval,
+whatever the cycle in which the change is made, so the new list keeps its
+phase to the base time. When it is requested after ``ADMIN_BASE_TIME``,
+entry 0 starts when it has been read, a few cycles after the request, and
+ends its interval later. A request less than 1 us before
+``ADMIN_BASE_TIME`` can give either outcome. In every case entry 0 ends no
+earlier than ``ADMIN_BASE_TIME`` plus its interval.
 
 For each port, the end of the current entry and ``ADMIN_BASE_TIME`` are
 compared with the same value of ``time_ns``, in one cycle out of every 4. A
@@ -413,10 +416,12 @@ less than 64 ns before                 The order is free. The next entry of the 
 
 The close times of the window check (section 5.3) come from the operational
 list alone, and a pending change does not shorten them. A frame granted
-before ``ADMIN_BASE_TIME`` is therefore judged against the old list and can
-still be on the wire when the new list closes its gate. To avoid that, the
-old list must keep every gate of the port closed for at least the longest
-frame's wire time before ``ADMIN_BASE_TIME``.
+before the change is therefore judged against the old list and can still be
+on the wire when the new list closes its gate. To avoid that, no run of
+open entries of the old list may reach past ``ADMIN_BASE_TIME``, for any
+class of the port. Every frame that the old list grants then ends by
+``ADMIN_BASE_TIME``. At the change, ``close(c)`` of every class becomes the
+end of entry 0 of the new list, and the look-ahead extends it from there.
 
 ``close(c)`` is the end of the run of consecutive entries, from the current
 one on, in which class c is open. The engine looks ahead at most 8 entries.
@@ -540,7 +545,9 @@ so a read of ``PORT_CTRL`` shows the three fields either all before or all
 after a change. A change requested while ``GATE_ENABLE`` is 0 inverts it
 too, at ``ADMIN_BASE_TIME`` or at once if that time has passed (section 6).
 The administrative list of a port is therefore always the half
-``1 - OPER_HALF``.
+``1 - OPER_HALF``. ``ADMIN_LENGTH`` reads back as written, but at a change
+a value of 0 is taken as 1 and a value above 32 as 32, so ``OPER_LENGTH``
+reads 1 to 32 after the first change.
 
 ``DROPS`` holds ``DROP_FULL`` (bits
 15:0), ``DROP_LENGTH`` (bits 31:16) and ``SPURIOUS_DONE`` (bits 47:32), each

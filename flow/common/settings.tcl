@@ -55,6 +55,7 @@ set top_channel          21.0
 set top_south_rows       10
 set top_aspect           5.0
 set top_min_end          100.0
+set top_north_channel    110.0
 set time_block_offset    150.0
 set line_master          sg13g2_buf_8
 set line_spacing         400.0

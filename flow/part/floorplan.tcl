@@ -46,15 +46,19 @@ set margin_y [snap_up $part_core_margin $row_height]
 # utilization fixes w h = N, so with q = 4 my + bands and
 # r = 10 mx + 3 channels + 2 end zones:
 #   a h^2 + (a q - r) h - 4 N = 0
-# The turned banks and their halos set the least height.
+# The north band is the top's: the counter memory, its halos and the
+# channel under it. The turned banks and their halos set the least
+# height.
 lassign [master_size $counter_master] counter_width counter_height
-set north_band [snap_up [expr {$counter_height + 2 * $halo}] $row_height]
+set north_band [snap_up [expr {$counter_height + 2 * $halo + $top_north_channel}] $row_height]
 set strip_rise [expr {4 * $margin_y + $top_south_rows * $row_height + $north_band}]
 set strip_run  [expr {10 * $margin_x + 3 * $top_channel + 2 * $top_min_end}]
 set linear [expr {$top_aspect * $strip_rise - $strip_run}]
 set root [expr {(sqrt($linear * $linear + 16 * $top_aspect * $needed) - $linear) / (2 * $top_aspect)}]
 set lowest [snap_up [expr {$bank_length + 2 * $halo}] $row_height]
 set core_height [expr {max($lowest, [snap_up $root $row_height])}]
+puts [format "outline: N %.0f um2 (rows %.0f, macros and halos %.0f), q %.2f um, r %.2f um" \
+          $needed [expr {$cell_area / $part_utilization}] $blocked $strip_rise $strip_run]
 puts [format "outline: strip root %.2f um, least height %.2f um, core height %.2f um" \
           $root $lowest $core_height]
 

@@ -33,13 +33,12 @@ set counter [lindex $counters 0]
 # and a channel below it: about 915 nets pass under the memory (its 270
 # pins on the south edge, the nets between the two halves of the strip
 # and the counter unit), and with only the halo's gap there global route
-# overflowed by 23,904 tracks around the memory. A channel of 110 um
-# (142 um below the memory with the halos) left no overflow.
-set north_channel 110.0
+# overflowed by 23,904 tracks around the memory. The partition's outline
+# is solved with the same band.
 lassign [master_size shp_part] part_width part_height
 lassign [master_size $counter_master] counter_width counter_height
 set south_band [expr {$top_south_rows * $row_height}]
-set north_band [snap_up [expr {$counter_height + 2 * $halo + $north_channel}] $row_height]
+set north_band [snap_up [expr {$counter_height + 2 * $halo + $top_north_channel}] $row_height]
 set core_height [expr {$south_band + $part_height + $north_band}]
 set row_length [expr {4 * $part_width + 3 * $top_channel}]
 

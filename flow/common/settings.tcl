@@ -119,7 +119,7 @@ set gate_direct_flops    4
 set gate_buffer          sg13g2_buf_4
 set hold_margin          0.10
 set max_transition       1.2
-set sram_hold_margin     0.20
+set sram_hold_margin     0.05
 
 # ==================================================================
 # Routing

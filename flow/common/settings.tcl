@@ -113,7 +113,8 @@ set part_clock_min_layer Metal4
 set part_clock_max_layer Metal5
 set clock_leaf_size      8
 set part_tree_skew       0.12
-set part_tree_buffers    {sg13g2_buf_8 sg13g2_buf_16}
+set part_tree_buffers    {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set part_leaf_buffer     sg13g2_buf_4
 set clock_sink_slew      0.20
 set gate_direct_flops    4
 set gate_buffer          sg13g2_buf_4

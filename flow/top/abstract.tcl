@@ -10,10 +10,13 @@ load_stage final
 
 # The view is written without port drivers, or the driver's delay
 # would count into every arc. One corner per session, because with
-# several loaded every view takes the slow clock-to-output.
+# several loaded every view takes the slow clock-to-output. Each
+# corner reads its own scaled parasitics, as sign-off does.
 set views_without_drivers 1
 read_func_sdc_propagated
-read_spef [stage_file final.spef]
+set parasitics [stage_file parasitics/$corner.spef]
+require_file $parasitics "parasitics of the $corner corner"
+read_spef $parasitics
 
 set view [stage_file shp_top_$cell_corner($corner).lib]
 write_timing_model -library_name shp_top_$cell_corner($corner) -cell_name shp_top $view

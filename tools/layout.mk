@@ -105,6 +105,7 @@ PART_LEFS     = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_s
 PART_GDS      = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                 $(foreach sram,$(PART_SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(sram).gds)
 GDS_PYTHON   ?= $(PYTHON_EXE)
+SCALE_PYTHON ?= python3
 
 part-gds: part-route
 	@$(GDS_PYTHON) flow/common/gds_merge.py --tech $(PLATFORM_DIR)/sg13g2.lyt --def $(PART_DIR)/final.def \
@@ -117,8 +118,10 @@ part-picture: part-route
 	    > $(PART_DIR)/logs/picture.log 2>&1 || { tail -20 $(PART_DIR)/logs/picture.log; exit 1; }
 
 # Each corner's view comes from a session of its own, on the routed
-# partition with its extracted wires.
+# partition with its extracted wires scaled to that corner.
 part-abstract: part-route
+	@mkdir -p $(PART_DIR)/parasitics && cp $(PART_DIR)/final.spef $(PART_DIR)/parasitics/nominal.spef
+	@$(SCALE_PYTHON) checks/scale_spef.py $(PART_DIR)/parasitics > $(PART_DIR)/logs/parasitics.log
 	@for corner in slow typ fast; do \
 	    echo "part abstract: $$corner"; \
 	    CORNER=$$corner LAYOUT_DIR=$(PART_DIR) $(LAYOUT_RUN) flow/part/abstract.tcl > $(PART_DIR)/logs/abstract_$$corner.log 2>&1 \
@@ -191,6 +194,8 @@ top-picture: top-route
 
 # Each corner's view of the routed top comes from a session of its own.
 top-abstract: top-route
+	@mkdir -p $(TOP_DIR)/parasitics && cp $(TOP_DIR)/final.spef $(TOP_DIR)/parasitics/nominal.spef
+	@$(SCALE_PYTHON) checks/scale_spef.py $(TOP_DIR)/parasitics > $(TOP_DIR)/logs/parasitics.log
 	@for corner in slow typ fast; do \
 	    echo "top abstract: $$corner"; \
 	    CORNER=$$corner LAYOUT_DIR=$(TOP_DIR) $(LAYOUT_RUN) flow/top/abstract.tcl > $(TOP_DIR)/logs/abstract_$$corner.log 2>&1 \

@@ -1,223 +1,592 @@
 .. ============================================================================
 .. integration.rst
-.. Notes for placing Issoire-SHP in a chip
+.. Placing the Issoire-SHP macro in a chip
 .. ============================================================================
 
 =============================
 Issoire-SHP Integration Notes
 =============================
 
-Issoire-SHP is the egress stream shaper of a 16-port Gigabit TSN bridge. It
-is delivered as one hard macro, ``shp_top``, a 5:1 strip that holds four
-hardened partitions and 17 SRAMs and sits between the queue manager on its
-north edge and the MAC strip on its south edge. Its ports, registers and
-ordering rules are specified in the Issoire-SHP Interface and Register
-Manual, and its structure and budgets in the Issoire-SHP Specification,
-cited below as the manual and the specification.
+Issoire-SHP is the egress stream shaper of a 16-port Gigabit TSN bridge on
+IHP SG13G2. It is delivered as one hard macro, ``shp_top``, a strip five
+times as long as it is high, which holds four hardened partitions
+(``u_part0`` to ``u_part3``, west to east) and 17 single-port SRAMs. The
+queue manager lies along its north edge and the MAC strip along its south
+edge. The macro runs ``clk_core`` at 140 MHz and is instantiated without
+parameters. What is seen at its ports and registers is specified in the
+Issoire-SHP Interface and Register Manual, cited below as the manual.
 
-At this revision the partition is routed to GDS with ``CANDIDATES`` at 4
-(run part_next_1), and the sign-off command's layout and timing checks have
-passed on the partition routed from the earlier netlist with ``CANDIDATES``
-at 8 (run part_route_2). The top is placed on the partition's views (run
-top_place_5) and has no routed run yet. Every figure of the macro below is
-marked as measured, with its run, as an estimate, with its basis, or as
-pending until the run that measures it.
+The macro is not signed off. The partition passed the whole sign-off run
+so_part9. In the top's whole run so_top3, on that partition, the electrical
+check failed on two pins of signal slew, DRC did not finish and LVS did not
+pass, and the other checks passed. A rebuild of the top's repair stage
+cleared the slew (run top_slew_1), but no whole run has been made on it. The top's recorded sign-off figures of timing and power are
+those of run so_top2, which was built on an earlier partition.
 
-1. Key figures
-==============
+Every figure that depends on the layout (outline, pin positions, clock
+insertion and skew, power, drop, strap currents and chain lengths) stands in
+the subsection Layout figures at the end of its section, with the run that
+gave it. The other sections hold only what follows from the design and the
+flow's settings.
 
-The main figures of the macro are given in the table below.
+1. Outline and pins
+===================
 
-=============================  ========================  ==========================
-Figure                         Value                     Status
-=============================  ========================  ==========================
-die                            7,239 x 1,448 um, 5.00:1  placed top, run
-                                                         top_place_5
-cells, synthesized             180,946, of which 7,018   synthesis of the present
-                               are the top's own         RTL
-placed cells, top's own        10,359                    placed top, run
-                                                         top_place_5
-placed cells, macro            .                         pending, about 69,500 in
-                                                         the requirements' estimate
-SRAMs                          17                        design
-supply                         VDD and VSS, 1.20 V       kit
-clk_core insertion delay       at most 4.8 ns            budget, pending
-power, sustained workload      .                         pending
-static IR drop in the macro    at most 36 mV (3%)        budget, pending
-sign-off                       not signed off            pending
-=============================  ========================  ==========================
+1.1 Outline
+-----------
 
-2. Instantiation
-================
+The four partitions stand in one row, all R0, with plain channels of 21 um
+between them. Below the row lies a south band of ten rows (37.8 um) that
+holds the ``mac_gate`` and ``mac_done`` registers, and above it a north band
+that holds the queue-manager logic and the counter memory with a channel of
+110 um below the memory. The west end holds the time-of-day capture, the
+reset synchronizers and the top's ring node, and the east end the ring
+output register. Both levels keep their rows 4.32 um from the west and east
+edges and 7.56 um from the north and south edges.
 
-The macro is instantiated as ``shp_top`` with no parameters. Its ports are
-those of the manual, section 2.1, and their edges are given in the
-specification, section 5.3: the queue-manager pins at the middle of the
-north edge, the ``mac_done`` pins at the middle of the south edge, the
-``mac_gate`` bits of each group of four ports below the partition that
-serves them, the clocks, resets, ``tod_ns``, ``ring_in`` and scan inputs on
-the west edge, and ``ring_out`` and the scan outputs on the east edge.
+1.2 Pins
+--------
 
-The macro uses Metal1 to TopMetal1 for signals and TopMetal2 for its supply
-straps, so the chip routes nothing across it. The straps run east to west,
-and the chip's grid joins them at both ends, on the west and east edges,
-which is where the macro's drop analysis feeds them. In
-functional operation ``scan_en``, ``scan_mode`` and ``scan_in`` are tied to
-0, and ``scan_out`` is left open.
+Every signal pin lies on the die edge and is 0.72 um deep and 0.20 um wide.
+Pins on the west and east edges are on Metal3, those on the north and south
+edges on Metal4, and pins stand at least 0.96 um apart. The budget of a
+port is the delay outside the macro, counted from the mean clock arrival at
+the macro's port registers. An input must arrive no earlier than 0 ns and no
+later than its budget after that edge. For an output, the chip's path from
+the pin to its capturing register, setup included, must fit in the budget,
+and the chip meets the hold of that path by itself. The macro was timed with
+every input driven by ``sg13g2_buf_4`` and every output loaded with 20 fF.
+The pin groups are given in the table below.
 
-3. Clocks and resets
-====================
+=============  =======================================  =========================  ======  =========  ==========
+Group          Ports                                    Edge and place             Pins    Clock      Budget, ns
+                                                                                                      in / out
+=============  =======================================  =========================  ======  =========  ==========
+queue manager  ``qm_desc_valid``, ``qm_desc_data``,     north, within 150 um of    46      clk_core   2.9 / 2.9
+               ``qm_desc_ready``, ``qm_grant_valid``,   the middle
+               ``qm_grant_data``, ``qm_grant_ready``
+transmit-done  ``mac_done_valid``, ``mac_done_port``,   south, within 60 um of     19      clk_core   3.2 / .
+               ``mac_done_len``                         the middle
+gate state     ``mac_gate[32k+31:32k]``                 south, below partition k,  4 x 32  clk_core   . / 3.2
+                                                        20 um in from its ends,
+                                                        and 80 um clear of the
+                                                        middle below partitions
+                                                        1 and 2
+time of day    ``tod_ns``                               west                       64      clk_ptp    4.0 / .
+ring input     ``ring_in_valid``, ``ring_in_data``      west                       17      clk_ring   18.0 / .
+ring output    ``ring_out_valid``, ``ring_out_data``    east                       17      clk_ring   . / 18.0
+clocks         ``clk_core``, ``clk_ptp``, ``clk_ring``  west                       3       .          .
+resets         ``rst_core_n``, ``rst_ptp_n``,           west                       3       async      .
+               ``rst_ring_n``
+scan control   ``scan_en``, ``scan_mode``               west                       2       static     .
+scan data      ``scan_in[8:0]``, ``scan_out[8]``        west                       10      own chain  40% of the
+                                                                                                      period
+scan data      ``scan_out[7:0]``                        east                       8       own chain  40% of the
+                                                                                                      period
+=============  =======================================  =========================  ======  =========  ==========
 
-The macro takes three clocks on its west edge. They are asynchronous to each
-other, and the macro needs no phase relation between them. Their frequencies
-are given in the table below.
+The budgets are the same in the ``func`` and ``shift`` modes. The scan data
+budget is 40% of the chain's clock period in both modes, which is 20 ns in
+shift at 20 MHz. Chains 0 to 6 run on ``clk_core``, chain 7 on ``clk_ring``
+and chain 8 on ``clk_ptp`` (section 5). The resets need no timing at the
+pins, because each level synchronizes them (section 4).
 
-===========  ==============  =========  ========================================
-Clock        Function mode   Shift      Interfaces timed on it
-===========  ==============  =========  ========================================
-clk_core     140 MHz         20 MHz     queue manager, MACs
-clk_ptp      125 MHz         20 MHz     tod_ns
-clk_ring     25 MHz          20 MHz     register ring
-===========  ==============  =========  ========================================
+1.3 Keep-outs and layers
+------------------------
 
-The port budgets count from the mean clock arrival at the macro's port
-registers. The chip balances its ``clk_core`` tree to that arrival, which
-the Liberty view of each corner gives as the insertion delay of the macro.
-The budget for it is 4.8 ns at the slow corner.
+The macro's abstract obstructs Metal1 to TopMetal2 over the whole outline,
+so the chip places nothing inside it and routes nothing across it. The block
+therefore leaves no layer to the chip over its outline. The chip reaches the
+signal pins from outside the edge on the pin's layer, and the supply through
+the TopMetal2 straps (section 3). The use of each layer inside the macro is
+given in the table below.
 
-The three resets are active low and asynchronous. Each must be held low for
-at least 160 ns with all three clocks running (specification, section 2.4).
-The queue manager and the MACs must be reset with ``rst_core_n``. After
-``rst_core_n`` rises, the macro clears all its memories and takes its first
-descriptor within 270 cycles (manual, section 8). The clear sets every
-stream word, class word and gate list to zero, so software writes the
-configuration again after every core reset.
+==============  ================================================================
+Layer           Use inside the macro
+==============  ================================================================
+Metal1          cell rails and cell pins of both levels
+Metal2, Metal3  signals of both levels
+Metal4          signals and clock trunks of both levels, SRAM supply pins
+Metal5          signals and clock trunks of both levels, supply stripes of the
+                partitions and of the SRAM grids
+TopMetal1       signals and clock trunks of the top, supply straps of both
+                levels, which are the partitions' power pins
+TopMetal2       supply straps of the top only, which are the macro's power pins
+==============  ================================================================
 
-4. Register ring
-================
+The SRAMs block Metal1 to Metal4 over their area, and each has a halo of
+15 um that holds no cell. The channels between the partitions hold only
+repeaters of nets that cross the strip.
 
-The register ring enters on the west edge and leaves on the east edge. It
-passes seven registers: an input register, one in each of the five ring
-nodes (the top's node and those of partitions 0 to 3) and an output
-register. A word therefore leaves ``ring_out`` 7 clk_ring cycles after it
-enters ``ring_in``.
+1.4 Layout figures
+------------------
 
-A packet is addressed by hop, the number of nodes that it passes before the
-one that takes it (manual, section 7.1). Within the macro the top's node is
-hop 0 and partition k is hop k+1. When other nodes of the chip's ring stand
-ahead of the macro, their number is added, so a packet for partition k of a
-macro behind n nodes carries hop n + k + 1. The hop field has 3 bits, so a
-ring that holds this macro has room for three more nodes. The address maps
-of the top and the partitions are in the manual, sections 7.3 and 7.4.
+The outline and the pin positions are given in the table below. Positions
+are pin centres, measured from the south-west corner of the die, as read
+from the macro's abstract.
 
-5. Port timing budgets
-======================
+=====================================  ===========================================  ========
+Figure                                 Value                                        Run
+=====================================  ===========================================  ========
+die                                    7,787.04 x 1,557.36 um, 5.00:1               so_top3
+die area                               12,127,225 um2                               so_top3
+partition die                          1,737.12 x 1,243.62 um                       so_part9
+partition die area                     2,160,317 um2                                so_part9
+queue-manager pins, north              x 3,807.36 to 4,043.52 um                    so_top3
+transmit-done pins, south              x 3,834.24 to 3,945.60 um                    so_top3
+``mac_gate[31:0]``, south              x 653.76 to 1,707.84 um                      so_top3
+``mac_gate[63:32]``, south             x 2,459.52 to 3,486.72 um                    so_top3
+``mac_gate[95:64]``, south             x 4,245.12 to 5,339.52 um                    so_top3
+``mac_gate[127:96]``, south            x 5,960.64 to 7,004.16 um                    so_top3
+clocks, resets, ``tod_ns`` and         y 1,192.38 to 1,380.12 um                    so_top3
+``ring_in``, west
+ring output pins, east                 y 1,291.92 to 1,312.08 um                    so_top3
+``scan_in[8:0]`` and ``scan_en``,      y 1.68 to 50.82 um                           so_top3
+west
+``scan_mode``, west                    y 583.80 um                                  so_top3
+``scan_out[7:0]``, east                y 1,426.74 to 1,435.56 um                    so_top3
+``scan_out[8]``, west                  y 1,430.52 um                                so_top3
+=====================================  ===========================================  ========
 
-The table below gives what the chip must meet at the macro's pins, counted
-from the mean clock arrival at the port registers. An input must arrive no
-earlier than 0 ns and no later than the given delay after that clock edge.
-For an output the chip's own path, from the pin to its capturing register
-and including its setup, must fit in the given delay, and the chip meets
-the hold of that path by itself. The macro's own timing drives each input
-with a ``sg13g2_buf_4`` and loads each output with 20 fF, and its Liberty
-views leave that driver out (section 7). The derivation is in the
-specification, section 10.1.
+2. Clocks
+=========
 
-=====================================  ========  ============  =============
-Ports                                  Clock     Input (ns)    Output (ns)
-=====================================  ========  ============  =============
-qm_desc_*, qm_grant_*                  clk_core  2.9           2.9
-mac_done_*, mac_gate                   clk_core  3.2           3.2
-tod_ns                                 clk_ptp   4.0           .
-ring_in_*, ring_out_*                  clk_ring  18.0          18.0
-scan_* (shift mode, 50 ns period)      all       20.0          20.0
-=====================================  ========  ============  =============
+2.1 Clock pins
+--------------
 
-6. Obligations of the neighbours
-================================
+Three clocks enter on the west edge. They are asynchronous to each other in
+both modes, and the macro needs no phase relation between them. They are
+given in the table below, with the sign-off uncertainty of every mode.
 
-The block's function holds only if its neighbours keep the rules below, which
-the manual states.
+========  ============  ================  ======  ==============  ======================
+Clock     Pin           Function mode     Shift   Uncertainty,    Timed on it
+                                                  setup / hold
+========  ============  ================  ======  ==============  ======================
+clk_core  west, Metal3  140 MHz, 7.14 ns  20 MHz  0.20 / 0.05 ns  queue manager, MACs,
+                                                                  chains 0 to 6
+clk_ptp   west, Metal3  125 MHz, 8.0 ns   20 MHz  0.20 / 0.05 ns  ``tod_ns``, chain 8
+clk_ring  west, Metal3  25 MHz, 40.0 ns   20 MHz  0.20 / 0.05 ns  register ring, chain 7
+========  ============  ================  ======  ==============  ======================
 
-================  ==========================================================  ===========
-Neighbour         Rule                                                        Manual
-================  ==========================================================  ===========
-queue manager     Keep at most CANDIDATES ungranted descriptors per port,     3.1
-                  counting each until the grant that names it. CANDIDATES
-                  is read in CAPS.
-queue manager     Send tags 0 to 6 only. Tag 7 marks a discard.               3.1
-queue manager     Free the descriptor named by a discard grant (tag 7)        3.2
-                  without sending its frame.
-queue manager     Hand every frame grant's frame to the port's MAC, so that   5.3
-and MACs          it starts on an idle wire within GRANT_LEAD of the window
-                  check, cycles with qm_grant_ready low included.
-MACs              Report at most one transmit-done per cycle on the common    4.1
-                  bus, for each port in the order of its grants, with the
-                  frame's length.
-MACs              Hold one granted frame behind the frame on the wire, so     4.1, 4.3
-                  that a port can be granted every 94 cycles. That interval
-                  holds when each port's report takes the same place in
-                  every in-phase burst on the shared bus.
-queue manager     Reset with rst_core_n. After it, hold no ungranted          8
-and MACs          descriptor and report no done for a frame granted before.
-PTP timer         Drive tod_ns in nanoseconds on clk_ptp, never decreasing    9
-                  while rst_ptp_n is high.
-ring master       Send packets of six words with at least one idle cycle      7.1
+Inside the macro, ``clk_core`` runs from its pin as a trunk along the north
+band to the middle of the strip, and from there through a balanced tree to
+the four partition clock pins and the top's own registers. The top's
+registers are delayed by the partition's latency, so that they are clocked
+with the partitions' registers. ``clk_ring`` has a tree of its own,
+balanced over the five ring nodes, and ``clk_ptp`` stays at the west end.
+Every clock net is held within 0.6 ns of slew, and every register and SRAM
+clock pin within 0.2 ns at the slow corner.
+
+2.2 Duties of the chip's clock tree
+-----------------------------------
+
+The chip's tree must do the following at the clock pins:
+
+- Drive each clock pin at least as fast as ``sg13g2_buf_4`` driving the
+  pin directly, which is how the macro was timed, and always with a
+  transition within the macro's clock-path limit of 0.6 ns.
+- Clock the chip's registers that exchange data with the macro to the
+  insertion delay that each corner's timing view gives for the clock pin
+  (its clock tree path arcs), because every port budget counts from that
+  arrival at the macro's port registers.
+- Treat the three clocks as unrelated. Every crossing between them is made
+  inside the macro.
+
+The macro's own budgets at the slow corner are an insertion delay of 2.0 ns
+inside the partition and 2.8 ns from the macro's pin to the partition clock
+pins, 5.1 ns in all, and a skew of 0.25 ns inside the partition, 0.25 ns
+between the partition pins and the top's registers and 0.6 ns in all.
+
+2.3 Layout figures
+------------------
+
+The clock figures and the flat timing are given in the table below. The
+timing views give the clock tree path of each clock pin for a rising edge
+with an input transition of 0.097 ns. The own check reads the routed
+layouts of both levels with its own extraction. The two come from different
+extractions and differ by about 0.2 ns, and the chip's timing uses the
+views.
+
+===============================================  ======  ===================  ===========
+Figure                                           Corner  Value                Run
+===============================================  ======  ===================  ===========
+``clk_core``, view, clock tree path              slow    3.744 to 4.058 ns    so_top3
+``clk_core``, view, clock tree path              fast    1.698 to 1.955 ns    so_top3
+``clk_ptp``, view, clock tree path               slow    0.804 to 0.832 ns    so_top3
+``clk_ptp``, view, clock tree path               fast    0.410 to 0.437 ns    so_top3
+``clk_ring``, view, clock tree path              slow    2.845 to 3.053 ns    so_top3
+``clk_ring``, view, clock tree path              fast    1.326 to 1.483 ns    so_top3
+``clk_core`` pin to every register and SRAM      slow    3.944 to 4.269 ns    own_checks_3
+``clk_core`` pin to the partition clock pins     slow    2.406 to 2.448 ns    own_checks_3
+partition clock pin to its registers and SRAMs   slow    1.719 to 1.922 ns    own_checks_3
+skew, whole macro                                slow    0.326 ns             own_checks_3
+skew inside a partition                          slow    0.204 ns             own_checks_3
+skew, partition pins and top registers           slow    0.186 ns             own_checks_3
+worst clock slew, partition and top              slow    0.253 and 0.219 ns   own_checks_3
+worst clock slew, partition and top              fast    0.100 and 0.085 ns   own_checks_3
+flat setup slack across both levels              slow    +0.005 ns            own_checks_3
+flat hold slack across both levels               fast    +0.106 ns            own_checks_3
+===============================================  ======  ===================  ===========
+
+3. Power
+========
+
+3.1 Supply nets and grid
+------------------------
+
+The macro has one supply, ``VDD``, and one ground, ``VSS``, at 1.20 V
+(1.08 V at the slow corner and 1.32 V at the fast corner). The SRAM pins
+``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` and ``VSS!`` to ``VSS``
+inside the macro. The grid of each level is given in the table below.
+
+=========  ==========  ===========  =======  ========  ====================================
+Level      Layer       Direction    Width    Pitch     Role
+=========  ==========  ===========  =======  ========  ====================================
+partition  Metal1      east-west    0.44 um  row       cell rails
+partition  Metal5      east-west    1.2 um   37.8 um   stripes
+partition  Metal5      east-west    2.2 um   11.34 um  grid over the gate list and class
+                                                       table
+partition  TopMetal1   north-south  4.0 um   32.8 um   straps, the partition's power pins
+top        Metal1      east-west    0.44 um  row       cell rails of the bands and ends
+top        Metal5      east-west    2.2 um   11.34 um  grid over the counter memory
+top        TopMetal1   north-south  4.0 um   32.8 um   straps of the bands and ends
+top        TopMetal2   east-west    8.0 um   60.0 um   straps along the strip, the macro's
+                                                       power pins
+=========  ==========  ===========  =======  ========  ====================================
+
+Each TopMetal2 strap runs the full length of the strip, and the abstract
+gives each as one pin shape. In every 60 um of height a ``VSS`` strap and a
+``VDD`` strap stand 8 um apart, with ``VSS`` to the south. The straps drop
+onto the partitions' TopMetal1 straps and onto the top's own grid wherever
+they cross them.
+
+3.2 Feed points and drop budget
+-------------------------------
+
+Sign-off fed every TopMetal2 strap at points every 328 um along it (ten
+pitches of the top's TopMetal1 straps), where a chip strap crossing the
+macro would join it, and took these points as ideal supplies. The points are
+listed in the top's sign-off configuration, written from the routed layout.
+Note that the kit's stack ends at TopMetal2, so a chip grid can reach these
+points over the macro only through bumps. A chip that joins the straps only
+at their ends, on the west and east edges, will see a larger drop in the top
+than sign-off measured (section 3.3).
+
+The static drop of 3% per rail is shared between the levels, because their
+drops add, as the table below gives. The chip's own drop up to the feed
+points is not part of it.
+
+=========  =====  ===============  ==========================================
+Level      Share  Drop at 1.20 V   Measured from
+=========  =====  ===============  ==========================================
+partition  2.0%   24 mV            its TopMetal1 straps
+top        1.0%   12 mV            the feed points on the TopMetal2 straps
+macro      3.0%   36 mV            the feed points
+=========  =====  ===============  ==========================================
+
+3.3 Layout figures
+------------------
+
+The power figures are given in the table below. Power comes from the
+sustained workload of the testbench at the typical corner, the only corner
+at which it has been measured. The strap current shares the macro's current
+evenly over the straps of one rail. The end-fed drop takes the strap's
+resistance at 0.0145 ohm per square of TopMetal2, with that current spread
+evenly along it, so that its middle drops by I R / 8.
+
+=========================================  =======  ==============================  ==================
+Figure                                     Corner   Value                           Run
+=========================================  =======  ==============================  ==================
+TopMetal2 straps per rail                  .        26, each 7,787.04 um long       so_top3
+TopMetal2 strap, end to end                .        14.1 ohm                        so_top3
+feed points of sign-off                    .        24 per strap, x 121.52 to       so_top3
+                                                    7,665.52 um, 624 per rail
+partition power                            typical  44.49 mW                        so_part9
+top's own power, partitions left out       typical  17.81 mW                        so_top3
+macro power                                typical  170.1 mW, partitions at         so_top2
+                                                    38.19 mW each
+macro power, present partition             typical  195.8 mW, 4 x 44.49 + 17.81     so_part9, so_top3
+current per rail                           typical  163.2 mA                        so_part9, so_top3
+current per TopMetal2 strap                typical  6.3 mA                          so_part9, so_top3
+static drop in the partition               typical  0.029% (0.35 mV) on ``VDD``,    so_part9
+                                                    0.023% (0.27 mV) on ``VSS``
+static drop in the top                     typical  0.06% (0.72 mV) on each rail,   so_top3
+                                                    partitions drawing nothing
+drop at the middle of a strap fed only at  typical  11.1 mV (0.92%), estimate       so_part9, so_top3
+its two ends
+=========================================  =======  ==============================  ==================
+
+4. Resets
+=========
+
+4.1 Length and effect
+---------------------
+
+Each clock has its own active-low reset. A reset is asserted asynchronously
+and released through a two-flop synchronizer in every level and domain that
+it reaches, so the chip needs no timing on the release. Two levels may leave
+reset one cycle apart, which the macro allows for. Each reset must be held
+low for at least 160 ns with all three clocks running, which lets the
+slowest clock's side of every crossing see it. The effect of each reset
+alone is given in the table below (manual, section 8).
+
+==============  ======================================================================
+Reset           Effect while it is low and after its release
+==============  ======================================================================
+``rst_core_n``  Clears every candidate, outstanding frame, deficit, credit hold,
+                pending counter update and port register of both levels.
+                ``qm_desc_ready`` and ``qm_grant_valid`` are low, transmit-done
+                reports are ignored and ``mac_gate`` is all ones. Ring accesses to
+                the core registers and memories are refused with status 0. After
+                release all 17 SRAMs are cleared to zero in 256 cycles with the
+                same blocking, and the first descriptor is taken within 270 cycles
+                of release. The PTP and ring domains keep running.
+``rst_ptp_n``   Stops the time-of-day capture. ``time_ns`` holds its last value and
+                shaping goes on with it. The first new time arrives within 100 ns
+                of release.
+``rst_ring_n``  Drops the words on the ring, so ``ring_out_valid`` is low. An access
+                in progress is abandoned, and a write not yet carried out is lost.
+                Words that arrive in the first 2 ``clk_ring`` cycles after release
+                are dropped, and a packet that starts 160 ns after release or later
+                reaches every node out of reset. Functional traffic goes on.
+==============  ======================================================================
+
+The four-state simulation of run own_checks_3 saw ``qm_desc_ready`` rise
+260 cycles after the core reset's release, on the RTL and on the routed
+netlist, with no control output unknown after release.
+
+4.2 After a core reset
+----------------------
+
+The queue manager and the MACs must be reset with ``rst_core_n``, because
+the macro forgets every descriptor and grant. After a core reset:
+
+- the queue manager holds no ungranted descriptor and sends its first
+  descriptor when ``qm_desc_ready`` is high
+- the MACs hold no granted frame and report no transmit-done for a frame
+  granted before the reset
+- software writes the configuration again (stream words, class words, gate
+  control lists and port registers), because the clear sets every memory
+  word to zero and every register to its reset value
+- the ring master repeats every access that was refused with status 0
+  during the reset and the clear
+
+No stream is bucket-eligible until its word is written, and the gates of a
+port stay open until its ``GATE_ENABLE`` is set.
+
+5. Scan
+=======
+
+5.1 Modes
+---------
+
+The macro has full scan with clock gating, and the tester uses two modes,
+given in the table below.
+
+=======  =============  ===========  ====================  ===========================
+Mode     ``scan_mode``  ``scan_en``  Clocks                Resets
+=======  =============  ===========  ====================  ===========================
+func     0              0            140, 125 and 25 MHz   driven by the chip
+shift    1              1            all three at 20 MHz   held at 1 by the tester
+=======  =============  ===========  ====================  ===========================
+
+In functional operation the chip ties ``scan_en``, ``scan_mode`` and
+``scan_in`` to 0 and leaves ``scan_out`` open. In shift mode every chain
+shifts on the clock of its own domain, every clock gate is open through its
+test enable, and ``scan_mode`` bypasses the reset synchronizers, so the
+tester drives the resets directly. No chain mixes clock domains, so the
+chains need no lock-up latches.
+
+5.2 Chains
+----------
+
+The macro has nine chains, given in the table below. Chains 0 to 7 each hold
+a segment of the top's own flip-flops followed by the same chain of
+``u_part0`` to ``u_part3``.
+
+======  ========  ===========  ============  =================================
+Chain   Clock     ``scan_in``  ``scan_out``  Content
+======  ========  ===========  ============  =================================
+0 to 6  clk_core  west         east          top segment, then chain k of each
+                                             partition
+7       clk_ring  west         east          top segment, then chain 7 of each
+                                             partition
+8       clk_ptp   west         west          time-of-day capture only
+======  ========  ===========  ============  =================================
+
+The 17 SRAMs are not on any chain. Each SRAM wrapper ties ``A_BIST_EN``,
+``A_BIST_CLK`` and the other BIST inputs to 0, ``A_BM`` to all ones and
+``A_DLY`` to 1, so no SRAM test pin reaches the macro's ports. From the
+ports the memories can be written and read only over the register ring
+(manual, sections 7.3 and 7.4).
+
+A shift simulation passed through every chain of both routed netlists at
+20 MHz, without delays (run own_checks_3). Shift timing is covered by
+sign-off's timing in shift mode. Capture cycles were not simulated, and no
+test patterns have been generated.
+
+5.3 Layout figures
+------------------
+
+The chain lengths are given in the table below. One load of the longest
+chain takes its length times 50 ns.
+
+=======  ========  ============  ===================  ==============
+Chain    Clock     Flip-flops    From the partitions  Run
+=======  ========  ============  ===================  ==============
+0 to 5   clk_core  5,589 each    4 x 1,339            own_checks_3
+6        clk_core  5,594         4 x 1,340            own_checks_3
+7        clk_ring  908           4 x 178              own_checks_3
+8        clk_ptp   133           none                 own_checks_3
+all      .         40,169        .                    own_checks_3
+=======  ========  ============  ===================  ==============
+
+6. Neighbours and software
+==========================
+
+6.1 Obligations
+---------------
+
+The macro's function holds only if its neighbours and the software keep the
+rules in the table below.
+
+================  ==============================================================  ===========
+Party             Rule                                                            Manual
+================  ==============================================================  ===========
+queue manager     Keep at most ``CANDIDATES`` ungranted descriptors per port,     3.1
+                  counting each until the grant that names it. ``CANDIDATES``
+                  is 4 and can be read in ``CAPS``.
+queue manager     Send tags 0 to 6. Tag 7 marks a discard.                        3.1
+queue manager     Free the descriptor named by a discard grant (tag 7) without    3.2
+                  sending its frame.
+queue manager     Start every granted frame on an idle wire within                5.3
+and MACs          ``GRANT_LEAD`` of its selection, cycles with
+                  ``qm_grant_ready`` low included.
+MACs              Report at most one transmit-done per cycle on the shared bus,   4.1
+                  for each port in the order of its grants, with the frame's
+                  length.
+MACs              Hold one granted frame behind the frame on the wire.            4.1, 4.3
+PTP timer         Drive ``tod_ns`` in nanoseconds on ``clk_ptp``, never           9
+                  decreasing while ``rst_ptp_n`` is high.
+ring master       Send packets of six words with at least one idle cycle          7.1
                   between them, repeat an access refused with status 0, and
                   discard a fragment of fewer than six words.
-software          Set each class's MAX_LENGTH no longer than its shortest     3.1, 6
-                  open window, and set GATE_ENABLE only after the port's
-                  list is written.
-software          Write the administrative list before CONFIG_CHANGE, and     6
-                  keep every gate of the port closed for the longest
-                  frame's wire time before ADMIN_BASE_TIME.
-================  ==========================================================  ===========
+software          Set each class's ``MAX_LENGTH`` no longer than its shortest     3.1, 6
+                  open window, so that every head frame can fit a window.
+software          Write a port's administrative list into half                    6, 7.3
+                  ``1 - OPER_HALF`` before writing ``CONFIG_CHANGE``, and never
+                  write ``ADMIN_BASE_TIME`` while ``CONFIG_CHANGE`` reads 1.
+software          Request a list change at least 1 us before                      6
+                  ``ADMIN_BASE_TIME`` to keep the new list's phase, and let no
+                  run of open entries of the old list reach past
+                  ``ADMIN_BASE_TIME``.
+software          Write the whole configuration again after a core reset.         8
+================  ==============================================================  ===========
 
-The block takes at most 16 cycles (114 ns) from its window check to
-``qm_grant_valid``. That counts the grant bus register of partitions 0 and
-3, the wait in the partition's grant register, which passes one grant every
-two cycles, and one round of arbitration (specification, section 3.3). The
-lag of ``time_ns`` behind ``tod_ns`` varies by up to 39 ns (specification,
-section 3.7), and that comes off the same allowance. With ``GRANT_LEAD`` at
-its reset value of 256 ns, the queue manager and the MAC therefore have
-about 100 ns from ``qm_grant_valid`` to the first bit on an idle wire. A
-larger ``GRANT_LEAD`` gives them more time and costs each window the same
-amount at its end.
+6.2 Behaviour at the ports
+--------------------------
+
+What the chip sees at the ports is summarized in the table below. The
+manual gives every rule in full.
+
+========================  ==========================================================  ======
+Ports                     Behaviour                                                   Manual
+========================  ==========================================================  ======
+``qm_desc_ready``         Low during a core reset and the memory clear after it,      3.1, 8
+                          high at every other time. It never falls for a full port.
+``qm_grant_*``            A grant stays unchanged until it is taken. Frames of one    3.2
+                          stream are granted in arrival order, and a port has at
+                          most two frame grants outstanding.
+``qm_grant_valid`` after  The grant that a transmit-done makes room for comes 9 to    4.3
+``mac_done_valid``        19 cycles after the report, when the port has an eligible
+                          candidate and ``qm_grant_ready`` is high. The workload run
+                          measured at most 13 cycles (bench check of runs so_part9
+                          and so_top3).
+grant interval            Every port is granted every 94 cycles when every port       4.3
+                          reports at the same place in every burst, as in the
+                          workload run (94 cycles measured). A report d cycles later
+                          in its burst than in the burst before can give up to
+                          94 + d + 10 cycles.
+``mac_gate``              All ones during a core reset and the clear, and for a       4.2, 6
+                          port whose ``GATE_ENABLE`` is 0. Otherwise it follows the
+                          port's operational list within 6 cycles.
+``mac_done_*``            Ignored during a core reset and the clear. A report for a   4.1
+                          port with no frame outstanding is counted and ignored.
+``tod_ns``                Sampled every fourth ``clk_ptp`` cycle. The time used       9
+                          inside lags it by at most 100 ns.
+``ring_in_*``,            A word takes 7 ``clk_ring`` cycles from ``ring_in_data``    7.1
+``ring_out_*``            to ``ring_out_data``. An accepted access is carried out
+                          within 8 ``clk_ring`` cycles of its packet's last word.
+========================  ==========================================================  ======
+
+6.3 Register ring in a chip
+---------------------------
+
+The ring passes seven registers inside the macro: an input register, the
+five ring nodes (the top's node and those of partitions 0 to 3) and an
+output register. A packet is addressed by hop, the number of nodes that it
+passes before the one that takes it. Within the macro the top's node is hop
+0 and partition k is hop k+1. When n other nodes of the chip's ring stand
+ahead of the macro, a packet for partition k carries hop n + k + 1. The hop
+field has 3 bits, so a ring that holds this macro has room for three more
+nodes. The address maps are in the manual, sections 7.3 and 7.4.
+
+6.4 Grant lead
+--------------
+
+``GRANT_LEAD`` (reset 256 ns) bounds the time from a selection to the
+frame's start on an idle wire. The macro takes up to 16 cycles (114 ns) of
+it from its window check to ``qm_grant_valid`` (Issoire-SHP Specification,
+section 3.3), and the lag of ``time_ns`` behind ``tod_ns`` varies by up to
+39 ns (Issoire-SHP Specification, section 3.7). At the reset value the queue
+manager and the MAC therefore have about 100 ns from ``qm_grant_valid`` to
+the first bit on an idle wire. A larger ``GRANT_LEAD`` gives them more time
+and costs each gate window the same amount at its end.
 
 7. Hand-off views
 =================
 
-The layout flow builds the partition's views, which the top reads, and the
-macro's views are written the same way once the top is routed. They are
-written from the graded cell and SRAM views, so they include the 8% delay
-grade of the specification, section 9. Each corner's Liberty view comes
-from a session of its own, on the routed database with its extracted
-parasitics and the functional constraints read with propagated clocks,
-because with several corners loaded in one session every view took the
-slow corner's clock-to-output. The constraints are read without their
-``set_driving_cell`` line, so no driver delay counts into the arcs, and the
-chip times its own drivers into the pins. The LEF abstract is written in
-the slow corner's session. The views and their state are given in the
-table below. The partition's are those of the routed 43,482-cell netlist
-(runs part_route_2 and part_next_1).
+The layout flow writes the views of each level from its routed database.
+The views of the macro are listed in the table below. The
+Liberty views are written from the graded cell and SRAM views, so they
+include the 8% delay grade, and each corner's view comes from a session of
+its own. They are written without the input driver, so the chip times its
+own drivers into the pins.
 
-=========  ==================================================  =========  ========
-View       Content                                             Partition  Macro
-=========  ==================================================  =========  ========
-GDS        merged layout with the kit's cells and SRAMs, and   built      pending
-           in the macro the partitions' layouts
-LEF        abstract: outline, pins and obstructions            built      pending
-Liberty    one per corner, slow_1p08V_125C, typ_1p20V_25C      built      pending
-           and fast_1p32V_m40C
-netlist    Verilog netlist of the routed level                 built      pending
-SPEF       parasitics of the routed level, from the flow's     built      pending
-           own extraction rules
-SDC        constraints of the func and shift modes at the      written    pending
-           level's ports
-=========  ==================================================  =========  ========
+=========  ==============================================================
+View       Content
+=========  ==============================================================
+GDS        merged layout with the kit's cells and SRAMs and the
+           partitions' layouts
+LEF        abstract: outline, pins, obstructions and TopMetal2 power pins
+Liberty    one per corner: slow_1p08V_125C, typ_1p20V_25C and
+           fast_1p32V_m40C
+netlist    Verilog netlist of the routed macro
+SPEF       parasitics of the routed macro, from the flow's extraction
+SDC        constraints of the ``func`` and ``shift`` modes
+=========  ==============================================================
 
-The constraint files of the repository take the port budgets from the mean
-clock arrival at the port registers through a procedure of the sign-off
-command. An SDC for the chip, with that arrival written as a number for
-each corner, has still to be written. The fast corner's SRAM arcs come from
-the kit's views at -55 C, the only fast SRAM views that the kit has.
+The SDC takes the port budgets from the mean clock arrival at the port
+registers through a procedure of the sign-off command. An SDC for the chip,
+with that arrival written as a number for each corner, is not yet
+delivered.
+
+8. Estimates
+============
+
+The following rest on models or assumptions that were not measured in full:
+
+- The SRAM timing views are the kit's, graded. The kit has no SRAM view at
+  -40 C, so the -55 C view serves the fast corner, and hold around the SRAMs
+  at that corner rests on it.
+- Sign-off times the top with the partitions as their timing views. Timing
+  across both levels is covered only by the project's own flat timing check
+  (section 2.3).
+- In the top's power and drop analysis the partitions draw no current. The
+  macro power of so_top2 adds each partition's power from its own run, and
+  the top's drop of so_top3 counts only the top's own power on the
+  TopMetal2 straps, so both are estimates.
+- Power comes from an activity run without cell delays, so glitch power is
+  left out, and it was measured at the typical corner only.
+- The drop of the top rests on the feed points of section 3.2, which a chip
+  grid joined only at the strap ends does not give.

@@ -138,6 +138,40 @@ foreach inst [[block] getInsts] {
         lappend registers $inst $x
     }
 }
+# The per-partition done registers drive the partitions' done pins on
+# their south edges. Left to the placer they went to the north band, and
+# the done bus crossed the middle channel twice and overflowed it.
+proc done_pin_x {net} {
+    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq "shp_part" && [string match done_* [[$iterm getMTerm] getName]]} {
+                return [iterm_x $iterm]
+            }
+            if {[$iterm isInputSignal] && [tree_cell_output $inst] ne "" && [$inst findITerm GCLK] eq "NULL"} {
+                set next [[tree_cell_output $inst] getNet]
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+set done_registers 0
+foreach inst [[block] getInsts] {
+    if {![is_flop_master [$inst getMaster]] || [$inst getPlacementStatus] eq "FIRM"
+        || [lsearch -exact $registers $inst] >= 0} {
+        continue
+    }
+    set x [done_pin_x [[$inst findITerm Q] getNet]]
+    if {$x ne ""} {
+        lappend registers $inst $x
+        incr done_registers
+    }
+}
+puts "south band: $done_registers done registers placed under the partitions' done pins"
+
 set row_ys {}
 for {set k 0} {$k < $top_south_rows - 1} {incr k} {
     lappend row_ys [expr {[um [$core yMin]] + ($k + 0.5) * $row_height}]

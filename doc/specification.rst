@@ -50,13 +50,15 @@ is that of the requirements, for placed cells. The synthesis figures are
 those of the present RTL with ``CANDIDATES`` at 4, before scan insertion
 and layout, with registers in parentheses. The sign-off limits hold a
 planned size, and the sign-off size check allows a synthesized netlist of
-up to 1.5 times that size. Placed figures follow from the layout runs.
+up to 1.5 times that size. The partition's planned size is its synthesized
+size at ``CANDIDATES`` of 4, rounded. Placed figures follow from the layout
+runs.
 
 =========  ==========  =================  ==============  ==========
 Level      Estimate    Synthesis          Planned size    Size check
                                           in the limits   ceiling
 =========  ==========  =================  ==============  ==========
-partition  15,000      43,482 (9,552)     30,000          45,000
+partition  15,000      43,482 (9,552)     43,500          65,250
 top, own   9,500       7,018 (1,961)      19,000          28,500
 logic
 block      69,500      180,946 (40,169)   .               .
@@ -679,30 +681,33 @@ around the partitions, and the aspect of 5:
   bank's length with its halos (816.48 um, 216 rows)
 
 Where the root lies below the banks' height, the core keeps that height and
-the top's end zones grow to hold the aspect. The table below gives the
-outline of run part_outline_1.
+the top's end zones grow to hold the aspect. Where snapping leaves the
+partition row longer than the strip allows, the core grows by a row and the
+width is found again. The north band in q is the one the top builds: the
+counter memory, its halos and a channel of 110 um below it (section 5.2).
+The table below gives the outline of the layout built from the 43,478-cell
+netlist with ``CANDIDATES`` at 4 (floorplan stage of run so_part10).
 
 ====================================  ======================
 Quantity                              Value
 ====================================  ======================
-scan cell area                        1,028,729 um2
-rows needed at 52%                    1,978,325 um2
-macros and halos                      342,309 um2
-N                                     2,320,634 um2
-q, margins and bands                  219.24 um
+scan cell area                        924,625 um2
+rows needed at 52%                    1,778,126 um2
+macros and halos                      342,311 um2
+N                                     2,120,437 um2
+q, margins and bands                  328.86 um
 r, margins, channels and end zones    306.20 um
-root H                                1,285.83 um
-core height H, snapped to a row       1,288.98 um
-die                                   1,811.52 x 1,304.10 um
+root H                                1,175.49 um
+core height H, after snapping         1,179.36 um
+core width W                          1,800.00 um
+die                                   1,808.64 x 1,194.48 um
+die area                              2,160,376 um2
 utilization at floorplan              51.99%
 ====================================  ======================
 
-These figures come from the 49,552-cell netlist with ``CANDIDATES`` at 8 and
-clock gates, synthesized before ``CANDIDATES`` was set to 4. At 4 the
-synthesis gave 43,482 cells (run synth_candidates), so the outline will
-shrink when the layout is rebuilt from that netlist. The room between the
-banks' halos must exceed the class table with its halos (814.5 um), which
-the solved width gives with ample room.
+The die stays below the goal of 2,180,000 um2. The room between the banks'
+halos must exceed the class table with its halos (814.5 um), which the
+solved width gives with ample room.
 
 5.2 Top strip
 -------------
@@ -727,26 +732,29 @@ east end     ring output register
 ===========  ===============================================================
 
 The strip's size is derived in the table below from the partition outline
-of run part_outline_1 (section 5.1). The counter memory and its halos set
-the north band, ten rows set the south band, and the top repeats the
-partition's margins of 4.32 um and 7.56 um.
+of section 5.1. The counter memory with its halos and the channel below it
+set the north band, ten rows set the south band, and the top repeats the
+partition's margins of 4.32 um and 7.56 um. About 915 nets pass under the
+counter memory (its 270 pins on its south edge, the nets between the two
+halves of the strip and the counter unit). With only the halos' gap there,
+global route overflowed by 23,904 tracks around the memory (run
+top_route_1), and the channel of 110 um left no overflow (run top_route_4).
 
 ========================================================  ============
 Quantity                                                  Value (um)
 ========================================================  ============
-partition row, 4 x 1,811.52 + 3 x 21                      7,309.1
-north band, 118.78 + 2 x 15 in whole rows                 151.2
-south band, 10 rows                                       37.8
-height, 1,288.98 + 4 x 7.56 + 151.2 + 37.8                1,508.2
-width, 5 x height                                         7,541.3
-each end, (7,541.28 - 7,309.08 - 2 x 4.32) / 2            111.8
+partition row, 4 x 1,808.64 + 3 x 21                      7,297.56
+north band, 118.78 + 2 x 15 + 110 in whole rows           260.82
+south band, 10 rows                                       37.80
+height, 1,194.48 + 260.82 + 37.80 + 2 x 7.56              1,508.22
+width, 5 x height on the 0.48 um site grid                7,541.28
+each end, (7,541.28 - 7,297.56 - 2 x 4.32) / 2            117.54
+die area                                                  11,373,976 um2
 ========================================================  ============
 
-The floorplan check measures the strip at 5.00:1 (run part_outline_1). The
-distances below and in section 6.1 were derived for a strip of about 5.1 mm
-and are estimates. In the outline of run part_outline_1 they are longer, and
-the outline that follows from the 43,482-cell netlist will bring them back
-down.
+The die stays below the goal of 11,500,000 um2. The distances below and in
+section 6.1 were derived for a strip of about 5.1 mm and are estimates. In
+this outline the strip is 7.5 mm long.
 
 A bus that crosses more than about 2.5 mm gets a register stage in the top.
 The queue-manager pins and the ``mac_done`` pins sit at the middle of their

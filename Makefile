@@ -41,22 +41,75 @@ lock:
 # coverage since RTL freeze.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci-signoff:
-	@mkdir -p build/ci
-	@for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) > build/ci/$$level.function.log 2>&1; \
-	    status=$$?; tail -25 build/ci/$$level.function.log; \
-	    test $$status -eq 0 || exit 1; \
-	done
+# The top's function run is the longest step and needs only the graded
+# views, so it starts at once on half of the cores. The flow through the
+# partition's placement and its checks, then the partition's function run,
+# take the other half, so no more than CI_CORES threads are asked for.
+CI_CORES       ?= 15
+CI_TOP_CORES   := $(shell echo $$(( ($(CI_CORES) + 1) / 2 )))
+CI_FLOW_CORES  := $(shell echo $$(( $(CI_CORES) - $(CI_TOP_CORES) )))
+CI_EARLY_CORES := $(shell n=$$(( $(CI_FLOW_CORES) / 2 )); echo $$(( n > 0 ? n : 1 )))
+CI_EQUIV_CORES := $(shell n=$$(( $(CI_FLOW_CORES) - $(CI_EARLY_CORES) )); echo $$(( n > 0 ? n : 1 )))
 
-ci-early: synth
+CI_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: ci-function-part ci-function-top ci-early-part ci-early-top ci-flow ci-lane-flow
+
+# $(call function_run,LEVEL,CORES)
+define function_run
 	@mkdir -p build/ci
-	signoff run signoff/shp_part.toml --early $(EARLY_PART) > build/ci/shp_part.early.log 2>&1; \
+	@start=$$(date +%s); \
+	signoff run signoff/$(1).toml --only $(CI_CHECKS) -j $(2) > build/ci/$(1).function.log 2>&1; \
+	    status=$$?; tail -25 build/ci/$(1).function.log; \
+	    echo "$(1) function checks: $$(( $$(date +%s) - start )) s on $(2) cores"; test $$status -eq 0
+endef
+
+ci-function-part: grade
+	$(call function_run,shp_part,$(CI_FLOW_CORES))
+
+ci-function-top: grade
+	$(call function_run,shp_top,$(CI_TOP_CORES))
+
+ci-signoff: ci-function-part ci-function-top
+
+ci-early-part:
+	@mkdir -p build/ci
+	signoff run signoff/shp_part.toml --early $(EARLY_PART) -j $(CI_EARLY_CORES) > build/ci/shp_part.early.log 2>&1; \
 	    status=$$?; tail -25 build/ci/shp_part.early.log; test $$status -eq 0
-	signoff run signoff/shp_top.toml --early build/synth/shp_top/synth.v > build/ci/shp_top.early.log 2>&1; \
+
+ci-early-top: synth-top
+	@mkdir -p build/ci
+	signoff run signoff/shp_top.toml --early build/synth/shp_top/synth.v -j $(CI_EARLY_CORES) > build/ci/shp_top.early.log 2>&1; \
 	    status=$$?; tail -25 build/ci/shp_top.early.log; test $$status -eq 0
 
-ci: lock grade-check grade-check-cases synth ci-signoff ci-layout equiv-part-placed ci-early
+ci-early: ci-early-part ci-early-top
+
+# The flow in three rounds: grade checks and synthesis, the partition's
+# placement with its checks, then the equivalence of the placed netlist
+# beside the early sign-off runs. Each round starts a make of its own, so
+# the placement sees the graded views that the first round wrote.
+ci-flow:
+	@start=$$(date +%s); \
+	$(CI_MAKE) grade-check grade-check-cases synth \
+	&& $(CI_MAKE) LAYOUT_THREADS=$(CI_FLOW_CORES) ci-layout \
+	&& $(CI_MAKE) -k -j 2 TOOL_THREADS=$(CI_EQUIV_CORES) equiv-part-placed ci-early; \
+	status=$$?; echo "flow through placement: $$(( $$(date +%s) - start )) s on $(CI_FLOW_CORES) cores"; exit $$status
+
+# The partition's function run follows the flow even when the flow fails,
+# so that both results show.
+ci-lane-flow:
+	@status=0; \
+	$(CI_MAKE) ci-flow || status=1; \
+	$(CI_MAKE) ci-function-part || status=1; \
+	exit $$status
+
+# Each step keeps its output together when it ends, and -k lets the other
+# lane finish after a failure, so every failing step shows.
+ci: lock grade
+	@start=$$(date +%s); \
+	$(CI_MAKE) -k -j 2 --output-sync=target ci-function-top ci-lane-flow; \
+	status=$$?; echo "ci: $$(( $$(date +%s) - start )) s on $(CI_CORES) cores"; \
+	test $$status -eq 0 || { echo "ci: a landing check failed"; exit 1; }
 	@echo "ci: every landing check passed"
 
 # --------------------------------------------------------------------------

@@ -911,10 +911,12 @@
 
   task automatic check_time_steps();
     shp_gate_phase phase;
+    shp_gate_phase old_phase;
     shp_gate       gate;
     int            entry;
     longint        entry_start;
     longint        next_end;
+    longint        old_end;
     longint        base;
 
     // Local port 2 of partitions 0 to 2 runs five entries, and each step
@@ -963,6 +965,41 @@
     for (int p = 12; p < 16; p++)
       post_check(hop_of(p), register_address(p, REG_PORT_CTRL));
     finish_checks();
+
+    // Each port of partition 3 alone changes its list at a base time that a
+    // step passes, and the step comes 32 ns after an entry end of the old
+    // list. The new list then starts while the reads that followed that
+    // entry end are still in flight, and it must still keep its phase to
+    // the base time (Interface and Register Manual, section 6). The other
+    // ports are disabled, so their reads leave the list memory free.
+    for (int p = 12; p < 16; p++)
+      void'(u_ring.post_write(hop_of(p), register_address(p, REG_PORT_CTRL), 64'h0000_0000_0000_0400));
+    u_ring.flush();
+    for (int p = 12; p < 16; p++) begin
+      gate = model.ports[p].gate;
+      u_ring.write(hop_of(p), register_address(p, REG_PORT_CTRL), 64'h0000_0000_0000_0401);
+      base = tod_now + 3000;
+      void'(u_ring.post_write(hop_of(p), register_address(p, REG_ADMIN_BASE), base));
+      void'(u_ring.post_write(hop_of(p), register_address(p, REG_PORT_CTRL), 64'h0000_0000_0100_0401));
+      u_ring.flush();
+      wait_until_ns(base + 200);
+
+      old_phase = gate.last_phase();
+      base      = tod_now + 7000;
+      void'(u_ring.post_write(hop_of(p), register_address(p, REG_ADMIN_BASE), base));
+      void'(u_ring.post_write(hop_of(p), register_address(p, REG_PORT_CTRL), 64'h0000_0000_0100_0401));
+      u_ring.flush();
+      gate.locate(old_phase, base - 3700, old_phase.start_ns, entry, entry_start);
+      old_end = entry_start + gate.interval(old_phase.half, entry);
+      if (old_end < tod_now + 100) begin
+        fail($sformatf("port %0d: the old list ends an entry at %0d ns, before the step could follow it", p, old_end));
+        break;
+      end
+      wait_until_ns(old_end + 32);
+      step_time(base + gate.interval(gate.oper_half, 0) + 100);
+      #(4000.0);
+      u_ring.write(hop_of(p), register_address(p, REG_PORT_CTRL), 64'h0000_0000_0000_0400);
+    end
   endtask
 
   // ==========================================================================

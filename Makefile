@@ -24,7 +24,8 @@ help:
 	@echo "make signoff   every level from RTL to GDS, then the sign-off command"
 	@echo "make grade     graded views of the kit into build/grade"
 	@echo "make synth     synthesis of both levels"
-	@echo "make handoff   GDS, LEF, Liberty, netlists, SPEF and SDC of the routed top"
+	@echo "make handoff   GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, with a manifest"
+	@echo "make handoff-bad  each hand-off check on an input that must fail"
 
 # --------------------------------------------------------------------------
 # Lock
@@ -145,21 +146,173 @@ signoff: signoff-layout
 # Hand-off views
 # --------------------------------------------------------------------------
 
-HANDOFF_DIR ?= build/handoff
+# The views come from the routed databases that the layout targets leave,
+# and each file must be newer than the database that it was made from.
+# HANDOFF_DEPS= leaves the layout and extraction targets out where the
+# databases are known to be current. The SDC of each mode and corner is
+# the one that the level's sign-off run read (HANDOFF_SDC_SOURCE=signoff),
+# or one written from the routed database with its extracted wires
+# (HANDOFF_SDC_SOURCE=layout).
+HANDOFF_DIR        ?= build/handoff
+HANDOFF_DEPS       ?= part-layout top-layout checks-extract
+HANDOFF_SDC_SOURCE ?= signoff
+SIGNOFF_DIR        ?= build/signoff
+INTEGRATION_SDC    ?= constraints/shp_top.integration.sdc
+HANDOFF_CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES      := func shift
 
-.PHONY: handoff
+level_dir    = $(if $(filter part,$(1)),$(PART_DIR),$(TOP_DIR))
+short_corner = $(firstword $(subst _, ,$(1)))
+signoff_sdc  = $(SIGNOFF_DIR)/shp_$(1)/timing/$(2)/$(3)/effective.sdc
 
-handoff: part-layout top-layout checks-extract
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/spef
-	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/shp_top.gds
-	cp $(TOP_DIR)/shp_top.lef $(TOP_DIR)/shp_top_*.lib $(HANDOFF_DIR)/
-	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/shp_top.v
-	cp $(PART_DIR)/final.v $(HANDOFF_DIR)/shp_part.v
-	for level in top part; do for corner in slow typ fast; do \
-	    cp $(CHECK_DIR)/$$level/$$corner.spef $(HANDOFF_DIR)/spef/shp_$${level}_$$corner.spef || exit 1; \
+# Files taken as they are, as destination=source.
+HANDOFF_COPIES = gds/shp_top.gds=$(TOP_DIR)/final.gds \
+                 sdc/shp_top.integration.sdc=$(INTEGRATION_SDC) \
+                 $(foreach level,part top, \
+                     lef/shp_$(level).lef=$(call level_dir,$(level))/shp_$(level).lef \
+                     $(foreach corner,$(HANDOFF_CORNERS), \
+                         lib/shp_$(level)_$(corner).lib=$(call level_dir,$(level))/shp_$(level)_$(corner).lib \
+                         spef/shp_$(level)_$(corner).spef=$(CHECK_DIR)/$(level)/$(call short_corner,$(corner)).spef \
+                         $(if $(filter signoff,$(HANDOFF_SDC_SOURCE)),$(foreach mode,$(HANDOFF_MODES), \
+                             sdc/shp_$(level).$(mode).$(corner).sdc=$(call signoff_sdc,$(level),$(mode),$(corner))))))
+
+# Pairs of inputs as newer:older. The top's GDS must hold the partition's
+# present layout, and every view must be newer than its level's database.
+HANDOFF_AGES = $(TOP_DIR)/final.gds:$(PART_DIR)/final.gds \
+               $(foreach level,part top, \
+                   $(call level_dir,$(level))/final.gds:$(call level_dir,$(level))/final.def \
+                   $(foreach pair,$(filter lef/shp_$(level)% lib/shp_$(level)% spef/shp_$(level)% $(foreach mode,$(HANDOFF_MODES),sdc/shp_$(level).$(mode).%),$(HANDOFF_COPIES)), \
+                       $(lastword $(subst =, ,$(pair))):$(call level_dir,$(level))/final.odb))
+
+# $(HANDOFF_REPORT_STATE) REPORT DIR prints the verdict of a sign-off report
+# and whether the final DEF and GDS of DIR are the ones that it judged.
+HANDOFF_REPORT_STATE = python3 -c 'import hashlib, json, sys; \
+    report = json.load(open(sys.argv[1])); \
+    inputs = {name: digest for name, digest in report["inputs"].items() if name.startswith(sys.argv[2] + "/final.")}; \
+    same = bool(inputs) and all(hashlib.sha256(open(name, "rb").read()).hexdigest() == digest for name, digest in inputs.items()); \
+    print(report["verdict"], "on this layout" if same else "on another layout")'
+
+# $(call handoff_sessions,LEVEL) writes the level's two netlists and, where
+# the SDC comes from the layout, the SDC of each mode and corner, each in a
+# session of its own.
+define handoff_sessions
+	@LEVEL=$(1) LAYOUT_DIR=$(call level_dir,$(1)) HANDOFF_NETLIST=$(HANDOFF_DIR)/netlist/shp_$(1).v \
+	    HANDOFF_POWER_NETLIST=$(HANDOFF_DIR)/netlist/shp_$(1).pg.v $(LAYOUT_RUN) flow/common/write_handoff.tcl \
+	    > $(HANDOFF_DIR)/reports/netlist_$(1).log 2>&1 || { tail -20 $(HANDOFF_DIR)/reports/netlist_$(1).log; exit 1; }
+	@echo "netlist/shp_$(1).v,write_verilog of $(call level_dir,$(1))/final.odb" >> $(HANDOFF_DIR)/sources.csv
+	@echo "netlist/shp_$(1).pg.v,write_verilog -include_pwr_gnd of $(call level_dir,$(1))/final.odb" >> $(HANDOFF_DIR)/sources.csv
+	@test "$(HANDOFF_SDC_SOURCE)" = layout || exit 0; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    sdc=sdc/shp_$(1).$$mode.$$corner.sdc; log=$(HANDOFF_DIR)/reports/sdc_$(1)_$${mode}_$$corner.log; \
+	    LEVEL=$(1) LAYOUT_DIR=$(call level_dir,$(1)) CORNER=$${corner%%_*} FUNC_SDC=constraints/shp_$(1).$$mode.sdc \
+	        HANDOFF_SDC=$(HANDOFF_DIR)/$$sdc HANDOFF_SPEF=$(HANDOFF_DIR)/spef/shp_$(1)_$$corner.spef \
+	        $(LAYOUT_RUN) flow/common/write_handoff.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    echo "$$sdc,write_sdc of constraints/shp_$(1).$$mode.sdc on $(call level_dir,$(1))/final.odb and spef/shp_$(1)_$$corner.spef" \
+	        >> $(HANDOFF_DIR)/sources.csv; \
 	done; done
-	cp constraints/shp_top.func.sdc constraints/shp_top.shift.sdc $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR) $(HANDOFF_DIR)/spef
+endef
+
+.PHONY: handoff handoff-bad
+
+handoff: $(HANDOFF_DEPS)
+	@test "$(HANDOFF_SDC_SOURCE)" = signoff -o "$(HANDOFF_SDC_SOURCE)" = layout \
+	    || { echo "handoff: HANDOFF_SDC_SOURCE must be signoff or layout"; exit 1; }
+	@rm -rf $(addprefix $(HANDOFF_DIR)/,gds lef lib netlist spef sdc reports manifest.csv sources.csv)
+	@mkdir -p $(addprefix $(HANDOFF_DIR)/,gds lef lib netlist spef sdc reports)
+
+	@status=0; \
+	for file in $(TOP_DIR)/final.odb $(PART_DIR)/final.odb $(foreach pair,$(HANDOFF_COPIES),$(lastword $(subst =, ,$(pair)))); do \
+	    test -s $$file || { echo "handoff: missing $$file"; status=1; }; \
+	done; \
+	for pair in $(HANDOFF_AGES); do \
+	    newer=$${pair%%:*}; older=$${pair#*:}; \
+	    test ! -e $$newer -o ! -e $$older -o $$newer -nt $$older \
+	        || { echo "handoff: $$newer is older than $$older"; status=1; }; \
+	done; \
+	exit $$status
+	@test "$(HANDOFF_SDC_SOURCE)" = signoff || exit 0; \
+	for level in part:$(PART_DIR) top:$(TOP_DIR); do \
+	    report=$(SIGNOFF_DIR)/shp_$${level%%:*}/report.json; \
+	    test -f $$report || continue; \
+	    state=$$($(HANDOFF_REPORT_STATE) $$report $${level#*:}); \
+	    case "$$state" in *"on this layout") ;; *) echo "handoff: $$report: $$state"; exit 1 ;; esac; \
+	done
+
+	@for pair in $(HANDOFF_COPIES); do \
+	    cp $${pair#*=} $(HANDOFF_DIR)/$${pair%%=*} || exit 1; \
+	    echo "$${pair%%=*},$${pair#*=}" >> $(HANDOFF_DIR)/sources.csv; \
+	done
+	$(call handoff_sessions,part)
+	$(call handoff_sessions,top)
+
+	@$(GDS_PYTHON) checks/handoff_gds.py $(HANDOFF_DIR)/gds/shp_top.gds shp_top > $(HANDOFF_DIR)/reports/gds.log 2>&1; \
+	    status=$$?; cat $(HANDOFF_DIR)/reports/gds.log; test $$status -eq 0
+	@status=0; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    log=$(HANDOFF_DIR)/reports/integration_$${mode}_$$corner.log; \
+	    INTEGRATION_SDC=$(HANDOFF_DIR)/sdc/shp_top.integration.sdc INTEGRATION_NETLIST=$(HANDOFF_DIR)/netlist/shp_top.v \
+	        INTEGRATION_SPEF=$(HANDOFF_DIR)/spef/shp_top_$$corner.spef GRADE_DIR=$(GRADE_DIR) PART_VIEWS=$(HANDOFF_DIR)/lib \
+	        CORNER=$${corner%%_*} MODE=$$mode sta -no_init -exit checks/integration_sdc.tcl > $$log 2>&1; \
+	    result=$$?; \
+	    if [ $$result -eq 0 ] && grep -q "^integration_sdc: PASS$$" $$log; then \
+	        echo "integration SDC, $$mode $$corner: PASS, $$(grep -c '^arrival' $$log) arrivals as written"; \
+	    else grep "^FAIL" $$log; echo "integration SDC, $$mode $$corner: FAIL, see $$log"; status=1; fi; \
+	done; done; \
+	exit $$status
+
+	@commit=$$(git rev-parse HEAD); \
+	tree=$$(git diff --quiet HEAD -- && echo clean || echo "with uncommitted changes"); \
+	for pair in part:$(PART_DIR) top:$(TOP_DIR); do \
+	    level=$${pair%%:*}; \
+	    run=$$(awk -F, -v level=$$level '$$2 == level && $$3 == "signoff" { run = $$1 " of commit " $$10 } END { print run }' runs/runs.csv); \
+	    report=$(SIGNOFF_DIR)/shp_$$level/report.json; \
+	    if [ -f $$report ]; then state=$$($(HANDOFF_REPORT_STATE) $$report $${pair#*:}); \
+	    else state="no report.json in $(SIGNOFF_DIR)/shp_$$level"; fi; \
+	    eval "run_$$level=\"last run $$run; $$state\""; \
+	done; \
+	echo "file,bytes,sha256,source,signoff,sdc_source,commit,tree" > $(HANDOFF_DIR)/manifest.csv; \
+	sort $(HANDOFF_DIR)/sources.csv | while IFS=, read -r file source; do \
+	    case $$file in *shp_part*) run=$$run_part ;; *) run=$$run_top ;; esac; \
+	    digest=$$(sha256sum $(HANDOFF_DIR)/$$file | cut -c1-64); \
+	    bytes=$$(stat -c %s $(HANDOFF_DIR)/$$file); \
+	    echo "$$file,$$bytes,$$digest,$$source,$$run,$(HANDOFF_SDC_SOURCE),$$commit,$$tree"; \
+	done >> $(HANDOFF_DIR)/manifest.csv
+	@rm -f $(HANDOFF_DIR)/sources.csv
+	@awk -F, 'NR > 1 { printf "%-44s %12d\n", $$1, $$2 }' $(HANDOFF_DIR)/manifest.csv
+	@echo "handoff: $$(($$(wc -l < $(HANDOFF_DIR)/manifest.csv) - 1)) files in $(HANDOFF_DIR), SDC from $(HANDOFF_SDC_SOURCE)"
+
+# Each hand-off check is run once on an input that must make it fail, with
+# the line that the failure must print. It needs the views of make handoff.
+HANDOFF_BAD = $(HANDOFF_DIR)/bad
+
+# $(call handoff_bad_case,NAME,EXPECTED) runs the command that precedes it
+# into NAME's log and holds the failure to EXPECTED.
+define handoff_bad_case
+	> $(HANDOFF_BAD)/$(1).log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -qE "$(2)" $(HANDOFF_BAD)/$(1).log; then \
+	    echo "$(1): failed as expected: $$(grep -m1 -E "$(2)" $(HANDOFF_BAD)/$(1).log)"; \
+	else echo "$(1): did not fail as expected (exit $$status)"; echo $(1) >> $(HANDOFF_BAD)/unexpected; fi
+endef
+
+INTEGRATION_CHECK = INTEGRATION_NETLIST=$(HANDOFF_DIR)/netlist/shp_top.v INTEGRATION_SPEF=$(HANDOFF_DIR)/spef/shp_top_slow_1p08V_125C.spef \
+                    GRADE_DIR=$(GRADE_DIR) PART_VIEWS=$(HANDOFF_DIR)/lib CORNER=slow MODE=func sta -no_init -exit checks/integration_sdc.tcl
+
+handoff-bad:
+	@test -s $(HANDOFF_DIR)/manifest.csv || { echo "run make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	@sed 's/qm_desc_valid /qm_desc_vld /' $(INTEGRATION_SDC) > $(HANDOFF_BAD)/unknown_port.sdc
+	@sed 's/clk_core 3\.[0-9]*/clk_core 3.000/' $(INTEGRATION_SDC) > $(HANDOFF_BAD)/moved_arrival.sdc
+	@INTEGRATION_SDC=$(HANDOFF_BAD)/unknown_port.sdc $(INTEGRATION_CHECK) \
+	    $(call handoff_bad_case,integration_unknown_port,port 'qm_desc_vld' not found)
+	@INTEGRATION_SDC=$(HANDOFF_BAD)/moved_arrival.sdc $(INTEGRATION_CHECK) \
+	    $(call handoff_bad_case,integration_moved_arrival,^FAIL: clk_core .* more than)
+	@$(GDS_PYTHON) checks/handoff_gds.py $(PART_DIR)/final.gds shp_part \
+	    $(call handoff_bad_case,gds_partition_only,^FAIL shp_part +0 placed)
+	@mkdir -p $(HANDOFF_BAD)/empty && $(MAKE) --no-print-directory handoff HANDOFF_DEPS= HANDOFF_DIR=$(HANDOFF_BAD)/views \
+	    CHECK_DIR=$(HANDOFF_BAD)/empty HANDOFF_SDC_SOURCE=layout \
+	    $(call handoff_bad_case,handoff_missing_spef,missing $(HANDOFF_BAD)/empty/top/slow.spef)
+	@if [ -s $(HANDOFF_BAD)/unexpected ]; then echo "handoff-bad: FAIL"; exit 1; fi
+	@echo "handoff-bad: every hand-off check failed on its bad input"
 
 clean:
 	rm -rf build/*

@@ -41,12 +41,57 @@ proc beyond_reach {piece pins gap} {
     return $best
 }
 
+# Parts of box {xl yl xh yh} left outside every box of covers.
+proc box_outside {box covers} {
+    set left [list $box]
+    foreach cover $covers {
+        lassign $cover cxl cyl cxh cyh
+        set next {}
+        foreach part $left {
+            lassign $part xl yl xh yh
+            if {$cxh <= $xl || $cxl >= $xh || $cyh <= $yl || $cyl >= $yh} {
+                lappend next $part
+                continue
+            }
+            if {$cxl > $xl} { lappend next [list $xl $yl $cxl $yh] }
+            if {$cxh < $xh} { lappend next [list $cxh $yl $xh $yh] }
+            set mxl [expr {max($xl, $cxl)}]
+            set mxh [expr {min($xh, $cxh)}]
+            if {$cyl > $yl} { lappend next [list $mxl $yl $mxh $cyl] }
+            if {$cyh < $yh} { lappend next [list $mxl $cyh $mxh $yh] }
+        }
+        set left $next
+    }
+    return $left
+}
+
+# Metal boxes of a via shape on each of its layers, by layer name.
+proc via_layer_boxes {shape} {
+    set via [$shape getTechVia]
+    set origin [$via getBBox]
+    set dx [expr {[$shape xMin] - [$origin xMin]}]
+    set dy [expr {[$shape yMin] - [$origin yMin]}]
+    set boxes {}
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] ne "ROUTING"} {
+            continue
+        }
+        lappend boxes [$layer getName] [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                                             [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+    }
+    return $boxes
+}
+
 # Pieces of wire, by net, that leave the clock layers or are narrower
 # than the rule, on clock nets above the leaves. Within the reach of a
 # pin a wire may leave the layers or narrow (the router narrows a rule's
 # wire where it reaches a pin); only the part of a piece beyond that
 # reach counts. Patches where vias land may be narrow, and so may a
-# piece that lies wholly inside a wide piece of the same net and layer.
+# piece that lies wholly inside the wide pieces and via metal of the
+# same net and layer, since it adds no narrow metal. The router ends a
+# wide wire at a via's edge and lays the via's landing as a short
+# minimum-width piece that overlaps both.
 proc clock_rule_faults {layers reach} {
     set faults [dict create]
     set gap [expr {round($reach * [dbu])}]
@@ -73,6 +118,11 @@ proc clock_rule_faults {layers reach} {
         $shapes begin $wire
         while {[$shapes next $shape]} {
             if {[$shape isVia]} {
+                if {[$shape getTechVia] ne "NULL"} {
+                    foreach {name box} [via_layer_boxes $shape] {
+                        dict lappend wide $name $box
+                    }
+                }
                 continue
             }
             set layer [$shape getTechLayer]
@@ -89,19 +139,9 @@ proc clock_rule_faults {layers reach} {
             if {$on_layers && ($is_wide || $is_patch)} {
                 continue
             }
-            if {$on_layers && [dict exists $wide [$layer getName]]} {
-                lassign $box xl yl xh yh
-                set covered 0
-                foreach cover [dict get $wide [$layer getName]] {
-                    lassign $cover cxl cyl cxh cyh
-                    if {$cxl <= $xl && $cyl <= $yl && $cxh >= $xh && $cyh >= $yh} {
-                        set covered 1
-                        break
-                    }
-                }
-                if {$covered} {
-                    continue
-                }
+            if {$on_layers && [dict exists $wide [$layer getName]]
+                && [llength [box_outside $box [dict get $wide [$layer getName]]]] == 0} {
+                continue
             }
             foreach part [beyond_reach $box $pins $gap] {
                 dict lappend faults $net [list $layer {*}$part]
@@ -119,9 +159,13 @@ proc clock_rule_faults {layers reach} {
 # so each faulty piece is covered by an obstruction first. Pieces found
 # in later rounds are added, and all are removed before the stage is
 # saved. The 28 to 34 such nets of the CANDIDATES 4 partition took
-# eight to twelve rounds.
+# eight to twelve rounds. A net that fails again gets its pieces blocked
+# 0.5 um wider each time, up to 2 um, since the router can lay a new
+# narrow jog on the track beside a piece blocked at its own size.
 proc mend_clock_rule {layers reach rounds violations_file} {
     set obstructions {}
+    set failures [dict create]
+    set step [expr {round(0.5 * [dbu])}]
     for {set round 1} {$round <= $rounds} {incr round} {
         set faults [clock_rule_faults $layers $reach]
         puts "clock rule, round $round: [dict size $faults] nets narrow or off their layers"
@@ -129,8 +173,12 @@ proc mend_clock_rule {layers reach rounds violations_file} {
             break
         }
         dict for {net pieces} $faults {
+            dict incr failures $net
+            set bloat [expr {$step * min([dict get $failures $net] - 1, 4)}]
             foreach piece $pieces {
-                lappend obstructions [odb::dbObstruction_create [block] {*}$piece]
+                lassign $piece layer xl yl xh yh
+                lappend obstructions [odb::dbObstruction_create [block] $layer \
+                    [expr {$xl - $bloat}] [expr {$yl - $bloat}] [expr {$xh + $bloat}] [expr {$yh + $bloat}]]
             }
             odb::dbWire_destroy [$net getWire]
         }

@@ -8,6 +8,48 @@ read_views slow
 read_db [routed_database]
 read_mode_sdc [mode_sdc $design func]
 
+# Parts of box {xl yl xh yh} left outside every box of covers.
+proc box_outside {box covers} {
+    set left [list $box]
+    foreach cover $covers {
+        lassign $cover cxl cyl cxh cyh
+        set next {}
+        foreach part $left {
+            lassign $part xl yl xh yh
+            if {$cxh <= $xl || $cxl >= $xh || $cyh <= $yl || $cyl >= $yh} {
+                lappend next $part
+                continue
+            }
+            if {$cxl > $xl} { lappend next [list $xl $yl $cxl $yh] }
+            if {$cxh < $xh} { lappend next [list $cxh $yl $xh $yh] }
+            set mxl [expr {max($xl, $cxl)}]
+            set mxh [expr {min($xh, $cxh)}]
+            if {$cyl > $yl} { lappend next [list $mxl $yl $mxh $cyl] }
+            if {$cyh < $yh} { lappend next [list $mxl $cyh $mxh $yh] }
+        }
+        set left $next
+    }
+    return $left
+}
+
+# Metal boxes of a via shape on each of its layers, by layer name.
+proc via_layer_boxes {shape} {
+    set via [$shape getTechVia]
+    set origin [$via getBBox]
+    set dx [expr {[$shape xMin] - [$origin xMin]}]
+    set dy [expr {[$shape yMin] - [$origin yMin]}]
+    set boxes {}
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] ne "ROUTING"} {
+            continue
+        }
+        lappend boxes [$layer getName] [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                                             [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+    }
+    return $boxes
+}
+
 # ==================================================================
 # Targets
 # ==================================================================
@@ -146,6 +188,11 @@ dict for {net_name leaf} [dict get $network nets] {
     $shapes begin $wire
     while {[$shapes next $shape]} {
         if {[$shape isVia]} {
+            if {[$shape getTechVia] ne "NULL"} {
+                foreach {name box} [via_layer_boxes $shape] {
+                    dict lappend wide_boxes $name $box
+                }
+            }
             continue
         }
         set layer [[$shape getTechLayer] getName]
@@ -178,21 +225,13 @@ dict for {net_name leaf} [dict get $network nets] {
             continue
         }
         # Patches fill the minimum area where vias land, at any width,
-        # and a narrow piece wholly inside a wide one of the same layer
-        # adds no narrow metal.
+        # and a narrow piece wholly inside the wide pieces and via metal
+        # of the same layer adds no narrow metal.
         if {$is_wide || $is_patch} {
             continue
         }
-        set covered 0
-        if {[dict exists $wide_boxes $layer]} {
-            foreach cover [dict get $wide_boxes $layer] {
-                lassign $cover cxl cyl cxh cyh
-                if {$cxl <= $xl && $cyl <= $yl && $cxh >= $xh && $cyh >= $yh} {
-                    set covered 1
-                    break
-                }
-            }
-        }
+        set covered [expr {[dict exists $wide_boxes $layer]
+                           && [llength [box_outside $box [dict get $wide_boxes $layer]]] == 0}]
         if {!$covered} {
             set narrow_length [expr {$narrow_length + $beyond}]
         }

@@ -38,6 +38,40 @@ write_db $out_dir/no_rule.odb
 $trunk setNonDefaultRule $rule
 
 # ==================================================================
+# Narrow stub out of a wide wire
+# ==================================================================
+# A minimum-width Metal4 piece starts inside the longest upright wide
+# piece of the trunk, at its middle, and runs 3 um out of it sideways, so
+# it is only partly covered and lies far from any pin.
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+$shapes begin [$trunk getWire]
+set stub ""
+set longest 0
+while {[$shapes next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] eq "Metal4"
+        && [$shape getDY] > [$shape getDX] && [$shape getDY] > $longest} {
+        set longest [$shape getDY]
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        set stub [list $x $y [expr {$x + 3 * [dbu]}] $y]
+    }
+}
+if {$longest < 40 * [dbu]} {
+    error "no upright Metal4 piece of 40 um on clknet_0_clk_core"
+}
+set scratch [odb::dbNet_create [block] narrow_stub_scratch]
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $scratch]
+$encoder newPath [[ord::get_db_tech] findLayer Metal4] ROUTED
+$encoder addPoint {*}[lrange $stub 0 1]
+$encoder addPoint {*}[lrange $stub 2 3]
+$encoder end
+[$trunk getWire] append [$scratch getWire]
+odb::dbNet_destroy $scratch
+write_db $out_dir/narrow_stub.odb
+
+# ==================================================================
 # Hold repair over its share
 # ==================================================================
 # Unplaced delay cells named as the repair names them, enough to pass
@@ -58,4 +92,4 @@ for {set k 0} {$k < 20} {incr k} {
     odb::dbInst_create [block] $delay delay_cell_$k
 }
 write_db $out_dir/hold_unnamed.odb
-puts "bad databases in $out_dir: slow_leaf, no_rule, hold_heavy ($count delay cells), hold_unnamed"
+puts "bad databases in $out_dir: slow_leaf, no_rule, narrow_stub, hold_heavy ($count delay cells), hold_unnamed"

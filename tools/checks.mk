@@ -129,5 +129,6 @@ checks-bad:
 	$(call bad_input,hold_buffers_unnamed,checks/hold_buffers.tcl,LEVEL=part CHECK_ODB=$(BAD_DIR)/hold_unnamed.odb,name the check does not know)
 	$(call bad_input,flat_timing_no_top,checks/flat_timing.tcl,FLAT_TOP_NETLIST=$(BAD_DIR)/missing.v,cannot run)
 	$(call bad_input,clock_layers_no_rule,checks/clock_layers.tcl,LEVEL=part CHECK_ODB=$(BAD_DIR)/no_rule.odb,clknet_0_clk_core has no non-default rule)
+	$(call bad_input,clock_layers_narrow_stub,checks/clock_layers.tcl,LEVEL=part CHECK_ODB=$(BAD_DIR)/narrow_stub.odb,clknet_0_clk_core has [0-9.]+ um of wire narrower)
 	@if [ -s $(BAD_DIR)/unexpected ]; then echo "checks-bad: FAIL"; exit 1; fi
 	@echo "checks-bad: every check failed on its bad input"

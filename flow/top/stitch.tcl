@@ -12,6 +12,18 @@ set chains [stitch_scan $top_scan_plan $scan_band {u_part0 u_part1 u_part2 u_par
 write_chain_report [report_file scan_chains.rpt] $chains
 build_enable_tree scan_en $enable_leaf $enable_branch
 
+# The functional constraints hold scan_en at 0, so the repair stages see
+# no slew on the enable tree and shrank its branches (buf_8 to buf_2),
+# which sign-off read at 1.27 ns against 1.2 ns. The tree keeps its cells.
+set kept 0
+foreach inst [[block] getInsts] {
+    if {[string match scan_en_tree_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+puts "scan enable tree: $kept cells kept from repair"
+
 # The top's core registers lie along the whole strip, and repair left
 # to itself strings their reset as chains of small buffers that miss
 # the recovery check at the far end. The reset's sinks are split by

@@ -20,7 +20,7 @@ include tools/xprop.mk
 .PHONY: help lock ci ci-signoff ci-early signoff signoff-layout clean
 
 help:
-	@echo "make ci        checks run on every landing (about 30 minutes)"
+	@echo "make ci        checks run on every landing, in two lanes on CI_CORES cores"
 	@echo "make signoff   every level from RTL to GDS, then the sign-off command"
 	@echo "make grade     graded views of the kit into build/grade"
 	@echo "make synth     synthesis of both levels"

@@ -10,9 +10,10 @@ Issoire-SHP Design Review
 The plan of Issoire-SHP was reviewed before design work, against the
 requirements alone, by working concrete cases through it and recomputing its
 budgets. The findings R1 to R11 came from that review. A second review of the
-revised plan added the cases S1 to S6. Every finding has a fix in the
-Issoire-SHP Specification or the Issoire-SHP Interface and Register Manual,
-cited below as the specification and the manual.
+revised plan added the cases S1 to S6. A review of the first whole layout
+of both levels added the findings L1 to L4. Every finding has a fix in the
+Issoire-SHP Specification, the Issoire-SHP Interface and Register Manual
+(cited below as the specification and the manual) or the layout flow.
 
 1. Findings
 ===========
@@ -135,6 +136,29 @@ S6    medium    A port has two frames of            The configuration read at ea
                 and the done of the first updates   two-entry queue per port and used
                 the credit with the slopes of the   by the done that retires that
                 class granted last.                 frame (manual, section 5.2).
+L1    medium    The partition outline was solved    The north band's channel is one     part_outline_2 and
+                from a strip whose north band held  setting that both floorplans read,  so_top4, die
+                only the counter memory and its     and the partition is solved with    11.37 mm2 (goal
+                halos, while the top builds a       it (specification, section 5.1).    11.5), partition
+                channel of 110 um under it. The                                         2.16 mm2 (goal
+                die came out at 12.13 mm2 with                                          2.18), floorplan
+                384 um of empty rows at each end.                                       check passes
+L2    medium    Partition setup slack fell to       The flow's extra hold margin at     part_timing_1 and
+                +0.062 ns and flat setup to         SRAM clock pins is 0.05 ns, which   so_part10,
+                +0.005 ns. Two or three hold        leaves one delay cell where one     partition +0.267 ns,
+                delay cells (1.0 to 1.9 ns at the   covers the SRAM's hold time.        flat +0.122 ns
+                slow corner) stood before each of
+                26 of the 29 worst SRAM data
+                inputs.
+L3    medium    A partition tree of 8x and 16x      The tree uses 4x, 8x and 16x        part_clock_power_1
+                buffers alone kept skew within      buffers with 4x leaves, so no 2x    and so_part10, own
+                0.25 ns but cost 6.3 mW, 16% of     chain forms behind a clock gate     skew 0.235 ns and
+                the partition.                      (specification, section 6.1).       insertion 1.831 ns
+L4    low       The partition's timing views were   Each corner's view is written in a  part_views_1, top
+                written from the nominal            session of its own from that        slack unchanged,
+                extraction at every corner, while   corner's scaled extraction.         clock path +47 ps
+                sign-off and the own checks scale                                       slow and -21 ps
+                capacitance by 1.12 and 0.88.                                           fast
 ====  ========  ==================================  ==================================  ====================
 
 Some covers are still open. The testbench has not been run on the synthesized

@@ -859,7 +859,10 @@ gate that drives more than four flip-flops, because the gate alone gives
 about 0.19 ns at the typical corner into eight scan flip-flops, above the
 150 ps that sign-off allows. The kit's
 fanout limit of 8 binds the clock tree too, so a leaf buffer drives at most
-8 sinks.
+8 sinks. The partition's tree is built of 4x, 8x and 16x buffers with 4x
+leaf buffers. Chains of 2x buffers behind clock gates gained up to 0.26 ns
+in routing and broke the skew budget, and 8x leaves on eight sinks cost
+about a fifth of the clock power for nothing (run part_clock_power_1).
 
 The partition's clock has been measured on its routed layout, at the slow
 corner in functional mode, as the table below gives. Run part_signoff_1

@@ -39,3 +39,9 @@ so_part9,part,signoff,0.062,0.000,0.104,,0,1062400,a64ce7a,whole sign-off run SI
 own_checks_3,top,signoff,0.005,,0.106,,,,673ff01,every own check passes on so_part9 and the top of so_top3: partition skew 0.204 ns insertion 1.922 ns; top 0.186 and 2.448; flat 0.326 and 4.269; slew 0.253 and 0.219 ns; hold buffers 1.92 and 7.02 %; clock wiring 683 and 267 nets clean; flat setup +0.005 ns at slow; scan shift and four-state pass
 top_slew_1,top,route,0.28,0.000,0.11,0,0,231311,b09362f,scratch rebuild of the top's repair stage with signal slew held at 90% of 1.2 ns; sign-off --only electrical 19 of 19 (2 pins over in so_top3); own checks pass; flat setup +0.005 ns; whole sign-off not run
 so_top3,top,signoff,,,,0,0,231307,673ff01,whole sign-off run on the partition of so_part9 stopped for landing with DRC and LVS still running; 26 checks pass with mutants 26 of 30 and 14 of 20; electrical fails on 2 pins at 1.23 ns slew (limit 1.2); no figures recorded
+part_outline_2,top,route,0.142,0.000,0.127,0,0,,288bbe6,north band from one setting in both floorplans; partition 1808.64 x 1194.48 um (2.160 mm2) and strip 7541.28 x 1508.22 um (11.37 mm2); done registers placed in the south band (467 tracks of overflow in the middle channel to 0); sign-off --only slack and electrical on both levels
+part_timing_1,part,route,0.267,0.000,0.112,0,0,,ec723f0,26 of the 29 worst partition setup paths ended at SRAM data inputs behind 2 or 3 hold delay cells; flow SRAM hold margin 0.20 to 0.05 ns; partition sign-off setup +0.062 to +0.267 ns; flat +0.005 to +0.122 ns
+part_clock_power_1,part,route,0.270,,0.082,0,0,,6a87972,four routed clock-tree variants; 4x 8x and 16x buffers with 4x leaves: clock power 18.6 to 14.4 mW (flow estimate at slow); own insertion 1.831 ns and skew 0.235 ns
+part_views_1,top,signoff,0.122,,0.111,,,,d9e871c,partition views from each corner's scaled extraction; clock-tree path +47 ps slow and -21 ps fast against nominal; top sign-off slack unchanged (worst paths inside the top)
+mutants_4,top,rtl,,,,,,,9f46ff5,list start case of the gates run catches top mutant 100; top 26 of 30 and 15 of 20 (from 14); partition 27 and 15; bench 67 s top and 62 s partition
+ci_landing_2,both,ci,,,,,,,f920d7d,landing checks in two lanes pass on a clean clone in 2632 s on 8 cores of a loaded machine; the top's function run is the longest step (2628 s)

@@ -26,8 +26,11 @@ those of run so_top2, which was built on an earlier partition.
 Every figure that depends on the layout (outline, pin positions, clock
 insertion and skew, power, drop, strap currents and chain lengths) stands in
 the subsection Layout figures at the end of its section, with the run that
-gave it. The other sections hold only what follows from the design and the
-flow's settings.
+gave it. Unless a row names another run, the figures come from the closing
+run at commit 288bbe6, which rebuilt both levels from a clean checkout and
+judged them in the sign-off runs so_part10 (partition) and so_top4 (top).
+The other sections hold only what follows from the design and the flow's
+settings.
 
 1. Outline and pins
 ===================
@@ -125,28 +128,28 @@ The outline and the pin positions are given in the table below. Positions
 are pin centres, measured from the south-west corner of the die, as read
 from the macro's abstract.
 
-=====================================  ===========================================  ========
+=====================================  ===========================================  =========
 Figure                                 Value                                        Run
-=====================================  ===========================================  ========
-die                                    7,787.04 x 1,557.36 um, 5.00:1               so_top3
-die area                               12,127,225 um2                               so_top3
-partition die                          1,737.12 x 1,243.62 um                       so_part9
-partition die area                     2,160,317 um2                                so_part9
-queue-manager pins, north              x 3,807.36 to 4,043.52 um                    so_top3
-transmit-done pins, south              x 3,834.24 to 3,945.60 um                    so_top3
-``mac_gate[31:0]``, south              x 653.76 to 1,707.84 um                      so_top3
-``mac_gate[63:32]``, south             x 2,459.52 to 3,486.72 um                    so_top3
-``mac_gate[95:64]``, south             x 4,245.12 to 5,339.52 um                    so_top3
-``mac_gate[127:96]``, south            x 5,960.64 to 7,004.16 um                    so_top3
-clocks, resets, ``tod_ns`` and         y 1,192.38 to 1,380.12 um                    so_top3
+=====================================  ===========================================  =========
+die                                    7,541.28 x 1,508.22 um, 5.00:1               so_top4
+die area                               11,373,909 um2                               so_top4
+partition die                          1,808.64 x 1,194.48 um                       so_part10
+partition die area                     2,160,384 um2                                so_part10
+queue-manager pins, north              x 3,871.68 to 3,920.64 um                    so_top4
+transmit-done pins, south              x 3,711.36 to 3,830.40 um                    so_top4
+``mac_gate[31:0]``, south              x 415.68 to 1,482.24 um                      so_top4
+``mac_gate[63:32]``, south             x 2,264.64 to 3,330.24 um                    so_top4
+``mac_gate[95:64]``, south             x 4,123.20 to 5,235.84 um                    so_top4
+``mac_gate[127:96]``, south            x 5,917.44 to 6,984.00 um                    so_top4
+clocks, resets, ``tod_ns`` and         y 1,155.84 to 1,352.40 um                    so_top4
 ``ring_in``, west
-ring output pins, east                 y 1,291.92 to 1,312.08 um                    so_top3
-``scan_in[8:0]`` and ``scan_en``,      y 1.68 to 50.82 um                           so_top3
+ring output pins, east                 y 1,240.26 to 1,262.94 um                    so_top4
+``scan_in[8:0]`` and ``scan_en``,      y 1.68 to 50.82 um                           so_top4
 west
-``scan_mode``, west                    y 583.80 um                                  so_top3
-``scan_out[7:0]``, east                y 1,426.74 to 1,435.56 um                    so_top3
-``scan_out[8]``, west                  y 1,430.52 um                                so_top3
-=====================================  ===========================================  ========
+``scan_mode``, west                    y 561.12 um                                  so_top4
+``scan_out[7:0]``, east                y 1,377.60 to 1,386.42 um                    so_top4
+``scan_out[8]``, west                  y 1,382.64 um                                so_top4
+=====================================  ===========================================  =========
 
 2. Clocks
 =========
@@ -210,12 +213,12 @@ views.
 ===============================================  ======  ===================  ===========
 Figure                                           Corner  Value                Run
 ===============================================  ======  ===================  ===========
-``clk_core``, view, clock tree path              slow    3.744 to 4.058 ns    so_top3
-``clk_core``, view, clock tree path              fast    1.698 to 1.955 ns    so_top3
-``clk_ptp``, view, clock tree path               slow    0.804 to 0.832 ns    so_top3
-``clk_ptp``, view, clock tree path               fast    0.410 to 0.437 ns    so_top3
-``clk_ring``, view, clock tree path              slow    2.845 to 3.053 ns    so_top3
-``clk_ring``, view, clock tree path              fast    1.326 to 1.483 ns    so_top3
+``clk_core``, view, clock tree path              slow    3.528 to 3.972 ns    so_top4
+``clk_core``, view, clock tree path              fast    1.513 to 1.772 ns    so_top4
+``clk_ptp``, view, clock tree path               slow    0.760 to 0.784 ns    so_top4
+``clk_ptp``, view, clock tree path               fast    0.356 to 0.373 ns    so_top4
+``clk_ring``, view, clock tree path              slow    2.849 to 3.003 ns    so_top4
+``clk_ring``, view, clock tree path              fast    1.231 to 1.343 ns    so_top4
 ``clk_core`` pin to every register and SRAM      slow    3.944 to 4.269 ns    own_checks_3
 ``clk_core`` pin to the partition clock pins     slow    2.406 to 2.448 ns    own_checks_3
 partition clock pin to its registers and SRAMs   slow    1.719 to 1.922 ns    own_checks_3
@@ -266,7 +269,11 @@ they cross them.
 Sign-off fed every TopMetal2 strap at points every 328 um along it (ten
 pitches of the top's TopMetal1 straps), where a chip strap crossing the
 macro would join it, and took these points as ideal supplies. The points are
-listed in the top's sign-off configuration, written from the routed layout.
+listed in the top's sign-off configuration, written by a script of the flow
+from a routed layout. Run so_top4 was given the list written from the earlier
+layout of 7,787.04 x 1,557.36 um. Of its 624 points per rail, 49 lie outside
+the present die, and the other 575 lie on the straps 41.12 um west of the
+places that the script's rule gives on this layout (section 3.3).
 Note that the kit's stack ends at TopMetal2, so a chip grid can reach these
 points over the macro only through bumps. A chip that joins the straps only
 at their ends, on the west and east edges, will see a larger drop in the top
@@ -289,32 +296,35 @@ macro      3.0%   36 mV            the feed points
 
 The power figures are given in the table below. Power comes from the
 sustained workload of the testbench at the typical corner, the only corner
-at which it has been measured. The strap current shares the macro's current
-evenly over the straps of one rail. The end-fed drop takes the strap's
-resistance at 0.0145 ohm per square of TopMetal2, with that current spread
-evenly along it, so that its middle drops by I R / 8.
+at which it has been measured. The current per rail is the macro's power
+over 1.20 V, and the strap current shares it evenly over the straps of one
+rail. The strap resistance is its length over its width of 8 um, in squares,
+at 0.0145 ohm per square of TopMetal2. The end-fed drop takes that current
+spread evenly along the strap, so that its middle drops by I R / 8.
 
-=========================================  =======  ==============================  ==================
+=========================================  =======  ==============================  ==========================
 Figure                                     Corner   Value                           Run
-=========================================  =======  ==============================  ==================
-TopMetal2 straps per rail                  .        26, each 7,787.04 um long       so_top3
-TopMetal2 strap, end to end                .        14.1 ohm                        so_top3
-feed points of sign-off                    .        24 per strap, x 121.52 to       so_top3
-                                                    7,665.52 um, 624 per rail
+=========================================  =======  ==============================  ==========================
+TopMetal2 straps per rail                  .        25, each 7,541.28 um long       so_top4
+TopMetal2 strap, end to end                .        13.7 ohm                        so_top4
+feed points of sign-off                    .        24 per line on 26 lines,        so_top4
+                                                    x 121.52 to 7,665.52 um,
+                                                    624 per rail, 49 of them
+                                                    outside the die
 partition power                            typical  44.49 mW                        so_part9
 top's own power, partitions left out       typical  17.81 mW                        so_top3
 macro power                                typical  170.1 mW, partitions at         so_top2
                                                     38.19 mW each
 macro power, present partition             typical  195.8 mW, 4 x 44.49 + 17.81     so_part9, so_top3
 current per rail                           typical  163.2 mA                        so_part9, so_top3
-current per TopMetal2 strap                typical  6.3 mA                          so_part9, so_top3
+current per TopMetal2 strap                typical  6.5 mA                          so_part9, so_top3, so_top4
 static drop in the partition               typical  0.029% (0.35 mV) on ``VDD``,    so_part9
                                                     0.023% (0.27 mV) on ``VSS``
 static drop in the top                     typical  0.06% (0.72 mV) on each rail,   so_top3
                                                     partitions drawing nothing
-drop at the middle of a strap fed only at  typical  11.1 mV (0.92%), estimate       so_part9, so_top3
+drop at the middle of a strap fed only at  typical  11.2 mV (0.93%), estimate       so_part9, so_top3, so_top4
 its two ends
-=========================================  =======  ==============================  ==================
+=========================================  =======  ==============================  ==========================
 
 4. Resets
 =========
@@ -434,11 +444,11 @@ chain takes its length times 50 ns.
 =======  ========  ============  ===================  ==============
 Chain    Clock     Flip-flops    From the partitions  Run
 =======  ========  ============  ===================  ==============
-0 to 5   clk_core  5,589 each    4 x 1,339            own_checks_3
-6        clk_core  5,594         4 x 1,340            own_checks_3
-7        clk_ring  908           4 x 178              own_checks_3
-8        clk_ptp   133           none                 own_checks_3
-all      .         40,169        .                    own_checks_3
+0 to 5   clk_core  5,589 each    4 x 1,339            so_top4
+6        clk_core  5,594         4 x 1,340            so_top4
+7        clk_ring  908           4 x 178              so_top4
+8        clk_ptp   133           none                 so_top4
+all      .         40,169        .                    so_top4
 =======  ========  ============  ===================  ==============
 
 6. Neighbours and software

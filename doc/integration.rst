@@ -573,13 +573,29 @@ Liberty    one per corner: slow_1p08V_125C, typ_1p20V_25C and
            fast_1p32V_m40C
 netlist    Verilog netlist of the routed macro
 SPEF       parasitics of the routed macro, from the flow's extraction
-SDC        constraints of the ``func`` and ``shift`` modes
+SDC        constraints of each level in the ``func`` and ``shift`` modes,
+           one file per corner
+SDC        integration constraints of the macro for the chip
 =========  ==============================================================
 
-The SDC takes the port budgets from the mean clock arrival at the port
-registers through a procedure of the sign-off command. An SDC for the chip,
-with that arrival written as a number for each corner, is not yet
-delivered.
+The SDC of each level, mode and corner is the one that the level's sign-off
+run read. It takes the port budgets from the mean clock arrival at the port
+registers through a procedure of the sign-off command.
+
+For the chip, the hand-off (``make handoff``) also delivers the macro's
+integration constraints, ``shp_top.integration.sdc``. They define the three
+clocks at their pins as asynchronous groups with the uncertainty of section
+2.1, the port budgets of section 1.2 with the mean clock arrival written as
+a number for each corner, the input driver and output load of section 1.2,
+a bound of one period of its own clock on each reset from its pin, and the
+case analysis of each mode (``scan_mode`` and ``scan_en``, and the resets
+in shift mode). The reader sets ``block_mode`` (``func`` or ``shift``) and
+``block_corner`` (``slow``, ``typ`` or ``fast``) before reading the file.
+The hand-off reads the file in a timer on the routed macro at each corner
+and mode, and it fails on any message while reading, on a port without a
+delay and on an arrival more than 20 ps from the layout's. The arrivals in
+the file were measured on the routed macro at commit f920d7d, and that
+check has not been run on the layout of the closing run.
 
 8. Estimates
 ============

@@ -48,3 +48,26 @@ the tree builder add delay and missed both limits.
 The partition's tree is now built of 4x, 8x and 16x buffers with 4x leaf
 drivers. The routed result at eight threads in the make flow matched the
 variant above exactly (insertion 1.831 ns, skew 0.235 ns).
+
+3. Sign-off
+===========
+
+The closing run so_part10 (commit 288bbe6) signed off the partition with
+this tree. The table below gives the figures that moved against so_part9.
+The cell area fell with the smaller clock buffers and with the hold cells
+of run part_timing_1.
+
+==============================  ==============  ==============
+Figure                          so_part9        so_part10
+==============================  ==============  ==============
+power, sustained workload       44.50 mW        40.11 mW
+cell area                       1.0624e6 um2    1.0415e6 um2
+sign-off setup, slow            +0.062 ns       +0.267 ns
+sign-off hold, fast             +0.104 ns       +0.112 ns
+own check skew, slow            0.204 ns        0.235 ns
+own check insertion, slow       1.922 ns        1.831 ns
+==============================  ==============  ==============
+
+The partition gives back 4.4 of the 6.3 mW that the 8x and 16x tree had
+cost, and stays 1.9 mW above so_part8 (38.19 mW), whose tree missed the
+skew budget. Skew keeps 15 ps to its 0.25 ns budget.

@@ -130,5 +130,10 @@ checks-bad:
 	$(call bad_input,flat_timing_no_top,checks/flat_timing.tcl,FLAT_TOP_NETLIST=$(BAD_DIR)/missing.v,cannot run)
 	$(call bad_input,clock_layers_no_rule,checks/clock_layers.tcl,LEVEL=part CHECK_ODB=$(BAD_DIR)/no_rule.odb,clknet_0_clk_core has no non-default rule)
 	$(call bad_input,clock_layers_narrow_stub,checks/clock_layers.tcl,LEVEL=part CHECK_ODB=$(BAD_DIR)/narrow_stub.odb,clknet_0_clk_core has [0-9.]+ um of wire narrower)
+	@sed '0,/"TopMetal2", \([0-9.]*\)/s//"TopMetal2", 1\1/' signoff/shp_top.toml > $(BAD_DIR)/stale_sources.toml
+	@$(CHECK_PYTHON) checks/power_sources.py $(BAD_DIR)/stale_sources.toml $(TOP_DIR)/reports/power_sources.toml > $(BAD_DIR)/power_sources_stale.log 2>&1; \
+	status=$$?; if [ $$status -ne 0 ] && grep -q "^FAIL: VDD" $(BAD_DIR)/power_sources_stale.log; then \
+	    echo "power_sources_stale: failed as expected: $$(grep -m1 FAIL $(BAD_DIR)/power_sources_stale.log)"; \
+	else echo "power_sources_stale: did not fail as expected (exit $$status)"; echo power_sources_stale >> $(BAD_DIR)/unexpected; fi
 	@if [ -s $(BAD_DIR)/unexpected ]; then echo "checks-bad: FAIL"; exit 1; fi
 	@echo "checks-bad: every check failed on its bad input"

@@ -50,7 +50,7 @@ endef
         part-cts part-global-route part-detail-route part-route part-gds part-picture part-abstract \
         part-check part-layout \
         top-floorplan top-pdn top-scan top-global-place top-stitch top-place \
-        top-cts top-global-route top-detail-route top-route top-gds top-picture top-abstract top-check top-layout \
+        top-cts top-global-route top-detail-route top-route top-gds top-picture top-abstract top-check top-sources top-layout \
         ci-layout
 
 # --------------------------------------------------------------------------
@@ -208,7 +208,15 @@ top-check: top-place
 	@LEVEL=top LAYOUT_DIR=$(TOP_DIR) CHECK_STAGE=placed $(VIEW_RUN) checks/floorplan_check.tcl > $(TOP_DIR)/logs/check_placed.log 2>&1; \
 	    status=$$?; grep "FAIL\|checked\|chain\|floorplan_check" $(TOP_DIR)/logs/check_placed.log; test $$status -eq 0
 
-top-layout: top-route top-gds top-picture top-abstract top-check
+# Sign-off feeds the top at points of its TopMetal2 straps, which the
+# configuration lists. They are written from the routed top and must
+# equal the committed lists.
+top-sources: top-route
+	@LAYOUT_DIR=$(TOP_DIR) $(LAYOUT_RUN) flow/top/power_sources.tcl > $(TOP_DIR)/logs/power_sources.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/logs/power_sources.log; exit 1; }
+	@$(SCALE_PYTHON) checks/power_sources.py signoff/shp_top.toml $(TOP_DIR)/reports/power_sources.toml
+
+top-layout: top-route top-gds top-picture top-abstract top-check top-sources
 
 # --------------------------------------------------------------------------
 # Landing checks

@@ -207,8 +207,8 @@ The clock figures and the flat timing are given in the table below. The
 timing views give the clock tree path of each clock pin for a rising edge
 with an input transition of 0.097 ns. The own check reads the routed
 layouts of both levels with its own extraction. The two come from different
-extractions and differ by about 0.2 ns, and the chip's timing uses the
-views.
+extractions and differ by about 0.08 ns at the slow corner, and the chip's
+timing uses the views.
 
 ===============================================  ======  ===================  ===========
 Figure                                           Corner  Value                Run
@@ -219,16 +219,18 @@ Figure                                           Corner  Value                Ru
 ``clk_ptp``, view, clock tree path               fast    0.356 to 0.373 ns    so_top4
 ``clk_ring``, view, clock tree path              slow    2.849 to 3.003 ns    so_top4
 ``clk_ring``, view, clock tree path              fast    1.231 to 1.343 ns    so_top4
-``clk_core`` pin to every register and SRAM      slow    3.944 to 4.269 ns    own_checks_3
-``clk_core`` pin to the partition clock pins     slow    2.406 to 2.448 ns    own_checks_3
-partition clock pin to its registers and SRAMs   slow    1.719 to 1.922 ns    own_checks_3
-skew, whole macro                                slow    0.326 ns             own_checks_3
-skew inside a partition                          slow    0.204 ns             own_checks_3
-skew, partition pins and top registers           slow    0.186 ns             own_checks_3
-worst clock slew, partition and top              slow    0.253 and 0.219 ns   own_checks_3
-worst clock slew, partition and top              fast    0.100 and 0.085 ns   own_checks_3
-flat setup slack across both levels              slow    +0.005 ns            own_checks_3
-flat hold slack across both levels               fast    +0.106 ns            own_checks_3
+``clk_core`` pin to every register and SRAM      slow    3.603 to 4.048 ns    own_checks_4
+``clk_core`` pin to the partition clock pins     slow    2.161 to 2.185 ns    own_checks_4
+partition clock pin to its registers and SRAMs   slow    1.596 to 1.831 ns    own_checks_4
+skew, whole macro                                slow    0.444 ns             own_checks_4
+skew inside a partition                          slow    0.235 ns             own_checks_4
+skew, partition pins and top registers           slow    0.141 ns             own_checks_4
+worst clock slew, partition and top              slow    0.339 and 0.242 ns   own_checks_4
+worst clock slew, partition and top              fast    0.120 and 0.091 ns   own_checks_4
+flat setup slack across both levels              slow    +0.125 ns            own_checks_4
+flat setup slack across both levels              fast    +2.771 ns            own_checks_4
+flat hold slack across both levels               slow    +0.310 ns            own_checks_4
+flat hold slack across both levels               fast    +0.062 ns            own_checks_4
 ===============================================  ======  ===================  ===========
 
 3. Power
@@ -311,15 +313,15 @@ feed points of sign-off                    .        24 per line on 26 lines,    
                                                     x 121.52 to 7,665.52 um,
                                                     624 per rail, 49 of them
                                                     outside the die
-partition power                            typical  44.49 mW                        so_part9
+partition power                            typical  40.11 mW                        so_part10
 top's own power, partitions left out       typical  17.81 mW                        so_top3
 macro power                                typical  170.1 mW, partitions at         so_top2
                                                     38.19 mW each
 macro power, present partition             typical  195.8 mW, 4 x 44.49 + 17.81     so_part9, so_top3
 current per rail                           typical  163.2 mA                        so_part9, so_top3
 current per TopMetal2 strap                typical  6.5 mA                          so_part9, so_top3, so_top4
-static drop in the partition               typical  0.029% (0.35 mV) on ``VDD``,    so_part9
-                                                    0.023% (0.27 mV) on ``VSS``
+static drop in the partition               typical  0.016% (0.19 mV) on ``VDD``,    so_part10
+                                                    0.020% (0.24 mV) on ``VSS``
 static drop in the top                     typical  0.06% (0.72 mV) on each rail,   so_top3
                                                     partitions drawing nothing
 drop at the middle of a strap fed only at  typical  11.2 mV (0.93%), estimate       so_part9, so_top3, so_top4
@@ -361,7 +363,7 @@ Reset           Effect while it is low and after its release
                 reaches every node out of reset. Functional traffic goes on.
 ==============  ======================================================================
 
-The four-state simulation of run own_checks_3 saw ``qm_desc_ready`` rise
+The four-state simulation of run own_checks_4 saw ``qm_desc_ready`` rise
 260 cycles after the core reset's release, on the RTL and on the routed
 netlist, with no control output unknown after release.
 
@@ -431,7 +433,7 @@ ports the memories can be written and read only over the register ring
 (manual, sections 7.3 and 7.4).
 
 A shift simulation passed through every chain of both routed netlists at
-20 MHz, without delays (run own_checks_3). Shift timing is covered by
+20 MHz, without delays (run own_checks_4). Shift timing is covered by
 sign-off's timing in shift mode. Capture cycles were not simulated, and no
 test patterns have been generated.
 

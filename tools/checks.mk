@@ -48,7 +48,7 @@ endef
 
 .PHONY: own-checks checks-extract checks-clock-slew checks-clock-tree \
         checks-hold-buffers checks-flat-timing checks-clock-layers checks-verdict \
-        checks-bad
+        checks-min-area checks-bad
 
 checks-extract:
 	@rm -f $(CHECK_DIR)/failed
@@ -80,6 +80,18 @@ checks-clock-layers:
 	@$(CHECK_SESSION); \
 	for level in part top; do run_check clock_layers_$$level checks/clock_layers.tcl LEVEL=$$level; done
 
+# Least metal area on each level's merged GDS, flat, with KLayout.
+checks-min-area:
+	@mkdir -p $(CHECK_DIR)/logs; \
+	for level in part top; do \
+	    gds=build/$$level/final.gds; \
+	    $(GDS_PYTHON) checks/min_area.py $$gds --top shp_$$level --threads $(CHECK_THREADS) \
+	        > $(CHECK_DIR)/logs/min_area_$$level.log 2>&1; status=$$?; \
+	    grep -E "^FAIL|polygons under" $(CHECK_DIR)/logs/min_area_$$level.log; \
+	    if [ $$status -ne 0 ]; then echo min_area_$$level >> $(CHECK_DIR)/failed; echo "min_area_$$level: FAIL"; \
+	    else echo "min_area_$$level: PASS"; fi; \
+	done
+
 checks-verdict:
 	@if [ -s $(CHECK_DIR)/failed ]; then \
 	    echo "own checks: FAIL ($$(wc -l < $(CHECK_DIR)/failed)): $$(tr '\n' ' ' < $(CHECK_DIR)/failed)"; exit 1; \
@@ -93,7 +105,7 @@ CHECK_MAKE = $(MAKE) --no-print-directory -j1 -f $(firstword $(MAKEFILE_LIST))
 own-checks:
 	@$(CHECK_MAKE) checks-extract
 	@$(CHECK_MAKE) checks-clock-slew checks-clock-tree checks-hold-buffers \
-	    checks-flat-timing checks-clock-layers
+	    checks-flat-timing checks-clock-layers checks-min-area
 	@$(CHECK_MAKE) checks-verdict
 
 # --------------------------------------------------------------------------
@@ -130,6 +142,11 @@ checks-bad:
 	$(call bad_input,flat_timing_no_top,checks/flat_timing.tcl,FLAT_TOP_NETLIST=$(BAD_DIR)/missing.v,cannot run)
 	$(call bad_input,clock_layers_no_rule,checks/clock_layers.tcl,LEVEL=part CHECK_ODB=$(BAD_DIR)/no_rule.odb,clknet_0_clk_core has no non-default rule)
 	$(call bad_input,clock_layers_narrow_stub,checks/clock_layers.tcl,LEVEL=part CHECK_ODB=$(BAD_DIR)/narrow_stub.odb,clknet_0_clk_core has [0-9.]+ um of wire narrower)
+	@$(GDS_PYTHON) tests/cases/checks/small_metal.py $(BAD_DIR)/small_metal.gds
+	@$(GDS_PYTHON) checks/min_area.py $(BAD_DIR)/small_metal.gds --top shp_top --layers Metal4 > $(BAD_DIR)/min_area_small.log 2>&1; \
+	status=$$?; if [ $$status -ne 0 ] && grep -q "^Metal4: 1 polygons" $(BAD_DIR)/min_area_small.log; then \
+	    echo "min_area_small: failed as expected: $$(grep -m1 FAIL $(BAD_DIR)/min_area_small.log)"; \
+	else echo "min_area_small: did not fail as expected (exit $$status)"; echo min_area_small >> $(BAD_DIR)/unexpected; fi
 	@sed '0,/"TopMetal2", \([0-9.]*\)/s//"TopMetal2", 1\1/' signoff/shp_top.toml > $(BAD_DIR)/stale_sources.toml
 	@$(CHECK_PYTHON) checks/power_sources.py $(BAD_DIR)/stale_sources.toml $(TOP_DIR)/reports/power_sources.toml > $(BAD_DIR)/power_sources_stale.log 2>&1; \
 	status=$$?; if [ $$status -ne 0 ] && grep -q "^FAIL: VDD" $(BAD_DIR)/power_sources_stale.log; then \

@@ -725,7 +725,12 @@ package shp_model_pkg;
       shp_gate_phase phase;
       longint        close_ns;
       phase = port_state.gate.steady_phase(now_ns - tolerance - gate_lag_ns, now_ns);
-      if (phase == null || !phase.enable || port_state.gate.pending_writes != 0)
+      // The handle is tested alone, because the coverage build of the
+      // simulator evaluated the member access of a null phase in one
+      // expression and stopped on it.
+      if (phase == null)
+        return 1;
+      if (!phase.enable || port_state.gate.pending_writes != 0)
         return 1;
       for (longint t = now_ns - tolerance - gate_lag_ns; t <= now_ns; t += 16)
         for (int shift = 0; shift <= 1; shift++) begin
@@ -939,7 +944,9 @@ package shp_model_pkg;
     function void ring_write_ended(int hop, bit [15:0] address);
       shp_gate gate;
       gate = gate_of(hop, address);
-      if (gate != null && gate.pending_writes > 0)
+      if (gate == null)
+        return;
+      if (gate.pending_writes > 0)
         gate.pending_writes--;
     endfunction
 

@@ -219,7 +219,9 @@ module shp_tb_ring (
     foreach (flight[i])
       if (flight[i].hop == hop)
         return 1;
-    return sending != null && sending.hop == hop;
+    if (sending == null)
+      return 0;
+    return sending.hop == hop;
   endfunction
 
   function automatic shp_ring_op pick();

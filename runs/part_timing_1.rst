@@ -48,24 +48,24 @@ No RTL change was needed.
 3. Results
 ==========
 
-The table below gives the figures of so_part9 against the rebuilt
-partition on the re-solved outline, with the 4x-leaf clock tree of run
-part_clock_power_1 (sign-off ``--only slack,electrical`` on both levels, own
-checks on the same layouts).
+The table below gives the figures of so_part9 and own_checks_3 against
+the closing run on the re-solved outline, with the 4x-leaf clock tree of
+run part_clock_power_1 (runs so_part10, so_top4 and own_checks_4).
 
 ==============================  ==============  ==============
 Figure                          before          after
 ==============================  ==============  ==============
 partition setup, sign-off       +0.062 ns       +0.267 ns
 partition hold, sign-off        +0.104 ns       +0.112 ns
-top setup, sign-off             (so_top3 n/a)   +0.122 ns
-top hold, sign-off              (so_top3 n/a)   +0.111 ns
-flat setup, slow, own check     +0.005 ns       +0.122 ns
-flat hold, fast, own check      +0.106 ns       +0.072 ns
+top setup, sign-off             (so_top3 n/a)   +0.142 ns
+top hold, sign-off              (so_top3 n/a)   +0.127 ns
+flat setup, slow, own check     +0.005 ns       +0.125 ns
+flat hold, fast, own check      +0.106 ns       +0.062 ns
 partition hold cells            1.92 %          1.60 %
 ==============================  ==============  ==============
 
 The top's and the flat worst setup path is now the counter unit's
 read-modify-write from ``u_counter.read_data[4]`` to ``A_DIN[46]`` of the
-counter memory, which carries one hold buffer. The closing run gives the
-figures of the whole sign-off.
+counter memory, which carries one hold buffer. The flat hold slack fell
+to +0.062 ns at the fast corner, on the top's input path from
+``qm_desc_data[12]`` to its descriptor register.

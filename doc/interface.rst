@@ -375,6 +375,11 @@ whose ``GATE_ENABLE`` is 1 and that has no operational list yet has all
 gates closed. Setting ``GATE_ENABLE`` restarts an existing operational list
 at entry 0 at once. A change requested while the port is disabled swaps the
 halves at the base time, and the list starts when the port is enabled.
+If such a port is enabled before the base time, every gate of the port is
+closed from the enable until the base time, and an earlier operational list
+is not restarted. At the base time the halves swap and entry 0 of the new
+list starts as for a change requested on an enabled port, with the enable
+taking the place of the request in the timing given below.
 ``ADMIN_BASE_TIME`` must not be written while ``CONFIG_CHANGE`` reads 1.
 On an enabled port, entry 0 of the administrative list is read when the
 change is requested, so the list must be written before ``CONFIG_CHANGE``.

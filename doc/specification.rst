@@ -776,11 +776,12 @@ north, middle                   qm_desc_*, qm_grant_*                     46
 south, middle                   mac_done_valid, mac_done_port,            19
                                 mac_done_len
 south, below partition k        mac_gate[32k+31:32k]                      128
-west                            clk_core, clk_ptp, clk_ring, rst_core_n,  98
+west                            clk_core, clk_ptp, clk_ring, rst_core_n,  99
                                 rst_ptp_n, rst_ring_n, tod_ns,
                                 ring_in_valid, ring_in_data, scan_en,
-                                scan_mode, scan_in
-east                            ring_out_valid, ring_out_data, scan_out   26
+                                scan_mode, scan_in, scan_out[8]
+east                            ring_out_valid, ring_out_data,            25
+                                scan_out[7:0]
 ==============================  ========================================  =====
 
 The partition's 214 signal pins are placed by edge as the table below gives.
@@ -793,9 +794,16 @@ north, east of the       clk_ring, rst_core_n, rst_ring_n, time_ns,          112
 gate list                desc_*, grant_*
 north, west end          ring_in_valid, ring_in_data                         17
 north, east end          ring_out_valid, ring_out_data                       17
-south, beside the class  done_valid, done_port, done_len, gate_state,        67
-table                    scan_en, scan_mode, scan_in, scan_out
+south, west of the       done_valid, done_port, done_len, gate_state[15:0],  43
+class table              scan_en, scan_mode, scan_in
+south, east of the       gate_state[31:16], scan_out                         24
+class table
 =======================  ==================================================  =====
+
+As built by the flow, the partition has 147 signal pins on its north edge,
+67 on its south edge and none on its west and east edges. The top has 46 on
+its north edge, 147 on its south edge, 99 on its west edge and 25 on its
+east edge.
 
 5.4 Routing layers
 ------------------
@@ -984,9 +992,10 @@ top        8       clk_ptp   time-of-day capture only
 =========  ======  ========  ===================================================
 
 The top's ``scan_in``, ``scan_en`` and ``scan_mode`` lie on the west edge
-and ``scan_out`` on the east edge, so each joined chain runs once along the
-strip. ``scan_en`` reaches every scan flip-flop and clock gate through a
-buffer tree of its own.
+and ``scan_out[7:0]`` on the east edge, so each joined chain runs once along
+the strip. Chain 8 holds only the time-of-day capture at the west end, so
+``scan_out[8]`` stays on the west edge. ``scan_en`` reaches every scan
+flip-flop and clock gate through a buffer tree of its own.
 
 A top chain k holds its top segment and chain k of each partition, so its
 length is L = l_top + 4 l_part and one load takes L x 50 ns at 20 MHz. The

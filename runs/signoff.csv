@@ -1,19 +1,19 @@
 name,figure,value
 shp_part,bench_done_to_grant_cycles,13
 shp_part,bench_grant_interval_cycles,94
-shp_part,cell_area_um2,1.06241e+06
-shp_part,core_area_um2,2.12344e+06
-shp_part,die_area_um2,2.16032e+06
+shp_part,cell_area_um2,1.04154e+06
+shp_part,core_area_um2,2.12285e+06
+shp_part,die_area_um2,2.16038e+06
 shp_part,excepted_endpoints,608
 shp_part,exceptions,16
-shp_part,hold_slack_ns,0.10367
+shp_part,hold_slack_ns,0.111501
 shp_part,max_delays_ns,97.14
 shp_part,period_ns,7.14
-shp_part,power_mw,44.4948
-shp_part,setup_slack_ns,0.061686
+shp_part,power_mw,40.1075
+shp_part,setup_slack_ns,0.266536
 shp_part,synth_cells,43478
 shp_part,timed_endpoints,48396
-shp_part,wire_length_um,3.7761e+06
+shp_part,wire_length_um,3.77265e+06
 shp_top,bench_done_to_grant_cycles,13
 shp_top,bench_grant_interval_cycles,94
 shp_top,cell_area_um2,231160

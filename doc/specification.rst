@@ -1132,10 +1132,12 @@ The model keeps every descriptor, grant, bucket, credit, gate list, counter
 and register and judges each grant and each ring answer. The testbench's
 queue manager keeps the credit rule, and its MACs hold one frame behind the
 frame on the wire. In the workload run the MACs start their frames on one
-94-cycle grid and report in port order (section 3.4). Its runs are given in the table below. The sign-off
-command's bench check ran the first eleven on the RTL and all passed, with a
-worst transmit-done to grant time of 13 cycles and a worst grant interval of
-94 cycles. None has been run on a netlist yet.
+94-cycle grid and report in port order (section 3.4). Its runs are given in
+the table below. The sign-off command's bench check runs all twelve on the
+RTL of each level, and its gate-level check runs them again on the
+synthesized and the routed netlists. In the closing runs so_part11 and
+so_top5 every run passed at both levels, with a worst transmit-done to
+grant time of 13 cycles and a worst grant interval of 94 cycles.
 
 =============  ==========================================================  ==========
 Run            Checks                                                      Status
@@ -1161,8 +1163,8 @@ reset_core     core reset in traffic, first accesses, memory clear,        passe
 reset_ring     ring reset in traffic, first access, sweep over an access   passed
 reset_ptp      PTP reset in traffic, sweep over a time-of-day transfer,    passed
                all three resets together
-stress         mixed traffic on every port with buckets, credits, gates,   not in the
-               backpressure and ring writes to live words                  bench check
+stress         mixed traffic on every port with buckets, credits, gates,   passed
+               backpressure and ring writes to live words
 =============  ==========================================================  ==========
 
 For the reset runs, each outcome is judged against the manual, section 8,
@@ -1213,9 +1215,5 @@ landing, mutants from the first landing whose testbench passes and coverage
 from RTL freeze. It also runs the flow through global placement of the
 partition, the equivalence checker on that netlist, an early sign-off of
 each level and the floorplan check. A miss that is not yet closed stands in
-the pending list with its figure. At this revision the partition is routed
-to GDS with ``CANDIDATES`` at 4 (run part_next_1). The sign-off command's
-layout and timing checks passed on the partition routed from the earlier
-netlist with ``CANDIDATES`` at 8 (run part_route_2) and have not yet been
-run at 4. The top is placed only (run top_place_5), so the top's and the
-flat checks are pending.
+the pending list with its figure. The closing sign-off runs and the own
+checks are recorded in the project's run table.

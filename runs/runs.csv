@@ -49,3 +49,4 @@ so_part10,part,signoff,0.267,0.000,0.112,0,0,1041538,288bbe6,closing make signof
 own_checks_4,top,signoff,0.125,,0.062,,,,288bbe6,every own check passes on the closing build: partition skew 0.235 insertion 1.831 ns; top 0.141 and 2.185; flat 0.444 and 4.048; clock slew 0.339 and 0.242 ns; hold buffers 1.60 and 4.91 %; clock wiring 570 and 251 nets clean; scan shift and four-state pass
 so_top4,top,signoff,0.142,0.000,0.127,0,3,,4015fa3,whole top sign-off on the closing build of 288bbe6; 27 checks passed with IR 0.06 and 0.04 %; DRC rule M4.d 3 markers on the abstract partitions (tool row); extra deck 4 unfinished at machine shutdown so no verdict or figures
 so_part11,part,signoff,0.267,0.000,0.112,0,0,1041538,fd5ad7b,closing make signoff from an empty build folder; SIGNOFF PASS (29 checks) with the die-area goal (2160384 um2); 40.1 mW; DRC 2153 s and LVS clean; mutants 27 of 30 and 15 of 20; figures equal to so_part10
+so_top5,top,signoff,0.142,0.000,0.127,0,0,225970,fd5ad7b,closing make signoff from an empty build folder; SIGNOFF PASS (30 checks) with the die-area goal (11374000 um2); DRC with extra decks clean in 2991 s (partitions as black boxes with their own report); IR 0.062 and 0.036 %; 178.5 mW; mutants 26 of 30 and 15 of 20; worst signal slew 1.177 ns

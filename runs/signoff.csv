@@ -16,16 +16,16 @@ shp_part,timed_endpoints,48396
 shp_part,wire_length_um,3.77265e+06
 shp_top,bench_done_to_grant_cycles,13
 shp_top,bench_grant_interval_cycles,94
-shp_top,cell_area_um2,231160
-shp_top,core_area_um2,1.19962e+07
-shp_top,die_area_um2,1.21272e+07
+shp_top,cell_area_um2,225971
+shp_top,core_area_um2,1.1247e+07
+shp_top,die_area_um2,1.13739e+07
 shp_top,excepted_endpoints,842
 shp_top,exceptions,21
-shp_top,hold_slack_ns,0.106837
+shp_top,hold_slack_ns,0.127318
 shp_top,max_delays_ns,105.14
 shp_top,period_ns,7.14
-shp_top,power_mw,170.108
-shp_top,setup_slack_ns,0.25877
+shp_top,power_mw,178.537
+shp_top,setup_slack_ns,0.141668
 shp_top,synth_cells,7046
 shp_top,timed_endpoints,9718
-shp_top,wire_length_um,2.04712e+06
+shp_top,wire_length_um,1.92871e+06

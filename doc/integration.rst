@@ -16,19 +16,17 @@ edge. The macro runs ``clk_core`` at 140 MHz and is instantiated without
 parameters. What is seen at its ports and registers is specified in the
 Issoire-SHP Interface and Register Manual, cited below as the manual.
 
-The macro is not signed off. The partition passed the whole sign-off run
-so_part9. In the top's whole run so_top3, on that partition, the electrical
-check failed on two pins of signal slew, DRC did not finish and LVS did not
-pass, and the other checks passed. A rebuild of the top's repair stage
-cleared the slew (run top_slew_1), but no whole run has been made on it. The top's recorded sign-off figures of timing and power are
-those of run so_top2, which was built on an earlier partition.
+The macro is signed off. Both levels gave SIGNOFF PASS in the closing
+``make signoff`` at commit fd5ad7b (runs so_part11 and so_top5), and every
+own check of that run passed (run own_checks_5).
 
 Every figure that depends on the layout (outline, pin positions, clock
 insertion and skew, power, drop, strap currents and chain lengths) stands in
 the subsection Layout figures at the end of its section, with the run that
 gave it. Unless a row names another run, the figures come from the closing
-run at commit 288bbe6, which rebuilt both levels from a clean checkout and
-judged them in the sign-off runs so_part10 (partition) and so_top4 (top).
+run at commit fd5ad7b, which rebuilt both levels from a clean checkout and
+an empty build folder, and judged them in the sign-off runs so_part11
+(partition) and so_top5 (top) and in the own-check run own_checks_5.
 The other sections hold only what follows from the design and the flow's
 settings.
 
@@ -131,24 +129,24 @@ from the macro's abstract.
 =====================================  ===========================================  =========
 Figure                                 Value                                        Run
 =====================================  ===========================================  =========
-die                                    7,541.28 x 1,508.22 um, 5.00:1               so_top4
-die area                               11,373,909 um2                               so_top4
-partition die                          1,808.64 x 1,194.48 um                       so_part10
-partition die area                     2,160,384 um2                                so_part10
-queue-manager pins, north              x 3,871.68 to 3,920.64 um                    so_top4
-transmit-done pins, south              x 3,711.36 to 3,830.40 um                    so_top4
-``mac_gate[31:0]``, south              x 415.68 to 1,482.24 um                      so_top4
-``mac_gate[63:32]``, south             x 2,264.64 to 3,330.24 um                    so_top4
-``mac_gate[95:64]``, south             x 4,123.20 to 5,235.84 um                    so_top4
-``mac_gate[127:96]``, south            x 5,917.44 to 6,984.00 um                    so_top4
-clocks, resets, ``tod_ns`` and         y 1,155.84 to 1,352.40 um                    so_top4
+die                                    7,541.28 x 1,508.22 um, 5.00:1               so_top5
+die area                               11,373,909 um2                               so_top5
+partition die                          1,808.64 x 1,194.48 um                       so_part11
+partition die area                     2,160,384 um2                                so_part11
+queue-manager pins, north              x 3,871.68 to 3,920.64 um                    so_top5
+transmit-done pins, south              x 3,711.36 to 3,830.40 um                    so_top5
+``mac_gate[31:0]``, south              x 415.68 to 1,482.24 um                      so_top5
+``mac_gate[63:32]``, south             x 2,264.64 to 3,330.24 um                    so_top5
+``mac_gate[95:64]``, south             x 4,123.20 to 5,235.84 um                    so_top5
+``mac_gate[127:96]``, south            x 5,917.44 to 6,984.00 um                    so_top5
+clocks, resets, ``tod_ns`` and         y 1,155.84 to 1,352.40 um                    so_top5
 ``ring_in``, west
-ring output pins, east                 y 1,240.26 to 1,262.94 um                    so_top4
-``scan_in[8:0]`` and ``scan_en``,      y 1.68 to 50.82 um                           so_top4
+ring output pins, east                 y 1,240.26 to 1,262.94 um                    so_top5
+``scan_in[8:0]`` and ``scan_en``,      y 1.68 to 50.82 um                           so_top5
 west
-``scan_mode``, west                    y 561.12 um                                  so_top4
-``scan_out[7:0]``, east                y 1,377.60 to 1,386.42 um                    so_top4
-``scan_out[8]``, west                  y 1,382.64 um                                so_top4
+``scan_mode``, west                    y 561.12 um                                  so_top5
+``scan_out[7:0]``, east                y 1,377.60 to 1,386.42 um                    so_top5
+``scan_out[8]``, west                  y 1,382.64 um                                so_top5
 =====================================  ===========================================  =========
 
 2. Clocks
@@ -213,24 +211,24 @@ timing uses the views.
 ===============================================  ======  ===================  ===========
 Figure                                           Corner  Value                Run
 ===============================================  ======  ===================  ===========
-``clk_core``, view, clock tree path              slow    3.528 to 3.972 ns    so_top4
-``clk_core``, view, clock tree path              fast    1.513 to 1.772 ns    so_top4
-``clk_ptp``, view, clock tree path               slow    0.760 to 0.784 ns    so_top4
-``clk_ptp``, view, clock tree path               fast    0.356 to 0.373 ns    so_top4
-``clk_ring``, view, clock tree path              slow    2.849 to 3.003 ns    so_top4
-``clk_ring``, view, clock tree path              fast    1.231 to 1.343 ns    so_top4
-``clk_core`` pin to every register and SRAM      slow    3.603 to 4.048 ns    own_checks_4
-``clk_core`` pin to the partition clock pins     slow    2.161 to 2.185 ns    own_checks_4
-partition clock pin to its registers and SRAMs   slow    1.596 to 1.831 ns    own_checks_4
-skew, whole macro                                slow    0.444 ns             own_checks_4
-skew inside a partition                          slow    0.235 ns             own_checks_4
-skew, partition pins and top registers           slow    0.141 ns             own_checks_4
-worst clock slew, partition and top              slow    0.339 and 0.242 ns   own_checks_4
-worst clock slew, partition and top              fast    0.120 and 0.091 ns   own_checks_4
-flat setup slack across both levels              slow    +0.125 ns            own_checks_4
-flat setup slack across both levels              fast    +2.771 ns            own_checks_4
-flat hold slack across both levels               slow    +0.310 ns            own_checks_4
-flat hold slack across both levels               fast    +0.062 ns            own_checks_4
+``clk_core``, view, clock tree path              slow    3.528 to 3.972 ns    so_top5
+``clk_core``, view, clock tree path              fast    1.513 to 1.772 ns    so_top5
+``clk_ptp``, view, clock tree path               slow    0.760 to 0.784 ns    so_top5
+``clk_ptp``, view, clock tree path               fast    0.356 to 0.373 ns    so_top5
+``clk_ring``, view, clock tree path              slow    2.849 to 3.003 ns    so_top5
+``clk_ring``, view, clock tree path              fast    1.231 to 1.343 ns    so_top5
+``clk_core`` pin to every register and SRAM      slow    3.603 to 4.048 ns    own_checks_5
+``clk_core`` pin to the partition clock pins     slow    2.161 to 2.185 ns    own_checks_5
+partition clock pin to its registers and SRAMs   slow    1.596 to 1.831 ns    own_checks_5
+skew, whole macro                                slow    0.444 ns             own_checks_5
+skew inside a partition                          slow    0.235 ns             own_checks_5
+skew, partition pins and top registers           slow    0.141 ns             own_checks_5
+worst clock slew, partition and top              slow    0.339 and 0.242 ns   own_checks_5
+worst clock slew, partition and top              fast    0.120 and 0.091 ns   own_checks_5
+flat setup slack across both levels              slow    +0.125 ns            own_checks_5
+flat setup slack across both levels              fast    +2.771 ns            own_checks_5
+flat hold slack across both levels               slow    +0.310 ns            own_checks_5
+flat hold slack across both levels               fast    +0.062 ns            own_checks_5
 ===============================================  ======  ===================  ===========
 
 3. Power
@@ -270,12 +268,11 @@ they cross them.
 
 Sign-off fed every TopMetal2 strap at points every 328 um along it (ten
 pitches of the top's TopMetal1 straps), where a chip strap crossing the
-macro would join it, and took these points as ideal supplies. The points are
-listed in the top's sign-off configuration, written by a script of the flow
-from a routed layout. Run so_top4 was given the list written from the earlier
-layout of 7,787.04 x 1,557.36 um. Of its 624 points per rail, 49 lie outside
-the present die, and the other 575 lie on the straps 41.12 um west of the
-places that the script's rule gives on this layout (section 3.3).
+macro would join it, and took these points as ideal supplies. A script of
+the flow writes the points from the routed top, the top's sign-off
+configuration lists them, and the top's layout stage fails when the two
+lists differ. Run so_top5 used the 575 points per rail that the script
+wrote from this layout (section 3.3).
 Note that the kit's stack ends at TopMetal2, so a chip grid can reach these
 points over the macro only through bumps. A chip that joins the straps only
 at their ends, on the west and east edges, will see a larger drop in the top
@@ -302,31 +299,36 @@ at which it has been measured. The current per rail is the macro's power
 over 1.20 V, and the strap current shares it evenly over the straps of one
 rail. The strap resistance is its length over its width of 8 um, in squares,
 at 0.0145 ohm per square of TopMetal2. The end-fed drop takes that current
-spread evenly along the strap, so that its middle drops by I R / 8.
+spread evenly along the strap, so that its middle drops by I R / 8. The
+top's drop analysis carries 179 mW, the partitions' power included. The
+place of the worst drop is given in um from the south-west corner of the
+die.
 
-=========================================  =======  ==============================  ==========================
+=========================================  =======  ==============================  ===========
 Figure                                     Corner   Value                           Run
-=========================================  =======  ==============================  ==========================
-TopMetal2 straps per rail                  .        25, each 7,541.28 um long       so_top4
-TopMetal2 strap, end to end                .        13.7 ohm                        so_top4
-feed points of sign-off                    .        24 per line on 26 lines,        so_top4
-                                                    x 121.52 to 7,665.52 um,
-                                                    624 per rail, 49 of them
-                                                    outside the die
-partition power                            typical  40.11 mW                        so_part10
-top's own power, partitions left out       typical  17.81 mW                        so_top3
-macro power                                typical  170.1 mW, partitions at         so_top2
-                                                    38.19 mW each
-macro power, present partition             typical  195.8 mW, 4 x 44.49 + 17.81     so_part9, so_top3
-current per rail                           typical  163.2 mA                        so_part9, so_top3
-current per TopMetal2 strap                typical  6.5 mA                          so_part9, so_top3, so_top4
-static drop in the partition               typical  0.016% (0.19 mV) on ``VDD``,    so_part10
+=========================================  =======  ==============================  ===========
+TopMetal2 straps per rail                  .        25, each 7,541.28 um long       so_top5
+TopMetal2 strap, end to end                .        13.7 ohm                        so_top5
+feed points of sign-off                    .        23 per strap on 25 straps,      so_top5
+                                                    x 162.64 to 7,378.64 um,
+                                                    575 per rail
+partition power                            typical  40.11 mW                        so_part11
+top's own power, partitions left out       typical  18.11 mW                        so_top5
+macro power                                typical  178.5 mW, partitions at         so_top5
+                                                    40.11 mW each
+current per rail                           typical  148.8 mA                        so_top5
+current per TopMetal2 strap                typical  5.95 mA                         so_top5
+static drop in the partition               typical  0.016% (0.19 mV) on ``VDD``,    so_part11
                                                     0.020% (0.24 mV) on ``VSS``
-static drop in the top                     typical  0.06% (0.72 mV) on each rail,   so_top3
-                                                    partitions drawing nothing
-drop at the middle of a strap fed only at  typical  11.2 mV (0.93%), estimate       so_part9, so_top3, so_top4
+static drop in the top, ``VDD``            typical  0.062% (0.745 mV) at            so_top5
+                                                    ``clk_core_south_w_3``
+                                                    (1,940.88, 805.65)
+static drop in the top, ``VSS``            typical  0.036% (0.427 mV) at            so_top5
+                                                    ``clk_core_trunk_4``
+                                                    (3,765.84, 1,285.59)
+drop at the middle of a strap fed only at  typical  10.2 mV (0.85%), estimate       so_top5
 its two ends
-=========================================  =======  ==============================  ==========================
+=========================================  =======  ==============================  ===========
 
 4. Resets
 =========
@@ -363,7 +365,7 @@ Reset           Effect while it is low and after its release
                 reaches every node out of reset. Functional traffic goes on.
 ==============  ======================================================================
 
-The four-state simulation of run own_checks_4 saw ``qm_desc_ready`` rise
+The four-state simulation of run own_checks_5 saw ``qm_desc_ready`` rise
 260 cycles after the core reset's release, on the RTL and on the routed
 netlist, with no control output unknown after release.
 
@@ -433,7 +435,7 @@ ports the memories can be written and read only over the register ring
 (manual, sections 7.3 and 7.4).
 
 A shift simulation passed through every chain of both routed netlists at
-20 MHz, without delays (run own_checks_4). Shift timing is covered by
+20 MHz, without delays (run own_checks_5). Shift timing is covered by
 sign-off's timing in shift mode. Capture cycles were not simulated, and no
 test patterns have been generated.
 
@@ -446,11 +448,11 @@ chain takes its length times 50 ns.
 =======  ========  ============  ===================  ==============
 Chain    Clock     Flip-flops    From the partitions  Run
 =======  ========  ============  ===================  ==============
-0 to 5   clk_core  5,589 each    4 x 1,339            so_top4
-6        clk_core  5,594         4 x 1,340            so_top4
-7        clk_ring  908           4 x 178              so_top4
-8        clk_ptp   133           none                 so_top4
-all      .         40,169        .                    so_top4
+0 to 5   clk_core  5,589 each    4 x 1,339            so_top5
+6        clk_core  5,594         4 x 1,340            so_top5
+7        clk_ring  908           4 x 178              so_top5
+8        clk_ptp   133           none                 so_top5
+all      .         40,169        .                    so_top5
 =======  ========  ============  ===================  ==============
 
 6. Neighbours and software
@@ -512,8 +514,8 @@ Ports                     Behaviour                                             
 ``qm_grant_valid`` after  The grant that a transmit-done makes room for comes 9 to    4.3
 ``mac_done_valid``        19 cycles after the report, when the port has an eligible
                           candidate and ``qm_grant_ready`` is high. The workload run
-                          measured at most 13 cycles (bench check of runs so_part9
-                          and so_top3).
+                          measured at most 13 cycles (bench check of runs
+                          so_part11 and so_top5).
 grant interval            Every port is granted every 94 cycles when every port       4.3
                           reports at the same place in every burst, as in the
                           workload run (94 cycles measured). A report d cycles later
@@ -610,10 +612,11 @@ The following rest on models or assumptions that were not measured in full:
 - Sign-off times the top with the partitions as their timing views. Timing
   across both levels is covered only by the project's own flat timing check
   (section 2.3).
-- In the top's power and drop analysis the partitions draw no current. The
-  macro power of so_top2 adds each partition's power from its own run, and
-  the top's drop of so_top3 counts only the top's own power on the
-  TopMetal2 straps, so both are estimates.
+- Sign-off of the top counts each partition as one instance that draws the
+  40.11 mW of the partition's own run, in the macro power and in the top's
+  drop. The top's drop therefore does not see how that current is spread
+  over the partition, and the drops of the two levels are added, not solved
+  together.
 - Power comes from an activity run without cell delays, so glitch power is
   left out, and it was measured at the typical corner only.
 - The drop of the top rests on the feed points of section 3.2, which a chip

@@ -137,21 +137,21 @@ S6    medium    A port has two frames of            The configuration read at ea
                 the credit with the slopes of the   by the done that retires that
                 class granted last.                 frame (manual, section 5.2).
 L1    medium    The partition outline was solved    The north band's channel is one     part_outline_2 and
-                from a strip whose north band held  setting that both floorplans read,  so_top4, die
+                from a strip whose north band held  setting that both floorplans read,  so_top5, die
                 only the counter memory and its     and the partition is solved with    11.37 mm2 (goal
                 halos, while the top builds a       it (specification, section 5.1).    11.5), partition
                 channel of 110 um under it. The                                         2.16 mm2 (goal
                 die came out at 12.13 mm2 with                                          2.18), floorplan
                 384 um of empty rows at each end.                                       check passes
 L2    medium    Partition setup slack fell to       The flow's extra hold margin at     part_timing_1 and
-                +0.062 ns and flat setup to         SRAM clock pins is 0.05 ns, which   so_part10,
+                +0.062 ns and flat setup to         SRAM clock pins is 0.05 ns, which   so_part11,
                 +0.005 ns. Two or three hold        leaves one delay cell where one     partition +0.267 ns,
-                delay cells (1.0 to 1.9 ns at the   covers the SRAM's hold time.        flat +0.122 ns
+                delay cells (1.0 to 1.9 ns at the   covers the SRAM's hold time.        flat +0.125 ns
                 slow corner) stood before each of
                 26 of the 29 worst SRAM data
                 inputs.
 L3    medium    A partition tree of 8x and 16x      The tree uses 4x, 8x and 16x        part_clock_power_1
-                buffers alone kept skew within      buffers with 4x leaves, so no 2x    and so_part10, own
+                buffers alone kept skew within      buffers with 4x leaves, so no 2x    and so_part11, own
                 0.25 ns but cost 6.3 mW, 16% of     chain forms behind a clock gate     skew 0.235 ns and
                 the partition.                      (specification, section 6.1).       insertion 1.831 ns
 L4    low       The partition's timing views were   Each corner's view is written in a  part_views_1, top
@@ -161,12 +161,11 @@ L4    low       The partition's timing views were   Each corner's view is writte
                 capacitance by 1.12 and 0.88.                                           fast
 ====  ========  ==================================  ==================================  ====================
 
-Some covers are still open. The testbench has not been run on the synthesized
-or final netlists, and the stress run is not among the runs of the bench
-check. The top is not routed, so the top's clock slew, insertion and skew,
-the flat clock tree and the top's SRAM supply have not been checked. Run
-own_checks_1 also fails the clock routing rule on the partition (23 clock
-nets with wire on Metal2 or Metal3 and 5 with narrow wire).
+Every cover in the table has been run. In the closing runs so_part11 and
+so_top5 the sign-off command ran every testbench run on the RTL and on the
+synthesized and routed netlists of both levels, and the own checks of run
+own_checks_5 judged the clock trees, the clock wiring and flat timing of
+the routed layouts.
 
 The testbench runs are described in the verification plan of the
 specification, section 11.1.

@@ -56,5 +56,10 @@ if empty:
         print(f"gds_merge: no layout for {name}")
     sys.exit(f"gds_merge: {len(empty)} cells without layout")
 
-layout.write(args.out)
+# The GDS is written without dates, so a rebuild from the same database
+# gives the same bytes and still matches the digest that sign-off took.
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(args.out, save_options)
 print(f"gds_merge: {args.out}, {top.child_instances()} instances in {args.top}")

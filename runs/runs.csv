@@ -51,3 +51,5 @@ so_top4,top,signoff,0.142,0.000,0.127,0,3,,4015fa3,whole top sign-off on the clo
 so_part11,part,signoff,0.267,0.000,0.112,0,0,1041538,fd5ad7b,closing make signoff from an empty build folder; SIGNOFF PASS (29 checks) with the die-area goal (2160384 um2); 40.1 mW; DRC 2153 s and LVS clean; mutants 27 of 30 and 15 of 20; figures equal to so_part10
 so_top5,top,signoff,0.142,0.000,0.127,0,0,225970,fd5ad7b,closing make signoff from an empty build folder; SIGNOFF PASS (30 checks) with the die-area goal (11374000 um2); DRC with extra decks clean in 2991 s (partitions as black boxes with their own report); IR 0.062 and 0.036 %; 178.5 mW; mutants 26 of 30 and 15 of 20; worst signal slew 1.177 ns
 ci_landing_3,both,ci,,,,,,,fd5ad7b,landing checks pass on a clean clone with an empty HOME in 2313 s on 6 cores beside the closing sign-off; flow lane 202 s then partition function checks 1589 s; the top's function checks (2313 s) are the longest step
+release_top_1,top,signoff,0.142,0.000,0.127,0,0,225970,fd5ad7b,signoff run --release beside so_top5; failed only its record check against the so_top2 figures still in runs/signoff.csv
+release_2,both,signoff,0.142,0.000,0.112,0,0,,ad61e51,signoff run --release on the closing build of fd5ad7b; SIGNOFF PASS shp_part (30 checks) and shp_top (31 checks); make handoff then stopped on GDS files merged again with new dates

@@ -53,13 +53,13 @@ set_clock_groups -asynchronous -group clk_core -group clk_ptp -group clk_ring
 # ns. The port budgets count from this arrival, so it is added to every
 # input delay and taken from every output delay below. The values are the
 # same in both modes. They were measured by the hand-off check of make
-# handoff on the routed top in the build folder at commit f920d7d, with its
+# handoff on the routed top of the closing layout (commit 76850c9), with its
 # extracted wires and the drivers below, and that check fails once the
 # layout moves any of them by more than 20 ps.
 set mean_arrival {
-    slow {clk_core 3.783 clk_ptp 0.722 clk_ring 2.797}
-    typ  {clk_core 2.328 clk_ptp 0.454 clk_ring 1.724}
-    fast {clk_core 1.512 clk_ptp 0.302 clk_ring 1.120}
+    slow {clk_core 3.771 clk_ptp 0.737 clk_ring 2.766}
+    typ  {clk_core 2.320 clk_ptp 0.465 clk_ring 1.704}
+    fast {clk_core 1.507 clk_ptp 0.310 clk_ring 1.102}
 }
 set core_arrival [dict get $mean_arrival $block_corner clk_core]
 set ptp_arrival  [dict get $mean_arrival $block_corner clk_ptp]

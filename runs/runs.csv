@@ -55,5 +55,5 @@ release_top_1,top,signoff,0.142,0.000,0.127,0,0,225970,fd5ad7b,signoff run --rel
 release_2,both,signoff,0.142,0.000,0.112,0,0,,ad61e51,signoff run --release on the closing build of fd5ad7b; SIGNOFF PASS shp_part (30 checks) and shp_top (31 checks); make handoff then stopped on GDS files merged again with new dates
 so_part12,part,signoff,0.267,0.000,0.112,0,0,1041538,76850c9,closing make signoff 3 from an empty build folder; SIGNOFF PASS (29 checks) with the die-area goal; routed DEF equal to closing run 2; figures equal to so_part11
 so_top6,top,signoff,0.142,0.000,0.127,0,0,225970,76850c9,closing make signoff 3; SIGNOFF PASS (30 checks) with the die-area goal; DRC with extra decks clean in 3358 s; figures equal to so_top5
-own_checks_6,top,signoff,0.125,,0.062,,,,76850c9,every own check, scan shift and four-state simulation pass on the build of closing run 3; log equal to own_checks_5
+own_checks_6,both,signoff,0.125,,0.062,,,,76850c9,every own check, scan shift and four-state simulation pass on the build of closing run 3; log equal to own_checks_5
 release_3,both,signoff,0.142,0.000,0.112,0,0,,76850c9,release 1.0: signoff run --release on the build of closing run 3; SIGNOFF PASS shp_part (30 checks) and shp_top (31 checks)

@@ -16,17 +16,20 @@ edge. The macro runs ``clk_core`` at 140 MHz and is instantiated without
 parameters. What is seen at its ports and registers is specified in the
 Issoire-SHP Interface and Register Manual, cited below as the manual.
 
-The macro is signed off. Both levels gave SIGNOFF PASS in the closing
-``make signoff`` at commit fd5ad7b (runs so_part11 and so_top5), and every
-own check of that run passed (run own_checks_5).
+The macro is signed off and released as Issoire-SHP 1.0 (commit 7414b0f).
+Both levels gave SIGNOFF PASS in the closing ``make signoff`` at commit
+76850c9 (runs so_part12 and so_top6), every own check of that run passed
+(run own_checks_6), and ``signoff run --release`` passed on both levels of
+that build (run release_3). The views of section 7 are the ones that
+``make handoff`` wrote from that build.
 
 Every figure that depends on the layout (outline, pin positions, clock
 insertion and skew, power, drop, strap currents and chain lengths) stands in
 the subsection Layout figures at the end of its section, with the run that
 gave it. Unless a row names another run, the figures come from the closing
-run at commit fd5ad7b, which rebuilt both levels from a clean checkout and
-an empty build folder, and judged them in the sign-off runs so_part11
-(partition) and so_top5 (top) and in the own-check run own_checks_5.
+run at commit 76850c9, which rebuilt both levels from a clean checkout and
+an empty build folder, and judged them in the sign-off runs so_part12
+(partition) and so_top6 (top) and in the own-check run own_checks_6.
 The other sections hold only what follows from the design and the flow's
 settings.
 
@@ -129,24 +132,24 @@ from the macro's abstract.
 =====================================  ===========================================  =========
 Figure                                 Value                                        Run
 =====================================  ===========================================  =========
-die                                    7,541.28 x 1,508.22 um, 5.00:1               so_top5
-die area                               11,373,909 um2                               so_top5
-partition die                          1,808.64 x 1,194.48 um                       so_part11
-partition die area                     2,160,384 um2                                so_part11
-queue-manager pins, north              x 3,871.68 to 3,920.64 um                    so_top5
-transmit-done pins, south              x 3,711.36 to 3,830.40 um                    so_top5
-``mac_gate[31:0]``, south              x 415.68 to 1,482.24 um                      so_top5
-``mac_gate[63:32]``, south             x 2,264.64 to 3,330.24 um                    so_top5
-``mac_gate[95:64]``, south             x 4,123.20 to 5,235.84 um                    so_top5
-``mac_gate[127:96]``, south            x 5,917.44 to 6,984.00 um                    so_top5
-clocks, resets, ``tod_ns`` and         y 1,155.84 to 1,352.40 um                    so_top5
+die                                    7,541.28 x 1,508.22 um, 5.00:1               so_top6
+die area                               11,373,909 um2                               so_top6
+partition die                          1,808.64 x 1,194.48 um                       so_part12
+partition die area                     2,160,384 um2                                so_part12
+queue-manager pins, north              x 3,871.68 to 3,920.64 um                    so_top6
+transmit-done pins, south              x 3,711.36 to 3,830.40 um                    so_top6
+``mac_gate[31:0]``, south              x 415.68 to 1,482.24 um                      so_top6
+``mac_gate[63:32]``, south             x 2,264.64 to 3,330.24 um                    so_top6
+``mac_gate[95:64]``, south             x 4,123.20 to 5,235.84 um                    so_top6
+``mac_gate[127:96]``, south            x 5,917.44 to 6,984.00 um                    so_top6
+clocks, resets, ``tod_ns`` and         y 1,155.84 to 1,352.40 um                    so_top6
 ``ring_in``, west
-ring output pins, east                 y 1,240.26 to 1,262.94 um                    so_top5
-``scan_in[8:0]`` and ``scan_en``,      y 1.68 to 50.82 um                           so_top5
+ring output pins, east                 y 1,240.26 to 1,262.94 um                    so_top6
+``scan_in[8:0]`` and ``scan_en``,      y 1.68 to 50.82 um                           so_top6
 west
-``scan_mode``, west                    y 561.12 um                                  so_top5
-``scan_out[7:0]``, east                y 1,377.60 to 1,386.42 um                    so_top5
-``scan_out[8]``, west                  y 1,382.64 um                                so_top5
+``scan_mode``, west                    y 561.12 um                                  so_top6
+``scan_out[7:0]``, east                y 1,377.60 to 1,386.42 um                    so_top6
+``scan_out[8]``, west                  y 1,382.64 um                                so_top6
 =====================================  ===========================================  =========
 
 2. Clocks
@@ -211,24 +214,24 @@ timing uses the views.
 ===============================================  ======  ===================  ===========
 Figure                                           Corner  Value                Run
 ===============================================  ======  ===================  ===========
-``clk_core``, view, clock tree path              slow    3.528 to 3.972 ns    so_top5
-``clk_core``, view, clock tree path              fast    1.513 to 1.772 ns    so_top5
-``clk_ptp``, view, clock tree path               slow    0.760 to 0.784 ns    so_top5
-``clk_ptp``, view, clock tree path               fast    0.356 to 0.373 ns    so_top5
-``clk_ring``, view, clock tree path              slow    2.849 to 3.003 ns    so_top5
-``clk_ring``, view, clock tree path              fast    1.231 to 1.343 ns    so_top5
-``clk_core`` pin to every register and SRAM      slow    3.603 to 4.048 ns    own_checks_5
-``clk_core`` pin to the partition clock pins     slow    2.161 to 2.185 ns    own_checks_5
-partition clock pin to its registers and SRAMs   slow    1.596 to 1.831 ns    own_checks_5
-skew, whole macro                                slow    0.444 ns             own_checks_5
-skew inside a partition                          slow    0.235 ns             own_checks_5
-skew, partition pins and top registers           slow    0.141 ns             own_checks_5
-worst clock slew, partition and top              slow    0.339 and 0.242 ns   own_checks_5
-worst clock slew, partition and top              fast    0.120 and 0.091 ns   own_checks_5
-flat setup slack across both levels              slow    +0.125 ns            own_checks_5
-flat setup slack across both levels              fast    +2.771 ns            own_checks_5
-flat hold slack across both levels               slow    +0.310 ns            own_checks_5
-flat hold slack across both levels               fast    +0.062 ns            own_checks_5
+``clk_core``, view, clock tree path              slow    3.528 to 3.972 ns    so_top6
+``clk_core``, view, clock tree path              fast    1.513 to 1.772 ns    so_top6
+``clk_ptp``, view, clock tree path               slow    0.760 to 0.784 ns    so_top6
+``clk_ptp``, view, clock tree path               fast    0.356 to 0.373 ns    so_top6
+``clk_ring``, view, clock tree path              slow    2.849 to 3.003 ns    so_top6
+``clk_ring``, view, clock tree path              fast    1.231 to 1.343 ns    so_top6
+``clk_core`` pin to every register and SRAM      slow    3.603 to 4.048 ns    own_checks_6
+``clk_core`` pin to the partition clock pins     slow    2.161 to 2.185 ns    own_checks_6
+partition clock pin to its registers and SRAMs   slow    1.596 to 1.831 ns    own_checks_6
+skew, whole macro                                slow    0.444 ns             own_checks_6
+skew inside a partition                          slow    0.235 ns             own_checks_6
+skew, partition pins and top registers           slow    0.141 ns             own_checks_6
+worst clock slew, partition and top              slow    0.339 and 0.242 ns   own_checks_6
+worst clock slew, partition and top              fast    0.120 and 0.091 ns   own_checks_6
+flat setup slack across both levels              slow    +0.125 ns            own_checks_6
+flat setup slack across both levels              fast    +2.771 ns            own_checks_6
+flat hold slack across both levels               slow    +0.310 ns            own_checks_6
+flat hold slack across both levels               fast    +0.062 ns            own_checks_6
 ===============================================  ======  ===================  ===========
 
 3. Power
@@ -271,7 +274,7 @@ pitches of the top's TopMetal1 straps), where a chip strap crossing the
 macro would join it, and took these points as ideal supplies. A script of
 the flow writes the points from the routed top, the top's sign-off
 configuration lists them, and the top's layout stage fails when the two
-lists differ. Run so_top5 used the 575 points per rail that the script
+lists differ. Run so_top6 used the 575 points per rail that the script
 wrote from this layout (section 3.3).
 Note that the kit's stack ends at TopMetal2, so a chip grid can reach these
 points over the macro only through bumps. A chip that joins the straps only
@@ -307,26 +310,26 @@ die.
 =========================================  =======  ==============================  ===========
 Figure                                     Corner   Value                           Run
 =========================================  =======  ==============================  ===========
-TopMetal2 straps per rail                  .        25, each 7,541.28 um long       so_top5
-TopMetal2 strap, end to end                .        13.7 ohm                        so_top5
-feed points of sign-off                    .        23 per strap on 25 straps,      so_top5
+TopMetal2 straps per rail                  .        25, each 7,541.28 um long       so_top6
+TopMetal2 strap, end to end                .        13.7 ohm                        so_top6
+feed points of sign-off                    .        23 per strap on 25 straps,      so_top6
                                                     x 162.64 to 7,378.64 um,
                                                     575 per rail
-partition power                            typical  40.11 mW                        so_part11
-top's own power, partitions left out       typical  18.11 mW                        so_top5
-macro power                                typical  178.5 mW, partitions at         so_top5
+partition power                            typical  40.11 mW                        so_part12
+top's own power, partitions left out       typical  18.11 mW                        so_top6
+macro power                                typical  178.5 mW, partitions at         so_top6
                                                     40.11 mW each
-current per rail                           typical  148.8 mA                        so_top5
-current per TopMetal2 strap                typical  5.95 mA                         so_top5
-static drop in the partition               typical  0.016% (0.19 mV) on ``VDD``,    so_part11
+current per rail                           typical  148.8 mA                        so_top6
+current per TopMetal2 strap                typical  5.95 mA                         so_top6
+static drop in the partition               typical  0.016% (0.19 mV) on ``VDD``,    so_part12
                                                     0.020% (0.24 mV) on ``VSS``
-static drop in the top, ``VDD``            typical  0.062% (0.745 mV) at            so_top5
+static drop in the top, ``VDD``            typical  0.062% (0.745 mV) at            so_top6
                                                     ``clk_core_south_w_3``
                                                     (1,940.88, 805.65)
-static drop in the top, ``VSS``            typical  0.036% (0.427 mV) at            so_top5
+static drop in the top, ``VSS``            typical  0.036% (0.427 mV) at            so_top6
                                                     ``clk_core_trunk_4``
                                                     (3,765.84, 1,285.59)
-drop at the middle of a strap fed only at  typical  10.2 mV (0.85%), estimate       so_top5
+drop at the middle of a strap fed only at  typical  10.2 mV (0.85%), estimate       so_top6
 its two ends
 =========================================  =======  ==============================  ===========
 
@@ -365,7 +368,7 @@ Reset           Effect while it is low and after its release
                 reaches every node out of reset. Functional traffic goes on.
 ==============  ======================================================================
 
-The four-state simulation of run own_checks_5 saw ``qm_desc_ready`` rise
+The four-state simulation of run own_checks_6 saw ``qm_desc_ready`` rise
 260 cycles after the core reset's release, on the RTL and on the routed
 netlist, with no control output unknown after release.
 
@@ -435,7 +438,7 @@ ports the memories can be written and read only over the register ring
 (manual, sections 7.3 and 7.4).
 
 A shift simulation passed through every chain of both routed netlists at
-20 MHz, without delays (run own_checks_5). Shift timing is covered by
+20 MHz, without delays (run own_checks_6). Shift timing is covered by
 sign-off's timing in shift mode. Capture cycles were not simulated, and no
 test patterns have been generated.
 
@@ -448,11 +451,11 @@ chain takes its length times 50 ns.
 =======  ========  ============  ===================  ==============
 Chain    Clock     Flip-flops    From the partitions  Run
 =======  ========  ============  ===================  ==============
-0 to 5   clk_core  5,589 each    4 x 1,339            so_top5
-6        clk_core  5,594         4 x 1,340            so_top5
-7        clk_ring  908           4 x 178              so_top5
-8        clk_ptp   133           none                 so_top5
-all      .         40,169        .                    so_top5
+0 to 5   clk_core  5,589 each    4 x 1,339            so_top6
+6        clk_core  5,594         4 x 1,340            so_top6
+7        clk_ring  908           4 x 178              so_top6
+8        clk_ptp   133           none                 so_top6
+all      .         40,169        .                    so_top6
 =======  ========  ============  ===================  ==============
 
 6. Neighbours and software
@@ -515,7 +518,7 @@ Ports                     Behaviour                                             
 ``mac_done_valid``        19 cycles after the report, when the port has an eligible
                           candidate and ``qm_grant_ready`` is high. The workload run
                           measured at most 13 cycles (bench check of runs
-                          so_part11 and so_top5).
+                          so_part12 and so_top6).
 grant interval            Every port is granted every 94 cycles when every port       4.3
                           reports at the same place in every burst, as in the
                           workload run (94 cycles measured). A report d cycles later
@@ -598,8 +601,8 @@ in shift mode). The reader sets ``block_mode`` (``func`` or ``shift``) and
 The hand-off reads the file in a timer on the routed macro at each corner
 and mode, and it fails on any message while reading, on a port without a
 delay and on an arrival more than 20 ps from the layout's. The arrivals in
-the file were measured on the routed macro at commit f920d7d, and that
-check has not been run on the layout of the closing run.
+the file were measured on the routed macro of the closing run, and the
+check passed at every corner and mode in the hand-off of release 1.0.
 
 8. Estimates
 ============

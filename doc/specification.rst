@@ -872,28 +872,20 @@ leaf buffers. Chains of 2x buffers behind clock gates gained up to 0.26 ns
 in routing and broke the skew budget, and 8x leaves on eight sinks cost
 about a fifth of the clock power for nothing (run part_clock_power_1).
 
-The partition's clock has been measured on its routed layout, at the slow
-corner in functional mode, as the table below gives. Run part_signoff_1
-reads the flow's own extraction over the flip-flop clock pins. Run
-own_checks_1 reads its own extraction with the slow parasitics taken 11% up
-and counts the SRAM clock pins, so its figures are estimates of sign-off's.
-The top's and the flat figures have not been measured, because the top is
-not routed yet.
+The core clock has been measured on the routed layouts of release 1.0, at
+the slow corner in functional mode, as the table below gives (run
+own_checks_6). The project's own checks read their own extraction with the
+capacitance scaled per corner, and count every register and SRAM clock
+pin. Clock slew is read at every pin of the clock trees.
 
-==============================  ======================  ======================  =========
-Figure                          part_signoff_1          own_checks_1            Target
-==============================  ======================  ======================  =========
-insertion delay                 1.479 to 1.683 ns       1.760 ns                2.0 ns
-skew                            0.204 ns, flip-flops    0.248 ns, with SRAMs,   0.25 ns
-                                                        0.219 ns flip-flops
-slew on tree pins               .                       0.271 ns                0.6 ns
-slew on register clock pins     .                       0.167 ns                0.2 ns
-slew on SRAM clock pins         .                       0.143 ns                0.2 ns
-hold buffers, share of cells    0.38%                   0.53%                   10%
-==============================  ======================  ======================  =========
-
-The skew of 0.248 ns leaves 2 ps, because the SRAM clock pins are reached
-from 1.512 ns, ahead of the earliest flip-flop at 1.541 ns.
+==============================  ============  ============  ============  ==============
+Figure                          Partition     Top           Flat          Target
+==============================  ============  ============  ============  ==============
+insertion delay                 1.831 ns      2.185 ns      4.048 ns      2.0, 2.8, 5.1 ns
+skew                            0.235 ns      0.141 ns      0.444 ns      0.25, 0.25, 0.6 ns
+worst clock slew                0.339 ns      0.242 ns      .             0.6 ns
+hold buffers, share of cells    1.60%         4.91%         .             10%
+==============================  ============  ============  ============  ==============
 
 6.2 Ring and PTP clocks
 -----------------------

@@ -957,12 +957,14 @@ sum        3.0%   36 mV  .
 =========  =====  =====  ==================================================
 
 The feed points are given to sign-off as single points, not as whole straps.
-A TopMetal2 strap of 5,103 um by 8 um at 0.0145 ohm per square has 9.25 ohm
-end to end. Fed at both ends with an even load I, its middle drops by I R /
-8, so 12 mV allows 10.4 mA per strap. With 17 straps per net across the
-strip the block may draw about 176 mA per rail, 212 mW at 1.20 V. This is an
-estimate until the workload's power is measured. Above about 200 mW the
-straps are widened or fed at more points.
+A TopMetal2 strap of the built strip is 7,541 um by 8 um, and at 0.0145 ohm
+per square it has 13.7 ohm end to end. Fed at both ends with an even load
+I, its middle drops by I R / 8. The block draws 178.5 mW in the sustained
+workload (run so_top6), 148.8 mA per rail at 1.20 V, so each of the 25
+straps of a rail carries about 5.95 mA and its middle would drop about
+10.2 mV if it were fed at its ends alone, within the top's 12 mV. Sign-off
+feeds each rail at 575 points on its straps, 23 on each, and measures
+0.062% on VDD and 0.036% on VSS (run so_top6).
 
 8. Scan plan
 ============

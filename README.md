@@ -133,8 +133,8 @@ design, bench, coverage and mutants checks on both levels, the partition's
 layout flow through placement with its floorplan and scan checks, the
 equivalence proof of the placed partition against the RTL, and the sign-off
 command's early check on both levels, in two lanes side by side
-(`CI_CORES` gives them fewer cores). A clean-clone run took 2,313 s on 6
-cores beside other runs at commit fd5ad7b (run ci_landing_3).
+(`CI_CORES` gives them fewer cores). A clean-clone run took 1,134 s on the
+15 cores of an idle machine at commit 73f6436 (run ci_landing_4).
 
 `make signoff` rebuilds every level to GDS, runs the sign-off command on
 the partition and the top (`SIGNOFF_FLAGS=--record` writes the figures to

@@ -50,7 +50,7 @@ endef
         part-cts part-global-route part-detail-route part-route part-gds part-picture part-abstract \
         part-check part-layout \
         top-floorplan top-pdn top-scan top-global-place top-stitch top-place \
-        top-cts top-global-route top-detail-route top-route top-gds top-picture top-abstract top-check top-sources top-layout \
+        top-cts top-global-route top-detail-route top-route top-gds top-picture top-buses top-abstract top-check top-sources top-layout \
         ci-layout
 
 # --------------------------------------------------------------------------
@@ -191,6 +191,13 @@ top-gds: top-route
 top-picture: top-route
 	@LEVEL=top LAYOUT_DIR=$(TOP_DIR) PICTURE_DEF=$(TOP_DIR)/final.def $(VIEW_RUN) flow/common/picture.tcl \
 	    > $(TOP_DIR)/logs/picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
+
+# Register-to-register distances of the top's buses and the clock path
+# to each partition, read from the routed top.
+top-buses: top-route
+	@LEVEL=top LAYOUT_DIR=$(TOP_DIR) $(VIEW_RUN) flow/top/report_buses.tcl > $(TOP_DIR)/logs/buses.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/logs/buses.log; exit 1; }
+	@cat $(TOP_DIR)/reports/buses.txt
 
 # Each corner's view of the routed top comes from a session of its own.
 top-abstract: top-route

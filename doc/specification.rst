@@ -333,8 +333,9 @@ Cycle  Where            Registers loaded
 =====  ===============  ===================================================
 0      top, south band  done input register
 1      top, south band  done register of the partition, next to its pins,
-                        after up to 2 mm of wire from the middle of the
-                        strip, and the port's pending counter update
+                        after up to 3.1 mm of wire from the middle of the
+                        strip (section 5.2), and the port's pending
+                        counter update
 2      partition        done input register
 3      partition        the port's outstanding count, queue and
                         busy-until, and its eligibility vector, which
@@ -752,17 +753,41 @@ each end, (7,541.28 - 7,297.56 - 2 x 4.32) / 2            117.54
 die area                                                  11,373,976 um2
 ========================================================  ============
 
-The die stays below the goal of 11,500,000 um2. The distances below and in
-section 6.1 were derived for a strip of about 5.1 mm and are estimates. In
-this outline the strip is 7.5 mm long.
+The die stays below the goal of 11,500,000 um2.
 
-A bus that crosses more than about 2.5 mm gets a register stage in the top.
-The queue-manager pins and the ``mac_done`` pins sit at the middle of their
-edges, so no partition is more than about 2 mm from them, and the
-descriptor, grant and done buses need no stage beyond the registers of
-section 3.3. The time bus starts at the west end and runs up to 4.4 mm to
-partition 3, so it gets the middle register of section 3.7, from which
-every partition is about 2 mm away and sees the same depth.
+A bus that crosses more than about 2.5 mm was planned to get a register
+stage in the top. The queue-manager pins sit at x = 3,899 um and the
+``mac_done`` pins at x = 3,737 um, near the middle of the 7,541 um strip,
+and ``tod_ns`` enters at the west edge. The table below gives the distance
+along each bus from its top pins to each partition's pins, and its longest
+register-to-register hop, measured on the routed top of release 1.0 as the
+Manhattan distance between the centres of each register group and pin group
+(run top_buses_1).
+
+==============================  =========  =========  =========  =========
+Bus, in um                      u_part0    u_part1    u_part2    u_part3
+==============================  =========  =========  =========  =========
+descriptors, pins to partition  3,144      1,314      1,201      3,031
+descriptors, longest hop        1,756      980        875        1,613
+grants, partition to pins       3,586      1,782      1,168      2,997
+grants, longest hop             2,816      1,297      565        1,781
+transmit done, pins to          3,416      1,594      823        2,667
+partition
+transmit done, longest hop      3,130      1,304      540        2,377
+time, pins to partition         7,623      5,794      4,953      6,782
+time, longest hop               3,290      2,486      2,486      2,486
+==============================  =========  =========  =========  =========
+
+The descriptor bus has a register for each partition beside the steering
+logic and one more for partitions 0 and 3, so no hop exceeds 1.76 mm. The
+grant bus of partitions 0 and 3 has a landing register, which the placer
+put near the middle of the strip, the done bus has one register for each
+partition next to its pins, and the time bus has one register for all four
+partitions (section 3.7), which the placer put 0.6 mm from the pins of
+partition 2. Their longest hops are 2.8 mm (grants), 3.1 mm (done) and
+3.3 mm (time), above the planned 2.5 mm, and they meet the core clock at
+the slow corner within the top's setup slack of +0.142 ns (run so_top6).
+Every partition still sees the same ``time_ns`` in the same cycle.
 
 5.3 Pins
 --------
@@ -829,12 +854,18 @@ trunks.
 --------------
 
 ``clk_core`` enters on the west edge and runs as a trunk along the north
-band to the middle of the strip, 2.55 mm away. From there a balanced tree
-reaches the four partition clock pins at the middle of each partition's
-north edge, the farthest 1.84 mm away, and the top's own registers. The
-longest path is about 4.4 mm. The trunk and its first branches are built by
-script, with a buffer about every millimetre, and are not left to the tree
-builder. Inside a partition the tree starts at its clock pin.
+band to the middle of the strip. From there a balanced tree reaches the four
+partition clock pins at the middle of each partition's north edge and the
+top's own registers. The trunk and its first branches are built by script,
+with a buffer about every millimetre, and are not left to the tree builder.
+Inside a partition the tree starts at its clock pin.
+
+On the routed top of release 1.0 the trunk has 16x buffers at 0.85, 1.82,
+2.80 and 3.76 mm from the west edge, and each branch has 16x buffers about
+every 0.92 mm towards its partition, two 1x buffers for balance and an 8x
+buffer at the partition's clock pin. The path from the ``clk_core`` pin to
+each partition clock pin passes 10 cells and measures 6.72 to 6.77 mm
+(run top_buses_1).
 
 The flat targets are a core skew within 0.6 ns and an insertion delay within
 5.1 ns at the slow corner. They are divided between the levels as the table
@@ -1071,6 +1102,10 @@ setup uncertainty                                      0.20 ns
 total                                                  2.25 ns
 =====================================================  ========
 
+On the routed top the longest hop between a top register and a partition's
+pins is 3.3 mm (section 5.2), and every such path meets the period with the
+top's setup slack of +0.142 ns at the slow corner (run so_top6).
+
 Every clk_core port of the partition is given 4.0 ns outside, the largest of
 the top's budgets, so that no partition port path is looser than a port
 path of the top. The top keeps 1.75 ns of margin on its share, and the
@@ -1095,8 +1130,8 @@ rst_core_n, rst_ring_n                 async     .           .            synchr
 =====================================  ========  ==========  ===========  ===========
 
 The longest boundary path is the grant bus, from a partition's grant
-register through up to 2 mm of wire and the round robin to the arbiter
-register at the middle of the north band. It must fit the 4.0 ns that the
+register through up to 2.8 mm of wire (section 5.2) and the round robin to
+the arbiter register at the middle of the north band. It must fit the 4.0 ns that the
 partition leaves outside. Partitions 0 and 3, the two farthest from the
 arbiter, therefore have one more register on their grant bus at the top, at
 a cost of one cycle of the loop (section 3.3). Partitions 1 and 2 write

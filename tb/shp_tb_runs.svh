@@ -885,7 +885,44 @@
     if (mac_gate[8 * 1 +: 8] !== 8'hff || mac_gate[8 * 14 +: 8] !== 8'hff)
       fail("the gates of ports 1 and 14 are not all open after GATE_ENABLE was cleared");
     drain(40000.0, "gates");
+    check_late_frames();
     check_time_steps();
+  endtask
+
+  // Class 5 of port 4 and class 6 of port 5 (local ports 0 and 1 of
+  // partition 1) open for 6 us, then close for 8 us. A 600-octet frame of
+  // each that arrives 1.5 us into a window cannot end before its close, so
+  // the window check must hold it until the next window. The closed entry
+  // is the longer one, so a close time loaded out of turn, which is then
+  // the time of day plus the interval of the entry last read, lets the
+  // frame through.
+  task automatic check_late_frames();
+    longint base;
+    longint grants [PORTS];
+    for (int p = 4; p <= 5; p++) begin
+      grants[p] = u_qm.frame_grants[p];
+      void'(u_ring.post_write(hop_of(p), register_address(p, REG_PORT_CTRL), 64'h0000_0000_0000_0101));
+    end
+    u_ring.flush();
+    base = tod_now + 8000;
+    configure_gates_many(8'h57, 16'h0030, base, 1);
+
+    wait_until_ns(base + 1500);
+    u_qm.push(4, 5, 600);
+    u_qm.push(5, 6, 600);
+    wait_until_ns(base + 13500);
+    for (int p = 4; p <= 5; p++)
+      if (u_qm.frame_grants[p] != grants[p])
+        fail($sformatf("port %0d granted a frame that cannot end before its gate closes", p));
+    wait_until_ns(base + 17000);
+    for (int p = 4; p <= 5; p++)
+      if (u_qm.frame_grants[p] != grants[p] + 1)
+        fail($sformatf("port %0d did not grant the held frame in its next window", p));
+
+    drain(10000.0, "late frames");
+    for (int p = 4; p <= 5; p++)
+      void'(u_ring.post_write(hop_of(p), register_address(p, REG_PORT_CTRL), 64'h0000_0000_0000_0200));
+    u_ring.flush();
   endtask
 
   // A forward step of the time of day, with the gate checks held off while

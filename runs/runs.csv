@@ -58,3 +58,4 @@ so_top6,top,signoff,0.142,0.000,0.127,0,0,225970,76850c9,closing make signoff 3;
 own_checks_6,both,signoff,0.125,,0.062,,,,76850c9,every own check, scan shift and four-state simulation pass on the build of closing run 3; log equal to own_checks_5
 release_3,both,signoff,0.142,0.000,0.112,0,0,,76850c9,release 1.0: signoff run --release on the build of closing run 3; SIGNOFF PASS shp_part (30 checks) and shp_top (31 checks)
 ci_landing_4,both,ci,,,,,,,73f6436,landing checks pass on a clean clone with an empty HOME in 1134 s on all 15 cores of an otherwise idle machine, within the 20-minute aim; the top's function checks are the longest step
+mutants_5_gate,part,rtl,,,,,,,5af858c,gates run holds a late class 5 and class 6 frame on ports 4 and 5 to the next window and catches partition mutants 6 and 95; top 18 and 26 shown unobservable; gates run 247 to 277 us; scores expected but not measured

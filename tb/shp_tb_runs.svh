@@ -528,6 +528,65 @@
     update_ns = unwrap_update(word[44:29], tod_now);
   endtask
 
+  // One idle word of each bank is read over and over while the block is
+  // idle, and each change of its last_update is a visit of the full sweep.
+  // Visits come about 3,072 cycles apart (section 5.1), at most 4,096. They
+  // must also come no closer than 2,880 cycles, because the truncation loss
+  // of the table grows with every visit. A round of reads takes about 5 us,
+  // so no visit falls between two reads unseen. The first value read may be
+  // the memory clear's, so only the interval between two changes is judged.
+  localparam int VISIT_STREAM = 120;
+
+  task automatic check_sweep_visits(longint span_ns);
+    shp_ring_op reads [8];
+    longint     seen [8];
+    longint     changed [8];
+    int         judged [8];
+    longint     start_ns;
+    longint     update_ns;
+    longint     shortest;
+    longint     longest;
+    int         port;
+    foreach (seen[b]) begin
+      seen[b]    = -1;
+      changed[b] = -1;
+      judged[b]  = 0;
+    end
+    shortest = longint'(8192 * period_ns);
+    longest  = 0;
+    start_ns = tod_now;
+    while (tod_now - start_ns < span_ns) begin
+      for (int b = 0; b < 8; b++)
+        reads[b] = u_ring.post_read(hop_of(2 * b), stream_address(2 * b, VISIT_STREAM));
+      u_ring.flush();
+      for (int b = 0; b < 8; b++) begin
+        port = 2 * b;
+        if (!reads[b].accepted) begin
+          fail($sformatf("port %0d stream %0d could not be read for the sweep visits", port, VISIT_STREAM));
+          continue;
+        end
+        update_ns = unwrap_update(reads[b].read_data[44:29], tod_now);
+        if (seen[b] >= 0 && update_ns != seen[b]) begin
+          if (changed[b] >= 0) begin
+            judged[b]++;
+            shortest = min2(shortest, update_ns - changed[b]);
+            longest  = max2(longest, update_ns - changed[b]);
+            if (update_ns - changed[b] < longint'(2880 * period_ns) - 100
+                || update_ns - changed[b] > longint'(4096 * period_ns) + 100)
+              fail($sformatf("port %0d stream %0d was refilled by the sweep at %0d and %0d ns, %0d ns apart",
+                             port, VISIT_STREAM, changed[b], update_ns, update_ns - changed[b]));
+          end
+          changed[b] = update_ns;
+        end
+        seen[b] = update_ns;
+      end
+    end
+    foreach (judged[b])
+      if (judged[b] == 0)
+        fail($sformatf("port %0d stream %0d showed no two sweep visits in %0d ns", 2 * b, VISIT_STREAM, span_ns));
+    $display("INFO sweep visits of an idle word of each bank came %0d to %0d ns apart", shortest, longest);
+  endtask
+
   task automatic run_idle();
     longint idle_ns;
     longint level [16];
@@ -548,7 +607,9 @@
       read_anchor(EXACT_PORTS[i], 8, level[2 * i], update[2 * i]);
       read_anchor(EXACT_PORTS[i], 9, level[2 * i + 1], update[2 * i + 1]);
     end
-    #(idle_ns);
+    check_sweep_visits(60000);
+    if (idle_ns > 60000)
+      #(idle_ns - 60000);
     foreach (EXACT_PORTS[i])
       for (int stream = 8; stream <= 9; stream++) begin
         int k;

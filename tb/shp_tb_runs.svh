@@ -530,11 +530,11 @@
 
   // One idle word of each bank is read over and over while the block is
   // idle, and each change of its last_update is a visit of the full sweep.
-  // Visits come about 3,072 cycles apart (section 5.1), at most 4,096. They
-  // must also come no closer than 2,880 cycles, because the truncation loss
-  // of the table grows with every visit. A round of reads takes about 5 us,
-  // so no visit falls between two reads unseen. The first value read may be
-  // the memory clear's, so only the interval between two changes is judged.
+  // Visits come about 3,072 cycles apart and at most 4,096 (Interface and
+  // Register Manual, section 5.1). They must not come closer than 2,880
+  // either, because each visit adds to the truncation loss. A round of
+  // reads takes about 5 us, so no visit goes unseen. The first value read
+  // may be the memory clear's, so only intervals between changes count.
   localparam int VISIT_STREAM = 120;
 
   task automatic check_sweep_visits(longint span_ns);

@@ -107,7 +107,10 @@ because a port has at most two frames outstanding. The longest wait seen
 was 7 cycles, against the 29 or more that a refused fetch needs. Only four
 debits spaced at most five cycles apart, with sweep writes covering the
 cycles before the reserved one, could come near that figure. The ports
-cannot place them against the bank's cycle counter, and no case tries.
+cannot place them against the bank's cycle counter. A scratch run that gave
+bank 1 of every partition 26 bursts of four minimum frames, two on each
+port, while reading stream words of that bank over the ring, held no
+access longer than 6 cycles, so no case was added.
 
 2.2 Top 94
 ----------

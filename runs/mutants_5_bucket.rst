@@ -70,22 +70,21 @@ Verilator bench, where the idle run took 2.8 s.
 
 The four survivors left are described below. Their figures come from
 scratch copies of the RTL with each fault put in by hand and counters added
-in the bucket unit, run on all twelve runs. The figures are given in the
-table below.
+in the bucket unit. Faults 3, 94 and 104 ran in all twelve runs and fault 99
+in the workload and stress runs. The figures are given in the table below.
 
-============================================  ================  ================
-Figure                                        no fault          with the fault
-============================================  ================  ================
-longest ring wait in a bank, workload         2 cycles          5 cycles (99)
-longest ring wait in a bank, stress           1 cycle           7 cycles (99)
-ring wait at which fetches are first refused  29 to 31 cycles   .
-longest arrival wait, partition 0 bank 1,     8 cycles          11 cycles (94)
-stress
-debits queued behind a ring access that       0                 0 (3)
-reach the head of the queue, twelve runs
-ring writes issued past an older arrival of   0                 0 (104)
-their word, twelve runs
-============================================  ================  ================
+==============================================  ========  ==============
+Figure                                          No fault  With the fault
+==============================================  ========  ==============
+longest ring wait in a bank, workload run       2         5 (99)
+longest ring wait in a bank, stress run         1         7 (99)
+ring wait at which fetches are first refused    29 to 31  .
+longest arrival wait in a bank, stress run      8         11 (94)
+behind debits at the head of a queue            0         0 (3)
+ring writes past an older arrival of the word   0         0 (104)
+==============================================  ========  ==============
+
+Waits are in cycles. The last two rows count events over all twelve runs.
 
 The refusal threshold was found by holding every stream bank's ring access
 for a set number of cycles in the ringmap run. At 28 cycles no fetch was

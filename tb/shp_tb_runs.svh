@@ -488,6 +488,95 @@
       fail($sformatf("only %0d grants were judged against the deficits", judged_grants));
     drain(40000.0, "window");
     check_status(5);
+    check_busy_after_done();
+  endtask
+
+  // Local port 3 of every partition sends a long frame and a shorter one
+  // behind it. At the done of the first, busy_until becomes time_ns plus the
+  // wire time of the second, and at the done of the second time_ns alone
+  // (Interface and Register Manual, section 5.3). time_ns takes the time of
+  // day every fourth PTP cycle, so both values read from PORT_STATUS, less
+  // the wire time, must have the same phase modulo 32 ns. The second length
+  // is even, so a wrong lowest bit of its wire time in octets shows as 8 ns.
+  localparam int BUSY_FIRST  = 1500;
+  localparam int BUSY_SECOND = 1000;
+
+  task automatic check_busy_after_done();
+    shp_ring_op behind [4];
+    shp_ring_op quiet [4];
+    longint     done_ns [4];
+    bit         both_seen [4];
+    bit [31:0]  start;
+    bit [31:0]  last_done;
+    int         port;
+    int         waited;
+    bit         busy;
+
+    for (int k = 0; k < 4; k++) begin
+      port         = 4 * k + 3;
+      done_ns[k]   = -1;
+      both_seen[k] = 0;
+      void'(u_ring.post_write(hop_of(port), stream_address(port, 90), stream_word(4000, 16384, 250, 0)));
+    end
+    u_ring.flush();
+    for (int k = 0; k < 4; k++) begin
+      u_qm.push(4 * k + 3, 90, BUSY_FIRST);
+      u_qm.push(4 * k + 3, 90, BUSY_SECOND);
+    end
+
+    // First dones
+    waited = 0;
+    do begin
+      wait_cycles(1);
+      waited++;
+      busy = 0;
+      for (int k = 0; k < 4; k++) begin
+        port = 4 * k + 3;
+        if (model.ports[port].outstanding.size() == 2)
+          both_seen[k] = 1;
+        else if (both_seen[k] && done_ns[k] < 0 && model.ports[port].outstanding.size() == 1)
+          done_ns[k] = tod_now;
+        if (done_ns[k] < 0)
+          busy = 1;
+      end
+    end while (busy && waited < 3000);
+    if (busy) begin
+      fail("local port 3 of a partition never had its first frame done with the second outstanding");
+      return;
+    end
+    wait_cycles(40);
+    for (int k = 0; k < 4; k++)
+      behind[k] = u_ring.post_read(hop_of(4 * k + 3), register_address(4 * k + 3, REG_PORT_STATUS));
+    u_ring.flush();
+
+    // Second dones
+    drain(20000.0, "busy-until after a done");
+    wait_cycles(40);
+    for (int k = 0; k < 4; k++)
+      quiet[k] = u_ring.post_read(hop_of(4 * k + 3), register_address(4 * k + 3, REG_PORT_STATUS));
+    u_ring.flush();
+
+    for (int k = 0; k < 4; k++) begin
+      port = 4 * k + 3;
+      if (!behind[k].accepted || !quiet[k].accepted) begin
+        fail($sformatf("port %0d PORT_STATUS was not read after its dones", port));
+        continue;
+      end
+      if (behind[k].read_data[1:0] != 2'd1) begin
+        fail($sformatf("port %0d PORT_STATUS shows %0d frames outstanding after its first done, expected 1",
+                       port, behind[k].read_data[1:0]));
+        continue;
+      end
+      start = behind[k].read_data[47:16] - 32'(wire_ns(BUSY_SECOND));
+      last_done = quiet[k].read_data[47:16];
+      if ((start - last_done) % 32 != 0 || signed'(start - 32'(done_ns[k])) > 50
+          || signed'(32'(done_ns[k]) - start) > model.gate_lag_ns)
+        fail($sformatf("port %0d busy_until reads %0d after a done with a %0d-octet frame behind, which gives time_ns %0d at the done (reported at %0d), and %0d after the last done",
+                       port, behind[k].read_data[47:16], BUSY_SECOND, start, 32'(done_ns[k]), last_done));
+      else
+        $display("INFO port %0d: time_ns %0d at the done with a frame behind (reported at %0d), %0d at the last done",
+                 port, start, 32'(done_ns[k]), last_done);
+    end
   endtask
 
   // ==========================================================================

@@ -119,7 +119,7 @@ That reverses the order of two accesses to one word. Section 7.2 of the
 manual fixes that order by the cycle in which each reaches the word, which
 the ports do not show. The scratch testbench measured the longest wait of an
 event in the queue at 12 cycles (86 ns), in the workload run. A ring access
-reaches the class table at least three ring cycles and the crossing after
+reaches the class table at least two ring cycles and the crossing after
 its last word enters the ring, and where in the next ring cycle depends on
 the phase of the two clocks. A done reaches the queue a few cycles after its
 report, and a grant before it leaves the top. Telling the two orders apart

@@ -252,7 +252,9 @@ head whose level has refilled becomes bucket-eligible within 64 cycles
 (457 ns) of the refill. The full sweep visits
 every word of a bank once in about 3,072 cycles (21.9 us) while the bank
 has spare cycles, and at least once in 4,096 cycles, so ``elapsed`` never
-wraps. A stream's head candidate is bucket-eligible when
+wraps. It runs at most three words ahead of that pace, so in a bank with no
+other traffic two visits of one word never come less than 2,880 cycles
+apart. A stream's head candidate is bucket-eligible when
 ``level >= 32 * length``. A frame grant debits the bucket by
 ``32 * length`` after refilling it, and the level never falls below 0. A
 ring write of a stream word stores the written level, rate,

@@ -619,11 +619,11 @@
 
   // One idle word of each bank is read over and over while the block is
   // idle, and each change of its last_update is a visit of the full sweep.
-  // Visits come about 3,072 cycles apart and at most 4,096 (Interface and
-  // Register Manual, section 5.1). They must not come closer than 2,880
-  // either, because each visit adds to the truncation loss. A round of
-  // reads takes about 5 us, so no visit goes unseen. The first value read
-  // may be the memory clear's, so only intervals between changes count.
+  // In an idle bank two visits come 2,880 to 4,096 cycles apart (Interface
+  // and Register Manual, section 5.1), since each visit adds to the
+  // truncation loss. A round of reads takes about 5 us, so no visit goes
+  // unseen. The first value read may be the memory clear's, so only
+  // intervals between changes count.
   localparam int VISIT_STREAM = 120;
 
   task automatic check_sweep_visits(longint span_ns);

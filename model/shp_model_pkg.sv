@@ -11,6 +11,10 @@ package shp_model_pkg;
   localparam int     ENTRIES = 32;
   localparam int     LOOKAHEAD = 8;
 
+  // Time that a list started behind the time of day takes per entry to
+  // catch up, one entry read and one compare slot with margin
+  localparam longint CATCH_UP_NS = 200;
+
   // Levels and credits are kept in 1/4096 of a level unit (1/32 octet), so a
   // rate of r units of 2^-14 octets per 8 ns adds exactly r per ns.
   localparam longint SCALE   = 4096;
@@ -256,8 +260,10 @@ package shp_model_pkg;
   // ==========================================================================
 
   // One configuration in force from from_ns. Until settle_ns the state may
-  // still follow the previous one. The list starts between start_ns and
-  // start_ns + start_spread_ns.
+  // still follow the previous one, or, for a loose phase, pass through
+  // earlier entries of its list. The list starts between start_ns and
+  // start_ns + start_spread_ns, with every gate closed before it when
+  // closed_before is set.
   class shp_gate_phase;
     longint from_ns;
     longint settle_ns;
@@ -267,6 +273,8 @@ package shp_model_pkg;
     int     length;
     longint start_ns;
     longint start_spread_ns;
+    bit     closed_before;
+    bit     loose;
   endclass
 
   class shp_gate;
@@ -280,6 +288,17 @@ package shp_model_pkg;
     bit [31:0]     list [2][ENTRIES];
     shp_gate_phase phases[$];
     int            pending_writes;
+
+    // Change requested and not yet made, and entry 0 of its list as read
+    // at an enable or at a request on an enabled port
+    bit            pending;
+    longint        pending_base;
+    bit            pending_half;
+    int            pending_length;
+    bit            entry_read;
+    longint        entry_start;
+    longint        entry_spread;
+    bit            stale_entry;
 
     function new();
       clear(0, 0);
@@ -297,6 +316,14 @@ package shp_model_pkg;
       foreach (list[h, e])
         list[h][e] = 0;
       pending_writes = 0;
+      pending        = 0;
+      pending_base   = 0;
+      pending_half   = 0;
+      pending_length = 0;
+      entry_read     = 0;
+      entry_start    = 0;
+      entry_spread   = 0;
+      stale_entry    = 0;
       phases.delete();
       phase = new();
       phase.from_ns   = now_ns;
@@ -308,16 +335,20 @@ package shp_model_pkg;
 
     function void show(int port);
       foreach (phases[i])
-        $display("INFO port %0d phase %0d: from %0d settle %0d enable %0b list %0b half %0d length %0d start %0d spread %0d",
+        $display("INFO port %0d phase %0d: from %0d settle %0d enable %0b list %0b half %0d length %0d start %0d spread %0d closed before %0b",
                  port, i, phases[i].from_ns, phases[i].settle_ns, phases[i].enable, phases[i].has_list,
-                 phases[i].half, phases[i].length, phases[i].start_ns, phases[i].start_spread_ns);
+                 phases[i].half, phases[i].length, phases[i].start_ns, phases[i].start_spread_ns,
+                 phases[i].closed_before);
     endfunction
 
     function shp_gate_phase last_phase();
       return phases[phases.size() - 1];
     endfunction
 
+    // A phase replaces those that were still to come
     function void add_phase(shp_gate_phase phase);
+      while (phases.size() > 1 && last_phase().from_ns > phase.from_ns)
+        void'(phases.pop_back());
       phases.push_back(phase);
       while (phases.size() > 6)
         void'(phases.pop_front());
@@ -375,8 +406,14 @@ package shp_model_pkg;
         return 1;
       if (!phase.has_list || phase.length < 1)
         return 0;
-      if (time_ns - lag_ns - phase.start_spread_ns < phase.start_ns)
+      if (phase.closed_before && time_ns < phase.start_ns)
+        return 0;
+      if (time_ns - lag_ns - phase.start_spread_ns < phase.start_ns) begin
+        if (phase.closed_before && !list[phase.half][0][24 + traffic_class]
+            && lag_ns + phase.start_spread_ns < interval(phase.half, 0))
+          return 0;
         return 2;
+      end
       locate(phase, time_ns, phase.start_ns, entry, entry_start);
       if (entry_start > time_ns - lag_ns - phase.start_spread_ns) begin
         previous = (entry + phase.length - 1) % phase.length;
@@ -400,7 +437,7 @@ package shp_model_pkg;
         return 2;
       now_state = phase_state(phases[index], traffic_class, time_ns, lag_ns);
       if (time_ns < phases[index].settle_ns) begin
-        if (index == 0)
+        if (index == 0 || phases[index].loose)
           return 2;
         old_state = phase_state(phases[index - 1], traffic_class, time_ns, lag_ns);
         if (old_state != now_state)
@@ -425,6 +462,133 @@ package shp_model_pkg;
       return phases[index];
     endfunction
 
+    // --------------------------------------------------------------------------
+    // Port control
+    // --------------------------------------------------------------------------
+
+    function shp_gate_phase control_phase(longint first_ns, longint last_ns, longint lag_ns, bit phase_enable);
+      shp_gate_phase phase;
+      phase = new();
+      phase.from_ns         = first_ns;
+      phase.settle_ns       = last_ns + lag_ns;
+      phase.enable          = phase_enable;
+      phase.has_list        = oper_length != 0;
+      phase.half            = oper_half;
+      phase.length          = oper_length;
+      phase.start_ns        = first_ns - lag_ns;
+      phase.start_spread_ns = max2(0, last_ns - phase.start_ns);
+      return phase;
+    endfunction
+
+    function int entries_between(longint from_ns, longint to_ns);
+      longint end_ns;
+      int     entry;
+      int     count;
+      end_ns = from_ns;
+      entry  = 0;
+      count  = 0;
+      while (end_ns <= to_ns && count < 4096 && oper_length > 0) begin
+        end_ns += interval(oper_half, entry);
+        entry   = (entry + 1) % oper_length;
+        count++;
+      end
+      return count;
+    endfunction
+
+    // A change whose base time has surely passed has been made, at the base
+    // time on an enabled port. On a disabled port the halves have swapped,
+    // and entry 0, if it was read with the base time, is kept for the next
+    // enable.
+    function void settle_change(longint now_ns, longint lag_ns);
+      if (!pending || pending_base + lag_ns >= now_ns)
+        return;
+      pending     = 0;
+      stale_entry = !enable && entry_read && entry_spread == 0;
+      entry_read  = 0;
+    endfunction
+
+    function void write_control(bit [63:0] data, longint first_ns, longint last_ns, longint lag_ns);
+      shp_gate_phase phase;
+      bit            request;
+      bit            was_enabled;
+      admin_length = data[13:8];
+      settle_change(first_ns, lag_ns);
+      was_enabled = enable;
+      enable      = data[0];
+      if (change_pending && first_ns > change_ns)
+        change_pending = 0;
+      request = data[24] && !change_pending;
+
+      // The halves swap at the base time, whether the port is enabled or not
+      if (request) begin
+        change_pending = 1;
+        change_ns      = (admin_base > last_ns + lag_ns ? admin_base : last_ns) + lag_ns;
+        oper_half      = !oper_half;
+        oper_length    = admin_length;
+        pending        = 1;
+        pending_base   = admin_base;
+        entry_read     = 0;
+        stale_entry    = 0;
+      end
+
+      // Request on an enabled port: the old list runs until the change
+      if (request && was_enabled && enable) begin
+        phase = control_phase(first_ns, last_ns, lag_ns, 1);
+        if (admin_base > last_ns + lag_ns) begin
+          phase.from_ns         = admin_base;
+          phase.settle_ns       = admin_base + lag_ns;
+          phase.start_ns        = admin_base;
+          phase.start_spread_ns = 0;
+          entry_read            = 1;
+          entry_start           = admin_base;
+          entry_spread          = 0;
+        end else begin
+          phase.start_ns        = max2(first_ns - lag_ns, admin_base);
+          phase.start_spread_ns = max2(0, last_ns - phase.start_ns);
+          pending               = 0;
+        end
+        add_phase(phase);
+        return;
+      end
+
+      // Disable: every gate open, a pending change stays pending
+      if (was_enabled && !enable) begin
+        add_phase(control_phase(first_ns, last_ns, lag_ns, 0));
+        return;
+      end
+      if (was_enabled || !enable)
+        return;
+
+      // Enable with a change pending: every gate closed until the base time.
+      // Entry 0 is read at the first enable after the request and ends its
+      // interval after the base time, or after its read when the base time
+      // has passed by then.
+      phase = control_phase(first_ns, last_ns, lag_ns, 1);
+      if (pending) begin
+        if (!entry_read) begin
+          entry_read   = 1;
+          entry_start  = max2(pending_base, first_ns - lag_ns);
+          entry_spread = pending_base > last_ns + lag_ns ? 0 : max2(0, last_ns + lag_ns - entry_start);
+        end
+        phase.closed_before   = 1;
+        phase.start_ns        = entry_start;
+        phase.start_spread_ns = entry_spread;
+
+      // Enable after a swap while disabled, with entry 0 read before: the
+      // list keeps its phase to the base time and passes through the
+      // entries since, a few cycles each
+      end else if (stale_entry) begin
+        phase.start_ns        = entry_start;
+        phase.start_spread_ns = 0;
+        phase.loose           = 1;
+        phase.settle_ns       = last_ns + lag_ns + CATCH_UP_NS * (entries_between(entry_start, last_ns + lag_ns) + 2);
+        stale_entry           = 0;
+      end
+
+      // Otherwise the operational list restarts at entry 0 at once
+      add_phase(phase);
+    endfunction
+
     // End of the run of open entries holding time_ns, looking at most limit
     // entries ahead (0 for the whole list). NEVER when the run is the list.
     function longint close_time(shp_gate_phase phase, int traffic_class, longint time_ns, int limit);
@@ -434,7 +598,7 @@ package shp_model_pkg;
       longint end_ns;
       if (!phase.enable)
         return NEVER;
-      if (!phase.has_list || phase.length < 1)
+      if (!phase.has_list || phase.length < 1 || time_ns < phase.start_ns)
         return time_ns;
       locate(phase, time_ns, phase.start_ns, entry, entry_start);
       if (!list[phase.half][entry][24 + traffic_class])
@@ -957,7 +1121,6 @@ package shp_model_pkg;
       int local_port;
       int offset;
       shp_gate       gate;
-      shp_gate_phase phase;
       if (hop == 0) begin
         if (address < 16'h0100) begin
           if (address[0])
@@ -991,48 +1154,7 @@ package shp_model_pkg;
         offset = address[3:0];
         gate   = ports[port].gate;
         case (offset)
-          0: begin
-            gate.admin_length = data[13:8];
-            // Setting GATE_ENABLE restarts the operational list at once
-            if (data[0] != gate.enable) begin
-              gate.enable = data[0];
-              phase = new();
-              phase.from_ns         = first_ns;
-              phase.settle_ns       = last_ns + gate_lag_ns;
-              phase.enable          = data[0];
-              phase.has_list        = gate.last_phase().has_list;
-              phase.half            = gate.last_phase().half;
-              phase.length          = gate.last_phase().length;
-              phase.start_ns        = first_ns - gate_lag_ns;
-              phase.start_spread_ns = max2(0, last_ns - phase.start_ns);
-              gate.add_phase(phase);
-            end
-            if (gate.change_pending && first_ns > gate.change_ns)
-              gate.change_pending = 0;
-            if (data[24] && !gate.change_pending) begin
-              gate.change_pending = 1;
-              phase = new();
-              phase.enable   = gate.enable;
-              phase.has_list = 1;
-              phase.half     = !gate.oper_half;
-              phase.length   = gate.admin_length;
-              if (gate.admin_base > last_ns + gate_lag_ns) begin
-                phase.from_ns         = gate.admin_base;
-                phase.settle_ns       = gate.admin_base + gate_lag_ns;
-                phase.start_ns        = gate.admin_base;
-                phase.start_spread_ns = 0;
-              end else begin
-                phase.from_ns         = first_ns;
-                phase.settle_ns       = last_ns + gate_lag_ns;
-                phase.start_ns        = max2(first_ns - gate_lag_ns, gate.admin_base);
-                phase.start_spread_ns = max2(0, last_ns - phase.start_ns);
-              end
-              gate.change_ns   = phase.settle_ns;
-              gate.oper_half   = !gate.oper_half;
-              gate.oper_length = gate.admin_length;
-              gate.add_phase(phase);
-            end
-          end
+          0: gate.write_control(data, first_ns, last_ns, gate_lag_ns);
           1: gate.admin_base = data;
           2: ports[port].grant_lead = data[15:0];
           3: begin

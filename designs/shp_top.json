@@ -96,8 +96,8 @@
       "+test=ringmap",
       "+test=stress",
       "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_ptp"
+      "+test=reset_ring_ptp",
+      "+test=enable"
     ]
   },
   "spec": "doc/specification.rst",

@@ -200,16 +200,19 @@ module shp_tb;
     end
   end
 
-  // Gate outputs against the schedule, and ports that hold an eligible
-  // candidate without a grant
+  // Gate outputs against the schedule, every cycle in the runs that ask for
+  // it, and ports that hold an eligible candidate without a grant
   bit live_on;
+  bit gates_every_cycle;
 
-  initial
-    live_on = 1;
+  initial begin
+    live_on           = 1;
+    gates_every_cycle = 0;
+  end
 
   always @(posedge clk_core) begin
     if (monitors_on && core_running() && cycle - core_release_cycle > READY_CYCLES + 8) begin
-      if (cycle % 8 == 0)
+      if (gates_every_cycle || cycle % 8 == 0)
         model.check_gates(tod_now, mac_gate);
       if (cycle % 16 == 0) begin
         if (live_on && u_qm.ready_percent == 100)
@@ -636,8 +639,8 @@ module shp_tb;
       "ringmap":    run_ringmap();
       "stress":     run_stress();
       "reset_core": run_reset_core();
-      "reset_ring": run_reset_ring();
-      "reset_ptp":  run_reset_ptp();
+      "reset_ring_ptp": run_reset_ring_ptp();
+      "enable":     run_enable();
       default:      fail($sformatf("unknown run %s", test));
     endcase
     finish_bench();

@@ -1326,15 +1326,21 @@
   endtask
 
   // ==========================================================================
-  // reset_ring: ring reset in traffic, first access, sweep over an access
+  // reset_ring_ptp: the ring reset and then the PTP reset, each from power-on
   // ==========================================================================
 
+  task automatic run_reset_ring_ptp();
+    watchdog_ns = 400000.0;
+    run_reset_ring();
+    run_reset_ptp();
+  endtask
+
+  // Ring reset in traffic, first access, sweep over an access
   task automatic run_reset_ring();
     shp_ring_op op;
     bit [63:0]  word;
     bit [63:0]  previous;
     bit [63:0]  value;
-    watchdog_ns = 300000.0;
     power_on(64'h0000_0006_8000_0000);
     configure_streams(8, 16'b1000_0100_0010_0001);
     start_sustained(8, 16'b1000_0100_0010_0001, 64);
@@ -1398,16 +1404,12 @@
     check_counters(16'b1000_0100_0010_0001, 8'b0000_0001);
   endtask
 
-  // ==========================================================================
-  // reset_ptp: PTP reset in traffic, sweep over a time-of-day transfer, and
-  // all three resets together
-  // ==========================================================================
-
+  // PTP reset in traffic, sweep over a time-of-day transfer, and all three
+  // resets together
   task automatic run_reset_ptp();
     localparam bit [PORTS-1:0] SOME = 16'b0100_0010_0000_1001;
     shp_ring_op op;
     bit [63:0]  word;
-    watchdog_ns = 300000.0;
     power_on(64'h0000_0006_9000_0000);
     configure_streams(8, SOME);
     configure_gates(8, 3, tod_now + 2000);
@@ -1459,4 +1461,310 @@
     drain(20000.0, "reset_ptp");
     wait_cycles(100);
     check_counters(SOME, 8'b0000_0001);
+  endtask
+
+  // ==========================================================================
+  // enable: ports enabled before, at and after the base time of a change
+  // ==========================================================================
+
+  // Local ports 2 and 3 of partitions 1 and 2, local port 3 of partitions 0
+  // and 3
+  localparam bit [PORTS-1:0] ENABLE_PORTS = 16'b1000_1100_1100_1000;
+
+  // Two lists of two entries. Traffic uses classes 2 and 6, which each list
+  // opens in one entry only. A list that starts at an enable is known to
+  // within about 900 ns, so every entry leaves a minimum frame that much
+  // room beyond GRANT_LEAD and the margin, and the judge can place each
+  // grant.
+  localparam bit [7:0] NEW_FIRST     = 8'h3c;
+  localparam bit [7:0] NEW_SECOND    = 8'hc3;
+  localparam int       NEW_FIRST_NS  = 2400;
+  localparam int       NEW_SECOND_NS = 2200;
+  localparam bit [7:0] OLD_FIRST     = 8'h0f;
+  localparam bit [7:0] OLD_SECOND    = 8'hf0;
+  localparam int       OLD_FIRST_NS  = 2300;
+  localparam int       OLD_SECOND_NS = 2200;
+
+  function automatic bit [63:0] control_word(bit request, bit enable);
+    return {39'd0, request, 2'd0, 6'd0, 2'd0, 6'd2, 7'd0, enable};
+  endfunction
+
+  function automatic bit [7:0] port_gates(int port);
+    return mac_gate[8 * port +: 8];
+  endfunction
+
+  task automatic write_list(int port, int half, bit old_list);
+    void'(u_ring.post_write(hop_of(port), gate_address(port, half, 0),
+                            {32'd0, old_list ? OLD_FIRST : NEW_FIRST, 24'(old_list ? OLD_FIRST_NS : NEW_FIRST_NS)}));
+    void'(u_ring.post_write(hop_of(port), gate_address(port, half, 1),
+                            {32'd0, old_list ? OLD_SECOND : NEW_SECOND, 24'(old_list ? OLD_SECOND_NS : NEW_SECOND_NS)}));
+  endtask
+
+  // Writes a list to the administrative half and asks for it at base_ns
+  task automatic request_change(int port, bit old_list, longint base_ns, bit enable);
+    bit [63:0] control;
+    u_ring.read(hop_of(port), register_address(port, REG_PORT_CTRL), control);
+    if (control[24])
+      fail($sformatf("port %0d CONFIG_CHANGE reads 1 before a new request", port));
+    write_list(port, !control[25], old_list);
+    void'(u_ring.post_write(hop_of(port), register_address(port, REG_ADMIN_BASE), base_ns));
+    u_ring.flush();
+    u_ring.write(hop_of(port), register_address(port, REG_PORT_CTRL), control_word(1, enable));
+  endtask
+
+  task automatic set_enable(int port, bit enable);
+    u_ring.write(hop_of(port), register_address(port, REG_PORT_CTRL), control_word(0, enable));
+  endtask
+
+  // Times of day at which the gates of a port first show a pattern and then
+  // leave it, sampled every cycle
+  task automatic watch_pattern(int port, bit [7:0] pattern, longint limit_ns,
+                               output longint shown_ns, output longint left_ns);
+    shown_ns = -1;
+    left_ns  = -1;
+    while (tod_now < limit_ns && left_ns < 0) begin
+      @(posedge clk_core);
+      if (shown_ns < 0 && port_gates(port) == pattern)
+        shown_ns = tod_now;
+      else if (shown_ns >= 0 && port_gates(port) != pattern)
+        left_ns = tod_now;
+    end
+  endtask
+
+  // An entry in force from start_ns for its interval, as the gates follow
+  // time_ns within the judge's lag
+  task automatic check_entry(int port, bit [7:0] pattern, longint start_ns, longint length_ns, string what);
+    longint shown;
+    longint left;
+    watch_pattern(port, pattern, start_ns + length_ns + 2000, shown, left);
+    if (shown < start_ns || shown > start_ns + model.gate_lag_ns
+        || left < start_ns + length_ns || left > start_ns + length_ns + model.gate_lag_ns)
+      fail($sformatf("%s: port %0d showed gates %02h from %0d to %0d ns, the list gives %0d to %0d ns",
+                     what, port, pattern, shown, left, start_ns, start_ns + length_ns));
+    else
+      $display("INFO %s: port %0d gates %02h from base + %0d to base + %0d ns", what, port, pattern,
+               shown - start_ns, left - start_ns);
+  endtask
+
+  task automatic check_closed(int port, string what);
+    if (port_gates(port) !== 8'h00)
+      fail($sformatf("%s: port %0d gates read %02h, every gate must be closed until the base time",
+                     what, port, port_gates(port)));
+  endtask
+
+  task automatic run_enable();
+    longint base;
+    watchdog_ns = 400000.0;
+    power_on(64'h0000_0006_b000_0000);
+    gates_every_cycle = 1;
+
+    // Two streams on every port of the run, of classes 2 and 6, kept busy
+    // with minimum frames so that every window is used
+    for (int p = 0; p < PORTS; p++)
+      if (ENABLE_PORTS[p]) begin
+        void'(u_ring.post_write(hop_of(p), stream_address(p, 1), stream_word(1536, 16384, 96, 2)));
+        void'(u_ring.post_write(hop_of(p), stream_address(p, 2), stream_word(1536, 16384, 96, 6)));
+      end
+    u_ring.flush();
+    for (int p = 0; p < PORTS; p++)
+      if (ENABLE_PORTS[p]) begin
+        u_qm.feed(p, 1, 64, (model.candidates + 1) / 2);
+        u_qm.feed(p, 2, 64, (model.candidates + 1) / 2);
+      end
+    u_qm.feeding = 1;
+
+    // Ports 6, 11 and 15 run a list
+    base = tod_now + 14000;
+    request_change(6, 1, base, 1);
+    request_change(11, 1, base, 1);
+    request_change(15, 1, base, 1);
+    wait_until_ns(base + 3000);
+
+    // Port 7 with no list and port 6 with one are disabled, take a request
+    // and are enabled before the base time. Port 11 is enabled, disabled and
+    // enabled again, and port 15 takes its request while enabled and is then
+    // disabled and enabled. Every gate of all four must stay closed from the
+    // last enable to the base time.
+    set_enable(6, 0);
+    set_enable(11, 0);
+    base = tod_now + 24000;
+    request_change(7, 0, base, 0);
+    request_change(6, 0, base, 0);
+    request_change(11, 0, base, 0);
+    request_change(15, 0, base, 1);
+    post_check(hop_of(7), register_address(7, REG_PORT_CTRL));
+    finish_checks();
+    set_enable(7, 1);
+    set_enable(6, 1);
+    set_enable(11, 1);
+    #(1000.0);
+    set_enable(11, 0);
+    set_enable(15, 0);
+    #(1000.0);
+    set_enable(11, 1);
+    set_enable(15, 1);
+    $display("INFO ports 6, 7, 11 and 15 enabled by %0d ns before their base time", base - tod_now);
+    if (tod_now > base - 2000)
+      fail("the enables of ports 6, 7, 11 and 15 came too late for their base time");
+    wait_cycles(40);
+    check_closed(7, "enabled before the base time");
+    check_closed(6, "enabled before the base time, with a list");
+    check_closed(11, "enabled again before the base time");
+    check_closed(15, "requested while enabled, enabled again");
+    fork
+      check_entry(7, NEW_FIRST, base, NEW_FIRST_NS, "enabled before the base time");
+      check_entry(6, NEW_FIRST, base, NEW_FIRST_NS, "enabled before the base time, with a list");
+      check_entry(11, NEW_FIRST, base, NEW_FIRST_NS, "enabled again before the base time");
+      check_entry(15, NEW_FIRST, base, NEW_FIRST_NS, "requested while enabled, enabled again");
+    join
+    for (int p = 6; p <= 15; p++)
+      if (ENABLE_PORTS[p])
+        post_check(hop_of(p), register_address(p, REG_PORT_CTRL));
+    finish_checks();
+    check_late_enable();
+    check_stale_entry();
+    check_enable_at_base();
+    u_qm.stop_feeds();
+    drain(20000.0, "enable");
+    check_reset_before_base();
+  endtask
+
+  // Port 6 is disabled and takes a request whose base time passes before it
+  // is enabled. The halves swap at the base time, and the list starts at
+  // its enable.
+  task automatic check_late_enable();
+    longint    base;
+    longint    shown;
+    longint    left;
+    bit [63:0] control;
+    shp_ring_op op;
+    set_enable(6, 0);
+    base = tod_now + 3000;
+    request_change(6, 1, base, 0);
+    wait_until_ns(base + model.gate_lag_ns + 2500);
+    u_ring.read(hop_of(6), register_address(6, REG_PORT_CTRL), control);
+    if (control[24] || control[21:16] != 2 || control[0])
+      fail($sformatf("port 6 PORT_CTRL reads %016h after its base time while disabled, the change must be made", control));
+    post_check(hop_of(6), register_address(6, REG_PORT_CTRL));
+    finish_checks();
+    op = u_ring.post_write(hop_of(6), register_address(6, REG_PORT_CTRL), control_word(0, 1));
+    watch_pattern(6, OLD_FIRST, tod_now + OLD_FIRST_NS + 3000, shown, left);
+    u_ring.wait_op(op);
+    if (shown < op.first_ns - model.gate_lag_ns || shown > op.last_word_ns + 400 + model.gate_lag_ns
+        || left - shown < OLD_FIRST_NS - 64 || left - shown > OLD_FIRST_NS + 64)
+      fail($sformatf("port 6 enabled after its base time showed entry 0 from %0d to %0d ns, the enable ran from %0d to %0d ns",
+                     shown, left, op.first_ns, op.last_word_ns));
+  endtask
+
+  // Port 7 takes a request while enabled, is disabled before the base time
+  // and enabled again after it. The list then keeps its phase to the base
+  // time, so entry 1 is in force and entry 0 follows at the end of the
+  // list's first pass.
+  task automatic check_stale_entry();
+    longint base;
+    base = tod_now + 6500;
+    request_change(7, 1, base, 1);
+    wait_until_ns(base - 3000);
+    set_enable(7, 0);
+    wait_until_ns(base + OLD_FIRST_NS + 300);
+    set_enable(7, 1);
+    #(300.0);
+    if (port_gates(7) != OLD_SECOND)
+      fail($sformatf("port 7 enabled in entry 1 of a list that swapped in while it was disabled shows gates %02h",
+                     port_gates(7)));
+    check_entry(7, OLD_FIRST, base + OLD_FIRST_NS + OLD_SECOND_NS, OLD_FIRST_NS, "enabled after a swap while disabled");
+  endtask
+
+  // Port 10 is enabled near its base time, swept over the compare that
+  // meets it. Entry 0 then ends at the base time plus its interval, or
+  // starts when it is read and lasts its interval, and never ends earlier.
+  task automatic check_enable_at_base();
+    longint     base;
+    longint     delay;
+    longint     enabled;
+    longint     shown;
+    longint     left;
+    int         from_base;
+    int         from_read;
+    shp_ring_op op;
+    for (int half = 0; half < 2; half++)
+      write_list(10, half, 0);
+    u_ring.flush();
+    delay     = 0;
+    from_base = 0;
+    from_read = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      base = tod_now + 2600;
+      void'(u_ring.post_write(hop_of(10), register_address(10, REG_ADMIN_BASE), base));
+      void'(u_ring.post_write(hop_of(10), register_address(10, REG_PORT_CTRL), control_word(1, 0)));
+      u_ring.flush();
+
+      // The first trial measures the delay from the enable's first word to
+      // the gates. The others step 44 ns at a time from just before the base
+      // time to past the compare that follows it, since time_ns lags.
+      if (trial > 0)
+        wait_until_ns(base - delay + 44 * (trial - 2));
+      op = u_ring.post_write(hop_of(10), register_address(10, REG_PORT_CTRL), control_word(0, 1));
+      enabled = -1;
+      while (enabled < 0 && tod_now < base + 3000) begin
+        @(posedge clk_core);
+        if (port_gates(10) != 8'hff)
+          enabled = tod_now;
+      end
+      if (trial == 0)
+        delay = enabled - op.first_ns;
+      watch_pattern(10, NEW_FIRST, base + NEW_FIRST_NS + 2000, shown, left);
+      u_ring.wait_op(op);
+      if (shown < 0 || left < 0 || left < base + NEW_FIRST_NS)
+        fail($sformatf("port 10 enabled %0d ns from its base time showed entry 0 from %0d to %0d ns, it must end at base + %0d ns or later",
+                       enabled - base, shown - base, left - base, NEW_FIRST_NS));
+      else if (shown <= base + model.gate_lag_ns && left <= base + NEW_FIRST_NS + model.gate_lag_ns)
+        from_base++;
+      else if (left - shown >= NEW_FIRST_NS - 64 && left - shown <= NEW_FIRST_NS + 64)
+        from_read++;
+      else
+        fail($sformatf("port 10 enabled %0d ns from its base time showed entry 0 from base + %0d to base + %0d ns, neither from the base time nor from its read",
+                       enabled - base, shown - base, left - base));
+      $display("INFO port 10 enabled at base %0d ns: entry 0 from base + %0d to base + %0d ns",
+               enabled - base, shown - base, left - base);
+      set_enable(10, 0);
+    end
+    $display("INFO port 10: entry 0 ended within the lag of base + %0d ns %0d times, later and one interval after its start %0d times",
+             NEW_FIRST_NS, from_base, from_read);
+  endtask
+
+  // Port 3 is enabled with a change pending when a core reset ends before
+  // the base time. A ring write in the first ring cycle after the reset is
+  // refused, and the port then stays disabled with no change pending, so
+  // its gates are open through the old base time.
+  task automatic check_reset_before_base();
+    longint     base;
+    bit [63:0]  control;
+    shp_ring_op op;
+    base = tod_now + 9000;
+    request_change(3, 0, base, 1);
+    wait_cycles(40);
+    check_closed(3, "enabled before a core reset");
+    @(posedge clk_core);
+    #(1.7);
+    core_reset(RESET_NS);
+    op = u_ring.post_raw({1'b1, 1'b0, 3'(hop_of(3)), 1'b0, 1'b0, 9'd0}, register_address(3, REG_PORT_CTRL),
+                         control_word(1, 1));
+    u_ring.wait_op(op);
+    if (op.out_words[0][9])
+      fail("a PORT_CTRL write in the first ring cycle after the core reset was accepted during the memory clear");
+    wait_ready();
+    u_ring.read(hop_of(3), register_address(3, REG_PORT_CTRL), control);
+    if (control != 64'h0000_0000_0000_0100)
+      fail($sformatf("port 3 PORT_CTRL reads %016h after the core reset, expected the reset value", control));
+    while (tod_now < base + 3000) begin
+      @(posedge clk_core);
+      if (port_gates(3) !== 8'hff) begin
+        fail($sformatf("port 3 gates read %02h at %0d ns after a core reset, with its old base time at %0d ns",
+                       port_gates(3), tod_now, base));
+        break;
+      end
+    end
+    post_check(hop_of(3), register_address(3, REG_PORT_CTRL));
+    finish_checks();
   endtask

@@ -8,7 +8,7 @@
 # --------------------------------------------------------------------------
 
 BENCH_RUNS   := workload isolation order window idle credit gates ringmap \
-                stress reset_core reset_ring reset_ptp
+                stress reset_core reset_ring_ptp enable
 BENCH_FILES  := model/shp_model_pkg.sv tb/shp_tb_pkg.sv tb/shp_tb_ring.sv \
                 tb/shp_tb_qm.sv tb/shp_tb_mac.sv tb/shp_tb_ptp.sv tb/shp_tb.sv
 RTL_ROOT     ?= rtl
@@ -74,4 +74,4 @@ bench-poppy-random-%: $(BENCH_RTL) $(BENCH_FILES)
 
 bench-poppy: $(addprefix bench-poppy-,ringmap reset_core)
 
-bench-poppy-random: $(addprefix bench-poppy-random-,reset_core reset_ring reset_ptp)
+bench-poppy-random: $(addprefix bench-poppy-random-,reset_core reset_ring_ptp)

@@ -436,6 +436,43 @@ the whole list, the gate never closes and the window check passes. While the
 engine is still looking ahead after an entry change, the close time used is
 the end of the last entry that it has read.
 
+The table below gives how the gates of a port follow an enable, a write
+that sets ``GATE_ENABLE`` while it reads 0, by the state of the port's
+change at that time. A write that sets ``GATE_ENABLE`` and
+``CONFIG_CHANGE`` together counts as a request made while the port was
+disabled, followed at once by the enable.
+
+=====================================  ===================================================
+Change at the enable                   Gates of the port from the enable
+=====================================  ===================================================
+none                                   The operational list restarts at entry 0, or every
+                                       gate is closed if there is no list yet.
+pending, ``ADMIN_BASE_TIME`` not       Every gate is closed until ``ADMIN_BASE_TIME``, and
+reached                                the old list is not restarted. Entry 0 of the new
+                                       list then starts as for a change requested at the
+                                       enable.
+made while the port was disabled       Entry 0 of the new list starts when it has been
+                                       read, a few cycles after the enable.
+made while the port was disabled,      The list runs in phase with ``ADMIN_BASE_TIME``, as
+after entry 0 had been read            if it had started there.
+=====================================  ===================================================
+
+Entry 0 of a new list is read once, at the request on an enabled port or at
+the first enable after a request on a disabled port. Clearing
+``GATE_ENABLE`` opens every gate and leaves a pending change pending. An
+enable before ``ADMIN_BASE_TIME`` that follows such a disable neither reads
+entry 0 again nor moves its end, which keeps the timing of the request or
+enable that read it. If ``ADMIN_BASE_TIME`` passes while the port is
+disabled after entry 0 was read, the list starts at the next enable with
+entry 0 ending at ``ADMIN_BASE_TIME`` plus its interval. Until the list has
+caught up with ``time_ns``, the gates pass through the entries in force
+since then, for at most 200 ns each. Such a port must be enabled again less
+than 2^31 ns (2.1 s) after the end of entry 0, because after a longer wait
+entry 0 stays in force until the low 32 bits of ``time_ns`` come round to
+its end, up to 2^32 ns later. A core reset clears ``GATE_ENABLE`` and any
+pending change (section 8), so every gate of the port stays open through an
+earlier ``ADMIN_BASE_TIME``.
+
 7. Register ring
 ================
 

@@ -1131,35 +1131,42 @@ the table below. The sign-off command's bench check runs all twelve on the
 RTL of each level, and its gate-level check runs them again on the
 synthesized and the routed netlists. In the closing runs so_part11 and
 so_top5 every run passed at both levels, with a worst transmit-done to
-grant time of 13 cycles and a worst grant interval of 94 cycles.
+grant time of 13 cycles and a worst grant interval of 94 cycles. Since then
+the two ring and PTP reset runs have been joined into one, and the run
+enable has been added. Both pass on the RTL, and their netlist runs come
+with the next sign-off.
 
-=============  ==========================================================  ==========
-Run            Checks                                                      Status
-=============  ==========================================================  ==========
-workload       all 16 ports with minimum frames, reporting in phase, the   passed
-               figures done_to_grant_cycles (at most 19) and
-               grant_interval_cycles (at most 94), ring writes and
-               read-backs under load, counters read over the ring
-isolation      a full port, discards, drop counters, one port closed for   passed
-               a long gate interval
-order          several frames of one stream, order and bucket              passed
-               conformance, grant backpressure
-window         long frame ahead of a short one near a gate close,          passed
-               GRANT_LEAD and busy-until
-idle           slow streams left idle, refill by the sweep                 passed
-credit         negative credit and its refresh, close grants of one        passed
-               class, dones of two outstanding classes
-gates          schedules, list changes, look-ahead, the 32-bit time wrap   passed
-ringmap        every memory and register block of every node, packet       passed
-               rules, traffic before any gate list is written
-reset_core     core reset in traffic, first accesses, memory clear,        passed
-               reset start swept over a ring access and a time transfer
-reset_ring     ring reset in traffic, first access, sweep over an access   passed
-reset_ptp      PTP reset in traffic, sweep over a time-of-day transfer,    passed
-               all three resets together
-stress         mixed traffic on every port with buckets, credits, gates,   passed
-               backpressure and ring writes to live words
-=============  ==========================================================  ==========
+==============  ==========================================================  ==========
+Run             Checks                                                      Status
+==============  ==========================================================  ==========
+workload        all 16 ports with minimum frames, reporting in phase, the   passed
+                figures done_to_grant_cycles (at most 19) and
+                grant_interval_cycles (at most 94), ring writes and
+                read-backs under load, counters read over the ring
+isolation       a full port, discards, drop counters, one port closed for   passed
+                a long gate interval
+order           several frames of one stream, order and bucket              passed
+                conformance, grant backpressure
+window          long frame ahead of a short one near a gate close,          passed
+                GRANT_LEAD and busy-until
+idle            slow streams left idle, refill by the sweep                 passed
+credit          negative credit and its refresh, close grants of one        passed
+                class, dones of two outstanding classes
+gates           schedules, list changes, look-ahead, the 32-bit time wrap   passed
+ringmap         every memory and register block of every node, packet       passed
+                rules, traffic before any gate list is written
+reset_core      core reset in traffic, first accesses, memory clear,        passed
+                reset start swept over a ring access and a time transfer
+reset_ring_ptp  ring reset in traffic, first access, sweep over an access,  RTL only
+                and from a new power-on, PTP reset in traffic, sweep over a
+                time-of-day transfer, all three resets together
+enable          ports enabled before, at and after the base time of a       RTL only
+                list change, disable and enable again before it, a core
+                reset between request and base time, gates checked every
+                cycle
+stress          mixed traffic on every port with buckets, credits, gates,   passed
+                backpressure and ring writes to live words
+==============  ==========================================================  ==========
 
 For the reset runs, each outcome is judged against the manual, section 8,
 and sections 2.3 to 2.5 here. No interface transfers while blocked, a ring

@@ -58,3 +58,4 @@ so_top6,top,signoff,0.142,0.000,0.127,0,0,225970,76850c9,closing make signoff 3;
 own_checks_6,both,signoff,0.125,,0.062,,,,76850c9,every own check, scan shift and four-state simulation pass on the build of closing run 3; log equal to own_checks_5
 release_3,both,signoff,0.142,0.000,0.112,0,0,,76850c9,release 1.0: signoff run --release on the build of closing run 3; SIGNOFF PASS shp_part (30 checks) and shp_top (31 checks)
 ci_landing_4,both,ci,,,,,,,73f6436,landing checks pass on a clean clone with an empty HOME in 1134 s on all 15 cores of an otherwise idle machine, within the 20-minute aim; the top's function checks are the longest step
+model_enable_1,both,bench,,,,,,,24c132f,run enable fails on the release 1.0 model (port 7 gates closed before its base time while the model opened them) and every run passes on the RTL with the new model; mutant 99 of the top caught, 96 and 102 of the partition have no effect at the ports

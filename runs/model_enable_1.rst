@@ -131,7 +131,8 @@ Without a mutant the run passes in both mutated benches.
 
 The new runs were not run on the synthesized or routed netlists, which the
 next sign-off does, and the sign-off command's mutant and coverage checks
-were not run. The four-state runs in the simulator were not repeated. The
+were not run. In the four-state simulator, run enable passed, and so did
+reset_ring_ptp from a random start of the design's registers (seed 1). The
 catch-up of a list after a swap made while disabled was checked over one
 entry only, so the bound of 200 ns per entry in the manual rests on the
 engine's read and compare timing and not on a run.

@@ -61,3 +61,4 @@ ci_landing_4,both,ci,,,,,,,73f6436,landing checks pass on a clean clone with an 
 top_buses_1,top,report,,,,,,,24c2076,bus and clock distances on the routed top of closing run 3: longest register hops 3.29 mm (time bus to u_part0), 3.13 mm (done) and 2.82 mm (grant); clock path 6.72 to 6.77 mm through 10 cells
 mutants_5_gate,part,rtl,,,,,,,5af858c,gates run holds a late class 5 and class 6 frame on ports 4 and 5 to the next window and catches partition mutants 6 and 95; top 18 and 26 shown unobservable; gates run 247 to 277 us; scores expected but not measured
 mutants_5_ring,part,rtl,,,,,,,72b1dce,window run checks busy_until after a done against the 32 ns phase of time_ns and catches partition mutant 5; partition 7 and 110 and top 25 and 109 change no port or register against the manual; mutant check not rerun; window run 104 to 129 us
+model_enable_1,both,bench,,,,,,,24c132f,run enable fails on the release 1.0 model (port 7 gates closed before its base time while the model opened them) and every run passes on the RTL with the new model; mutant 99 of the top caught, 96 and 102 of the partition have no effect at the ports

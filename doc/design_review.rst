@@ -11,9 +11,11 @@ The plan of Issoire-SHP was reviewed before design work, against the
 requirements alone, by working concrete cases through it and recomputing its
 budgets. The findings R1 to R11 came from that review. A second review of the
 revised plan added the cases S1 to S6. A review of the first whole layout
-of both levels added the findings L1 to L4. Every finding has a fix in the
+of both levels added the findings L1 to L4, and the verification of
+release 1.0.1 added the finding V1. Every finding has a fix in the
 Issoire-SHP Specification, the Issoire-SHP Interface and Register Manual
-(cited below as the specification and the manual) or the layout flow.
+(cited below as the specification and the manual), the layout flow or,
+for V1, the reference model.
 
 1. Findings
 ===========
@@ -21,7 +23,7 @@ Issoire-SHP Specification, the Issoire-SHP Interface and Register Manual
 The table below gives each finding with its failing case, its severity, the
 fix and the run that covers it. A testbench run is named by its test (for
 example +test=credit is the run credit), and a layout or check run by its run
-record. The sign-off command's bench check ran the eleven testbench runs on
+record. The sign-off command's bench check ran the twelve testbench runs on
 the RTL and all of them passed, with a worst transmit-done to grant time of
 13 cycles and a worst grant interval of 94 cycles. The layout covers give the
 figure of the run record named.
@@ -159,6 +161,15 @@ L4    low       The partition's timing views were   Each corner's view is writte
                 extraction at every corner, while   corner's scaled extraction.         clock path +47 ps
                 sign-off and the own checks scale                                       slow and -21 ps
                 capacitance by 1.12 and 0.88.                                           fast
+V1    medium    Port 7 takes a list change while    The model keeps the pending change  enable, passed
+                disabled and is enabled 9.4 us      apart from its phases, and an       (model_enable_1)
+                before ADMIN_BASE_TIME. The RTL     enable with a change pending
+                keeps every gate closed until the   closes every gate until the base
+                base time, as the manual gives,     time. The manual states what an
+                while the reference model started   enable does in each state of a
+                the new list at the enable. No run  change, and a disable and enable
+                reached the case, so the bench      before the base time (manual,
+                could not judge it.                 section 6).
 ====  ========  ==================================  ==================================  ====================
 
 Every cover in the table has been run. In the closing runs so_part11 and

@@ -1183,18 +1183,22 @@ isolation       a full port, discards, drop counters, one port closed for   pass
 order           several frames of one stream, order and bucket              passed
                 conformance, grant backpressure
 window          long frame ahead of a short one near a gate close,          passed
-                GRANT_LEAD and busy-until
-idle            slow streams left idle, refill by the sweep                 passed
+                GRANT_LEAD and busy-until, busy-until after a done in
+                phase with time_ns
+idle            slow streams left idle, refill by the sweep, spacing of     passed
+                the sweep's visits in an idle bank
 credit          negative credit and its refresh, close grants of one        passed
                 class, dones of two outstanding classes
-gates           schedules, list changes, look-ahead, the 32-bit time wrap   passed
+gates           schedules, list changes, look-ahead, the 32-bit time        passed
+                wrap, frames too long for the rest of an open entry held
+                to the next window
 ringmap         every memory and register block of every node, packet       passed
                 rules, traffic before any gate list is written
 reset_core      core reset in traffic, first accesses, memory clear,        passed
                 reset start swept over a ring access and a time transfer
 reset_ring_ptp  ring reset in traffic, first access, sweep over an access,  RTL only
-                and from a new power-on, PTP reset in traffic, sweep over a
-                time-of-day transfer, all three resets together
+                then from a new power-on PTP reset in traffic, sweep over
+                a time-of-day transfer, all three resets together
 enable          ports enabled before, at and after the base time of a       RTL only
                 list change, disable and enable again before it, a core
                 reset between request and base time, gates checked every

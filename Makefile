@@ -43,11 +43,12 @@ lock:
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The top's function run is the longest step and needs only the graded
-# views, so it starts at once on half of the cores. The flow through the
-# partition's placement and its checks, then the partition's function run,
-# take the other half, so no more than CI_CORES threads are asked for.
+# views, so it starts at once on three fifths of the cores, its share of
+# the work. The flow through the partition's placement and its checks,
+# then the partition's function run, take the rest, so no more than
+# CI_CORES threads are asked for.
 CI_CORES       ?= 15
-CI_TOP_CORES   := $(shell echo $$(( ($(CI_CORES) + 1) / 2 )))
+CI_TOP_CORES   := $(shell echo $$(( (3 * $(CI_CORES) + 2) / 5 )))
 CI_FLOW_CORES  := $(shell echo $$(( $(CI_CORES) - $(CI_TOP_CORES) )))
 CI_EARLY_CORES := $(shell n=$$(( $(CI_FLOW_CORES) / 2 )); echo $$(( n > 0 ? n : 1 )))
 CI_EQUIV_CORES := $(shell n=$$(( $(CI_FLOW_CORES) - $(CI_EARLY_CORES) )); echo $$(( n > 0 ? n : 1 )))

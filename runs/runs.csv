@@ -62,3 +62,5 @@ top_buses_1,top,report,,,,,,,24c2076,bus and clock distances on the routed top o
 mutants_5_gate,part,rtl,,,,,,,5af858c,gates run holds a late class 5 and class 6 frame on ports 4 and 5 to the next window and catches partition mutants 6 and 95; top 18 and 26 shown unobservable; gates run 247 to 277 us; scores expected but not measured
 mutants_5_ring,part,rtl,,,,,,,72b1dce,window run checks busy_until after a done against the 32 ns phase of time_ns and catches partition mutant 5; partition 7 and 110 and top 25 and 109 change no port or register against the manual; mutant check not rerun; window run 104 to 129 us
 model_enable_1,both,bench,,,,,,,24c132f,run enable fails on the release 1.0 model (port 7 gates closed before its base time while the model opened them) and every run passes on the RTL with the new model; mutant 99 of the top caught, 96 and 102 of the partition have no effect at the ports
+mutants_5,both,rtl,,,,,,,5392371,release 1.0.1 survivors: partition 29 of 30 and 16 of 20 (from 27 and 15), top 26 of 30 and 17 of 20 (from 26 and 15); 5 of 17 survivors caught by new cases in window, gates, idle and enable, 12 shown unobservable against the manual
+ci_landing_5,both,ci,,,,,,,6cee61c,landing checks with the enable run pass on a clean clone in 1228 s with an 8 and 7 core split (5392371) and in 1175 s with 9 and 6 (6cee61c) on 15 idle cores

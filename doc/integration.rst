@@ -23,6 +23,13 @@ Both levels gave SIGNOFF PASS in the closing ``make signoff`` at commit
 that build (run release_3). The views of section 7 are the ones that
 ``make handoff`` wrote from that build.
 
+Release 1.0.1 (commit 2d05aba) changes only the reference model, the
+testbench and documents. Its closing ``make signoff`` rebuilt both levels
+with routed DEF and merged GDS files byte for byte those of release 1.0 and
+gave SIGNOFF PASS again (runs so_part13 and so_top7, own checks
+own_checks_7, release runs release_4), so every figure and view in these
+notes holds for both releases.
+
 Every figure that depends on the layout (outline, pin positions, clock
 insertion and skew, power, drop, strap currents and chain lengths) stands in
 the subsection Layout figures at the end of its section, with the run that
@@ -497,6 +504,10 @@ software          Request a list change at least 1 us before                    
                   ``ADMIN_BASE_TIME`` to keep the new list's phase, and let no
                   run of open entries of the old list reach past
                   ``ADMIN_BASE_TIME``.
+software          A port disabled after an enable that read entry 0 of a          6
+                  pending list, and whose ``ADMIN_BASE_TIME`` passes while it
+                  is disabled, must be enabled again within 2^31 ns (2.1 s)
+                  of the end of that entry.
 software          Write the whole configuration again after a core reset.         8
 ================  ==============================================================  ===========
 

@@ -172,11 +172,11 @@ V1    medium    Port 7 takes a list change while    The model keeps the pending 
                 could not judge it.                 section 6).
 ====  ========  ==================================  ==================================  ====================
 
-Every cover in the table has been run. In the closing runs so_part11 and
-so_top5 the sign-off command ran every testbench run on the RTL and on the
-synthesized and routed netlists of both levels, and the own checks of run
-own_checks_5 judged the clock trees, the clock wiring and flat timing of
-the routed layouts.
+Every cover in the table has been run. In the closing runs so_part13 and
+so_top7 of release 1.0.1 the sign-off command ran every testbench run on
+the RTL and on the synthesized and routed netlists of both levels, and the
+own checks of run own_checks_7 judged the clock trees, the clock wiring and
+flat timing of the routed layouts.
 
 The testbench runs are described in the verification plan of the
 specification, section 11.1.

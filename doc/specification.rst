@@ -1164,12 +1164,10 @@ frame on the wire. In the workload run the MACs start their frames on one
 94-cycle grid and report in port order (section 3.4). Its runs are given in
 the table below. The sign-off command's bench check runs all twelve on the
 RTL of each level, and its gate-level check runs them again on the
-synthesized and the routed netlists. In the closing runs so_part11 and
-so_top5 every run passed at both levels, with a worst transmit-done to
-grant time of 13 cycles and a worst grant interval of 94 cycles. Since then
-the two ring and PTP reset runs have been joined into one, and the run
-enable has been added. Both pass on the RTL, and their netlist runs come
-with the next sign-off.
+synthesized and the routed netlists. In the closing runs so_part13 and
+so_top7 of release 1.0.1 every run passed at both levels, with a worst
+transmit-done to grant time of 13 cycles and a worst grant interval of 94
+cycles.
 
 ==============  ==========================================================  ==========
 Run             Checks                                                      Status
@@ -1196,10 +1194,10 @@ ringmap         every memory and register block of every node, packet       pass
                 rules, traffic before any gate list is written
 reset_core      core reset in traffic, first accesses, memory clear,        passed
                 reset start swept over a ring access and a time transfer
-reset_ring_ptp  ring reset in traffic, first access, sweep over an access,  RTL only
+reset_ring_ptp  ring reset in traffic, first access, sweep over an access,  passed
                 then from a new power-on PTP reset in traffic, sweep over
                 a time-of-day transfer, all three resets together
-enable          ports enabled before, at and after the base time of a       RTL only
+enable          ports enabled before, at and after the base time of a       passed
                 list change, disable and enable again before it, a core
                 reset between request and base time, gates checked every
                 cycle

@@ -64,3 +64,7 @@ mutants_5_ring,part,rtl,,,,,,,72b1dce,window run checks busy_until after a done 
 model_enable_1,both,bench,,,,,,,24c132f,run enable fails on the release 1.0 model (port 7 gates closed before its base time while the model opened them) and every run passes on the RTL with the new model; mutant 99 of the top caught, 96 and 102 of the partition have no effect at the ports
 mutants_5,both,rtl,,,,,,,5392371,release 1.0.1 survivors: partition 29 of 30 and 16 of 20 (from 27 and 15), top 26 of 30 and 17 of 20 (from 26 and 15); 5 of 17 survivors caught by new cases in window, gates, idle and enable, 12 shown unobservable against the manual
 ci_landing_5,both,ci,,,,,,,6cee61c,landing checks with the enable run pass on a clean clone in 1228 s with an 8 and 7 core split (5392371) and in 1175 s with 9 and 6 (6cee61c) on 15 idle cores
+so_part13,part,signoff,0.267,0.000,0.112,0,0,1041538,2d05aba,release 1.0.1 closing make signoff from an empty build folder; SIGNOFF PASS (29 checks); routed DEF and GDS equal to closing run 3 and figures equal to so_part12; mutants 29 of 30 and 16 of 20; runs enable and reset_ring_ptp pass on the RTL and both netlists
+so_top7,top,signoff,0.142,0.000,0.127,0,0,225970,2d05aba,release 1.0.1 closing make signoff; SIGNOFF PASS (30 checks) with the extra DRC decks (3703 s); routed DEF and GDS equal to closing run 3 and figures equal to so_top6; mutants 26 of 30 and 17 of 20
+own_checks_7,both,signoff,0.125,,0.062,,,,2d05aba,every own check, scan shift and four-state simulation pass on the build of closing run 4; log equal to own_checks_6
+release_4,both,signoff,0.142,0.000,0.112,0,0,,2d05aba,release 1.0.1: signoff run --release on the build of closing run 4; SIGNOFF PASS shp_part (30 checks) and shp_top (31 checks); make handoff then wrote 32 views with the digests of release 1.0

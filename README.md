@@ -25,7 +25,8 @@ rebuilt both levels with routed DEF and merged GDS files byte for byte
 those of release 1.0, and signed them off again with the new testbench.
 `make handoff` on that build wrote views whose digests all equal those of
 release 1.0. The commits after 2d05aba change only documents and run
-records.
+records. `git checkout 2d05aba` followed by `make signoff` and `make
+handoff` in an empty build folder rebuilds release 1.0.1.
 
 **Status.** The design is signed off. Closing run 4 gave `SIGNOFF PASS
 shp_part` (29 checks, run so_part13) and `SIGNOFF PASS shp_top` (30 checks,

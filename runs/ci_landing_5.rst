@@ -38,6 +38,14 @@ The closing lines of the second run are shown below.
    ci: 1172 s on 15 cores
    ci: every landing check passed
 
+A third run at commit d187d91, whose code and make files are those of
+6cee61c, took 1,341 s on the same idle machine: flow through placement
+192 s, partition function checks 1,145 s and top function checks 1,168 s.
+Every step took 12 to 23% longer than at 6cee61c, so the difference lies in
+the machine's speed on the day and not in the checks. The aim of 20 minutes
+was met in one of the two runs of the final code and missed by 141 s in
+the other.
+
 The bench check noted that the twelve runs of the top took 40 s in all on
 the RTL, the point above which it warns that gate-level and mutant runs
 grow slow. The partition's runs took 35 s. The two lanes now end within

@@ -68,3 +68,4 @@ so_part13,part,signoff,0.267,0.000,0.112,0,0,1041538,2d05aba,release 1.0.1 closi
 so_top7,top,signoff,0.142,0.000,0.127,0,0,225970,2d05aba,release 1.0.1 closing make signoff; SIGNOFF PASS (30 checks) with the extra DRC decks (3703 s); routed DEF and GDS equal to closing run 3 and figures equal to so_top6; mutants 26 of 30 and 17 of 20
 own_checks_7,both,signoff,0.125,,0.062,,,,2d05aba,every own check, scan shift and four-state simulation pass on the build of closing run 4; log equal to own_checks_6
 release_4,both,signoff,0.142,0.000,0.112,0,0,,2d05aba,release 1.0.1: signoff run --release on the build of closing run 4; SIGNOFF PASS shp_part (30 checks) and shp_top (31 checks); make handoff then wrote 32 views with the digests of release 1.0
+ci_landing_6,both,ci,,,,,,,d187d91,landing checks on a clean clone of the release records pass in 1341 s on 15 idle cores with the code of 6cee61c; every step 12 to 23% slower than ci_landing_5, over the 20-minute aim

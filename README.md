@@ -44,7 +44,7 @@ The changes against release 1.0 are given in the table below.
 | Testbench runs | New run `enable`: ports enabled before, at and after the base time of a change, with and without an earlier list, disabled and enabled again before it, and a core reset between request and base time with a ring write in its first ring cycle, with `mac_gate` checked against the model in every cycle and every grant judged. `reset_ring` and `reset_ptp` are one run `reset_ring_ptp`, so the bench keeps twelve runs. |
 | Testbench cases | window: `busy_until` after a done in phase with `time_ns`. gates: frames too long for the rest of an open entry held to the next window. idle: spacing of the sweep's visits in an idle bank. They catch five survivors of release 1.0 (`runs/mutants_5.rst`). |
 | Documents | Manual section 6 states what an enable does in each state of a change, section 5.1 the sweep's least spacing. Specification sections 3.3, 5.2, 6.1 and 10.3 give the bus and clock distances of the built 7,541 um strip (run top_buses_1). Design review finding V1. |
-| Landing checks | The top's function run takes 9 of 15 cores. The checks took 1,175 s on a clean clone (run ci_landing_5). |
+| Landing checks | The top's function run takes 9 of 15 cores. The checks took 1,175 s on a clean clone (run ci_landing_5) and 1,341 s in a second run of the same code (run ci_landing_6). |
 
 The figures that moved are given in the table below. Every layout figure
 of closing run 4 equals that of closing run 3.
@@ -54,7 +54,7 @@ of closing run 4 equals that of closing run 3.
 | Mutants, partition, all and control | 27 of 30, 15 of 20 | 29 of 30, 16 of 20 |
 | Mutants, top, all and control | 26 of 30, 15 of 20 | 26 of 30, 17 of 20 |
 | Testbench runs on the RTL, partition and top | 38.6 s, 38.9 s (so_part12, so_top6) | 40.2 s, 38.4 s (so_part13, so_top7) |
-| Landing checks, 15 cores | 1,134 s (ci_landing_4) | 1,175 s (ci_landing_5) |
+| Landing checks, 15 cores | 1,134 s (ci_landing_4) | 1,175 and 1,341 s (ci_landing_5, ci_landing_6) |
 
 ## Release 1.0
 
@@ -184,8 +184,9 @@ design, bench, coverage and mutants checks on both levels, the partition's
 layout flow through placement with its floorplan and scan checks, the
 equivalence proof of the placed partition against the RTL, and the sign-off
 command's early check on both levels, in two lanes side by side
-(`CI_CORES` gives them fewer cores). A clean-clone run took 1,175 s on the
-15 cores of an idle machine at commit 6cee61c (run ci_landing_5).
+(`CI_CORES` gives them fewer cores). Clean-clone runs took 1,175 s and
+1,341 s on the 15 cores of an idle machine with the code of commit 6cee61c
+(runs ci_landing_5 and ci_landing_6), against the aim of 20 minutes.
 
 `make signoff` rebuilds every level to GDS, runs the sign-off command on
 the partition and the top (`SIGNOFF_FLAGS=--record` writes the figures to

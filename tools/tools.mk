@@ -89,3 +89,19 @@ build/synth/%/equiv.pass: build/synth/%/synth.v
 	touch $@
 
 comma := ,
+
+# --------------------------------------------------------------------------
+# Synthesis of the patched copy
+# --------------------------------------------------------------------------
+
+.PHONY: eco-synth-part
+
+eco-synth-part: build/eco/synth/shp_part/synth.v
+
+ECO_SYNTH_CMD = TMPDIR=/tmp SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_TOOL) tools/synth_eco.tcl
+
+build/eco/synth/shp_part/synth.v: tools/synth_eco.tcl designs/shp_part.eco.json constraints/shp_part.func.sdc $(ECO_SRC)/applied $(GRADED_SLOW)
+	@mkdir -p build/eco/synth/shp_part
+	$(ECO_SYNTH_CMD) shp_part build/eco/synth/shp_part > build/eco/synth/shp_part/synth.log 2>&1 \
+	    || { tail -30 build/eco/synth/shp_part/synth.log; exit 1; }
+	@grep -h "FLOW-040\|FLOW-042\|PROOF-001" build/eco/synth/shp_part/synth.log

@@ -1,0 +1,97 @@
+# ==========================================================================
+# synth_eco.tcl
+# gatesyn synthesis of the patched copy for the ECO
+# ==========================================================================
+
+set level   [lindex $argv 0]
+set out_dir [expr {[llength $argv] > 1 ? [lindex $argv 1] : "build/synth/$level"}]
+file mkdir $out_dir
+
+# --------------------------------------------------------------------------
+# Libraries
+# --------------------------------------------------------------------------
+
+# The standard cells come first because the first library sets the units.
+set grade_dir build/grade
+read_liberty $grade_dir/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach type {256x64 256x32 64x64 256x48} {
+    read_liberty $grade_dir/RM_IHPSG13_1P_${type}_c2_bm_bist_slow_1p08V_125C.lib
+}
+
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach type {256x64 256x32 64x64 256x48} {
+    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${type}_c2_bm_bist.lef
+}
+
+# Scan flops are swapped in after the floorplan, and the plain clock gate is
+# left out so that every gate has its test enable.
+set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# --------------------------------------------------------------------------
+# Sources
+# --------------------------------------------------------------------------
+
+# The patched copy's description lists the level's sources in order. The
+# settings below are those of synth.tcl, so that registers keep the names
+# of the released netlist.
+set design_file designs/$level.eco.json
+set handle [open $design_file r]
+set design [read $handle]
+close $handle
+if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> file_list]} {
+    error "$design_file has no file list"
+}
+set sources {}
+foreach {quoted name} [regexp -all -inline {"([^"]+)"} $file_list] {
+    lappend sources $name
+}
+set resets {}
+foreach {quoted port} [regexp -all -inline {"port"\s*:\s*"(rst_\w+)"} $design] {
+    lappend resets $port
+}
+
+# The top holds the partitions as hardened blocks.
+if {$level eq "shp_top"} {
+    read_rtl -top $level -blackbox shp_part {*}$sources
+    set part_lib build/part/shp_part_slow_1p08V_125C.lib
+    if {[file exists $part_lib]} {
+        read_liberty $part_lib
+    }
+} else {
+    read_rtl -top $level {*}$sources
+}
+
+# --------------------------------------------------------------------------
+# Settings
+# --------------------------------------------------------------------------
+
+# Registers keep their names and polarity for the sign-off RTL comparison,
+# and constant or equal registers stay.
+set_thread_count [expr {[info exists env(SYNTH_THREADS)] ? $env(SYNTH_THREADS) : 4}]
+set_reset_inputs {*}$resets
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
+
+# Only the changed cones are carried into the routed partition, where
+# their leaves, the clock tree and the other cells stay where they are.
+# Mapped for 1.0 ns of extra setup uncertainty, they leave the ECO's
+# repair room to close with those fixed.
+set_clock_uncertainty -setup 1.0 [get_clocks clk_core]
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+synthesize -stages $out_dir/stages
+
+report_results               > $out_dir/results.txt
+report_estimate              > $out_dir/estimate.txt
+report_cell_usage            > $out_dir/cells.txt
+report_checks -path_count 20 > $out_dir/paths.txt
+write_register_record          $out_dir/registers.tsv
+write_netlist                  $out_dir/synth.v

@@ -8,10 +8,14 @@ SHELL := /bin/bash
 
 LEVELS := shp_part shp_top
 
+# Patched copy of the released sources for the ECO of release 1.1
+ECO_SRC := build/eco/src
+
 include flow/grade/grade.mk
 include tools/tools.mk
 include tools/equiv.mk
 include tools/layout.mk
+include tools/eco.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/scan.mk
@@ -142,6 +146,29 @@ signoff: signoff-layout
 	    tail -15 build/signoff-logs/$$target.log; \
 	done; \
 	exit $$status
+
+# --------------------------------------------------------------------------
+# Patched copy of release 1.1
+# --------------------------------------------------------------------------
+
+# The released RTL, testbench and model stay as they are. The patches in
+# eco/ are applied to a copy, which the ECO's synthesis, layout stage and
+# sign-off configurations read.
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+
+.PHONY: eco-src
+
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tb/*.svh model/*.sv)
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb model $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward --batch < $$patch > $(ECO_SRC)/$$(basename $$patch).log 2>&1 \
+	        || { cat $(ECO_SRC)/$$(basename $$patch).log; echo "eco-src: $$patch does not apply"; exit 1; }; \
+	    echo "eco-src: $$patch applied"; \
+	done
+	@touch $@
 
 # --------------------------------------------------------------------------
 # Hand-off views

@@ -1,0 +1,170 @@
+# Release 1.1: the partition after the functional ECO of the window
+# judgement, on the routed database of release 1.0.1.
+include = ["signoff/shp_part.limits.toml", "signoff/shp_part_eco.removed.toml"]
+name    = "shp_part-eco"
+design  = "designs/shp_part.eco.json"
+
+[files]
+synth = "build/eco/synth/shp_part/synth.v"
+def   = "build/eco/part/final.def"
+gds   = "build/eco/part/final.gds"
+
+# ==========================================================================
+# Frozen
+# ==========================================================================
+
+# Only the ECO's own cells may be new or placed anew: the cells of the
+# carried cones and of their local repair (eco_*, remap*, rebuffer*,
+# fanout*, hold*, load_slew*, split*) and the cells of the replaced cones
+# that the stage removed, which it lists in its report of removed cells.
+[frozen]
+start  = "build/part/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the ECO replaces the fan-in cones of the sixteen registers that hold the window judgement at a transmit-done, so their new cells are placed and the old cones' cells removed; every other cell keeps its place"
+
+# ==========================================================================
+# Graded corners
+# ==========================================================================
+
+[[corner]]
+name = "slow_1p08V_125C"
+lib  = "build/grade/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib  = "build/grade/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib  = "build/grade/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# ==========================================================================
+# Memories
+# ==========================================================================
+
+# The kit has no SRAM view at -40 C, so the -55 C view serves the fast role.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib  = { slow = "build/grade/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/grade/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/grade/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+lib  = { slow = "build/grade/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/grade/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/grade/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+lib  = { slow = "build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/grade/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# ==========================================================================
+# Port budgets
+# ==========================================================================
+
+# The partition's share of each cycle at its ports, derived from the top's
+# in the constraints document.
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name       = "time_ns*"
+input_ns   = [0.0, 4.0]
+
+[[timing.port]]
+name       = "desc_*"
+input_ns   = [0.0, 4.0]
+output_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name       = "grant_*"
+input_ns   = [0.0, 4.0]
+output_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name       = "done_*"
+input_ns   = [0.0, 4.0]
+
+[[timing.port]]
+name       = "gate_state*"
+output_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name       = "ring_*"
+input_ns   = [0.0, 20.0]
+output_ns  = [0.0, 20.0]
+
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+# The testbench runs the partition inside the top, so the top's counter
+# memory needs its entry here too.
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+lib  = { slow = "build/grade/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/grade/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/grade/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# ==========================================================================
+# Modes
+# ==========================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/shp_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shp_part.shift.sdc"]
+
+# ==========================================================================
+# Scan
+# ==========================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after the floorplan"
+
+# ==========================================================================
+# Structure
+# ==========================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["done_len"]
+reason = "the partition port list carries the transmit-done length, which only the top's counters use; a done changes the partition's state by its port alone, because each frame's length was charged at its grant and is held per outstanding frame"
+
+# The reader and synthesis name the bits of the credit unit's unpacked
+# arrays apart (held_count[0] against held_count[0][0], pipe_valid[1:6]
+# from 1 against from 0), so its registers find no partner. The
+# equivalence checker proves the placed partition equal to the RTL with
+# these registers in it (make equiv-part-placed, in every landing check).
+[[retimed]]
+registers = ["u_credit.*"]
+reason    = "register names of the credit unit's unpacked arrays differ between the RTL reader and synthesis; the unit is proved equal to the RTL by the equivalence checker on the placed partition"
+
+# ==========================================================================
+# Crossings
+# ==========================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["clear", "u_ring_node.request", "u_ring_node.response_ack", "u_ring_node.response_nack"]
+reason = "four-phase handshake of the ring node through two-flop synchronizers; clear gives the core side's ready level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.held_write", "u_ring_node.held_addr", "u_ring_node.held_wdata"]
+reason = "held in the ring domain while the request is high, and loaded in the core domain only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.response_data"]
+reason = "held in the core domain while the acknowledge is high, and loaded in the ring domain only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["func"]
+reason = "asynchronous resets, released through the two-flop reset synchronizers of their own domains"

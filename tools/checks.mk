@@ -15,6 +15,16 @@ CHECK_RUN      = $(CHECK_TOOL) -threads $(CHECK_THREADS) -no_splash -exit
 CHECK_CORNERS := slow typ fast
 CHECK_MODES   := func shift
 
+# The layouts under check: the release's by default, or those of an ECO
+# (the partition's folder, and the top's folder with its GDS merged with
+# that partition). An ECO starts from the release's placed layouts, which
+# the hold-buffer count compares with.
+CHECK_PART_DIR ?= $(PART_DIR)
+CHECK_TOP_DIR  ?= $(TOP_DIR)
+CHECK_TOP_GDS  ?= $(CHECK_TOP_DIR)/final.gds
+CHECK_LAYOUTS   = PART_VIEWS=$(CHECK_PART_DIR) FLAT_PART_NETLIST=$(CHECK_PART_DIR)/final.v FLAT_TOP_NETLIST=$(CHECK_TOP_DIR)/final.v
+check_layout_dir = $(if $(filter part,$(1)),$(CHECK_PART_DIR),$(CHECK_TOP_DIR))
+
 # run_check NAME SCRIPT VARIABLE=VALUE... runs one check session into its
 # log, prints the check's FAIL lines and its summary, and adds the name to
 # $(CHECK_DIR)/failed when the session exits with an error. Every check
@@ -22,7 +32,11 @@ CHECK_MODES   := func shift
 CHECK_SESSION = run_check() { \
 	    name=$$1; script=$$2; shift 2; \
 	    mkdir -p $(CHECK_DIR)/logs; \
-	    env "$$@" $(CHECK_RUN) $$script > $(CHECK_DIR)/logs/$$name.log 2>&1; \
+	    case " $$* " in \
+	        *" LEVEL=part "*) layout=$(CHECK_PART_DIR); placed=$(PART_DIR)/6_place.def ;; \
+	        *) layout=$(CHECK_TOP_DIR); placed=$(TOP_DIR)/6_place.def ;; \
+	    esac; \
+	    env LAYOUT_DIR=$$layout CHECK_PLACED_DEF=$$placed $(CHECK_LAYOUTS) "$$@" $(CHECK_RUN) $$script > $(CHECK_DIR)/logs/$$name.log 2>&1; \
 	    status=$$?; \
 	    grep -E "^FAIL" $(CHECK_DIR)/logs/$$name.log | head -12; \
 	    grep -E "^(clock_slew|clock_tree|hold_buffers|flat_timing|clock_layers) [a-z]" $(CHECK_DIR)/logs/$$name.log; \
@@ -40,7 +54,7 @@ CHECK_SESSION = run_check() { \
 define extract_level
 	@mkdir -p $(CHECK_DIR)/$(1) $(CHECK_DIR)/logs
 	@rm -f $(CHECK_DIR)/$(1)/*.spef
-	@LEVEL=$(1) $(CHECK_RUN) checks/extract_corners.tcl > $(CHECK_DIR)/logs/extract_$(1).log 2>&1 \
+	@LEVEL=$(1) LAYOUT_DIR=$(call check_layout_dir,$(1)) $(CHECK_LAYOUTS) $(CHECK_RUN) checks/extract_corners.tcl > $(CHECK_DIR)/logs/extract_$(1).log 2>&1 \
 	    && $(CHECK_PYTHON) checks/scale_spef.py $(CHECK_DIR)/$(1) >> $(CHECK_DIR)/logs/extract_$(1).log 2>&1; \
 	status=$$?; grep -E "^FAIL|^extracted|scaled" $(CHECK_DIR)/logs/extract_$(1).log; \
 	if [ $$status -ne 0 ]; then echo "extract_$(1)" >> $(CHECK_DIR)/failed; echo "extract_$(1): FAIL"; fi
@@ -84,7 +98,7 @@ checks-clock-layers:
 checks-min-area:
 	@mkdir -p $(CHECK_DIR)/logs; \
 	for level in part top; do \
-	    gds=build/$$level/final.gds; \
+	    gds=$(CHECK_PART_DIR)/final.gds; test $$level = top && gds=$(CHECK_TOP_GDS); \
 	    $(GDS_PYTHON) checks/min_area.py $$gds --top shp_$$level --threads $(CHECK_THREADS) \
 	        > $(CHECK_DIR)/logs/min_area_$$level.log 2>&1; status=$$?; \
 	    grep -E "^FAIL|polygons under" $(CHECK_DIR)/logs/min_area_$$level.log; \

@@ -10,7 +10,7 @@ ECO_NETLIST     := build/eco/synth/shp_part/synth.v
 ECO_PLAN_LIBS    = $(GRADED_SLOW) $(foreach type,256x64 256x32 64x64,build/grade/RM_IHPSG13_1P_$(type)_c2_bm_bist_slow_1p08V_125C.lib)
 
 .PHONY: eco-plan eco-part-place eco-part-route eco-part-gds eco-part-picture eco-part-abstract \
-        eco-part-except eco-top-gds eco-layout
+        eco-part-except eco-top eco-layout
 
 # --------------------------------------------------------------------------
 # Plan
@@ -24,7 +24,7 @@ $(ECO_PART_DIR)/plan.tsv: flow/eco/cones.py eco/registers.txt $(PART_NETLIST) $(
 	$(SCALE_PYTHON) flow/eco/cones.py $(PART_NETLIST) $(ECO_NETLIST) $(ECO_PLAN_LIBS) --registers eco/registers.txt \
 	    --plan $@ --report $(ECO_PART_DIR)/reports/cones.txt > $(ECO_PART_DIR)/cones.log 2>&1 \
 	    || { cat $(ECO_PART_DIR)/cones.log; rm -f $@; exit 1; }
-	@head -5 $(ECO_PART_DIR)/reports/cones.txt
+	@head -7 $(ECO_PART_DIR)/reports/cones.txt
 
 # --------------------------------------------------------------------------
 # Stages
@@ -78,14 +78,27 @@ eco-part-abstract: eco-part-route
 # Top
 # --------------------------------------------------------------------------
 
-# The top keeps its routed layout. Its GDS is merged again with the ECO's
-# partition.
-eco-top-gds: top-route eco-part-gds eco-part-abstract
-	@mkdir -p $(ECO_TOP_DIR)/logs
-	@$(GDS_PYTHON) flow/common/gds_merge.py --tech $(PLATFORM_DIR)/sg13g2.lyt --def $(TOP_DIR)/final.def \
+# The top keeps its routed layout: its database, DEF, netlist and
+# parasitics are copied as they are, its GDS is merged again with the
+# ECO's partition, and its views are written over the ECO's partition
+# views.
+ECO_TOP_COPIES := final.odb final.def final.v final.spef
+
+eco-top: top-route eco-part-gds eco-part-abstract
+	@mkdir -p $(ECO_TOP_DIR)/logs $(ECO_TOP_DIR)/reports
+	@for file in $(ECO_TOP_COPIES); do cp $(TOP_DIR)/$$file $(ECO_TOP_DIR)/$$file || exit 1; done
+	@$(GDS_PYTHON) flow/common/gds_merge.py --tech $(PLATFORM_DIR)/sg13g2.lyt --def $(ECO_TOP_DIR)/final.def \
 	    --lef $(PART_LEFS) $(ECO_PART_DIR)/shp_part.lef \
 	    --gds $(PART_GDS) $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds $(ECO_PART_DIR)/final.gds \
 	    --top shp_top --out $(ECO_TOP_DIR)/final.gds > $(ECO_TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/logs/gds.log; exit 1; }
 	@tail -1 $(ECO_TOP_DIR)/logs/gds.log
+	@mkdir -p $(ECO_TOP_DIR)/parasitics && cp $(ECO_TOP_DIR)/final.spef $(ECO_TOP_DIR)/parasitics/nominal.spef
+	@$(SCALE_PYTHON) checks/scale_spef.py $(ECO_TOP_DIR)/parasitics > $(ECO_TOP_DIR)/logs/parasitics.log
+	@for corner in slow typ fast; do \
+	    echo "ECO top abstract: $$corner"; \
+	    CORNER=$$corner LAYOUT_DIR=$(ECO_TOP_DIR) $(LAYOUT_ENV) PART_VIEWS=$(ECO_PART_DIR) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
+	        flow/top/abstract.tcl > $(ECO_TOP_DIR)/logs/abstract_$$corner.log 2>&1 \
+	        || { tail -20 $(ECO_TOP_DIR)/logs/abstract_$$corner.log; exit 1; }; \
+	done
 
-eco-layout: eco-part-route eco-part-except eco-part-gds eco-part-picture eco-part-abstract eco-top-gds
+eco-layout: eco-part-route eco-part-except eco-part-gds eco-part-picture eco-part-abstract eco-top

@@ -42,8 +42,8 @@ lock:
 # Landing checks
 # --------------------------------------------------------------------------
 
-# Function checks on both levels: mutants since the bench first passed,
-# coverage since RTL freeze.
+# Function checks on both levels of the released design: mutants since
+# the bench first passed, coverage since RTL freeze.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The top's function run is the longest step and needs only the graded
@@ -70,11 +70,13 @@ define function_run
 	    echo "$(1) function checks: $$(( $$(date +%s) - start )) s on $(2) cores"; test $$status -eq 0
 endef
 
-ci-function-part: grade
-	$(call function_run,shp_part,$(CI_FLOW_CORES))
+# The released design is the patched copy of release 1.1, so the function
+# checks run on the ECO's configurations.
+ci-function-part: grade eco-src
+	$(call function_run,shp_part_eco,$(CI_FLOW_CORES))
 
-ci-function-top: grade
-	$(call function_run,shp_top,$(CI_TOP_CORES))
+ci-function-top: grade eco-src
+	$(call function_run,shp_top_eco,$(CI_TOP_CORES))
 
 ci-signoff: ci-function-part ci-function-top
 
@@ -111,7 +113,7 @@ ci-lane-flow:
 
 # Each step keeps its output together when it ends, and -k lets the other
 # lane finish after a failure, so every failing step shows.
-ci: lock grade
+ci: lock grade eco-src
 	@start=$$(date +%s); \
 	$(CI_MAKE) -k -j 2 --output-sync=target ci-function-top ci-lane-flow; \
 	status=$$?; echo "ci: $$(( $$(date +%s) - start )) s on $(CI_CORES) cores"; \
@@ -122,29 +124,53 @@ ci: lock grade
 # Sign-off
 # --------------------------------------------------------------------------
 
-# Every level is rebuilt to GDS, then the sign-off command runs on the
-# partition and the top, and the project's own checks follow. Every step
-# runs even after a failure, so one run shows every miss. SIGNOFF_FLAGS
-# passes options such as --record to the sign-off command.
+# Release 1.1 is the ECO of release 1.0.1. Both levels of 1.0.1 are
+# rebuilt to GDS and held to the digests of its closing run, the ECO is
+# applied to the routed partition, and the sign-off command runs on the
+# ECO's configurations of the partition and the top. The project's own
+# checks follow on the ECO's layouts. Every step runs even after a
+# failure, so one run shows every miss. SIGNOFF_FLAGS passes options such
+# as --record to the sign-off command.
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 TOP_LAYOUT    ?= top-layout
+ECO_LEVELS    := shp_part_eco shp_top_eco
+
+# The own checks, scan shift and four-state runs on the ECO's layouts
+ECO_CHECK_VARS = CHECK_DIR=build/eco/checks CHECK_PART_DIR=$(ECO_PART_DIR) CHECK_TOP_DIR=$(ECO_TOP_DIR) \
+                 SCAN_PART_NETLIST=$(ECO_PART_DIR)/final.v XPROP_PART_NETLIST=$(ECO_PART_DIR)/final.v \
+                 XPROP_RTL_ROOT=$(ECO_SRC)/rtl
+
+.PHONY: release-digests eco-own-checks
+
+release-digests:
+	@grep -v '^#' eco/release_1_0_1.sha256 | sha256sum -c - | sed 's/^/release 1.0.1: /'; \
+	    test $${PIPESTATUS[1]} -eq 0 || { echo "release-digests: the rebuilt files of release 1.0.1 differ"; exit 1; }
 
 signoff-layout:
 	$(MAKE) grade-check synth
 	$(MAKE) part-layout
 	$(MAKE) $(TOP_LAYOUT)
+	$(MAKE) --no-print-directory release-digests
+	$(MAKE) eco-src
+	$(MAKE) eco-synth-part
+	$(MAKE) eco-layout
+
+eco-own-checks:
+	@status=0; \
+	for target in own-checks scan-sim xprop; do \
+	    $(MAKE) --no-print-directory $$target $(ECO_CHECK_VARS) > build/signoff-logs/$$target.log 2>&1 || { status=1; echo "$$target: FAIL"; }; \
+	    tail -15 build/signoff-logs/$$target.log; \
+	done; \
+	exit $$status
 
 signoff: signoff-layout
 	@mkdir -p build/signoff-logs; status=0; \
-	for level in $(LEVELS); do \
+	for level in $(ECO_LEVELS); do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-logs/$$level.log 2>&1 || status=1; \
 	    tail -40 build/signoff-logs/$$level.log; \
 	done; \
-	for target in own-checks scan-sim xprop; do \
-	    $(MAKE) --no-print-directory $$target > build/signoff-logs/$$target.log 2>&1 || { status=1; echo "$$target: FAIL"; }; \
-	    tail -15 build/signoff-logs/$$target.log; \
-	done; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------

@@ -168,3 +168,72 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_ring_n"]
 modes  = ["func"]
 reason = "asynchronous resets, released through the two-flop reset synchronizers of their own domains"
+
+# ==========================================================================
+# ECO targets
+# ==========================================================================
+
+# Bounds set from the patch's size before the run (make eco-plan): the new
+# cones hold 1,742 gates and 2,184 nets, the released cones of the same 16
+# registers 1,637 gates and 2,079 nets. Repair may add a quarter to the new
+# cones. No cell of the release moves or changes size.
+[[goal]]
+figure = "cells_added"
+max    = 2178
+
+[[goal]]
+figure = "cells_removed"
+max    = 1637
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 5329
+
+# Slack at each corner. The new cones add a carry level on the paths into
+# slot_fits_done, so the slow corner's setup may fall from the release's
+# 0.267 ns to 0.10 ns, 1.4% of the period. Elsewhere the ECO gives away at
+# most 0.05 ns of setup and 0.01 ns of hold against release 1.0.1
+# (closing run so_part13).
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min    = 0.10
+
+[[goal]]
+figure = "setup_slack_func_typ_1p20V_25C_ns"
+min    = 1.878
+
+[[goal]]
+figure = "setup_slack_func_fast_1p32V_m40C_ns"
+min    = 2.257
+
+[[goal]]
+figure = "hold_slack_func_slow_1p08V_125C_ns"
+min    = 0.345
+
+[[goal]]
+figure = "hold_slack_func_typ_1p20V_25C_ns"
+min    = 0.193
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min    = 0.101
+
+[[goal]]
+figure = "hold_slack_shift_slow_1p08V_125C_ns"
+min    = 0.345
+
+[[goal]]
+figure = "hold_slack_shift_typ_1p20V_25C_ns"
+min    = 0.193
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min    = 0.101

@@ -260,6 +260,12 @@ def main():
     with open(args.plan, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
+    # The released netlist's cones of the same pins, which bound what the
+    # ECO can remove
+    old_cones = Cones(old)
+    old_gates = old_cones.gates([old.cells[name][1][pin] for name, pin, _ in endpoints])
+    old_nets = set(net for cell in old_gates for net in old.cells[cell][1].values())
+
     masters = {}
     for cell in gates:
         masters[new.cells[cell][0]] = masters.get(new.cells[cell][0], 0) + 1
@@ -269,6 +275,8 @@ def main():
         handle.write(f"cone gates           {len(gates)}\n")
         handle.write(f"cone nets            {len(net_ids)}\n")
         handle.write(f"cone leaves          {leaves}\n")
+        handle.write(f"released cone gates  {len(old_gates)}\n")
+        handle.write(f"released cone nets   {len(old_nets)}\n")
         for name, pin, _ in endpoints:
             handle.write(f"endpoint {name}/{pin}\n")
         for master, count in sorted(masters.items()):

@@ -158,7 +158,7 @@ signoff-layout:
 
 eco-own-checks:
 	@status=0; \
-	for target in own-checks scan-sim xprop; do \
+	for target in own-checks scan-sim xprop eco-case-released; do \
 	    $(MAKE) --no-print-directory $$target $(ECO_CHECK_VARS) > build/signoff-logs/$$target.log 2>&1 || { status=1; echo "$$target: FAIL"; }; \
 	    tail -15 build/signoff-logs/$$target.log; \
 	done; \
@@ -207,32 +207,45 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tb/*.s
 # the one that the level's sign-off run read (HANDOFF_SDC_SOURCE=signoff),
 # or one written from the routed database with its extracted wires
 # (HANDOFF_SDC_SOURCE=layout).
+# Release 1.1 hands off the ECO's layouts, signed off under the runs
+# shp_part-eco and shp_top-eco, with the parasitics that the own checks
+# extracted from them.
 HANDOFF_DIR        ?= build/handoff
-HANDOFF_DEPS       ?= part-layout top-layout checks-extract
+HANDOFF_DEPS       ?= eco-layout eco-checks-extract
 HANDOFF_SDC_SOURCE ?= signoff
+HANDOFF_PART_DIR   ?= $(ECO_PART_DIR)
+HANDOFF_TOP_DIR    ?= $(ECO_TOP_DIR)
+HANDOFF_RUN_SUFFIX ?= -eco
+HANDOFF_RELEASE    ?= 1.1 (functional ECO of release 1.0.1 by eco/rtl.patch)
+HANDOFF_CHECK_DIR  ?= build/eco/checks
 SIGNOFF_DIR        ?= build/signoff
 INTEGRATION_SDC    ?= constraints/shp_top.integration.sdc
 HANDOFF_CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES      := func shift
 
-level_dir    = $(if $(filter part,$(1)),$(PART_DIR),$(TOP_DIR))
+level_dir    = $(if $(filter part,$(1)),$(HANDOFF_PART_DIR),$(HANDOFF_TOP_DIR))
 short_corner = $(firstword $(subst _, ,$(1)))
-signoff_sdc  = $(SIGNOFF_DIR)/shp_$(1)/timing/$(2)/$(3)/effective.sdc
+signoff_sdc  = $(SIGNOFF_DIR)/shp_$(1)$(HANDOFF_RUN_SUFFIX)/timing/$(2)/$(3)/effective.sdc
+
+.PHONY: eco-checks-extract
+
+eco-checks-extract:
+	@$(MAKE) --no-print-directory checks-extract $(ECO_CHECK_VARS)
 
 # Files taken as they are, as destination=source.
-HANDOFF_COPIES = gds/shp_top.gds=$(TOP_DIR)/final.gds \
+HANDOFF_COPIES = gds/shp_top.gds=$(HANDOFF_TOP_DIR)/final.gds \
                  sdc/shp_top.integration.sdc=$(INTEGRATION_SDC) \
                  $(foreach level,part top, \
                      lef/shp_$(level).lef=$(call level_dir,$(level))/shp_$(level).lef \
                      $(foreach corner,$(HANDOFF_CORNERS), \
                          lib/shp_$(level)_$(corner).lib=$(call level_dir,$(level))/shp_$(level)_$(corner).lib \
-                         spef/shp_$(level)_$(corner).spef=$(CHECK_DIR)/$(level)/$(call short_corner,$(corner)).spef \
+                         spef/shp_$(level)_$(corner).spef=$(HANDOFF_CHECK_DIR)/$(level)/$(call short_corner,$(corner)).spef \
                          $(if $(filter signoff,$(HANDOFF_SDC_SOURCE)),$(foreach mode,$(HANDOFF_MODES), \
                              sdc/shp_$(level).$(mode).$(corner).sdc=$(call signoff_sdc,$(level),$(mode),$(corner))))))
 
 # Pairs of inputs as newer:older. The top's GDS must hold the partition's
 # present layout, and every view must be newer than its level's database.
-HANDOFF_AGES = $(TOP_DIR)/final.gds:$(PART_DIR)/final.gds \
+HANDOFF_AGES = $(HANDOFF_TOP_DIR)/final.gds:$(HANDOFF_PART_DIR)/final.gds \
                $(foreach level,part top, \
                    $(call level_dir,$(level))/final.gds:$(call level_dir,$(level))/final.def \
                    $(foreach pair,$(filter lef/shp_$(level)% lib/shp_$(level)% spef/shp_$(level)% $(foreach mode,$(HANDOFF_MODES),sdc/shp_$(level).$(mode).%),$(HANDOFF_COPIES)), \
@@ -246,12 +259,15 @@ HANDOFF_REPORT_STATE = python3 -c 'import hashlib, json, sys; \
     same = bool(inputs) and all(hashlib.sha256(open(name, "rb").read()).hexdigest() == digest for name, digest in inputs.items()); \
     print(report["verdict"], "on this layout" if same else "on another layout")'
 
+# The top's sessions read the handed-off partition's LEF.
+HANDOFF_RUN = $(LAYOUT_ENV) PART_VIEWS=$(HANDOFF_PART_DIR) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit
+
 # $(call handoff_sessions,LEVEL) writes the level's two netlists and, where
 # the SDC comes from the layout, the SDC of each mode and corner, each in a
 # session of its own.
 define handoff_sessions
 	@LEVEL=$(1) LAYOUT_DIR=$(call level_dir,$(1)) HANDOFF_NETLIST=$(HANDOFF_DIR)/netlist/shp_$(1).v \
-	    HANDOFF_POWER_NETLIST=$(HANDOFF_DIR)/netlist/shp_$(1).pg.v $(LAYOUT_RUN) flow/common/write_handoff.tcl \
+	    HANDOFF_POWER_NETLIST=$(HANDOFF_DIR)/netlist/shp_$(1).pg.v $(HANDOFF_RUN) flow/common/write_handoff.tcl \
 	    > $(HANDOFF_DIR)/reports/netlist_$(1).log 2>&1 || { tail -20 $(HANDOFF_DIR)/reports/netlist_$(1).log; exit 1; }
 	@echo "netlist/shp_$(1).v,write_verilog of $(call level_dir,$(1))/final.odb" >> $(HANDOFF_DIR)/sources.csv
 	@echo "netlist/shp_$(1).pg.v,write_verilog -include_pwr_gnd of $(call level_dir,$(1))/final.odb" >> $(HANDOFF_DIR)/sources.csv
@@ -260,7 +276,7 @@ define handoff_sessions
 	    sdc=sdc/shp_$(1).$$mode.$$corner.sdc; log=$(HANDOFF_DIR)/reports/sdc_$(1)_$${mode}_$$corner.log; \
 	    LEVEL=$(1) LAYOUT_DIR=$(call level_dir,$(1)) CORNER=$${corner%%_*} FUNC_SDC=constraints/shp_$(1).$$mode.sdc \
 	        HANDOFF_SDC=$(HANDOFF_DIR)/$$sdc HANDOFF_SPEF=$(HANDOFF_DIR)/spef/shp_$(1)_$$corner.spef \
-	        $(LAYOUT_RUN) flow/common/write_handoff.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	        $(HANDOFF_RUN) flow/common/write_handoff.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    echo "$$sdc,write_sdc of constraints/shp_$(1).$$mode.sdc on $(call level_dir,$(1))/final.odb and spef/shp_$(1)_$$corner.spef" \
 	        >> $(HANDOFF_DIR)/sources.csv; \
 	done; done
@@ -275,7 +291,7 @@ handoff: $(HANDOFF_DEPS)
 	@mkdir -p $(addprefix $(HANDOFF_DIR)/,gds lef lib netlist spef sdc reports)
 
 	@status=0; \
-	for file in $(TOP_DIR)/final.odb $(PART_DIR)/final.odb $(foreach pair,$(HANDOFF_COPIES),$(lastword $(subst =, ,$(pair)))); do \
+	for file in $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_PART_DIR)/final.odb $(foreach pair,$(HANDOFF_COPIES),$(lastword $(subst =, ,$(pair)))); do \
 	    test -s $$file || { echo "handoff: missing $$file"; status=1; }; \
 	done; \
 	for pair in $(HANDOFF_AGES); do \
@@ -285,8 +301,8 @@ handoff: $(HANDOFF_DEPS)
 	done; \
 	exit $$status
 	@test "$(HANDOFF_SDC_SOURCE)" = signoff || exit 0; \
-	for level in part:$(PART_DIR) top:$(TOP_DIR); do \
-	    report=$(SIGNOFF_DIR)/shp_$${level%%:*}/report.json; \
+	for level in part:$(HANDOFF_PART_DIR) top:$(HANDOFF_TOP_DIR); do \
+	    report=$(SIGNOFF_DIR)/shp_$${level%%:*}$(HANDOFF_RUN_SUFFIX)/report.json; \
 	    test -f $$report || continue; \
 	    state=$$($(HANDOFF_REPORT_STATE) $$report $${level#*:}); \
 	    case "$$state" in *"on this layout") ;; *) echo "handoff: $$report: $$state"; exit 1 ;; esac; \
@@ -316,20 +332,20 @@ handoff: $(HANDOFF_DEPS)
 
 	@commit=$$(git rev-parse HEAD); \
 	tree=$$(git diff --quiet HEAD -- && echo clean || echo "with uncommitted changes"); \
-	for pair in part:$(PART_DIR) top:$(TOP_DIR); do \
+	for pair in part:$(HANDOFF_PART_DIR) top:$(HANDOFF_TOP_DIR); do \
 	    level=$${pair%%:*}; \
 	    run=$$(awk -F, -v level=$$level '$$2 == level && $$3 == "signoff" { run = $$1 " of commit " $$10 } END { print run }' runs/runs.csv); \
-	    report=$(SIGNOFF_DIR)/shp_$$level/report.json; \
+	    report=$(SIGNOFF_DIR)/shp_$$level$(HANDOFF_RUN_SUFFIX)/report.json; \
 	    if [ -f $$report ]; then state=$$($(HANDOFF_REPORT_STATE) $$report $${pair#*:}); \
-	    else state="no report.json in $(SIGNOFF_DIR)/shp_$$level"; fi; \
+	    else state="no report.json in $(SIGNOFF_DIR)/shp_$$level$(HANDOFF_RUN_SUFFIX)"; fi; \
 	    eval "run_$$level=\"last run $$run; $$state\""; \
 	done; \
-	echo "file,bytes,sha256,source,signoff,sdc_source,commit,tree" > $(HANDOFF_DIR)/manifest.csv; \
+	echo "file,bytes,sha256,source,signoff,sdc_source,release,commit,tree" > $(HANDOFF_DIR)/manifest.csv; \
 	sort $(HANDOFF_DIR)/sources.csv | while IFS=, read -r file source; do \
 	    case $$file in *shp_part*) run=$$run_part ;; *) run=$$run_top ;; esac; \
 	    digest=$$(sha256sum $(HANDOFF_DIR)/$$file | cut -c1-64); \
 	    bytes=$$(stat -c %s $(HANDOFF_DIR)/$$file); \
-	    echo "$$file,$$bytes,$$digest,$$source,$$run,$(HANDOFF_SDC_SOURCE),$$commit,$$tree"; \
+	    echo "$$file,$$bytes,$$digest,$$source,$$run,$(HANDOFF_SDC_SOURCE),$(HANDOFF_RELEASE),$$commit,$$tree"; \
 	done >> $(HANDOFF_DIR)/manifest.csv
 	@rm -f $(HANDOFF_DIR)/sources.csv
 	@awk -F, 'NR > 1 { printf "%-44s %12d\n", $$1, $$2 }' $(HANDOFF_DIR)/manifest.csv
@@ -363,7 +379,7 @@ handoff-bad:
 	@$(GDS_PYTHON) checks/handoff_gds.py $(PART_DIR)/final.gds shp_part \
 	    $(call handoff_bad_case,gds_partition_only,^FAIL shp_part +0 placed)
 	@mkdir -p $(HANDOFF_BAD)/empty && $(MAKE) --no-print-directory handoff HANDOFF_DEPS= HANDOFF_DIR=$(HANDOFF_BAD)/views \
-	    CHECK_DIR=$(HANDOFF_BAD)/empty HANDOFF_SDC_SOURCE=layout \
+	    HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/empty HANDOFF_SDC_SOURCE=layout \
 	    $(call handoff_bad_case,handoff_missing_spef,missing $(HANDOFF_BAD)/empty/top/slow.spef)
 	@if [ -s $(HANDOFF_BAD)/unexpected ]; then echo "handoff-bad: FAIL"; exit 1; fi
 	@echo "handoff-bad: every hand-off check failed on its bad input"

@@ -176,7 +176,9 @@ reason = "asynchronous resets, released through the two-flop reset synchronizers
 # Bounds set from the patch's size before the run (make eco-plan): the new
 # cones hold 1,742 gates and 2,184 nets, the released cones of the same 16
 # registers 1,637 gates and 2,079 nets. Repair may add a quarter to the new
-# cones. No cell of the release moves or changes size.
+# cones. Every net of both cones may be rerouted, and half as many again
+# for repair and for the neighbours that the router moves aside. No cell
+# of the release moves or changes size.
 [[goal]]
 figure = "cells_added"
 max    = 2178
@@ -195,7 +197,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 5329
+max    = 6394
 
 # Slack at each corner. The new cones add a carry level on the paths into
 # slot_fits_done, so the slow corner's setup may fall from the release's

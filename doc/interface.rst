@@ -256,7 +256,11 @@ wraps. It runs at most three words ahead of that pace, so in a bank with no
 other traffic two visits of one word never come less than 2,880 cycles
 apart. A stream's head candidate is bucket-eligible when
 ``level >= 32 * length``. A frame grant debits the bucket by
-``32 * length`` after refilling it, and the level never falls below 0. A
+``32 * length`` after refilling it, and the level never falls below 0.
+Note that the bucket holds at most 16,368 octets, so a frame longer than
+``16 * burst`` octets is never bucket-eligible and holds its slot. Software
+sets ``MAX_LENGTH`` of each class to at most ``16 * burst`` of every stream
+of the class, so that such a frame is discarded at arrival. A
 ring write of a stream word stores the written level, rate,
 burst and class, and sets ``last_update`` to the present time.
 
@@ -316,6 +320,14 @@ its credit is held at 0 and it is always credit-eligible. A done uses the
 configuration that was read at the grant of the frame that it retires, so
 two outstanding frames of different classes never mix their slopes. A ring
 write of word 0 stores the credit and ``last_update`` as written.
+
+Note that each update keeps only the floor of the accrual and sets
+``last_update``, and a waiting class can be updated as often as every 50 ns.
+An ``idle_slope`` below 64 can then accrue nothing, and a negative credit
+never recovers, so software sets every ``idle_slope`` to 0 or to 64 or
+more. A class that is not refreshed for more than 524,288 ns, because it is
+inactive or its credit is not negative, accrues at its next update for the
+elapsed time modulo 524,288 ns.
 
 5.3 Window check
 ----------------

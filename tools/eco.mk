@@ -79,14 +79,15 @@ eco-part-abstract: eco-part-route
 # --------------------------------------------------------------------------
 
 # The top keeps its routed layout: its database, DEF, netlist and
-# parasitics are copied as they are, its GDS is merged again with the
-# ECO's partition, and its views are written over the ECO's partition
-# views.
+# parasitics are copied as they are, with their times, so that views and
+# sign-off reports written from them stay newer than the database. Its GDS
+# is merged again with the ECO's partition, and its views are written over
+# the ECO's partition views.
 ECO_TOP_COPIES := final.odb final.def final.v final.spef
 
 eco-top: top-route eco-part-gds eco-part-abstract
 	@mkdir -p $(ECO_TOP_DIR)/logs $(ECO_TOP_DIR)/reports
-	@for file in $(ECO_TOP_COPIES); do cp $(TOP_DIR)/$$file $(ECO_TOP_DIR)/$$file || exit 1; done
+	@for file in $(ECO_TOP_COPIES); do cp -p $(TOP_DIR)/$$file $(ECO_TOP_DIR)/$$file || exit 1; done
 	@$(GDS_PYTHON) flow/common/gds_merge.py --tech $(PLATFORM_DIR)/sg13g2.lyt --def $(ECO_TOP_DIR)/final.def \
 	    --lef $(PART_LEFS) $(ECO_PART_DIR)/shp_part.lef \
 	    --gds $(PART_GDS) $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds $(ECO_PART_DIR)/final.gds \

@@ -334,11 +334,10 @@ handoff: $(HANDOFF_DEPS)
 	tree=$$(git diff --quiet HEAD -- && echo clean || echo "with uncommitted changes"); \
 	for pair in part:$(HANDOFF_PART_DIR) top:$(HANDOFF_TOP_DIR); do \
 	    level=$${pair%%:*}; \
-	    run=$$(awk -F, -v level=$$level '$$2 == level && $$3 == "signoff" { run = $$1 " of commit " $$10 } END { print run }' runs/runs.csv); \
 	    report=$(SIGNOFF_DIR)/shp_$$level$(HANDOFF_RUN_SUFFIX)/report.json; \
 	    if [ -f $$report ]; then state=$$($(HANDOFF_REPORT_STATE) $$report $${pair#*:}); \
 	    else state="no report.json in $(SIGNOFF_DIR)/shp_$$level$(HANDOFF_RUN_SUFFIX)"; fi; \
-	    eval "run_$$level=\"last run $$run; $$state\""; \
+	    eval "run_$$level=\"sign-off run shp_$$level$(HANDOFF_RUN_SUFFIX) in $(SIGNOFF_DIR): $$state\""; \
 	done; \
 	echo "file,bytes,sha256,source,signoff,sdc_source,release,commit,tree" > $(HANDOFF_DIR)/manifest.csv; \
 	sort $(HANDOFF_DIR)/sources.csv | while IFS=, read -r file source; do \

@@ -12,10 +12,12 @@ requirements alone, by working concrete cases through it and recomputing its
 budgets. The findings R1 to R11 came from that review. A second review of the
 revised plan added the cases S1 to S6. A review of the first whole layout
 of both levels added the findings L1 to L4, and the verification of
-release 1.0.1 added the finding V1. Every finding has a fix in the
+release 1.0.1 added the finding V1. A review of the plan for area and power
+recovery found the fault A1 in the released partition, which release 1.1
+removes. Every finding has a fix in the
 Issoire-SHP Specification, the Issoire-SHP Interface and Register Manual
-(cited below as the specification and the manual), the layout flow or,
-for V1, the reference model.
+(cited below as the specification and the manual), the layout flow, the
+reference model (V1) or the ECO of release 1.1 (A1).
 
 1. Findings
 ===========
@@ -170,6 +172,16 @@ V1    medium    Port 7 takes a list change while    The model keeps the pending 
                 the new list at the enable. No run  change, and a disable and enable
                 reached the case, so the bench      before the base time (manual,
                 could not judge it.                 section 6).
+A1    high      At a transmit-done the window       Release 1.1, a functional ECO on    window, passed on
+                judgement adds the candidate's      the routed partition of release     the patched RTL
+                wire time to that of the frame      1.0.1: the need and its compare     and both of its
+                behind the retired one in 18 bits.  take 19 bits (specification,        netlists; failed
+                Two frames of 16,368 octets need    sections 12.5 and 13). Every        on the release
+                262,428 ns and the sum wraps to     other width of both levels is       1.0.1 RTL
+                284 ns, so a candidate whose gate   derived in the specification,       (window_longest_1)
+                closes 140 us after the done is     section 12.
+                granted and runs past the close
+                (manual, section 5.3).
 ====  ========  ==================================  ==================================  ====================
 
 Every cover in the table has been run. In the closing runs so_part13 and

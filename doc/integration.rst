@@ -30,6 +30,25 @@ gave SIGNOFF PASS again (runs so_part13 and so_top7, own checks
 own_checks_7, release runs release_4), so every figure and view in these
 notes holds for both releases.
 
+Release 1.1 (commit 6cad032) removes a fault of the partition's window
+judgement (Issoire-SHP Specification, section 13) by a functional ECO on
+the routed partition of release 1.0.1. For integration nothing changes:
+the macro's outline, pins, pin order, power pins, clock tree, ports,
+register map and every rule of section 6 stay as they were, and the top's
+layout is that of release 1.0.1 byte for byte. Inside each partition the
+window judgement at a transmit-done now holds for every pair of frame
+lengths, 1,663 more cells are placed, and the worst setup slack inside the
+partition is 0.127 ns at the slow corner (0.267 ns before). The GDS, the
+partition's netlist and parasitics, and the Liberty views of both levels
+are new; the LEF views keep every pin and shape, and the partition's LEF
+changes only the antenna areas of the port nets that the ECO rerouted.
+Release 1.1 was signed off in its closing ``make signoff`` (runs so_part15
+and so_top9, own checks own_checks_9, release runs release_6), and the
+figures below hold for it unless a row names release 1.0.1's runs, whose
+figures do not depend on the partition's inside. Section 6.1 adds three
+rules of use for software that the audit of arithmetic widths found in
+the manual's credit and bucket rules.
+
 Every figure that depends on the layout (outline, pin positions, clock
 insertion and skew, power, drop, strap currents and chain lengths) stands in
 the subsection Layout figures at the end of its section, with the run that
@@ -509,6 +528,19 @@ software          A port disabled after an enable that read entry 0 of a        
                   is disabled, must be enabled again within 2^31 ns (2.1 s)
                   of the end of that entry.
 software          Write the whole configuration again after a core reset.         8
+software          Set every class's ``idle_slope`` to 0 or to 64 or more          5.2
+                  (3.9 Mb/s). The credit accrues by a floor at each update,
+                  and a smaller slope can accrue nothing at the rate at which
+                  a waiting class is updated, so its negative credit never
+                  recovers (Issoire-SHP Specification, section 12.3).
+software          Expect a class that stays inactive with a negative credit       5.2
+                  for more than 524,288 ns to accrue for its elapsed time
+                  modulo 524,288 ns, as the manual's rule gives, and so to
+                  reach a non-negative credit later than the whole time
+                  would give.
+software          Set each class's ``MAX_LENGTH`` to at most 16 times the         5.1, 3.1
+                  burst of every stream of that class. A longer frame never
+                  fits its stream's bucket and holds its slot for ever.
 ================  ==============================================================  ===========
 
 6.2 Behaviour at the ports
@@ -613,7 +645,9 @@ The hand-off reads the file in a timer on the routed macro at each corner
 and mode, and it fails on any message while reading, on a port without a
 delay and on an arrival more than 20 ps from the layout's. The arrivals in
 the file were measured on the routed macro of the closing run, and the
-check passed at every corner and mode in the hand-off of release 1.0.
+check passed at every corner and mode in the hand-off of release 1.0 and
+in that of release 1.1, whose views come from the ECO's layouts and whose
+manifest names the ECO.
 
 8. Estimates
 ============

@@ -1167,7 +1167,10 @@ RTL of each level, and its gate-level check runs them again on the
 synthesized and the routed netlists. In the closing runs so_part13 and
 so_top7 of release 1.0.1 every run passed at both levels, with a worst
 transmit-done to grant time of 13 cycles and a worst grant interval of 94
-cycles.
+cycles. Release 1.1 runs the testbench with ``eco/tb.patch`` applied
+(section 13), and in its closing runs so_part15 and so_top9 every run
+passed at both levels on the patched RTL and on both netlists, with the
+same figures.
 
 ==============  ==========================================================  ==========
 Run             Checks                                                      Status
@@ -1182,7 +1185,11 @@ order           several frames of one stream, order and bucket              pass
                 conformance, grant backpressure
 window          long frame ahead of a short one near a gate close,          passed
                 GRANT_LEAD and busy-until, busy-until after a done in
-                phase with time_ns
+                phase with time_ns; from release 1.1 the window
+                judgement at the longest frames (section 13): pairs of
+                16,368 octets and sums of 32,700 and 32,701 octets at a
+                done, closes between the true and the 18-bit need, and
+                the lead and busy-until terms of 16,368-octet frames
 idle            slow streams left idle, refill by the sweep, spacing of     passed
                 the sweep's visits in an idle bank
 credit          negative credit and its refresh, close grants of one        passed
@@ -1248,10 +1255,569 @@ four-state simulation after reset        top              make signoff
 grade checks                             kit, routed      make signoff
 =======================================  ===============  ================
 
+From release 1.1, ``make signoff`` rebuilds release 1.0.1, applies the ECO
+of section 13 and runs the sign-off command on the ECO's configurations of
+both levels, and the own checks on the ECO's layouts.
+
 CI runs the sign-off command's lock, design and testbench checks on every
 landing, mutants from the first landing whose testbench passes and coverage
-from RTL freeze. It also runs the flow through global placement of the
+from RTL freeze, from release 1.1 on the patched copy of section 13. It also runs the flow through global placement of the
 partition, the equivalence checker on that netlist, an early sign-off of
 each level and the floorplan check. A miss that is not yet closed stands in
 the pending list with its figure. The closing sign-off runs and the own
 checks are recorded in the project's run table.
+
+12. Arithmetic widths
+=====================
+
+Every sum, difference, compare, counter and product of both levels is sized
+from the extremes that the Interface and Register Manual allows. A quantity
+that the manual bounds only through its field takes the largest value that
+the field holds. Times are in ns and levels and credits in units of 1/32
+octet unless a row says otherwise. Each row gives the result as one of the
+following:
+
+- fits: the worst value lies inside the width held
+- wraps: the value is kept modulo its width, as the manual or this
+  specification states, and every compare of it is valid inside the stated
+  range
+- saturates or clamps: the value stops at a limit that the manual gives
+- truncates: low bits are dropped and the result can be smaller than the rule
+- OVERFLOW: the true worst value exceeds the width, with no stated wrap and
+  no clamp that masks it
+
+Where a row changes in release 1.1, the result is given for release 1.0.1
+and for release 1.1.
+
+12.1 Extremes allowed by the manual
+-----------------------------------
+
+The extremes that the widths below are derived from are listed in the table
+below, with the section of the Interface and Register Manual that allows
+them.
+
+==============================  ================  ====================================================
+Quantity                        Manual section    Extreme
+==============================  ================  ====================================================
+frame length L                  3.1, 7.3          0 to 16,383 octets, MAX_LENGTH 16,383 at reset
+wire time 8 x (L + 20)          5.3               up to 131,224 ns
+rate                            5.1               0 to 65,535 units of 2^-14 octets per 8 ns (4 Gb/s)
+burst                           5.1               0 to 1,023 units of 16 octets, 16,368 octets
+                                                  (523,776 units)
+level                           5.1               19 bits, up to 524,287 units (16,383.97 octets)
+                                                  after a ring write
+last_update, elapsed            5.1, 5.2          16 bits of 8 ns, 65,535 units (524,280 ns)
+idle_slope                      5.2               0 to 65,535 units of 2^-14 octets per 8 ns
+hi_credit, lo_credit            5.2               0 to 65,535 octets (2,097,120 units)
+credit                          5.2               signed 32 bits, -2^31 to 2^31 - 1 units after a ring
+                                                  write
+GRANT_LEAD                      5.3, 7.3          0 to 65,535 ns, 256 at reset
+QUANTUM                         5.4, 7.3          0 to 65,535 octets, 0 at reset
+deficit                         5.4               -65,536 to 65,535 octets
+gate interval                   6                 1,024 to 16,777,215 ns (24 bits, floor 1,024)
+list length                     6, 7.3            1 to 32 entries, look-ahead of 8 entries
+cycle time of a list            6                 up to 32 x 16,777,215 = 536,870,880 ns
+ADMIN_BASE_TIME                 6, 7.3            64 bits of ns
+time of day                     9                 64 bits of ns, never decreases while rst_ptp_n is
+                                                  high
+re-enable after entry 0         6                 less than 2^31 ns (2.1 s)
+frame and octet counters        7.4               48 bits, wrap at 2^48
+drop counters                   7.3               16 bits each, saturate at 65,535
+CANDIDATES                      1, 7.3            4 in this release (4 to 12 by section 1 of this
+                                                  specification)
+frame grants outstanding        3.2               2 per port
+done reports                    4.1, 7.4          one per cycle, those of one port at least 94 cycles
+                                                  apart
+==============================  ================  ====================================================
+
+Note that the bucket holds at most 16,368 octets while a frame can be 16,383
+octets long. A frame of 16,369 to 16,383 octets never becomes
+bucket-eligible (manual, section 5.1), so the worst frame that can be
+granted is 16,368 octets. The sums below still use 16,383, which bounds
+both.
+
+12.2 Bucket update
+------------------
+
+The bucket update refills and debits a stream word in stages 3 to 5 of its
+pipeline (section 3.3). The full sweep writes every word back at least once
+in 4,096 cycles (section 3.5), so the elapsed time of a refill is at most
+3,657 units of 8 ns. The arithmetic of the unit is given in the table below.
+
+========================  ======================  ============================  ============================  ==========  ==============================
+Signal or field           Unit                    Computes                      Worst value                   Width       Result
+========================  ======================  ============================  ============================  ==========  ==============================
+time_stamp                shp_bucket              time_ns[18:3]                 any                           16          wraps modulo 65,536 (manual,
+                                                                                                                          section 5.1)
+elapsed_3                 shp_bucket              time_stamp - last_update      3,657 by the sweep, 65,535    16          wraps modulo 65,536, never
+                                                                                for the field                             reached
+product                   shp_mult16              rate x elapsed                65,535 x 65,535 =             32          fits
+                                                                                4,294,836,225
+refill                    shp_bucket              product[31:9]                 8,388,350                     23          truncates under 1/32 octet
+                                                                                                                          (manual, section 5.1)
+debit_3                   shp_bucket              32 x length                   524,256                       19          fits
+level_3                   shp_bucket              stored level                  524,287                       19          fits
+headroom_5                shp_bucket              burst x 512 - level           -524,287 to 523,776           20 signed   fits
+level_less_5              shp_bucket              level - debit                 -524,256 to 524,287           20 signed   fits
+burst_less_5              shp_bucket              burst x 512 - debit           -524,256 to 523,776           20 signed   fits
+clip                      shp_bucket              headroom <= refill, or        23-bit compare                23          fits
+                                                  headroom negative
+refilled                  shp_bucket              level - debit + refill, used  -524,256 to 523,775           20 signed   fits
+                                                  only without clip (refill <
+                                                  headroom)
+new_level                 shp_bucket              min(burst x 512, level +      0 to 523,776                  19          clamps at 0 (manual, section
+                                                  refill) - debit, floor 0                                                5.1)
+level_octets              shp_bucket              level[18:5]                   16,368 after a refill         14          fits
+head_covered              shp_select_port         level_octets >= length        14-bit compare                14          fits
+phase                     shp_bucket              ring slot, cycle 15 of 16     0 to 15                       4           wraps modulo 16
+full_addr                 shp_bucket              sweep word address            0 to 255                      8           wraps modulo 256
+full_timer, head_timer    shp_bucket              sweep spacing                 11 and 5                      4 and 3     fits
+full_tokens               shp_bucket              sweep visits owed             3                             2           saturates at 3
+head_tokens               shp_bucket              head refreshes owed           3                             2           saturates at 3
+debit_count               shp_bucket              debits queued                 4                             3           fits
+========================  ======================  ============================  ============================  ==========  ==============================
+
+12.3 Credit update
+------------------
+
+The credit update accrues, clips and debits the credit of a class in stages
+3 to 5 of its pipeline (section 3.3). Bounds that do not depend on the
+product are formed in 34 signed bits in stage 4, so that stage 5 only
+compares the accrual with them. The arithmetic of the unit is given in the
+table below.
+
+========================  ======================  ============================  ============================  ==========  ==============================
+Signal or field           Unit                    Computes                      Worst value                   Width       Result
+========================  ======================  ============================  ============================  ==========  ==============================
+elapsed_3                 shp_credit              time_stamp - last_update of   unbounded for a class         16          wraps modulo 65,536 (manual,
+                                                  word 0                        outside the refresh, above                section 5.2): OVERFLOW for a
+                                                                                65,535 after 524,288 ns                   class idle longer
+product                   shp_mult16              idle_slope x elapsed          4,294,836,225                 32          fits
+accrual                   shp_credit              product[31:9]                 8,388,350                     23 in 34    truncates to 0 at every
+                                                                                                              signed      refresh when idle_slope x
+                                                                                                                          elapsed < 512 (manual,
+                                                                                                                          section 5.2)
+debit_2                   shp_credit              32 x (length + 20)            524,896                       20          fits
+high_4, low_4             shp_credit              32 x hi_credit, 32 x          2,097,120                     21          fits
+                                                  lo_credit
+credit_4                  shp_credit              stored credit                 -2^31 to 2^31 - 1             32 signed   fits
+high_debit_4              shp_credit              H - D                         -524,896 to 2,097,120         34 signed   fits
+high_low_debit_4          shp_credit              H + L - D                     -524,896 to 4,194,240         34 signed   fits
+to_high_5                 shp_credit              H - credit                    2^31 + 2,097,120              34 signed   fits
+to_zero_5                 shp_credit              -credit                       2^31                          34 signed   fits
+to_low_5                  shp_credit              D - L - credit                2^31 + 524,896                34 signed   fits
+after_debit_5             shp_credit              credit - D                    -2^31 - 524,896               34 signed   fits
+high_result_5             shp_credit              max(H - D, -L)                -2,097,120 to 2,097,120       23 signed   fits
+zero_result_5             shp_credit              -min(D, L)                    -2,097,120                    23 signed   fits
+low_result_5              shp_credit              -L                            -2,097,120                    23 signed   fits
+new_credit                shp_credit              accrue, clip at H, debit,     each branch within -2^31 to   34 signed,  clamps at H and -L (manual,
+                                                  clamp at -L                   2^31 - 1                      32 stored   section 5.2)
+held_count                shp_credit              configurations held per port  2                             2           fits
+event_count               shp_credit              grants and dones queued       8                             4           fits
+refresh_timer             shp_credit              refresh spacing               5                             3           fits
+refresh_tokens            shp_credit              refreshes owed                3                             2           saturates at 3
+phase                     shp_credit              ring slot                     0 to 15                       4           wraps modulo 16
+========================  ======================  ============================  ============================  ==========  ==============================
+
+The refresh visits only active classes with a negative credit (manual,
+section 5.2). A class that is inactive, or active with a non-negative
+credit, for more than 524,288 ns is next updated with ``elapsed`` taken
+modulo 65,536, as the manual gives for the stream word, and loses that much
+accrual. For example, a class with idle_slope 1,024 that goes inactive at
+-100 octets and receives its next frame 524,288 ns later accrues nothing
+and waits 12.8 us, where an unwrapped elapsed time gives a positive credit
+at once. Each update also writes back ``time_ns[18:3]`` whatever the
+accrual was, as the manual's rule of one floor per update gives. With one
+class waiting, the refresh comes about 50 ns apart, and every idle_slope
+below 64 (3.9 Mb/s) then accrues nothing, so a negative credit never
+recovers and the class is never granted again.
+
+Both results follow the manual's rules and are not changed in release 1.1.
+Removing them changes the manual's accrual rule and the set of classes that
+the refresh visits, and with it the class table's occupancy (section 3.5),
+and needs pipeline registers that carry ``last_update`` to the write-back.
+Until a later release does so, software keeps every idle_slope at 0 or at
+64 or more, and a class that may stay idle longer than 524,288 ns with a
+negative credit takes up to one idle spell of 524,288 ns of accrual late.
+The Issoire-SHP Integration Notes (section 6) repeat these rules of use.
+
+12.4 Gate schedule engine
+-------------------------
+
+The gate schedule engine keeps entry ends and close times as 32-bit views of
+``time_ns`` and compares them by the sign of their difference, which is
+valid while the two lie less than 2^31 ns (2.1 s) apart. The furthest close
+time lies 8 entries ahead, at most 134,217,720 ns. A list is walked entry by
+entry, so its cycle time is never summed. The arithmetic of the unit is
+given in the table below.
+
+========================  ======================  ============================  ============================  ==========  ==============================
+Signal or field           Unit                    Computes                      Worst value                   Width       Result
+========================  ======================  ============================  ============================  ==========  ==============================
+read_interval             shp_gate_engine         entry interval, floor 1,024   16,777,215                    24          clamps at 1,024 (manual,
+                                                                                                                          section 6)
+step_end                  shp_gate_engine         previous end, base time or    32-bit view                   32          wraps modulo 2^32
+                                                  time_ns, plus interval
+end_distance              shp_gate_engine         time_ns[31:0] - current_end   16,777,215 ahead, 2^31        32          wraps modulo 2^32, sign valid
+                                                                                behind at a late enable                   below 2^31 (manual, section 6)
+close_end                 shp_gate_engine         end of the open run, up to 8  8 x 16,777,215 = 134,217,720  32          fits below 2^31
+                                                  entries                       ahead
+base_reached              shp_gate_engine         time_ns >= ADMIN_BASE_TIME    64-bit compare                64          fits
+first_end                 shp_gate_engine         ADMIN_BASE_TIME[31:0] +       32-bit view                   32          wraps modulo 2^32, used only
+                                                  interval                                                                after the base time
+walk_entry                shp_gate_engine         next entry, 0 after           31                            5           wraps at OPER_LENGTH
+                                                  OPER_LENGTH - 1
+following_index           shp_gate_engine         entry after the current one   31                            5           wraps at OPER_LENGTH
+step_depth                shp_gate_engine         walk_count + 1                7                             3           fits
+walk_limit                shp_gate_engine         OPER_LENGTH - 1, at most 7    7                             3           fits
+close_depth               shp_gate_engine         depth of a close time         7                             3           fits
+admin_length_port         shp_gate_engine         ADMIN_LENGTH, 0 as 1, above   32                            6           clamps (manual, section 7.3)
+                                                  32 as 32
+compare_port              shp_gate_engine         port compared, one per cycle  0 to 3                        2           wraps modulo 4
+phase                     shp_gate_engine         ring slot                     0 to 15                       4           wraps modulo 16
+========================  ======================  ============================  ============================  ==========  ==============================
+
+12.5 Selection tree and window check
+------------------------------------
+
+The window check of each port (manual, section 5.3) adds the frame's
+8 x length to a need that is prepared one cycle ahead, and compares the sum
+with the room to the close time. A room of 2^18 ns or more (2^19 ns for the
+judgement prepared for a done, from release 1.1) covers every need without a
+compare. The margins are 172 ns and 220 ns with ``CANDIDATES`` at 4, and
+236 ns and 348 ns at 12. The busy-until time lies at most
+65,535 + 2 x 131,224 = 327,983 ns ahead of ``time_ns``, and a busy-until
+time that has passed is flagged before the 32-bit view can wrap. The
+arithmetic of the window check is given in the table below.
+
+========================  ======================  ============================  ============================  ==========  ==============================
+Signal or field           Unit                    Computes                      Worst value                   Width       Result
+========================  ======================  ============================  ============================  ==========  ==============================
+commit_wire, tail_wire    shp_select_window       length + 20                   16,403                        15          fits
+next_wire_time            shp_select_window       8 x wire length of the frame  131,224                       18          fits
+                                                  behind
+frame_time                shp_select_window       8 x length                    131,064                       18          fits
+lead_need                 shp_select_window       GRANT_LEAD + 160 + 172        65,867                        18          fits
+done_start                shp_select_window       max(GRANT_LEAD,               131,224                       18          fits
+                                                  next_wire_time)
+done_need                 shp_select_window       done_start + 160 + 220        131,604                       18          fits
+need_busy                 shp_select_window       frame_time + 160              131,224                       18          fits
+need_lead                 shp_select_window       frame_time + lead_need        131,064 + 65,867 = 196,931    18          fits
+need_done                 shp_select_window       frame_time + done_need        131,064 + 131,224 + 380 =     18, 19      1.0.1: OVERFLOW, wraps above
+                                                                                262,668                       from 1.1    262,143 when the two lengths
+                                                                                                                          add up to 32,701 or more. 1.1:
+                                                                                                                          fits
+room_time                 shp_select_window       close - time_ns               134,217,720                   32          wraps modulo 2^32, negative
+                                                                                                                          once the close has passed
+room_busy                 shp_select_window       close - busy_until            134,217,720                   32          wraps modulo 2^32, busy_past
+                                                                                                                          masks a passed busy-until
+covers                    shp_select_window       room[17:0] >= need, or        18-bit compare                18          fits for need_busy and
+                                                  room[30:18] not 0                                                       need_lead
+covers_done               shp_select_window       room[18:0] >= need, or        19-bit compare                19          fits, from 1.1
+                                                  room[30:19] not 0
+outstanding               shp_select_window       frame grants outstanding      2                             2           fits
+========================  ======================  ============================  ============================  ==========  ==============================
+
+In release 1.0.1, a candidate of 16,383 octets behind a frame of 16,383
+octets needs 262,668 ns, and the 18-bit sum gives 524 ns. A candidate whose
+gate closes 200,000 ns after the done is judged to fit and ends 262,448 ns
+after the done, 62,448 ns past the close. Two frames of 16,368 octets, the
+longest that a bucket grants, need 262,428 ns and wrap as well. The sum
+wraps whenever the two lengths add up to 32,701 octets or more. Release 1.1
+holds the sum and its compare in 19 bits.
+
+The busy-until time, the selection and the deficits hold the arithmetic
+given in the table below.
+
+========================  ======================  ============================  ============================  ==========  ==============================
+Signal or field           Unit                    Computes                      Worst value                   Width       Result
+========================  ======================  ============================  ============================  ==========  ==============================
+step1_wire                shp_select              length + 20                   16,403                        15          fits
+step2_lead_time           shp_select              time_ns + GRANT_LEAD          32-bit view                   32          wraps modulo 2^32
+charge_busy               shp_select              start + 8 x (length + 20)     start + 131,224               32          wraps modulo 2^32
+done_busy                 shp_select              time_ns + next_wire_time      time_ns + 131,224             32          wraps modulo 2^32
+earlier()                 shp_select              sign of a - b                 327,983                       32          fits below 2^31
+past_pointer              shp_select              port checked for a passed     0 to 3                        2           wraps modulo 4
+                                                  busy-until
+refresh_pointer           shp_select              slot judged this cycle        CANDIDATES - 1                4           fits
+pointer                   shp_select              port round robin              0 to 3                        2           wraps modulo 4
+count_now                 shp_select_port         candidates held               CANDIDATES, 12 at most        4           fits
+answer_discard            shp_select_port         length > MAX_LENGTH           14-bit compare                14          fits
+op_wire                   shp_select_deficit      length + 20                   16,403                        15          fits
+charged                   shp_select_deficit      deficit - (length + 20)       -65,536 - 16,403 = -81,939    18 signed   fits, then clamps at -65,536
+                                                                                                                          (manual, section 5.4)
+refilled                  shp_select_deficit      deficit + QUANTUM             65,535 + 65,535 = 131,070     18 signed   fits, then clamps at 65,535
+                                                                                                                          (manual, section 5.4)
+deficit                   shp_select_deficit      stored deficit                -65,536 to 65,535             17 signed   saturates
+new_key, key              shp_select_deficit      order compare, sign bit       17-bit compare                17          fits
+                                                  inverted
+========================  ======================  ============================  ============================  ==========  ==============================
+
+12.6 Ring node and partition registers
+--------------------------------------
+
+The ring node and the partition registers hold the counters and views given
+in the table below. The same ring node serves the top.
+
+========================  ======================  ============================  ============================  ==========  ==============================
+Signal or field           Unit                    Computes                      Worst value                   Width       Result
+========================  ======================  ============================  ============================  ==========  ==============================
+DROP_FULL                 shp_part_regs           +1 per descriptor to a full   one per cycle                 16          saturates at 65,535 (manual,
+                                                  port                                                                    section 7.3)
+DROP_LENGTH               shp_part_regs           +1 per discard                one per cycle                 16          saturates at 65,535
+SPURIOUS_DONE             shp_part_regs           +1 per spurious done          one per cycle                 16          saturates at 65,535
+busy_until view           shp_part_regs           PORT_STATUS bits 47:16        32-bit view                   32          wraps modulo 2^32
+clear_addr                shp_part                memory clear address          255                           8           fits, 256 cycles
+word_index                shp_ring_node           word of a packet              5                             3           fits
+header_hop - 1            shp_ring_node           hop of a passed packet        1 to 7                        3           fits, hop 0 with ack 0 is
+                                                                                                                          taken
+========================  ======================  ============================  ============================  ==========  ==============================
+
+12.7 Top: descriptor steering and grant arbiter
+-----------------------------------------------
+
+Descriptor and done steering select a partition by port bits and hold no
+arithmetic. The grant arbiter and its channels hold the counters given in
+the table below.
+
+========================  ======================  ============================  ============================  ==========  ==============================
+Signal or field           Unit                    Computes                      Worst value                   Width       Result
+========================  ======================  ============================  ============================  ==========  ==============================
+candidate                 shp_top_grant           last + offset, round robin    0 to 3                        2           wraps modulo 4
+count                     shp_top_grant_channel   grants buffered               4                             3           fits
+available, credits        shp_top_grant_channel   credits + pop + unused        4                             3           fits
+                                                  reservation
+write_index, read_index   shp_top_grant_channel   buffer pointers               0 to 3                        2           wraps modulo 4
+========================  ======================  ============================  ============================  ==========  ==============================
+
+12.8 Top: time of day
+---------------------
+
+The time of day is carried in full, 64 bits of ns, which last about 584
+years. The partitions use the 32-bit view ``time_ns[31:0]`` for the window
+check, the busy-until time and the gate lists, and the stamp
+``time_ns[18:3]`` for the stream and class words. The arithmetic of the
+unit is given in the table below.
+
+========================  ======================  ============================  ============================  ==========  ==============================
+Signal or field           Unit                    Computes                      Worst value                   Width       Result
+========================  ======================  ============================  ============================  ==========  ==============================
+phase                     shp_top_time            clk_ptp cycle of the capture  0 to 3                        2           wraps modulo 4
+time_ns                   shp_top_time            captured time of day          2^64 - 1                      64          fits
+time_ns[31:0]             shp_part                32-bit view                   4,294,967,295                 32          wraps modulo 2^32, compared
+                                                                                                                          within 2^31
+time_ns[18:3]             shp_bucket, shp_credit  stamp                         65,535                        16          wraps modulo 65,536 (manual,
+                                                                                                                          section 5.1)
+========================  ======================  ============================  ============================  ==========  ==============================
+
+12.9 Top: counters
+------------------
+
+The counter unit adds 1 to the frames word and ``mac_done_len`` to the
+octets word of the retired frame's port and class. At the most, a port
+retires 1,488,095 frames of 64 octets a second, or 124.8 million octets a
+second in frames of 16,383 octets. The arithmetic of the unit is given in the
+table below.
+
+========================  ======================  ============================  ============================  ==========  ==============================
+Signal or field           Unit                    Computes                      Worst value                   Width       Result
+========================  ======================  ============================  ============================  ==========  ==============================
+frames word               shp_top_counter         read_data + 1                 2^48 after 6.0 years          48          wraps at 2^48 (manual, section
+                                                                                                                          7.4)
+octets word               shp_top_counter         read_data + mac_done_len      2^48 after 26.1 days          48          wraps at 2^48 (manual, section
+                                                                                                                          7.4)
+queue_count               shp_top_counter         frames outstanding per port   2                             2           saturates at 2
+next_port                 shp_top_counter         pick + 1, round robin         0 to 15                       4           wraps modulo 16
+turn_count                shp_top_counter         ring turn, 1 cycle in 16      0 to 15                       4           wraps modulo 16
+step                      shp_top_counter         step of an update             3                             2           fits
+clear_addr                shp_top_counter         memory clear address          255                           8           fits, 256 cycles
+========================  ======================  ============================  ============================  ==========  ==============================
+
+12.10 Top: register block
+-------------------------
+
+The top's register block decodes addresses and returns ``CANDIDATES`` or a
+48-bit counter in the 64-bit read data. It holds no other arithmetic, as the
+table below shows.
+
+========================  ======================  ============================  ============================  ==========  ==============================
+Signal or field           Unit                    Computes                      Worst value                   Width       Result
+========================  ======================  ============================  ============================  ==========  ==============================
+core_rdata                shp_top_regs            counter, zero-extended        2^48 - 1                      64          fits
+========================  ======================  ============================  ============================  ==========  ==============================
+
+12.11 Results
+-------------
+
+The rows whose result is OVERFLOW or truncates are collected in the table
+below, with what release 1.1 does about each.
+
+======================  ======================================  ======================================
+Signal                  Release 1.0.1                           Release 1.1
+======================  ======================================  ======================================
+need_done               18 bits, wraps above 262,143 ns, worst  19 bits, compared with room[18:0] and
+                        262,668 ns: OVERFLOW                    room[30:19]: fits (section 13)
+accrual                 dropped whole when below 1 unit:        unchanged, a rule of use (section
+                        truncates, idle_slope below 64 never    12.3)
+                        recovers a negative credit
+elapsed_3 (credit)      wraps after 524,288 ns without an       unchanged, a rule of use (section
+                        update, as the manual gives             12.3)
+======================  ======================================  ======================================
+
+The frames of 16,369 to 16,383 octets that the bucket never holds (section
+12.1) are not an overflow, but such a frame waits for ever and holds its
+slot. Software sets ``MAX_LENGTH`` of a class to at most 16 times the
+burst of each stream of that class, so that the frame is discarded at
+arrival instead.
+
+13. Release 1.1
+===============
+
+Release 1.1 removes the overflow of the window judgement at a transmit-done
+(section 12.5) as a functional ECO on the routed partition of release
+1.0.1. The released RTL, testbench and flow scripts stay as they are, so
+``make`` still rebuilds the databases of release 1.0.1, and the change
+reaches the layout through a scripted stage on that database.
+
+13.1 Change
+-----------
+
+The judgement made for the case of a done adds the candidate's wire time
+to the need prepared one cycle ahead (section 12.5). Release 1.1 holds the
+sum in 19 bits and compares it with ``room_time[18:0]``, with
+``room_time[30:19]`` not 0 covering any need. The need prepared ahead
+(``done_need``) keeps its 18-bit register, since its worst value is
+131,604 ns. The change is the patch ``eco/rtl.patch`` of
+``shp_select_window``. It adds no register and changes no port, register
+field, memory word or scan chain. The next state of 16 registers changes,
+the judgement ``slot_fits_done`` of each slot of each port, and every other
+register keeps its next state, which the equivalence proof of the ECO's
+sign-off run shows register by register.
+
+The test change is the patch ``eco/tb.patch`` of the testbench and the
+reference model (section 11.1). ``make eco-src`` copies ``rtl/``, ``tb/``
+and ``model/`` to ``build/eco/src`` and applies both patches there, and
+the design descriptions ``designs/shp_part.eco.json`` and
+``designs/shp_top.eco.json`` name that copy.
+
+13.2 ECO stage
+--------------
+
+The stage takes the routed partition of release 1.0.1 (``build/part``)
+and writes the partition of release 1.1 to ``build/eco/part``. Its steps
+are given in the table below.
+
+====  ==============================  ================================================================
+Step  Make target                     Action
+====  ==============================  ================================================================
+1     ``eco-synth-part``              synthesizes the patched copy with the settings of the release,
+                                      and 1.0 ns more setup uncertainty on ``clk_core``, so that the
+                                      carried logic is mapped for the fixed placement around it
+2     ``eco-plan``                    takes the registers that ``eco/registers.txt`` names, and lists
+                                      the new netlist's gates in their fan-in cones down to register,
+                                      SRAM and port leaves (``flow/eco/cones.py``)
+3     ``eco-part-place``              finds each leaf and register in the routed database by name,
+                                      adds the cone's gates under new names (``eco_*``), connects the
+                                      registers to them, removes the old cones' gates that drive
+                                      nothing, places the new gates at the mean place of their
+                                      neighbours and legalizes them with every other cell locked,
+                                      repairs the new logic with every other cell and net held, and
+                                      routes globally, with the wires of every changed net removed
+4     ``eco-part-route``              routes in detail, repairs setup and hold on the extracted routes
+                                      with every cell of the release held, fills and writes the
+                                      database, DEF, netlist and parasitics
+5     ``eco-part-except``             holds the list of removed cells to the one that the ECO's sign-off
+                                      configuration names
+6     ``eco-part-gds``,               merges the GDS and writes the LEF and the Liberty view of each
+      ``eco-part-abstract``           corner, each corner in a session of its own
+7     ``eco-top``                     copies the top's database, DEF, netlist and parasitics of release
+                                      1.0.1, merges its GDS with the new partition, and writes the
+                                      top's views over the new partition's views
+====  ==============================  ================================================================
+
+The registers that change are named, not found by comparing cones: a new
+synthesis is not local, and a structural comparison of the two netlists
+found half of all endpoints changed. The equivalence checker, run on the
+released and the patched netlists with registers paired by name, found
+exactly 16 points that differ (record eco_part_1). The repair at placement
+aims 0.4 ns beyond setup, and the repair on the extracted routes 0.5 ns of
+setup and 0.05 ns of hold, because sign-off reads the new paths up to
+0.36 ns slower than the repair's own extraction does, and the release's
+paths already meet hold with 0.09 ns or more on that reading.
+
+The ECO keeps the release's clock tree, pins and every cell outside the
+replaced cones where they stand. The old cones are not reused, because the
+gates and nets of a new synthesis do not match the database by name, and
+only registers do. A cone of the new netlist that also computes the
+judgement ``slot_fits`` (the close-time difference) is carried whole, and
+the release's copy stays for ``slot_fits``.
+
+13.3 Results
+------------
+
+The plan (``make eco-plan``) carries 1,742 gates and 2,184 nets, with 442
+leaves, into the routed partition. The same 16 registers' cones hold 1,637
+gates and 2,079 nets in the released netlist, and 428 of those gates
+drive nothing else and are removed. Local repair at placement and on the
+extracted routes rebuilds part of the new logic and buffers it, so the
+ECO's 2,091 new cells are 1,416 carried gates, 313 rebuilt gates, 353
+buffers and 9 hold buffers. The partition
+before and after the ECO is compared in the table below, from the closing
+runs so_part13 (release 1.0.1) and so_part15 (release 1.1).
+
+=====================================  ==============  ==============
+Figure                                 Release 1.0.1   Release 1.1
+=====================================  ==============  ==============
+cells added, removed, moved, resized   .               2,091, 428,
+                                                       0, 0
+nets rerouted                          .               5,526
+placed standard cells                  54,899          56,562
+cell area                              1,041,538 um2   1,056,932 um2
+wire length                            3.773 m         3.908 m
+setup slack, slow corner               +0.267 ns       +0.127 ns
+setup slack, typical corner            +1.929 ns       +1.934 ns
+setup slack, fast corner               +2.308 ns       +2.314 ns
+hold slack, slow corner                +0.355 ns       +0.355 ns
+hold slack, typical corner             +0.204 ns       +0.201 ns
+hold slack, fast corner                +0.112 ns       +0.111 ns
+=====================================  ==============  ==============
+
+The worst setup path of release 1.1 runs through a carried cone into
+``slot_fits_done``, which holds one more carry level than before. The
+partition's LEF keeps its pins and shapes, and only the antenna areas of
+the port nets that the ECO rerouted change. The top's setup and hold are
+those of release 1.0.1 within 1 ps.
+
+13.4 Sign-off
+-------------
+
+Each level of the ECO has a sign-off configuration of its own,
+``signoff/shp_part_eco.toml`` and ``signoff/shp_top_eco.toml``, with the
+locked limits of its level, the patched copy as its design, and a
+``[frozen]`` table. The partition's table starts from the routed DEF of
+release 1.0.1 and freezes its ports, pins, pin order, outline, clock tree
+and the placement of every cell, except the cells that the ECO removed,
+which ``signoff/shp_part_eco.removed.toml`` lists as the stage writes them.
+The top's DEF is that of release 1.0.1 byte for byte, which
+``make release-digests`` shows, and its table freezes the ports, netlist,
+clock tree and logic of the released top netlist. The ECO's own targets
+are goals of the configurations, given in the table below with the bound
+that the patch's size sets before the run.
+
+=================================  ===========  ========================================================
+Goal                               Bound        Derived from
+=================================  ===========  ========================================================
+cells added, partition             2,178        the new cones' 1,742 gates and a quarter more for repair
+cells removed, partition           1,637        the released cones' gates
+cells moved and resized,           0            every cell of the release held
+partition
+nets rerouted, partition           6,394        both cones' 4,263 nets and half as many again for repair
+                                                and the router's neighbours
+setup slack, slow corner,          0.10 ns      one more carry level on the paths into
+partition                                       ``slot_fits_done``, 1.4% of the period
+other slack, partition             release      0.05 ns of setup and 0.01 ns of hold against so_part13,
+                                   less margin  at each corner, and hold in shift mode
+slack, top                         release      0.01 ns against so_top7 at each corner, setup and hold,
+                                   less 0.01    and hold in shift mode
+                                   ns
+=================================  ===========  ========================================================

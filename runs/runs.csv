@@ -69,3 +69,12 @@ so_top7,top,signoff,0.142,0.000,0.127,0,0,225970,2d05aba,release 1.0.1 closing m
 own_checks_7,both,signoff,0.125,,0.062,,,,2d05aba,every own check, scan shift and four-state simulation pass on the build of closing run 4; log equal to own_checks_6
 release_4,both,signoff,0.142,0.000,0.112,0,0,,2d05aba,release 1.0.1: signoff run --release on the build of closing run 4; SIGNOFF PASS shp_part (30 checks) and shp_top (31 checks); make handoff then wrote 32 views with the digests of release 1.0
 ci_landing_6,both,ci,,,,,,,d187d91,landing checks on a clean clone of the release records pass in 1341 s on 15 idle cores with the code of 6cee61c; every step 12 to 23% slower than ci_landing_5, over the 20-minute aim
+width_audit_1,both,rtl,,,,,,,0888d68,every arithmetic width of both levels derived from the manual's extremes (107 rows); need_done wraps above 262143 ns (A1); credit accrual floor and elapsed wrap and the bucket's 16368-octet limit follow the manual and stay as rules of use
+window_longest_1,both,bench,,,,,,,0888d68,new window cases in eco/tb.patch fail on the release 1.0.1 RTL (grants of ports 0 and 1 about 122 us past the close) and pass on the patched RTL; the model's grant judge now counts the frames ahead
+eco_part_3,part,route,,,0.090,0,0,,535d41a,ECO route repair at the release's 0.10 ns hold margin padded 1106 paths that the ECO had not touched; the ECO's route stage repairs hold to 0.05 ns
+eco_part_4,part,route,0.058,,0.111,0,0,,535d41a,ECO with cells held only around legalization: 30 held cells and one clock buffer moved by repair; every release cell now locked and dont_touch through each repair
+eco_part_5,part,route,-0.109,-0.213,0.111,0,0,,535d41a,repair margins 0.4 ns at placement and 0.25 ns on extracted routes; sign-off reads the new paths 0.36 ns below the repair's own extraction
+eco_part_6,part,signoff,0.127,0.000,0.111,0,0,1056932,535d41a,route repair margin 0.5 ns; every layout check of shp_part-eco passes including frozen (2091 added 428 removed 0 moved) drc and lvs
+ci_landing_7,both,ci,,,,,,,4c27011,landing checks of release 1.1 pass on a clean clone in 1228 s on 15 cores beside closing run 5 (12 sign-off threads); function checks on the patched copy
+so_part14,part,signoff,0.127,0.000,0.111,0,0,1056932,4c27011,closing run 5: SIGNOFF PASS shp_part-eco (30 checks); ECO layout equal to eco_part_6; make handoff then failed on the copied top database's time
+so_top8,top,signoff,0.142,0.000,0.128,0,0,225971,4c27011,closing run 5: SIGNOFF PASS shp_top-eco (31 checks) with the extra DRC decks; release runs passed on both levels of this build

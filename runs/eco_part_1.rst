@@ -45,13 +45,13 @@ With the cones synthesized under the release's settings, the 1,742 new
 gates and 428 removed gates gave, at placement and with every other cell
 held:
 
-==================================  ===============  ===============
-Estimate                            Before repair    After repair
-==================================  ===============  ===============
-worst ECO endpoint, release mapping -2.98 ns         -0.114 ns
-worst ECO endpoint, 1.0 ns more     -2.38 ns         +0.043 ns
-uncertainty in the ECO's synthesis
-==================================  ===============  ===============
+=======================================  ===============  ===============
+Worst ECO endpoint, estimate             Before repair    After repair
+=======================================  ===============  ===============
+mapping of the release                   -2.98 ns         -0.114 ns
+1.0 ns more uncertainty in the ECO's     -2.38 ns         +0.043 ns
+synthesis
+=======================================  ===============  ===============
 
 The release's synthesis maps the close-time difference and the need's
 compare as slow carry chains, because its estimate saw them meet the clock,
@@ -117,5 +117,5 @@ electrical, slack, macros, corners, frozen, constrained, clocks, exceptions
 and sdc, with setup 0.127 ns at the slow corner, where release 1.0.1 had
 0.267 ns, and hold 0.1115 ns at the fast corner, as before. The worst setup
 path runs into ``slot_fits_done``, through the new cone. The ECO added 2,091
-cells, removed 428, moved and resized none, and rerouted 5,526 nets. Lvs,
-drc, routing, ir, power and rtl passed in the same run.
+cells, removed 428, moved and resized none, and rerouted 5,526 nets. The
+LVS, DRC, routing, IR drop, power and RTL checks passed in the same run.

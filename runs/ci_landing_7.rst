@@ -43,3 +43,13 @@ The machine was not idle, so the run does not show whether the checks of
 release 1.1 meet the aim on an idle machine. Each step took 5 to 10% longer
 than at 6cee61c on an idle machine, less than the 12 to 23% by which an
 idle run of the same code varied before (record ci_landing_5).
+
+A second run, on a clean clone of commit e9f0d25 (the code of 6cad032 with
+later documents), passed in 1,624 s while closing run 6 and both release
+runs of release 1.1 loaded the machine with 20 threads::
+
+   shp_top_eco function checks: 1519 s on 9 cores
+   flow through placement: 188 s on 6 cores
+   shp_part_eco function checks: 1434 s on 6 cores
+   ci: 1622 s on 15 cores
+   ci: every landing check passed

@@ -38,9 +38,11 @@ Record mutants_5 gives each one's reason, which the patch does not touch:
 each changes nothing at the ports or registers, or only an order or a
 latency that the Issoire-SHP Interface and Register Manual leaves free.
 In the partition's table of closing run so_part15 every verdict equals
-that of so_part13, and only the run named as catching three mutants
-differs: 8 (``idle``, ``ringmap`` before), 26 and 93 (``enable``,
-``window`` before).
+that of so_part13, and only the run named as catching five mutants
+differs: 8 (``idle``, ``ringmap`` before), 11 and 13 (``workload``,
+``ringmap`` before), 26 and 93 (``enable``, ``window`` before). The run
+named for 11 and 13 also differed between so_part14 and so_part15 on the
+same build, so the named run is not fixed by the testbench alone.
 
 2. The new logic
 ================

@@ -75,6 +75,11 @@ eco_part_3,part,route,,,0.090,0,0,,535d41a,ECO route repair at the release's 0.1
 eco_part_4,part,route,0.058,,0.111,0,0,,535d41a,ECO with cells held only around legalization: 30 held cells and one clock buffer moved by repair; every release cell now locked and dont_touch through each repair
 eco_part_5,part,route,-0.109,-0.213,0.111,0,0,,535d41a,repair margins 0.4 ns at placement and 0.25 ns on extracted routes; sign-off reads the new paths 0.36 ns below the repair's own extraction
 eco_part_6,part,signoff,0.127,0.000,0.111,0,0,1056932,535d41a,route repair margin 0.5 ns; every layout check of shp_part-eco passes including frozen (2091 added 428 removed 0 moved) drc and lvs
-ci_landing_7,both,ci,,,,,,,4c27011,landing checks of release 1.1 pass on a clean clone in 1228 s on 15 cores beside closing run 5 (12 sign-off threads); function checks on the patched copy
+ci_landing_7,both,ci,,,,,,,4c27011,landing checks of release 1.1 pass on a clean clone in 1228 s on 15 cores beside closing run 5 (12 sign-off threads) and at e9f0d25 in 1624 s beside closing run 6 and both release runs; function checks on the patched copy
 so_part14,part,signoff,0.127,0.000,0.111,0,0,1056932,4c27011,closing run 5: SIGNOFF PASS shp_part-eco (30 checks); ECO layout equal to eco_part_6; make handoff then failed on the copied top database's time
 so_top8,top,signoff,0.142,0.000,0.128,0,0,225971,4c27011,closing run 5: SIGNOFF PASS shp_top-eco (31 checks) with the extra DRC decks; release runs passed on both levels of this build
+mutants_6,both,rtl,,,,,,,6cad032,release 1.1 draws the same mutants as release 1.0.1 at both levels; partition 29 of 30 and 16 of 20 and top 26 of 30 and 17 of 20 with the same survivors and reasons
+so_part15,part,signoff,0.127,0.000,0.111,0,0,1056932,6cad032,release 1.1 closing make signoff from an empty build folder (closing run 6); release 1.0.1 rebuilt with the digests of closing run 4; SIGNOFF PASS shp_part-eco (30 checks) with frozen table and 15 ECO goals; figures equal to so_part14
+so_top9,top,signoff,0.142,0.000,0.128,0,0,225971,6cad032,release 1.1 closing make signoff; SIGNOFF PASS shp_top-eco (31 checks) with the extra DRC decks (3457 s) and frozen top netlist; figures equal to so_top8
+own_checks_9,both,signoff,0.116,,0.061,,,,6cad032,every own check scan shift four-state simulation and the new cases on the release 1.0.1 RTL pass on the ECO's layouts of closing run 6
+release_6,both,signoff,0.127,0.000,0.111,0,0,,6cad032,release 1.1: signoff run --release on both ECO configurations of closing run 6; SIGNOFF PASS shp_part-eco (31 checks) and shp_top-eco (32 checks); make handoff wrote 32 views naming the ECO

@@ -30,7 +30,7 @@ BENCH_BIN := $(BENCH_DIR)/verilator/Vshp_tb
 
 bench-build: $(BENCH_BIN)
 
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_FILES) $(CELL_MODELS) tb/shp_tb_runs.svh
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_FILES) $(CELL_MODELS) $(wildcard tb/*.svh)
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
@@ -75,3 +75,61 @@ bench-poppy-random-%: $(BENCH_RTL) $(BENCH_FILES)
 bench-poppy: $(addprefix bench-poppy-,ringmap reset_core)
 
 bench-poppy-random: $(addprefix bench-poppy-random-,reset_core reset_ring_ptp)
+
+# --------------------------------------------------------------------------
+# Cases of release 1.2 on the RTL of release 1.1
+# --------------------------------------------------------------------------
+
+# The present testbench and model run on the RTL of release 1.1, rebuilt
+# from its commit with its ECO patch, and every case that shows a removed
+# rule of use must fail there with its own line. The neighbour cases that
+# release 1.1 already meets (a frame of 16,368 octets at burst 1,023, a
+# minimum frame at burst 4, an enable 1 us after the base time, a second
+# CONFIG_CHANGE while one is pending, entry 0 rewritten after its read) are
+# left out of the list.
+RELEASED_COMMIT := 6cad032
+RELEASED_DIR    := build/released
+RELEASED_RTL     = $(RELEASED_DIR)/rtl/shp_pkg.sv $(filter-out $(RELEASED_DIR)/rtl/shp_pkg.sv,$(wildcard $(RELEASED_DIR)/rtl/*.sv $(RELEASED_DIR)/rtl/*/*.sv))
+RELEASED_RUNS   := credit order gates enable reset_core
+RELEASED_CASES  := \
+    'credit|idle slope 1:' 'credit|idle slope 63:' 'credit|idle slope 64:' \
+    'credit|idle slope 100:' 'credit|idle slope 513:' \
+    'credit|negative for 600 us:' 'credit|negative for 10 ms:' 'credit|closed gate for 1 ms:' \
+    'credit|quiet for 520 us:' 'credit|quiet for 600 us:' \
+    'order|frame of 16369 octets at burst 1023:' 'order|frame of 16383 octets at burst 1023:' \
+    'order|frame of 65 octets at burst 4:' 'order|burst lowered under a waiting frame:' \
+    'enable|enable 10 ms after the base time:' 'enable|enable 3 s after the base time:' \
+    'enable|second PORT_CTRL write during a search:' 'enable|entry 0 rewritten before a late enable:' \
+    'gates|step of 600 us:' 'gates|step of 10 ms:' 'gates|step of 3 s:' 'gates|step of 1 ms back:' \
+    'reset_core|frame before its stream word:'
+
+.PHONY: cases-released cases-released-run cases-released-check
+
+cases-released:
+	@rm -rf $(RELEASED_DIR) && mkdir -p $(RELEASED_DIR)
+	@git archive $(RELEASED_COMMIT) rtl | tar -x -C $(RELEASED_DIR)
+	@git show $(RELEASED_COMMIT):eco/rtl.patch > $(RELEASED_DIR)/rtl.patch
+	@patch -d $(RELEASED_DIR) -p1 --batch < $(RELEASED_DIR)/rtl.patch > $(RELEASED_DIR)/patch.log 2>&1 \
+	    || { cat $(RELEASED_DIR)/patch.log; exit 1; }
+	@$(MAKE) --no-print-directory cases-released-run
+	@$(MAKE) --no-print-directory cases-released-check
+
+cases-released-run:
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	    --x-initial unique --x-assign unique -O1 -j $(TOOL_THREADS) \
+	    --top-module shp_tb -Mdir $(RELEASED_DIR)/verilator -I. \
+	    $(RELEASED_RTL) $(SRAM_MODELS) $(CELL_MODELS) $(BENCH_FILES) > $(RELEASED_DIR)/verilator.log 2>&1 \
+	    || { grep -m 10 '%Error' $(RELEASED_DIR)/verilator.log; exit 1; }
+	@printf '%s\n' $(RELEASED_RUNS) | xargs -P $(TOOL_THREADS) -I RUN sh -c \
+	    '$(RELEASED_DIR)/verilator/Vshp_tb +test=RUN +error_limit=100000 +period_ns=$(BENCH_PERIOD) > $(RELEASED_DIR)/RUN.log 2>&1; true'
+
+# Each case's own failure line in the log of its run
+cases-released-check:
+	@missing=0; for entry in $(RELEASED_CASES); do \
+	    run=$${entry%%|*}; line=$${entry#*|}; \
+	    if grep '^ERROR' $(RELEASED_DIR)/$$run.log | grep -qF -- "$$line"; then \
+	        echo "cases-released: $$run fails on release 1.1 with '$$line'"; \
+	    else echo "cases-released: $$run shows no failure '$$line' on release 1.1, see $(RELEASED_DIR)/$$run.log"; missing=1; fi; \
+	done; \
+	if [ $$missing -eq 0 ]; then echo "cases-released: every case fails on the RTL of release 1.1, as it must"; else exit 1; fi

@@ -12,6 +12,7 @@
     "rtl/part/shp_bucket.sv",
     "rtl/part/shp_credit.sv",
     "rtl/part/shp_gate_engine.sv",
+    "rtl/part/shp_gate_search.sv",
     "rtl/part/shp_mult16.sv",
     "rtl/part/shp_part_regs.sv",
     "rtl/part/shp_round_robin.sv",
@@ -19,6 +20,7 @@
     "rtl/part/shp_select_deficit.sv",
     "rtl/part/shp_select_port.sv",
     "rtl/part/shp_select_window.sv",
+    "rtl/part/shp_stamp_time.sv",
     "rtl/shp_part.sv"
   ],
   "inc": [],

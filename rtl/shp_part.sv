@@ -123,6 +123,23 @@ module shp_part
   end
 
   // ==========================================================================
+  // Stamp time
+  // ==========================================================================
+
+  logic [15:0] stamp;
+  logic        time_step;
+  logic [31:0] step_delta;
+
+  shp_stamp_time u_stamp (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .time_now   (time_now),
+    .stamp      (stamp),
+    .time_step  (time_step),
+    .step_delta (step_delta)
+  );
+
+  // ==========================================================================
   // Output registers
   // ==========================================================================
 
@@ -170,6 +187,7 @@ module shp_part
   logic [LOCAL_PORTS*CLASSES*16-1:0]          quantum;
   logic [LOCAL_PORTS-1:0]                     drop_full;
   logic [LOCAL_PORTS-1:0]                     drop_length;
+  logic [LOCAL_PORTS*2-1:0]                   drop_burst;
   logic [LOCAL_PORTS-1:0]                     spurious_done;
   logic [LOCAL_PORTS*2-1:0]                   port_outstanding;
   logic [LOCAL_PORTS*4-1:0]                   port_candidates;
@@ -224,6 +242,7 @@ module shp_part
     .quantum               (quantum),
     .drop_full             (drop_full),
     .drop_length           (drop_length),
+    .drop_burst            (drop_burst),
     .spurious_done         (spurious_done),
     .port_outstanding      (port_outstanding),
     .port_candidates       (port_candidates),
@@ -250,6 +269,7 @@ module shp_part
   logic [2*LOCAL_PORT_BITS-1:0]      level_port;
   logic [2*STREAM_BITS-1:0]          level_stream;
   logic [2*LENGTH_BITS-1:0]          level_octets;
+  logic [2*10-1:0]                   level_burst;
   logic [1:0]                        level_debit;
   logic [LOCAL_PORTS*C-1:0]          slot_valid;
   logic [LOCAL_PORTS*C-1:0]          slot_head;
@@ -275,6 +295,8 @@ module shp_part
     .scan_en          (scan_en),
     .active           (~clear),
     .time_now         (time_now[31:0]),
+    .time_step        (time_step),
+    .step_delta       (step_delta),
     .desc_valid       (desc_held & desc_ready_seen),
     .desc_data        (desc_data_held),
     .done_valid       (done_held),
@@ -303,6 +325,7 @@ module shp_part
     .level_port       (level_port),
     .level_stream     (level_stream),
     .level_octets     (level_octets),
+    .level_burst      (level_burst),
     .level_debit      (level_debit),
     .slot_valid       (slot_valid),
     .slot_head        (slot_head),
@@ -321,6 +344,7 @@ module shp_part
     .close_time       (close_time),
     .drop_full        (drop_full),
     .drop_length      (drop_length),
+    .drop_burst       (drop_burst),
     .spurious_done    (spurious_done),
     .port_outstanding (port_outstanding),
     .port_candidates  (port_candidates),
@@ -338,7 +362,7 @@ module shp_part
       .clk            (clk_core),
       .rst_n          (core_rst_n),
       .scan_en        (scan_en),
-      .time_ns        (time_now),
+      .stamp          (stamp),
       .clear          (clear),
       .clear_addr     (clear_addr),
       .arrival_valid  (arrival_valid[b]),
@@ -360,6 +384,7 @@ module shp_part
       .level_port     (level_port[b*LOCAL_PORT_BITS +: LOCAL_PORT_BITS]),
       .level_stream   (level_stream[b*STREAM_BITS +: STREAM_BITS]),
       .level_octets   (level_octets[b*LENGTH_BITS +: LENGTH_BITS]),
+      .level_burst    (level_burst[b*10 +: 10]),
       .level_debit    (level_debit[b]),
       .ring_req       (unit_req[b]),
       .ring_write     (unit_write),
@@ -379,6 +404,7 @@ module shp_part
     .rst_n                 (core_rst_n),
     .scan_en               (scan_en),
     .time_ns               (time_now),
+    .time_step             (time_step),
     .clear                 (clear),
     .clear_addr            (clear_addr),
     .gate_enable           (gate_enable),
@@ -404,7 +430,7 @@ module shp_part
     .clk          (clk_core),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
-    .time_ns      (time_now),
+    .stamp        (stamp),
     .clear        (clear),
     .clear_addr   (clear_addr),
     .grant_valid  (charge_valid),

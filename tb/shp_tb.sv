@@ -332,10 +332,17 @@ module shp_tb;
     @(posedge clk_core);
   endtask
 
-  // All three resets from time zero, then the block's size from the ring
+  // All three resets from time zero, then the block's size from the ring.
+  // The core keeps its last capture of the time of day through the PTP
+  // reset and leaves its own reset before the new time reaches it, so its
+  // first time update loads the stamp time from the old time. The new time
+  // then comes as a step inside the hold-off. At the first power-on of a run
+  // the core has captured no time yet.
   task automatic power_on(longint start_ns);
     bit [63:0] caps;
     bit [63:0] part_caps;
+    longint    held_ns;
+    held_ns = tod_now;
     u_ptp.set_time(start_ns);
     rst_core_n = 1'b0;
     rst_ptp_n  = 1'b0;
@@ -346,7 +353,11 @@ module shp_tb;
     #(13.0);
     rst_core_n = 1'b1;
     wait_ready();
-    model.reset_core(tod_now);
+    if (held_ns > 0) begin
+      model.reset_core(held_ns);
+      model.time_step(start_ns, start_ns - held_ns);
+    end else
+      model.reset_core(tod_now);
     monitors_on = 1;
     u_ring.read(0, 16'h0100, caps);
     if (caps[3:0] < 4 || caps[3:0] > 12 || caps[63:4] != 0)
@@ -548,7 +559,7 @@ module shp_tb;
       return;
     end
     u_ring.read(hop_of(port), stream_address(port, stream), word);
-    update_ns = unwrap_update(word[44:29], op.last_word_ns + 400);
+    update_ns = model.update_tod(word[44:29], op.last_word_ns + 400);
     if (update_ns < op.first_ns - model.gate_lag_ns - 8 || update_ns > op.last_word_ns + 400)
       fail($sformatf("%s: a stream write stored last_update %0d ns, the write ran from %0d to %0d ns",
                      what, update_ns, op.first_ns, op.last_word_ns + 400));
@@ -594,6 +605,7 @@ module shp_tb;
 
   `include "tb/shp_tb_runs.svh"
   `include "tb/shp_tb_long.svh"
+  `include "tb/shp_tb_rules.svh"
 
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -615,6 +627,8 @@ module shp_tb;
     model.decision_ns = normal_decision;
     model.live_ns     = longint'(420 * period_ns);
     model.round_ns    = longint'(period_ns / 2.0) + 1;
+    model.set_period(period_ns);
+    void'($value$plusargs("error_limit=%d", error_limit));
     load_tables();
 
     fork
@@ -633,19 +647,30 @@ module shp_tb;
     case (test)
       "workload":   run_workload();
       "isolation":  run_isolation();
-      "order":      run_order();
+      "order": begin
+        run_order();
+        check_burst_discards();
+      end
       "window": begin
         run_window();
         check_longest_frames();
       end
       "idle":       run_idle();
-      "credit":     run_credit();
+      "credit": begin
+        run_credit();
+        check_slopes();
+        check_quiet_classes();
+      end
       "gates":      run_gates();
       "ringmap":    run_ringmap();
       "stress":     run_stress();
       "reset_core": run_reset_core();
       "reset_ring_ptp": run_reset_ring_ptp();
-      "enable":     run_enable();
+      "enable": begin
+        run_enable();
+        check_pending_requests();
+        check_late_enables();
+      end
       default:      fail($sformatf("unknown run %s", test));
     endcase
     finish_bench();

@@ -10,9 +10,15 @@ module shp_tb_ptp (
 
   import shp_tb_pkg::*;
 
+  // Nanoseconds a PTP cycle. A run may raise it to let the time of day
+  // run faster than the simulation, and keeps each capture's step of four
+  // cycles at 1,024 ns or less, so that the partitions do not see a step.
+  int unsigned tick_ns;
+
   initial begin
     tod_ns  = 64'd0;
     tod_now = 0;
+    tick_ns = 8;
   end
 
   // The timer is never reset with the block, so the time of day runs on
@@ -23,8 +29,8 @@ module shp_tb_ptp (
   endfunction
 
   always @(posedge clk_ptp) begin
-    tod_ns  <= tod_ns + 64'd8;
-    tod_now  = tod_ns + 8;
+    tod_ns  <= tod_ns + 64'(tick_ns);
+    tod_now  = tod_ns + longint'(tick_ns);
   end
 
 endmodule

@@ -44,6 +44,7 @@ module shp_tb_qm (
   longint     sent;
   longint     dropped;
   longint     frame_grants [PORTS];
+  longint     frame_grant_ns [PORTS][$];
   longint     discard_grants [PORTS];
 
   initial begin
@@ -61,6 +62,7 @@ module shp_tb_qm (
       waiting[p].delete();
       ungranted[p] = 0;
       frame_grants[p] = 0;
+      frame_grant_ns[p].delete();
       discard_grants[p] = 0;
       for (int s = 0; s < STREAMS; s++) begin
         per_stream[p][s]  = 0;
@@ -259,6 +261,7 @@ module shp_tb_qm (
       return;
     end
     frame_grants[port]++;
+    frame_grant_ns[port].push_back(tod_now);
     item.frame       = frame;
     item.ready_cycle = cycle + 2;
     mac_queue[port].push_back(item);

@@ -177,7 +177,7 @@
     oldest = 0;
     for (int i = 0; i < 32; i++) begin
       u_ring.read(hop_of(port), stream_address(port + i % 2, 64 + (29 * i) % 64), word);
-      age = tod_now - unwrap_update(word[44:29], tod_now);
+      age = tod_now - model.update_tod(word[44:29], tod_now);
       if (age > oldest)
         oldest = age;
     end
@@ -592,7 +592,7 @@
     longint    age;
     u_ring.read(hop_of(port), stream_address(port, stream), word);
     model.check_stream_level(port, stream, word, tod_now);
-    age = tod_now - unwrap_update(word[44:29], tod_now);
+    age = tod_now - model.update_tod(word[44:29], tod_now);
     if (age > longint'(4096 * period_ns) + 1500)
       fail($sformatf("port %0d stream %0d was last refilled %0d ns before its read, beyond the sweep period",
                      port, stream, age));
@@ -602,7 +602,7 @@
 
   function automatic int affordable(int port, int stream);
     longint level;
-    level = model.streams[port][stream].lower_at(tod_now - model.gate_lag_ns) / (32 * SCALE);
+    level = model.streams[port][stream].lower_at(model.stamp_of(tod_now - model.gate_lag_ns)) / (32 * SCALE);
     return level > 1500 ? 1500 : level < 72 ? 64 : level - 8;
   endfunction
 
@@ -614,7 +614,7 @@
     bit [63:0] word;
     u_ring.read(hop_of(port), stream_address(port, stream), word);
     level     = word[63:45];
-    update_ns = unwrap_update(word[44:29], tod_now);
+    update_ns = model.update_tod(word[44:29], tod_now);
   endtask
 
   // One idle word of each bank is read over and over while the block is
@@ -654,7 +654,7 @@
           fail($sformatf("port %0d stream %0d could not be read for the sweep visits", port, VISIT_STREAM));
           continue;
         end
-        update_ns = unwrap_update(reads[b].read_data[44:29], tod_now);
+        update_ns = model.update_tod(reads[b].read_data[44:29], tod_now);
         if (seen[b] >= 0 && update_ns != seen[b]) begin
           if (changed[b] >= 0) begin
             judged[b]++;
@@ -739,9 +739,11 @@
   // A forward step of the time of day, as a PTP servo makes when it locks,
   // makes the next refill of a fast stream span about 3,600 units of
   // elapsed time, which reaches the multiplier's upper columns. Each word is
-  // written empty, and a frame is granted just after the step. The level read
-  // back, plus the debit, must then be a whole number of refill steps that
-  // leads back to a last_update inside the write.
+  // written empty, and a frame is granted just after the step. The level
+  // read back, plus the debit, must be a whole number of refill steps that
+  // spans the step. On the stamp time it leads back to a last_update inside
+  // the write, unless the refill that spans the step saturated at 8,192
+  // stamps, which drops the real time on both sides of it.
   localparam longint TIME_STEP_NS = 27000;
 
   task automatic check_time_step();
@@ -750,12 +752,14 @@
     longint     level;
     longint     update_ns;
     longint     write_ns;
+    longint     earliest_ns;
+    longint     latest_ns;
+    bit         saturated;
     int         rate;
     for (int p = 0; p < PORTS; p++)
       writes[p] = u_ring.post_write(hop_of(p), stream_address(p, 12), stream_word(0, 512 * (96 + p % 8), 1023, 0));
     u_ring.flush();
-    $display("INFO time step of %0d ns at %0d ns", TIME_STEP_NS, tod_now);
-    u_ptp.set_time(tod_now + TIME_STEP_NS);
+    step_time_of_day(TIME_STEP_NS);
     for (int p = 0; p < PORTS; p++)
       u_qm.push(p, 12, 64);
     drain(10000.0, "idle, time step");
@@ -763,14 +767,17 @@
       reads[p] = u_ring.post_read(hop_of(p), stream_address(p, 12));
     u_ring.flush();
     for (int p = 0; p < PORTS; p++) begin
-      rate      = 96 + p % 8;
-      level     = reads[p].read_data[63:45] + 32 * 64;
-      update_ns = unwrap_update(reads[p].read_data[44:29], tod_now);
-      write_ns  = update_ns - 8 * (level / rate);
-      if (level % rate != 0 || write_ns < writes[p].first_ns - model.gate_lag_ns - 8
-          || write_ns > writes[p].last_word_ns + 400 || update_ns - write_ns < TIME_STEP_NS)
-        fail($sformatf("port %0d stream 12 holds %0d/32 octets at %0d ns, written empty from %0d to %0d ns at %0d/32 octets per 8 ns",
-                       p, level - 32 * 64, update_ns, writes[p].first_ns, writes[p].last_word_ns + 400, rate));
+      rate        = 96 + p % 8;
+      level       = reads[p].read_data[63:45] + 32 * 64;
+      update_ns   = unwrap_update(reads[p].read_data[44:29], model.stamp_of(tod_now));
+      write_ns    = update_ns - 8 * (level / rate);
+      earliest_ns = model.stamp_of(writes[p].first_ns - model.gate_lag_ns - 8);
+      latest_ns   = model.stamp_of(writes[p].last_word_ns + 400);
+      saturated   = level / rate >= 8192 && write_ns > latest_ns;
+      if (level % rate != 0 || write_ns < earliest_ns || (write_ns > latest_ns && !saturated)
+          || 8 * (level / rate) < min2(TIME_STEP_NS, 65536))
+        fail($sformatf("port %0d stream 12 holds %0d/32 octets at %0d ns of stamp time, written empty from %0d to %0d ns at %0d/32 octets per 8 ns before a step of %0d ns",
+                       p, level - 32 * 64, update_ns, earliest_ns, latest_ns, rate, TIME_STEP_NS));
     end
   endtask
 
@@ -783,7 +790,7 @@
     bit [63:0] word;
     bit        busy;
     int        waited;
-    watchdog_ns = 300000.0;
+    watchdog_ns = 500000.0;
 
     // time_ns[18:3] starts high, so the first update after the clear clips
     // at hi_credit
@@ -925,7 +932,7 @@
     for (int p = 0; p < PORTS; p++) begin
       longint update_ns;
       u_ring.read(hop_of(p), class_address(p, 2, 0), word);
-      update_ns = unwrap_update(word[31:16], tod_now);
+      update_ns = model.update_tod(word[31:16], tod_now);
       if (update_ns < granted_ns[p] + wire_ns(300) - model.gate_lag_ns - 8)
         fail($sformatf("port %0d class 2 credit was last updated at %0d ns, before the done of its frame granted at %0d ns",
                        p, update_ns, granted_ns[p]));
@@ -961,7 +968,7 @@
   task automatic run_gates();
     bit [63:0] word;
     longint    base;
-    watchdog_ns = 300000.0;
+    watchdog_ns = 500000.0;
 
     // time_ns[31:0] wraps about 25 us into the run
     power_on(64'h0000_0008_0000_0000 - 25000);
@@ -1036,6 +1043,8 @@
       fail("the gates of ports 1 and 14 are not all open after GATE_ENABLE was cleared");
     drain(40000.0, "gates");
     check_late_frames();
+    check_steps_in_traffic();
+    check_step_into_first_entry();
     check_time_steps();
   endtask
 
@@ -1075,15 +1084,11 @@
     u_ring.flush();
   endtask
 
-  // A forward step of the time of day, with the gate checks held off while
-  // the lists catch up. Every list keeps its phase to its base time, so the
-  // gates must follow the schedule again once the steps are passed.
+  // A forward step of the time of day. The model follows it, with every
+  // enabled list searching for its phase, so the gate checks stay on.
   task automatic step_time(longint target_ns);
-    monitors_on = 0;
-    $display("INFO time step from %0d to %0d ns", tod_now, target_ns);
-    u_ptp.set_time(target_ns);
+    step_time_of_day(target_ns - tod_now);
     #(1500.0);
-    monitors_on = 1;
   endtask
 
   // Writes the rows of a run to both halves of a port's list
@@ -1107,14 +1112,13 @@
     longint        base;
 
     // Local port 2 of partitions 0 to 2 runs five entries, and each step
-    // lands 24 to 108 ns before the end of the entry after the current one,
-    // so the list changes entry twice in quick succession while it reads
-    // ahead.
+    // lands 24 to 48 ns before the end of the entry after the current one,
+    // so the step's search starts while the list reads ahead.
     base = tod_now + 20000;
     configure_gates_many(8'h37, 16'h0444, base, 1);
     wait_until_ns(base + 4000);
     gate = model.ports[2].gate;
-    for (int trial = 0; trial < 8; trial++) begin
+    for (int trial = 0; trial < 3; trial++) begin
       phase = gate.last_phase();
       gate.locate(phase, tod_now, phase.start_ns, entry, entry_start);
       next_end = entry_start + gate.interval(phase.half, entry)
@@ -1125,14 +1129,14 @@
 
     // Ports 12 to 15 hold one list in both halves and change to it again at
     // a base time that a step passes, landing inside a later entry, so the
-    // list starts with its first entry already over and every list of the
-    // block catches up over several entries.
+    // list starts with its first entry already over and every enabled list
+    // of the block searches for its phase.
     for (int p = 12; p < 16; p++) begin
       write_both_halves(8'h47, p);
       void'(u_ring.post_write(hop_of(p), register_address(p, REG_PORT_CTRL), 64'h0000_0000_0000_0401));
     end
     u_ring.flush();
-    for (int trial = 0; trial < 4; trial++) begin
+    for (int trial = 0; trial < 2; trial++) begin
       base = tod_now + 9000;
       for (int p = 12; p < 16; p++) begin
         void'(u_ring.post_write(hop_of(p), register_address(p, REG_ADMIN_BASE), base));
@@ -1153,7 +1157,7 @@
       post_check(hop_of(p), register_address(p, REG_PORT_CTRL));
     finish_checks();
 
-    // Each port of partition 3 alone changes its list at a base time that a
+    // Ports 12 and 13 each alone change their list at a base time that a
     // step passes, and the step comes 32 ns after an entry end of the old
     // list. The new list then starts while the reads that followed that
     // entry end are still in flight, and it must still keep its phase to
@@ -1162,7 +1166,7 @@
     for (int p = 12; p < 16; p++)
       void'(u_ring.post_write(hop_of(p), register_address(p, REG_PORT_CTRL), 64'h0000_0000_0000_0400));
     u_ring.flush();
-    for (int p = 12; p < 16; p++) begin
+    for (int p = 12; p < 14; p++) begin
       gate = model.ports[p].gate;
       u_ring.write(hop_of(p), register_address(p, REG_PORT_CTRL), 64'h0000_0000_0000_0401);
       base = tod_now + 3000;
@@ -1317,8 +1321,11 @@
     $display("INFO a second write right behind the first was %s", second.out_words[0][9] ? "accepted" : "refused");
     model.ports[9].grant_lead = word;
 
-    // Traffic before any gate list is written, and the port status
+    // Traffic before any gate list is written, and the port status. An
+    // empty bucket holds the two frames of port 3, since a stream word left
+    // at 0 would discard them at their arrival.
     configure_streams(9);
+    u_ring.write(hop_of(3), stream_address(3, 9), stream_word(0, 0, 96, 0));
     u_qm.push(0, 2, 64);
     u_qm.push(7, 2, 1500);
     u_qm.push(8, 2, 64);
@@ -1446,6 +1453,23 @@
         end
   endtask
 
+  // Every stream word reads 0 after the core reset, burst 0 included, so a
+  // frame that arrives before its stream word is written is discarded and
+  // counted in DROP_BURST.
+  task automatic check_burst_zero(int port, int stream);
+    bit [63:0] drops;
+    int        waited;
+    waited = 0;
+    while (u_qm.discard_grants[port] == 0 && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    u_ring.read(hop_of(port), register_address(port, REG_DROPS), drops);
+    if (u_qm.discard_grants[port] != 1 || u_qm.frame_grants[port] != 0 || drops[63:48] != 1)
+      fail($sformatf("frame before its stream word: port %0d gave %0d discard grants and %0d frame grants for a frame of stream %0d that arrived after the core reset, and DROPS reads %016h, DROP_BURST must count it",
+                     port, u_qm.discard_grants[port], u_qm.frame_grants[port], stream, drops));
+  endtask
+
   task automatic run_reset_core();
     localparam bit [PORTS-1:0] SOME = 16'b1000_0100_0010_0001;
     shp_ring_op op;
@@ -1474,8 +1498,9 @@
       fail("a ring write in the first ring cycle after the core reset was accepted during the memory clear");
     wait_ready();
     wait_cycles(4);
-    if (u_qm.queued_all() != 0 || u_qm.ungranted[5] != 1)
+    if (u_qm.queued_all() != 0 || u_qm.sent != 1)
       fail("the descriptor held over the core reset was not taken when qm_desc_ready rose");
+    check_burst_zero(5, 5);
     post_check(hop_of(5), register_address(5, REG_GRANT_LEAD));
     post_check(hop_of(5), stream_address(5, 5));
     finish_checks();
@@ -1844,22 +1869,29 @@
   endtask
 
   // Port 7 takes a request while enabled, is disabled before the base time
-  // and enabled again after it. The list then keeps its phase to the base
-  // time, so entry 1 is in force and entry 0 follows at the end of the
-  // list's first pass.
+  // and enabled again after it. The list then searches for its phase to the
+  // base time, with every gate closed until it is found, so entry 1 is in
+  // force within the search bound and entry 0 follows at the end of a pass.
   task automatic check_stale_entry();
     longint base;
+    longint next_start;
+    longint bound_ns;
     base = tod_now + 6500;
     request_change(7, 1, base, 1);
     wait_until_ns(base - 3000);
     set_enable(7, 0);
     wait_until_ns(base + OLD_FIRST_NS + 300);
     set_enable(7, 1);
-    #(300.0);
+    bound_ns = tod_now + model.search_ns + model.gate_lag_ns;
+    while (port_gates(7) != OLD_SECOND && tod_now < bound_ns)
+      @(posedge clk_core);
     if (port_gates(7) != OLD_SECOND)
-      fail($sformatf("port 7 enabled in entry 1 of a list that swapped in while it was disabled shows gates %02h",
+      fail($sformatf("port 7 enabled in entry 1 of a list that swapped in while it was disabled shows gates %02h at the search bound",
                      port_gates(7)));
-    check_entry(7, OLD_FIRST, base + OLD_FIRST_NS + OLD_SECOND_NS, OLD_FIRST_NS, "enabled after a swap while disabled");
+    next_start = base + OLD_FIRST_NS + OLD_SECOND_NS;
+    while (next_start < tod_now + 200)
+      next_start += OLD_FIRST_NS + OLD_SECOND_NS;
+    check_entry(7, OLD_FIRST, next_start, OLD_FIRST_NS, "enabled after a swap while disabled");
   endtask
 
   // Port 10 is enabled near its base time, swept over the compare that

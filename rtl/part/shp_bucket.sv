@@ -11,9 +11,7 @@ module shp_bucket
   input  logic                                 clk,
   input  logic                                 rst_n,
   input  logic                                 scan_en,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [TIME_BITS-1:0]                 time_ns,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [15:0]                          stamp,
 
   // Memory clear
   input  logic                                 clear,
@@ -51,6 +49,7 @@ module shp_bucket
   output logic [LOCAL_PORT_BITS-1:0]           level_port,
   output logic [STREAM_BITS-1:0]               level_stream,
   output logic [LENGTH_BITS-1:0]               level_octets,
+  output logic [9:0]                           level_burst,
   output logic                                 level_debit,
 
   // Ring access
@@ -70,6 +69,7 @@ module shp_bucket
 
   localparam int SLOTS           = 2 * CANDIDATES;
   localparam int SLOT_INDEX_BITS = $clog2(SLOTS);
+  localparam int PORT_SLOT_BITS  = $clog2(CANDIDATES);
   localparam int DEBIT_DEPTH     = 4;
 
   // Heads are visited every 48 cycles when none is blocked, and the whole
@@ -84,9 +84,9 @@ module shp_bucket
   localparam logic [2:0] KIND_RING_READ  = 3'd4;
   localparam logic [2:0] KIND_RING_WRITE = 3'd5;
 
-  logic [15:0] time_stamp;
-
-  assign time_stamp = time_ns[18:3];
+  // Elapsed times stop at 65,536 ns, so a refill never wraps across a time
+  // step, whose stamp moves by exactly that much.
+  localparam logic [13:0] ELAPSED_LIMIT = 14'd8192;
 
   // ==========================================================================
   // Pipeline control, stages 1 to 6
@@ -94,11 +94,11 @@ module shp_bucket
 
   // An event issued in cycle t reads the bank in t and writes it back in
   // t + 6. Stages 1 to 5 therefore hold every write that is still pending.
-  logic                 pipe_valid  [1:6];
-  logic [2:0]           pipe_kind   [1:6];
-  logic [7:0]           pipe_addr   [1:6];
-  logic                 pipe_writes [1:6];
-  logic [SLOT_BITS-1:0] pipe_slot   [1:6];
+  logic                      pipe_valid  [1:6];
+  logic [2:0]                pipe_kind   [1:6];
+  logic [7:0]                pipe_addr   [1:6];
+  logic                      pipe_writes [1:6];
+  logic [PORT_SLOT_BITS-1:0] pipe_slot   [1:6];
 
   logic write_back;
 
@@ -320,10 +320,10 @@ module shp_bucket
   assign issue_any  = issue_ring || issue_debit || issue_arrival || issue_head || issue_full;
   assign stage_load = !stage_valid || issue_arrival;
 
-  logic [2:0]             issue_kind;
-  logic [7:0]             issue_addr;
-  logic [LENGTH_BITS-1:0] issue_length;
-  logic [SLOT_BITS-1:0]   issue_slot;
+  logic [2:0]                issue_kind;
+  logic [7:0]                issue_addr;
+  logic [LENGTH_BITS-1:0]    issue_length;
+  logic [PORT_SLOT_BITS-1:0] issue_slot;
 
   always_comb begin
     issue_kind   = KIND_FULL;
@@ -340,7 +340,7 @@ module shp_bucket
     end else if (issue_arrival) begin
       issue_kind = KIND_ARRIVAL;
       issue_addr = stage_addr;
-      issue_slot = SLOT_BITS'((int'(stage_index) >= CANDIDATES) ? (int'(stage_index) - CANDIDATES) : int'(stage_index));
+      issue_slot = PORT_SLOT_BITS'((int'(stage_index) >= CANDIDATES) ? (int'(stage_index) - CANDIDATES) : int'(stage_index));
     end else if (issue_head) begin
       issue_kind = KIND_HEAD;
       issue_addr = head_addr;
@@ -375,7 +375,7 @@ module shp_bucket
     end else if (issue_ring && ring_write) begin
       memory_enable = 1'b1;
       memory_write  = 1'b1;
-      memory_wdata  = {ring_wdata[63:45], time_stamp, ring_wdata[28:0]};
+      memory_wdata  = {ring_wdata[63:45], stamp, ring_wdata[28:0]};
     end else if (issue_any) begin
       memory_enable = 1'b1;
     end
@@ -647,11 +647,14 @@ module shp_bucket
 
   logic [18:0] level_3;
   logic [15:0] rate_3;
-  logic [15:0] elapsed_3;
+  logic [15:0] elapsed_raw;
+  logic [13:0] elapsed_3;
   logic [15:0] stamp_3;
   logic [9:0]  burst_3;
   logic [2:0]  class_3;
-  logic [18:0] debit_3;
+  logic [13:0] debit_3;
+
+  assign elapsed_raw = stamp - read_word[44:29];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -665,11 +668,11 @@ module shp_bucket
     end else begin
       level_3   <= read_word[63:45];
       rate_3    <= read_word[28:13];
-      elapsed_3 <= time_stamp - read_word[44:29];
-      stamp_3   <= time_stamp;
+      elapsed_3 <= (elapsed_raw[15:13] != 3'd0) ? ELAPSED_LIMIT : elapsed_raw[13:0];
+      stamp_3   <= stamp;
       burst_3   <= read_word[12:3];
       class_3   <= read_word[2:0];
-      debit_3   <= (pipe_kind[2] == KIND_DEBIT) ? {length_2, 5'b0} : '0;
+      debit_3   <= (pipe_kind[2] == KIND_DEBIT) ? length_2 : '0;
     end
   end
 
@@ -678,7 +681,7 @@ module shp_bucket
   // ==========================================================================
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] product;
+  logic [29:0] product;
   /* verilator lint_on UNUSEDSIGNAL */
 
   shp_mult16 u_mult (
@@ -686,6 +689,7 @@ module shp_bucket
     .rst_n        (rst_n),
     .multiplicand (rate_3),
     .multiplier   (elapsed_3),
+    .addend       (16'd0),
     .product      (product)
   );
 
@@ -694,7 +698,7 @@ module shp_bucket
   logic [15:0] stamp_4;
   logic [9:0]  burst_4;
   logic [2:0]  class_4;
-  logic [18:0] debit_4;
+  logic [13:0] debit_4;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -714,10 +718,11 @@ module shp_bucket
     end
   end
 
-  // Bounds of the clip and debit, ready before the product
+  // Bounds of the clip and debit, ready before the product. The debit is
+  // held in octets, and burst x 512 less the debit has 5 low bits of 0.
   logic [19:0] headroom_5;
   logic [19:0] level_less_5;
-  logic [19:0] burst_less_5;
+  logic [14:0] burst_less_5;
   logic [15:0] rate_5;
   logic [15:0] stamp_5;
   logic [9:0]  burst_5;
@@ -734,8 +739,8 @@ module shp_bucket
       class_5      <= '0;
     end else begin
       headroom_5   <= {1'b0, burst_4, 9'b0} - {1'b0, level_4};
-      level_less_5 <= {1'b0, level_4} - {1'b0, debit_4};
-      burst_less_5 <= {1'b0, burst_4, 9'b0} - {1'b0, debit_4};
+      level_less_5 <= {1'b0, level_4} - {1'b0, debit_4, 5'b0};
+      burst_less_5 <= {1'b0, burst_4, 4'b0} - {1'b0, debit_4};
       rate_5       <= rate_4;
       stamp_5      <= stamp_4;
       burst_5      <= burst_4;
@@ -756,10 +761,10 @@ module shp_bucket
   logic [19:0] debited;
   logic [18:0] new_level;
 
-  assign refill    = product[31:9];
+  assign refill    = 23'(product[29:9]);
   assign clip      = headroom_5[19] || ({4'b0, headroom_5[18:0]} <= refill);
   assign refilled  = level_less_5 + {1'b0, refill[18:0]};
-  assign debited   = clip ? burst_less_5 : refilled;
+  assign debited   = clip ? {burst_less_5, 5'b0} : refilled;
   assign new_level = debited[19] ? '0 : debited[18:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -778,11 +783,12 @@ module shp_bucket
   assign level_port   = {BANK[0], pipe_addr[6][7]};
   assign level_stream = pipe_addr[6][6:0];
   assign level_octets = write_back_word[63:50];
+  assign level_burst  = write_back_word[12:3];
   assign level_debit  = pipe_valid[6] && (pipe_kind[6] == KIND_DEBIT);
 
   assign class_valid  = pipe_valid[6] && (pipe_kind[6] == KIND_ARRIVAL);
   assign class_port   = {BANK[0], pipe_addr[6][7]};
-  assign class_slot   = pipe_slot[6];
+  assign class_slot   = SLOT_BITS'(pipe_slot[6]);
   assign class_value  = write_back_word[2:0];
 
 endmodule

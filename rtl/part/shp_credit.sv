@@ -9,9 +9,7 @@ module shp_credit
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         scan_en,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [TIME_BITS-1:0]         time_ns,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [15:0]                  stamp,
 
   // Memory clear
   input  logic                         clear,
@@ -48,11 +46,17 @@ module shp_credit
   // ==========================================================================
 
   localparam int EVENT_DEPTH    = 8;
-  localparam int CLASS_COUNT    = LOCAL_PORTS * CLASSES;
 
-  // Refresh one class every 6 cycles, so up to 32 waiting classes are each
-  // visited within 192 cycles.
+  // One refresh is owed every 6 cycles, so a round of the 32 classes is
+  // owed every 192 cycles and a visit may come up to 64 cycles late.
   localparam int REFRESH_PERIOD = 6;
+
+  // Elapsed times saturate at 65,536 ns
+  localparam logic [15:0] ELAPSED_LIMIT = 16'd8192;
+
+  // An accrual stays below 2^21 units, so a bound at or above that is never
+  // reached and is held as 2^21.
+  localparam logic [21:0] BOUND_NEVER   = 22'h200000;
 
   localparam logic [2:0] KIND_GRANT      = 3'd0;
   localparam logic [2:0] KIND_DONE       = 3'd1;
@@ -60,37 +64,53 @@ module shp_credit
   localparam logic [2:0] KIND_RING_READ  = 3'd4;
   localparam logic [2:0] KIND_RING_WRITE = 3'd5;
 
-  logic [15:0] time_stamp;
-  logic [5:0]  ring_word;
+  logic [5:0] ring_word;
 
-  assign time_stamp = time_ns[18:3];
-  assign ring_word  = ring_addr[5:0];
+  assign ring_word = ring_addr[5:0];
 
   // ==========================================================================
   // Pipeline control, stages 1 to 6
   // ==========================================================================
 
   // An event reads its credit word in cycle t, the configuration word in
-  // t + 1 when it needs it, and writes the credit word back in t + 6.
+  // t + 1 when it needs it, and writes the credit word back in t + 6. A
+  // refresh reads in the same cycles but leaves its result in a hold
+  // register, written in the first free cycle.
   logic       pipe_valid  [1:6];
   logic [2:0] pipe_kind   [1:6];
   logic [5:0] pipe_addr   [1:6];
   logic       pipe_writes [1:6];
 
+  logic       fixed_write   [1:6];
+  logic       refresh_alive [1:6];
+  logic [1:0] refresh_flight;
+
+  always_comb begin
+    refresh_flight = '0;
+    for (int k = 1; k <= 6; k++) begin
+      fixed_write[k]   = pipe_valid[k] && pipe_writes[k] && (pipe_kind[k] != KIND_REFRESH);
+      refresh_alive[k] = pipe_valid[k] && pipe_writes[k] && (pipe_kind[k] == KIND_REFRESH);
+    end
+    for (int k = 1; k <= 5; k++) begin
+      refresh_flight = refresh_flight + 2'(refresh_alive[k]);
+    end
+  end
+
   logic write_back;
   logic write_back_next;
 
-  assign write_back      = pipe_valid[6] && pipe_writes[6];
-  assign write_back_next = pipe_valid[5] && pipe_writes[5];
+  assign write_back      = fixed_write[6];
+  assign write_back_next = fixed_write[5];
 
+  // Grants, dones and the ring wait only for the writes of grants and
+  // dones. A refresh of the same word is dropped instead.
   function automatic logic pending_write(input logic [5:0] addr,
-                                         input logic       valid [1:6],
                                          input logic       writes [1:6],
                                          input logic [5:0] addrs [1:6]);
     logic hit;
     hit = 1'b0;
     for (int k = 1; k <= 5; k++) begin
-      if (valid[k] && writes[k] && (addrs[k] == addr)) begin
+      if (writes[k] && (addrs[k] == addr)) begin
         hit = 1'b1;
       end
     end
@@ -115,8 +135,8 @@ module shp_credit
   end
 
   // Cycle 15 of every 16 belongs to the ring. A write-back may not land in
-  // it (no single read at 9 or double read at 8) and a second read may not
-  // take it (no double read at 14).
+  // it (no read at 9) and a second read may not take it (no double read at
+  // 14). Refresh accesses give way to the ring in any cycle.
   assign ring_turn = ring_pending && ((phase == 4'd15) || ring_urgent);
 
   // ==========================================================================
@@ -184,7 +204,7 @@ module shp_credit
   end
 
   // A done reads the class of its frame from the head of the port's held
-  // configuration, which is popped in stage 2. A second done of the same port
+  // configuration, which is popped in stage 3. A second done of the same port
   // waits until then.
   logic [2:0] next_word_class;
   logic [5:0] next_addr;
@@ -193,33 +213,37 @@ module shp_credit
   assign next_word_class = next_done ? held_class[next_port][0] : next_class;
   assign next_addr       = {next_port, next_word_class, 1'b0};
   assign done_popping    = (pipe_valid[1] && (pipe_kind[1] == KIND_DONE) && (pipe_addr[1][5:4] == next_port))
-                        || (pipe_valid[2] && (pipe_kind[2] == KIND_DONE) && (pipe_addr[2][5:4] == next_port));
+                        || (pipe_valid[2] && (pipe_kind[2] == KIND_DONE) && (pipe_addr[2][5:4] == next_port))
+                        || (pipe_valid[3] && (pipe_kind[3] == KIND_DONE) && (pipe_addr[3][5:4] == next_port));
 
   // ==========================================================================
   // Refresh
   // ==========================================================================
 
-  logic [CLASS_COUNT-1:0] refresh_request;
-  logic                   refresh_found;
-  logic [4:0]             refresh_pick;
-  logic [4:0]             refresh_last;
-  logic                   refresh_valid;
-  logic [4:0]             refresh_class;
-  logic [1:0]             refresh_tokens;
-  logic [2:0]             refresh_timer;
-  logic                   refresh_tick;
+  // The refresh visits the classes in a plain round robin. A grant, a done
+  // or a ring access that issues in the cycle of a refresh's second read
+  // takes the port and the refresh is read again from the same class. One
+  // that issues on the word of a refresh in flight or held drops the
+  // refresh, because its own update replaces it. So a refresh never delays
+  // a grant, a done or a ring access.
+  logic [4:0] refresh_class;
+  logic [3:0] refresh_tokens;
+  logic [2:0] refresh_timer;
+  logic       refresh_tick;
 
-  assign refresh_request = class_active & ~credit_ok & ~class_busy;
-  assign refresh_tick    = (refresh_timer == 3'(REFRESH_PERIOD - 1));
+  assign refresh_tick = (refresh_timer == 3'(REFRESH_PERIOD - 1));
 
-  shp_round_robin #(
-    .WIDTH (CLASS_COUNT)
-  ) u_refresh_pick (
-    .request (refresh_request),
-    .last    (refresh_last),
-    .found   (refresh_found),
-    .index   (refresh_pick)
-  );
+  // Held refresh results
+  logic        hold_valid [3];
+  logic [4:0]  hold_class [3];
+  logic [56:0] hold_word  [3];
+  logic        hold_any;
+  logic [1:0]  hold_slot;
+  logic [1:0]  drain_slot;
+
+  assign hold_any   = hold_valid[0] || hold_valid[1] || hold_valid[2];
+  assign hold_slot  = !hold_valid[0] ? 2'd0 : (!hold_valid[1] ? 2'd1 : 2'd2);
+  assign drain_slot = hold_valid[0] ? 2'd0 : (hold_valid[1] ? 2'd1 : 2'd2);
 
   // ==========================================================================
   // Issue
@@ -237,6 +261,9 @@ module shp_credit
   logic issue_refresh;
   logic skip_refresh;
   logic issue_any;
+  logic refresh_read;
+  logic refresh_retry;
+  logic hold_drain;
 
   // A ring access waits for older grants of its class and older dones of
   // its port. Each entry is tested in place, whether it lies in the queue,
@@ -258,14 +285,14 @@ module shp_credit
     end
   end
 
-  // Grants and refreshes also need the port in the next cycle.
-  assign double_can = !write_back_next && !(ring_pending && ((phase == 4'd8) || (phase == 4'd14)));
+  // Grants also need the port in the next cycle.
+  assign double_can = !write_back_next && !(ring_pending && ((phase == 4'd9) || (phase == 4'd14)));
 
   assign ring_can   = ring_pending && !second_read && !write_back && !ring_older
-                   && !pending_write(ring_word, pipe_valid, pipe_writes, pipe_addr);
+                   && !pending_write(ring_word, fixed_write, pipe_addr);
   assign event_can  = next_ready && !second_read && !write_back && !(next_behind && ring_pending)
                    && (next_done ? (!done_popping && !(ring_pending && (phase == 4'd9))) : double_can)
-                   && !pending_write(next_addr, pipe_valid, pipe_writes, pipe_addr);
+                   && !pending_write(next_addr, fixed_write, pipe_addr);
 
   always_comb begin
     issue_ring  = 1'b0;
@@ -281,11 +308,31 @@ module shp_credit
     end
   end
 
-  assign refresh_go    = !clear && !second_read && !write_back && !ring_turn && !event_can && !ring_can
-                      && refresh_valid && (refresh_tokens != 2'd0) && double_can;
-  assign skip_refresh  = refresh_go && pending_write({refresh_class, 1'b0}, pipe_valid, pipe_writes, pipe_addr);
+  // The second read of a refresh, then a held result, then a new refresh
+  // take the cycles that are left. A refresh starts only while nothing is
+  // held and at most two others are in flight, so three hold registers
+  // always take the results.
+  assign refresh_read  = refresh_alive[1] && !issue_event && !issue_ring;
+  assign refresh_retry = refresh_alive[1] && (issue_event || issue_ring);
+  assign hold_drain    = hold_any && !clear && !write_back && !second_read && !issue_event && !issue_ring
+                      && !refresh_alive[1];
+
+  assign refresh_go    = !clear && !write_back && !second_read && !issue_event && !issue_ring
+                      && !refresh_alive[1] && !hold_any && (refresh_tokens != 4'd0) && !write_back_next
+                      && (refresh_flight != 2'd3) && !(ring_pending && (phase == 4'd14));
+  assign skip_refresh  = refresh_go && pending_write({refresh_class, 1'b0}, fixed_write, pipe_addr);
   assign issue_refresh = refresh_go && !skip_refresh;
   assign issue_any     = issue_ring || issue_event || issue_refresh;
+
+  // A grant, a done or a ring write that issues on a word replaces any
+  // refresh of that word
+  function automatic logic replaced(input logic [5:0] addr,
+                                    input logic       event_now,
+                                    input logic [5:0] event_addr,
+                                    input logic       ring_now,
+                                    input logic [5:0] ring_at);
+    return (event_now && (event_addr == addr)) || (ring_now && (ring_at == addr));
+  endfunction
 
   logic [2:0]             issue_kind;
   logic [5:0]             issue_addr;
@@ -314,13 +361,14 @@ module shp_credit
   logic [5:0]  memory_addr;
   logic [63:0] memory_wdata;
   logic [63:0] memory_rdata;
-  logic [47:0] write_back_word;
+  logic [56:0] write_back_word;
 
+  // Word 1 keeps bits 15:0 at 0
   always_comb begin
     memory_enable = 1'b0;
     memory_write  = 1'b0;
     memory_addr   = issue_addr;
-    memory_wdata  = {write_back_word, 16'b0};
+    memory_wdata  = {write_back_word[56:9], 7'b0, write_back_word[8:0]};
     if (clear) begin
       memory_enable = (clear_addr[7:6] == 2'b00);
       memory_write  = 1'b1;
@@ -330,14 +378,21 @@ module shp_credit
       memory_enable = 1'b1;
       memory_write  = 1'b1;
       memory_addr   = pipe_addr[6];
-    end else if (second_read) begin
+    end else if (second_read || refresh_read) begin
       memory_enable = 1'b1;
       memory_addr   = {pipe_addr[1][5:1], 1'b1};
     end else if (issue_ring && ring_write) begin
       memory_enable = 1'b1;
       memory_write  = 1'b1;
-      memory_wdata  = {ring_wdata[63:16], 16'b0};
-    end else if (issue_any) begin
+      memory_wdata  = ring_word[0] ? {ring_wdata[63:16], 16'b0} : ring_wdata;
+    end else if (issue_ring || issue_event) begin
+      memory_enable = 1'b1;
+    end else if (hold_drain) begin
+      memory_enable = 1'b1;
+      memory_write  = 1'b1;
+      memory_addr   = {hold_class[drain_slot], 1'b0};
+      memory_wdata  = {hold_word[drain_slot][56:9], 7'b0, hold_word[drain_slot][8:0]};
+    end else if (issue_refresh) begin
       memory_enable = 1'b1;
     end
   end
@@ -440,45 +495,27 @@ module shp_credit
     end
   end
 
-  logic refresh_load;
-  logic refresh_clk;
+  // Refresh order and owed visits
+  logic [4:0] token_sum;
 
-  assign refresh_load = !clear && (!refresh_valid || issue_refresh || skip_refresh);
-
-  shp_clock_gate u_refresh_gate (
-    .clk         (clk),
-    .enable      (refresh_load && refresh_found),
-    .test_enable (scan_en),
-    .gated_clk   (refresh_clk)
-  );
-
-  always_ff @(posedge refresh_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      refresh_class <= '0;
-      refresh_last  <= '0;
-    end else begin
-      refresh_class <= refresh_pick;
-      refresh_last  <= refresh_pick;
-    end
-  end
+  assign token_sum = 5'(refresh_tokens) + 5'(refresh_tick) + 5'(refresh_retry) - 5'(refresh_go);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      refresh_valid  <= 1'b0;
+      refresh_class  <= '0;
       refresh_tokens <= '0;
       refresh_timer  <= '0;
     end else if (clear) begin
-      refresh_valid  <= 1'b0;
+      refresh_class  <= '0;
       refresh_tokens <= '0;
+      refresh_timer  <= '0;
     end else begin
-      refresh_timer <= refresh_tick ? '0 : refresh_timer + 3'd1;
-      if (refresh_load) begin
-        refresh_valid <= refresh_found;
-      end
-      if (refresh_tick && !issue_refresh && (refresh_tokens != 2'd3)) begin
-        refresh_tokens <= refresh_tokens + 2'd1;
-      end else if (issue_refresh && !refresh_tick) begin
-        refresh_tokens <= refresh_tokens - 2'd1;
+      refresh_timer  <= refresh_tick ? '0 : refresh_timer + 3'd1;
+      refresh_tokens <= token_sum[4] ? 4'd15 : token_sum[3:0];
+      if (refresh_retry) begin
+        refresh_class <= pipe_addr[1][5:1];
+      end else if (refresh_go) begin
+        refresh_class <= refresh_class + 5'd1;
       end
     end
   end
@@ -506,7 +543,19 @@ module shp_credit
   // ==========================================================================
 
   logic [LENGTH_BITS-1:0] length_1;
-  logic [19:0]            debit_2;
+  logic [14:0]            debit_2;
+
+  logic ring_replaces;
+  logic refresh_drop [1:5];
+
+  assign ring_replaces = issue_ring && ring_write;
+
+  always_comb begin
+    for (int k = 1; k <= 5; k++) begin
+      refresh_drop[k] = refresh_alive[k] && replaced(pipe_addr[k], issue_event, next_addr, ring_replaces, ring_word);
+    end
+    refresh_drop[1] = refresh_drop[1] || refresh_retry;
+  end
 
   // Ring accesses leave the pipeline after stage 2
   always_ff @(posedge clk or negedge rst_n) begin
@@ -528,16 +577,16 @@ module shp_credit
       for (int k = 2; k <= 6; k++) begin
         pipe_kind[k]   <= pipe_kind[k-1];
         pipe_addr[k]   <= pipe_addr[k-1];
-        pipe_writes[k] <= pipe_writes[k-1];
+        pipe_writes[k] <= pipe_writes[k-1] && !refresh_drop[k-1];
       end
       pipe_valid[2] <= pipe_valid[1];
       pipe_valid[3] <= pipe_valid[2] && !pipe_kind[2][2];
       pipe_valid[4] <= pipe_valid[3];
       pipe_valid[5] <= pipe_valid[4];
       pipe_valid[6] <= pipe_valid[5];
-      second_read   <= (issue_event && !next_done) || issue_refresh;
+      second_read   <= issue_event && !next_done;
       length_1      <= issue_length;
-      debit_2       <= (pipe_kind[1] == KIND_GRANT) ? {(15'(length_1) + 15'd20), 5'b0} : '0;
+      debit_2       <= (pipe_kind[1] == KIND_GRANT) ? (15'(length_1) + 15'd20) : '0;
     end
   end
 
@@ -562,36 +611,32 @@ module shp_credit
   assign ring_rdata = read_word;
 
   // ==========================================================================
-  // Stage 3: elapsed time, held configuration of a done
+  // Stage 3: elapsed time
   // ==========================================================================
 
-  logic [31:0] credit_3;
-  logic [15:0] elapsed_3;
-  logic [15:0] stamp_3;
-  logic [19:0] debit_3;
-  logic [15:0] done_slope_3;
-  logic [15:0] done_high_3;
-  logic [1:0]  port_2;
-  logic        done_2;
+  logic [15:0] since_2;
 
-  assign port_2 = pipe_addr[2][5:4];
-  assign done_2 = pipe_valid[2] && (pipe_kind[2] == KIND_DONE);
+  assign since_2 = stamp - read_word[31:16];
+
+  logic [31:0] credit_3;
+  logic [13:0] elapsed_3;
+  logic [15:0] rest_3;
+  logic [15:0] stamp_3;
+  logic [14:0] debit_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit_3     <= '0;
       elapsed_3    <= '0;
+      rest_3       <= '0;
       stamp_3      <= '0;
       debit_3      <= '0;
-      done_slope_3 <= '0;
-      done_high_3  <= '0;
     end else begin
       credit_3     <= read_word[63:32];
-      elapsed_3    <= time_stamp - read_word[31:16];
-      stamp_3      <= time_stamp;
+      elapsed_3    <= (since_2 >= ELAPSED_LIMIT) ? 14'(ELAPSED_LIMIT) : since_2[13:0];
+      rest_3       <= read_word[15:0];
+      stamp_3      <= stamp;
       debit_3      <= debit_2;
-      done_slope_3 <= held_slope[port_2][0];
-      done_high_3  <= held_high[port_2][0];
     end
   end
 
@@ -600,17 +645,20 @@ module shp_credit
   // ==========================================================================
 
   logic        done_3;
+  logic [1:0]  port_3;
   logic [15:0] slope_3;
   logic [15:0] high_3;
   logic [15:0] low_3;
 
-  assign done_3  = pipe_kind[3] == KIND_DONE;
-  assign slope_3 = done_3 ? done_slope_3 : read_word[63:48];
-  assign high_3  = done_3 ? done_high_3 : read_word[47:32];
+  // A done takes the configuration held since its frame's grant
+  assign done_3  = pipe_valid[3] && (pipe_kind[3] == KIND_DONE);
+  assign port_3  = pipe_addr[3][5:4];
+  assign slope_3 = done_3 ? held_slope[port_3][0] : read_word[63:48];
+  assign high_3  = done_3 ? held_high[port_3][0] : read_word[47:32];
   assign low_3   = read_word[31:16];
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] product;
+  logic [29:0] product;
   /* verilator lint_on UNUSEDSIGNAL */
 
   shp_mult16 u_mult (
@@ -618,17 +666,18 @@ module shp_credit
     .rst_n        (rst_n),
     .multiplicand (slope_3),
     .multiplier   (elapsed_3),
+    .addend       (rest_3),
     .product      (product)
   );
 
-  // Configuration of each outstanding frame, pushed by its grant in stage 3
-  // and popped by its done in stage 2
+  // Configuration of each outstanding frame, pushed by its grant and popped
+  // by its done, both in stage 3
   logic grant_3;
 
   assign grant_3 = pipe_valid[3] && (pipe_kind[3] == KIND_GRANT);
 
   // Entry 0 is the oldest frame of the port. A done shifts entry 1 down,
-  // and a grant fills the first free entry after that shift.
+  // and a grant fills the first free entry.
   for (genvar q = 0; q < LOCAL_PORTS; q++) begin : g_held
     logic                  done_here;
     logic                  grant_here;
@@ -643,10 +692,10 @@ module shp_credit
     logic [15:0]           newest_slope;
     logic [15:0]           newest_high;
 
-    assign done_here   = done_2 && (port_2 == 2'(q));
-    assign grant_here  = grant_3 && (pipe_addr[3][5:4] == 2'(q));
+    assign done_here   = done_3 && (port_3 == 2'(q));
+    assign grant_here  = grant_3 && (port_3 == 2'(q));
     assign oldest_load = done_here || (grant_here && (held_count[q] == 2'd0));
-    assign newest_load = grant_here && (done_here ? (held_count[q] == 2'd2) : (held_count[q] != 2'd0));
+    assign newest_load = grant_here && (held_count[q] != 2'd0);
 
     assign held_class[q][0] = oldest_class;
     assign held_slope[q][0] = oldest_slope;
@@ -674,7 +723,7 @@ module shp_credit
         oldest_class <= '0;
         oldest_slope <= '0;
         oldest_high  <= '0;
-      end else if (done_here && !(grant_here && (held_count[q] != 2'd2))) begin
+      end else if (done_here) begin
         oldest_class <= newest_class;
         oldest_slope <= newest_slope;
         oldest_high  <= newest_high;
@@ -700,9 +749,9 @@ module shp_credit
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         held_count[q] <= '0;
-      end else if (done_here && !grant_here) begin
+      end else if (done_here) begin
         held_count[q] <= held_count[q] - 2'd1;
-      end else if (grant_here && !done_here) begin
+      end else if (grant_here) begin
         held_count[q] <= held_count[q] + 2'd1;
       end
     end
@@ -710,9 +759,9 @@ module shp_credit
 
   logic [31:0] credit_4;
   logic [15:0] stamp_4;
-  logic [19:0] debit_4;
-  logic [20:0] high_4;
-  logic [20:0] low_4;
+  logic [14:0] debit_4;
+  logic [15:0] high_4;
+  logic [15:0] low_4;
   logic        unshaped_4;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -727,40 +776,55 @@ module shp_credit
       credit_4   <= credit_3;
       stamp_4    <= stamp_3;
       debit_4    <= debit_3;
-      high_4     <= {high_3, 5'b0};
-      low_4      <= {low_3, 5'b0};
+      high_4     <= high_3;
+      low_4      <= low_3;
       unshaped_4 <= (slope_3 == 16'd0);
     end
   end
 
-  // Bounds of the accrual, clip and debit, ready before the product. The
-  // three fixed results lie within 2^21 of zero. With
+  // Bounds of the accrual, clip and debit, ready before the product. With
   // A = credit + accrual, H = 32 * hi_credit, L = 32 * lo_credit and D the
   // debit (0 unless a grant):
   //   A >= H     when accrual >= H - credit
-  //   A > 0      when accrual > -credit
+  //   A >= 0     when accrual >= -credit
   //   A - D < -L when accrual < D - L - credit
+  // Each bound is held from 0 to 2^21, which decides the same compares. The
+  // three fixed results are multiples of 32 and are held in octets.
   logic signed [33:0] credit_wide_4;
   logic signed [33:0] high_wide_4;
   logic signed [33:0] low_wide_4;
   logic signed [33:0] debit_wide_4;
-  logic signed [33:0] high_debit_4;
-  logic signed [33:0] high_low_debit_4;
+  logic signed [17:0] high_octets_4;
+  logic signed [17:0] low_octets_4;
+  logic signed [17:0] debit_octets_4;
+  logic signed [17:0] high_debit_4;
 
-  assign credit_wide_4    = 34'(signed'(credit_4));
-  assign high_wide_4      = signed'({13'b0, high_4});
-  assign low_wide_4       = signed'({13'b0, low_4});
-  assign debit_wide_4     = signed'({14'b0, debit_4});
-  assign high_debit_4     = high_wide_4 - debit_wide_4;
-  assign high_low_debit_4 = high_wide_4 + low_wide_4 - debit_wide_4;
+  assign credit_wide_4  = 34'(signed'(credit_4));
+  assign high_wide_4    = signed'({13'b0, high_4, 5'b0});
+  assign low_wide_4     = signed'({13'b0, low_4, 5'b0});
+  assign debit_wide_4   = signed'({14'b0, debit_4, 5'b0});
+  assign high_octets_4  = signed'({2'b0, high_4});
+  assign low_octets_4   = signed'({2'b0, low_4});
+  assign debit_octets_4 = signed'({3'b0, debit_4});
+  assign high_debit_4   = high_octets_4 - debit_octets_4;
 
-  logic signed [33:0] to_high_5;
-  logic signed [33:0] to_zero_5;
-  logic signed [33:0] to_low_5;
-  logic signed [33:0] after_debit_5;
-  logic signed [22:0] high_result_5;
-  logic signed [22:0] zero_result_5;
-  logic signed [22:0] low_result_5;
+  function automatic logic [21:0] bound(input logic signed [33:0] value);
+    if (value < 0) begin
+      return '0;
+    end else if (value >= 34'(BOUND_NEVER)) begin
+      return BOUND_NEVER;
+    end else begin
+      return value[21:0];
+    end
+  endfunction
+
+  logic [21:0]        to_high_5;
+  logic [21:0]        to_zero_5;
+  logic [21:0]        to_low_5;
+  logic signed [32:0] after_debit_5;
+  logic signed [17:0] high_result_5;
+  logic signed [17:0] zero_result_5;
+  logic signed [17:0] low_result_5;
   logic               unshaped_5;
   logic [15:0]        stamp_5;
 
@@ -776,13 +840,13 @@ module shp_credit
       unshaped_5    <= 1'b0;
       stamp_5       <= '0;
     end else begin
-      to_high_5     <= high_wide_4 - credit_wide_4;
-      to_zero_5     <= -credit_wide_4;
-      to_low_5      <= debit_wide_4 - low_wide_4 - credit_wide_4;
-      after_debit_5 <= credit_wide_4 - debit_wide_4;
-      high_result_5 <= 23'((high_low_debit_4 < 0) ? -low_wide_4 : high_debit_4);
-      zero_result_5 <= 23'((debit_wide_4 < low_wide_4) ? -debit_wide_4 : -low_wide_4);
-      low_result_5  <= 23'(-low_wide_4);
+      to_high_5     <= bound(high_wide_4 - credit_wide_4);
+      to_zero_5     <= bound(-credit_wide_4);
+      to_low_5      <= bound(debit_wide_4 - low_wide_4 - credit_wide_4);
+      after_debit_5 <= 33'(credit_wide_4 - debit_wide_4);
+      high_result_5 <= (high_debit_4 < -low_octets_4) ? -low_octets_4 : high_debit_4;
+      zero_result_5 <= (debit_octets_4 < low_octets_4) ? -debit_octets_4 : -low_octets_4;
+      low_result_5  <= -low_octets_4;
       unshaped_5    <= unshaped_4;
       stamp_5       <= stamp_4;
     end
@@ -796,41 +860,95 @@ module shp_credit
   logic               grant_5;
   logic               active_5;
   logic               reach_high;
-  logic               above_zero;
+  logic               reach_zero;
   logic               below_low;
+  logic               rest_kept;
+  logic [8:0]         rest_5;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [33:0] new_credit;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign accrual    = signed'({11'b0, product[31:9]});
+  assign accrual    = signed'({13'b0, product[29:9]});
   assign grant_5    = pipe_kind[5] == KIND_GRANT;
   assign active_5   = class_active[pipe_addr[5][5:1]];
-  assign reach_high = accrual >= to_high_5;
-  assign above_zero = accrual > to_zero_5;
-  assign below_low  = grant_5 && (accrual < to_low_5);
+  assign reach_high = accrual >= 34'(to_high_5);
+  assign reach_zero = accrual >= 34'(to_zero_5);
+  assign below_low  = grant_5 && (accrual < 34'(to_low_5));
 
-  // An inactive class with a positive credit drops to 0, and a class whose
-  // idle slope is 0 is held at 0. Outside a grant the debit is 0, so the
-  // same bounds give H and 0, and the lower clamp is left out.
+  // An inactive class with a credit of 0 or more drops to 0, and a class
+  // whose idle slope is 0 is held at 0. Outside a grant the debit is 0, so
+  // the same bounds give H and 0, and the lower clamp is left out.
   always_comb begin
+    rest_kept = 1'b0;
     if (unshaped_5) begin
       new_credit = '0;
     end else if (active_5 && reach_high) begin
-      new_credit = 34'(high_result_5);
-    end else if (!active_5 && above_zero) begin
-      new_credit = 34'(zero_result_5);
+      new_credit = 34'(signed'({high_result_5, 5'b0}));
+    end else if (!active_5 && reach_zero) begin
+      new_credit = 34'(signed'({zero_result_5, 5'b0}));
     end else if (below_low) begin
-      new_credit = 34'(low_result_5);
+      new_credit = 34'(signed'({low_result_5, 5'b0}));
     end else begin
-      new_credit = after_debit_5 + accrual;
+      new_credit = 34'(after_debit_5) + accrual;
+      rest_kept  = 1'b1;
     end
   end
+
+  // The low 9 bits of the sum are the kept part, which a clip, a clear or
+  // a clamp discards with the credit it belonged to.
+  assign rest_5 = rest_kept ? product[8:0] : 9'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_back_word <= '0;
     end else begin
-      write_back_word <= {new_credit[31:0], stamp_5};
+      write_back_word <= {new_credit[31:0], stamp_5, rest_5};
+    end
+  end
+
+  // Refresh results into a free hold register
+  logic hold_load;
+
+  assign hold_load = refresh_alive[5] && !refresh_drop[5];
+
+  for (genvar h = 0; h < 3; h++) begin : g_hold
+    logic        load_here;
+    logic        slot_clk;
+    logic        slot_valid;
+    logic [4:0]  slot_class;
+    logic [56:0] slot_word;
+
+    assign load_here     = hold_load && (hold_slot == 2'(h));
+    assign hold_valid[h] = slot_valid;
+    assign hold_class[h] = slot_class;
+    assign hold_word[h]  = slot_word;
+
+    shp_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (load_here),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_class <= '0;
+        slot_word  <= '0;
+      end else begin
+        slot_class <= pipe_addr[5][5:1];
+        slot_word  <= {new_credit[31:0], stamp_5, rest_5};
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_valid <= 1'b0;
+      end else if (load_here) begin
+        slot_valid <= 1'b1;
+      end else if ((hold_drain && (drain_slot == 2'(h)))
+                || replaced({slot_class, 1'b0}, issue_event, next_addr, ring_replaces, ring_word)) begin
+        slot_valid <= 1'b0;
+      end
     end
   end
 
@@ -850,7 +968,10 @@ module shp_credit
       class_busy <= '0;
     end else begin
       if (write_back) begin
-        credit_ok[class_6] <= !write_back_word[47];
+        credit_ok[class_6] <= !write_back_word[56];
+      end
+      if (hold_drain) begin
+        credit_ok[hold_class[drain_slot]] <= !hold_word[drain_slot][56];
       end
       if (issue_ring && ring_write && !ring_word[0]) begin
         credit_ok[ring_class] <= !ring_wdata[63];

@@ -10,6 +10,7 @@ module shp_gate_engine
   input  logic                                   rst_n,
   input  logic                                   scan_en,
   input  logic [TIME_BITS-1:0]                   time_ns,
+  input  logic                                   time_step,
 
   // Memory clear
   input  logic                                   clear,
@@ -79,7 +80,9 @@ module shp_gate_engine
   // Entry 0 of the list that starts next, with its end
   logic         first_valid    [LOCAL_PORTS];
   logic [7:0]   first_gates    [LOCAL_PORTS];
-  logic [31:0]  first_end      [LOCAL_PORTS];
+  logic [63:0]  first_end      [LOCAL_PORTS];
+  logic         first_search   [LOCAL_PORTS];
+  logic         first_checked  [LOCAL_PORTS];
   logic         first_tag      [LOCAL_PORTS];
   logic         restart        [LOCAL_PORTS];
   logic         enable_before  [LOCAL_PORTS];
@@ -89,6 +92,12 @@ module shp_gate_engine
   logic         change_pending [LOCAL_PORTS];
   logic         read_busy      [LOCAL_PORTS];
 
+  // End of entry 0 in the first pass of the running list, the phase of the
+  // in-phase search
+  logic [63:0]  anchor_end     [LOCAL_PORTS];
+  logic         search_request [LOCAL_PORTS];
+  logic         hold           [LOCAL_PORTS];
+
   // ==========================================================================
   // Time compares
   // ==========================================================================
@@ -96,26 +105,41 @@ module shp_gate_engine
   // One port is compared per cycle, in turn. time_ns moves only every fourth
   // cycle, so a gate changes at most four cycles after the time reaches its
   // entry end. A port that has just changed entry holds end_reached at 0
-  // until its next compare.
+  // until its next compare. The port compared is the low half of the ring
+  // slot count.
+  logic [3:0]             phase;
   logic [1:0]             compare_port;
+  logic [1:0]             first_port;
   logic [LOCAL_PORTS-1:0] end_reached;
   logic [LOCAL_PORTS-1:0] base_passed;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]            end_distance;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                   base_reached;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [64:0]            first_distance;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                   first_near;
   logic [LOCAL_PORTS-1:0] end_restart;
 
-  assign end_distance = time_ns[31:0] - current_end[compare_port];
-  assign base_reached = time_ns >= admin_base_time[compare_port*TIME_BITS +: TIME_BITS];
+  assign compare_port  = phase[1:0];
+  assign end_distance  = time_ns[31:0] - current_end[compare_port];
+  assign base_reached  = time_ns >= admin_base_time[compare_port*TIME_BITS +: TIME_BITS];
+
+  // Entry 0 of the next list ends less than 2^30 ns ahead. first_port is a
+  // copy of compare_port, kept apart to halve the load on the port selects.
+  assign first_distance = {1'b0, first_end[first_port]} - {1'b0, time_ns};
+  assign first_near     = !first_distance[64] && (first_distance[63:30] == 34'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      compare_port <= '0;
+      phase        <= '0;
+      first_port   <= '0;
       end_reached  <= '0;
       base_passed  <= '0;
     end else begin
-      compare_port <= compare_port + 2'd1;
+      phase        <= phase + 4'd1;
+      first_port   <= first_port + 2'd1;
       for (int q = 0; q < LOCAL_PORTS; q++) begin
         if (end_restart[q]) begin
           end_reached[q] <= 1'b0;
@@ -138,8 +162,11 @@ module shp_gate_engine
   logic [LOCAL_PORTS-1:0] read_request;
   logic [4:0]             walk_entry [LOCAL_PORTS];
 
+  // The look-ahead depth follows the running list's length, which changes
+  // only at a list start or while the port is disabled.
   always_comb begin
     for (int q = 0; q < LOCAL_PORTS; q++) begin
+      walk_limit[q]    = (list_length[q] == 6'd1) ? 3'd1 : ((list_length[q] > 6'd8) ? 3'(LOOK_AHEAD) : 3'(list_length[q] - 6'd1));
       walk_request[q]  = gate_enable[q] && running[q] && (walk_count[q] != walk_limit[q]) && !read_busy[q];
       fetch_request[q] = gate_enable[q] && (change_pending[q] || restart[q]) && !first_valid[q] && !read_busy[q];
       read_request[q]  = walk_request[q] || fetch_request[q];
@@ -164,21 +191,15 @@ module shp_gate_engine
   // Issue
   // ==========================================================================
 
-  logic [3:0] phase;
   logic       ring_pending;
   logic       ring_urgent;
   logic       ring_turn;
   logic       issue_ring;
   logic       issue_read;
   logic       issue_walk;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase <= '0;
-    end else begin
-      phase <= phase + 4'd1;
-    end
-  end
+  logic       issue_search;
+  logic       search_read;
+  logic [7:0] search_addr;
 
   // The list is never written by the engine, so the ring only needs a
   // free cycle: cycle 15 of every 16, or any cycle without a list read.
@@ -186,6 +207,10 @@ module shp_gate_engine
   assign issue_ring = !clear && ring_pending && (ring_turn || !read_found);
   assign issue_read = !clear && !issue_ring && read_found;
   assign issue_walk = walk_request[read_port];
+
+  // The search reads in a cycle that nothing else uses. It is written
+  // without issue_read and issue_ring to keep the port pick off its path.
+  assign issue_search = !clear && !ring_pending && !read_found && search_read;
 
   logic        memory_enable;
   logic        memory_write;
@@ -212,6 +237,9 @@ module shp_gate_engine
     end else if (issue_read) begin
       memory_enable = 1'b1;
       memory_addr   = {read_port, change_pending[read_port] ? !list_half[read_port] : list_half[read_port], 5'd0};
+    end else if (issue_search) begin
+      memory_enable = 1'b1;
+      memory_addr   = search_addr;
     end
   end
 
@@ -251,19 +279,21 @@ module shp_gate_engine
   // ==========================================================================
 
   // Each read carries the tag of the walk or start that asked for it, so a
-  // read that an entry change has overtaken is dropped.
+  // read that an entry change has overtaken is dropped. A port has one read
+  // at a time, and any move of its walk other than the step changes the
+  // tag, so a walk read returns to the entry that it was issued for.
   logic        read_valid_1;
   logic        read_walk_1;
   logic [1:0]  read_port_1;
-  logic [4:0]  read_entry_1;
   logic        read_tag_1;
   logic        ring_1;
+  logic        search_1;
   logic        read_valid_2;
   logic        read_walk_2;
   logic [1:0]  read_port_2;
-  logic [4:0]  read_entry_2;
   logic        read_tag_2;
   logic        ring_2;
+  logic        search_2;
   logic [31:0] read_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -271,29 +301,29 @@ module shp_gate_engine
       read_valid_1 <= 1'b0;
       read_walk_1  <= 1'b0;
       read_port_1  <= '0;
-      read_entry_1 <= '0;
       read_tag_1   <= 1'b0;
       ring_1       <= 1'b0;
+      search_1     <= 1'b0;
       read_valid_2 <= 1'b0;
       read_walk_2  <= 1'b0;
       read_port_2  <= '0;
-      read_entry_2 <= '0;
       read_tag_2   <= 1'b0;
       ring_2       <= 1'b0;
+      search_2     <= 1'b0;
       read_word    <= '0;
     end else begin
       read_valid_1 <= issue_read;
       read_walk_1  <= issue_walk;
       read_port_1  <= read_port;
-      read_entry_1 <= walk_entry[read_port];
       read_tag_1   <= issue_walk ? walk_tag[read_port] : first_tag[read_port];
       ring_1       <= issue_ring;
+      search_1     <= issue_search;
       read_valid_2 <= read_valid_1;
       read_walk_2  <= read_walk_1;
       read_port_2  <= read_port_1;
-      read_entry_2 <= read_entry_1;
       read_tag_2   <= read_tag_1;
       ring_2       <= ring_1;
+      search_2     <= search_1;
       read_word    <= memory_rdata;
     end
   end
@@ -307,6 +337,49 @@ module shp_gate_engine
   // Intervals below the floor count as the floor
   assign read_gates    = read_word[31:24];
   assign read_interval = (read_word[23:10] == 14'd0) ? 24'(MIN_INTERVAL_NS) : read_word[23:0];
+
+  // ==========================================================================
+  // In-phase search
+  // ==========================================================================
+
+  logic [LOCAL_PORTS-1:0]           search_wanted;
+  logic [LOCAL_PORTS*TIME_BITS-1:0] search_anchor;
+  logic [LOCAL_PORTS-1:0]           search_half;
+  logic [LOCAL_PORTS*6-1:0]         search_length;
+  logic                             found_valid;
+  logic [1:0]                       found_port;
+  logic [4:0]                       found_index;
+  logic [7:0]                       found_gates;
+  logic [31:0]                      found_end;
+
+  always_comb begin
+    for (int q = 0; q < LOCAL_PORTS; q++) begin
+      search_anchor[q*TIME_BITS +: TIME_BITS] = anchor_end[q];
+      search_half[q]                          = list_half[q];
+      search_length[q*6 +: 6]                 = list_length[q];
+    end
+  end
+
+  shp_gate_search u_search (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .time_ns      (time_ns),
+    .time_step    (time_step),
+    .request      (search_wanted),
+    .anchor       (search_anchor),
+    .list_half    (search_half),
+    .list_length  (search_length),
+    .read_request (search_read),
+    .read_addr    (search_addr),
+    .read_grant   (issue_search),
+    .read_return  (search_2),
+    .read_word    (read_word),
+    .found_valid  (found_valid),
+    .found_port   (found_port),
+    .found_index  (found_index),
+    .found_gates  (found_gates),
+    .found_end    (found_end)
+  );
 
   // ==========================================================================
   // List walk, entry change and list start
@@ -327,8 +400,11 @@ module shp_gate_engine
   end
 
   // Per port and cycle, at most one of these applies, in this order:
-  // disable, list start, entry change, walk step, fetch of entry 0.
+  // disable, time step, list start, search result, entry change, walk step,
+  // fetch of entry 0.
+  logic [LOCAL_PORTS-1:0] stop_now;
   logic [LOCAL_PORTS-1:0] start_now;
+  logic [LOCAL_PORTS-1:0] found_now;
   logic [LOCAL_PORTS-1:0] swap_now;
   logic [LOCAL_PORTS-1:0] change_now;
   logic [LOCAL_PORTS-1:0] step_now;
@@ -336,37 +412,47 @@ module shp_gate_engine
   logic [2:0]             step_depth      [LOCAL_PORTS];
   logic [4:0]             following_index [LOCAL_PORTS];
   logic [31:0]            end_source      [LOCAL_PORTS];
-  logic [31:0]            step_base;
   logic [31:0]            step_end;
+  logic [63:0]            fetch_base;
+  logic [63:0]            fetch_end;
+
+  assign step_end = walk_end[read_port_2] + 32'(read_interval);
 
   // Entry 0 of a change still to come ends its interval after the base
   // time, and of any other start after the time it is read.
   always_comb begin
-    if (read_walk_2) begin
-      step_base = walk_end[read_port_2];
-    end else if (change_pending[read_port_2] && !base_passed[read_port_2]) begin
-      step_base = admin_base_time[read_port_2*TIME_BITS +: 32];
+    if (change_pending[read_port_2] && !base_passed[read_port_2]) begin
+      fetch_base = admin_base_time[read_port_2*TIME_BITS +: TIME_BITS];
     end else begin
-      step_base = time_ns[31:0];
+      fetch_base = time_ns;
     end
   end
 
-  assign step_end = step_base + 32'(read_interval);
+  assign fetch_end = fetch_base + 64'(read_interval);
 
+  // A start whose entry 0 has already ended, after a late enable or a step
+  // past the base time, goes through the search instead, and so does one
+  // whose entry 0 ends 2^30 ns or more ahead after a step back.
   always_comb begin
     for (int q = 0; q < LOCAL_PORTS; q++) begin
+      stop_now[q]        = gate_enable[q] && time_step && (running[q] || search_request[q]);
       swap_now[q]        = !gate_enable[q] && change_pending[q] && base_passed[q];
-      start_now[q]       = gate_enable[q] && first_valid[q] && (change_pending[q] ? base_passed[q] : restart[q]);
-      change_now[q]      = gate_enable[q] && !start_now[q] && running[q] && next_valid[q] && end_reached[q];
-      step_now[q]        = gate_enable[q] && running[q] && !start_now[q] && !change_now[q] && read_valid_2 && read_walk_2
-                         && (read_port_2 == 2'(q)) && (read_tag_2 == walk_tag[q]);
+      start_now[q]       = gate_enable[q] && !stop_now[q] && first_valid[q] && first_checked[q]
+                         && (change_pending[q] ? base_passed[q] : restart[q]);
+      found_now[q]       = gate_enable[q] && !time_step && !start_now[q] && !config_change_request[q] && search_request[q]
+                         && found_valid && (found_port == 2'(q));
+      change_now[q]      = gate_enable[q] && !stop_now[q] && !start_now[q] && running[q] && next_valid[q] && end_reached[q];
+      step_now[q]        = gate_enable[q] && !stop_now[q] && running[q] && !start_now[q] && !change_now[q] && read_valid_2
+                         && read_walk_2 && (read_port_2 == 2'(q)) && (read_tag_2 == walk_tag[q]);
       fetch_now[q]       = gate_enable[q] && !start_now[q] && read_valid_2 && !read_walk_2
                          && (read_port_2 == 2'(q)) && (read_tag_2 == first_tag[q]);
       step_depth[q]      = walk_count[q] + 3'd1;
       following_index[q] = (6'(current_index[q]) + 6'd1 == list_length[q]) ? 5'd0 : current_index[q] + 5'd1;
-      end_restart[q]     = start_now[q] || change_now[q];
+      end_restart[q]     = start_now[q] || found_now[q] || change_now[q];
       if (start_now[q]) begin
-        end_source[q] = first_end[q];
+        end_source[q] = first_end[q][31:0];
+      end else if (found_now[q]) begin
+        end_source[q] = found_end;
       end else if (change_now[q]) begin
         end_source[q] = next_end[q];
       end else begin
@@ -375,8 +461,11 @@ module shp_gate_engine
     end
   end
 
-  // One branch per port and cycle, in the order of the list above
+  // One branch per port and cycle, in the order of the list above. A launch
+  // withdraws the port's request for one cycle, so that a search of the
+  // old list that is still running ends.
   logic [LOCAL_PORTS-1:0] branch_start;
+  logic [LOCAL_PORTS-1:0] branch_launch;
   logic [LOCAL_PORTS-1:0] branch_idle;
   logic [LOCAL_PORTS-1:0] last_step;
   logic [7:0]             keep_close   [LOCAL_PORTS];
@@ -384,9 +473,11 @@ module shp_gate_engine
 
   always_comb begin
     for (int q = 0; q < LOCAL_PORTS; q++) begin
-      branch_start[q] = start_now[q] && !config_change_request[q];
-      branch_idle[q]  = gate_enable[q] && !branch_start[q] && !change_now[q] && !running[q];
-      last_step[q]    = step_now[q] && (step_depth[q] == walk_limit[q]);
+      branch_start[q]  = start_now[q] && !config_change_request[q] && !first_search[q];
+      branch_launch[q] = start_now[q] && !config_change_request[q] && first_search[q];
+      branch_idle[q]   = gate_enable[q] && !branch_start[q] && !found_now[q] && !change_now[q] && (!running[q] || stop_now[q]);
+      search_wanted[q] = search_request[q] && !branch_launch[q];
+      last_step[q]     = step_now[q] && (step_depth[q] == walk_limit[q]);
       for (int c = 0; c < CLASSES; c++) begin
         keep_close[q][c]   = open_gates[q][c] && next_gates[q][c] && (close_depth[q][c] != 3'd0);
         extend_close[q][c] = walk_alive[q][c] && read_gates[c] && (step_depth[q] > close_depth[q][c]);
@@ -406,6 +497,7 @@ module shp_gate_engine
     logic       next_load;
     logic       open_load;
     logic       never_load;
+    logic       anchor_load;
     logic [7:0] close_load;
     logic       current_clk;
     logic       walk_clk;
@@ -413,6 +505,7 @@ module shp_gate_engine
     logic       first_clk;
     logic       open_clk;
     logic       never_clk;
+    logic       anchor_clk;
     logic [7:0] close_clk;
 
     logic [4:0]  current_index_reg;
@@ -424,7 +517,8 @@ module shp_gate_engine
     logic [7:0]  next_gates_reg;
     logic [31:0] next_end_reg;
     logic [7:0]  first_gates_reg;
-    logic [31:0] first_end_reg;
+    logic [63:0] first_end_reg;
+    logic [63:0] anchor_end_reg;
     logic [7:0]  open_gates_reg;
     logic [7:0]  never_close_reg;
 
@@ -438,14 +532,16 @@ module shp_gate_engine
     assign next_end[q]      = next_end_reg;
     assign first_gates[q]   = first_gates_reg;
     assign first_end[q]     = first_end_reg;
+    assign anchor_end[q]    = anchor_end_reg;
     assign open_gates[q]    = open_gates_reg;
     assign never_close[q]   = never_close_reg;
 
-    assign current_load = branch_start[q] || change_now[q];
+    assign current_load = branch_start[q] || found_now[q] || change_now[q];
     assign walk_load    = current_load || step_now[q];
     assign next_load    = step_now[q] && (walk_count[q] == 3'd0);
     assign open_load    = !gate_enable[q] || current_load || branch_idle[q];
-    assign never_load   = !gate_enable[q] || branch_start[q] || branch_idle[q] || last_step[q];
+    assign never_load   = !gate_enable[q] || branch_start[q] || found_now[q] || branch_idle[q] || last_step[q];
+    assign anchor_load  = branch_start[q] || branch_launch[q];
 
     shp_clock_gate u_current_gate (
       .clk         (clk),
@@ -475,6 +571,13 @@ module shp_gate_engine
       .gated_clk   (first_clk)
     );
 
+    shp_clock_gate u_anchor_gate (
+      .clk         (clk),
+      .enable      (anchor_load),
+      .test_enable (scan_en),
+      .gated_clk   (anchor_clk)
+    );
+
     shp_clock_gate u_open_gate (
       .clk         (clk),
       .enable      (open_load),
@@ -495,8 +598,14 @@ module shp_gate_engine
         current_index_reg <= '0;
         current_end_reg   <= '0;
       end else begin
-        current_index_reg <= branch_start[q] ? 5'd0 : following_index[q];
-        current_end_reg   <= end_source[q];
+        if (branch_start[q]) begin
+          current_index_reg <= 5'd0;
+        end else if (found_now[q]) begin
+          current_index_reg <= found_index;
+        end else begin
+          current_index_reg <= following_index[q];
+        end
+        current_end_reg <= end_source[q];
       end
     end
 
@@ -513,12 +622,16 @@ module shp_gate_engine
           walk_index_reg <= '0;
           walk_count_reg <= '0;
           walk_alive_reg <= first_gates[q];
+        end else if (found_now[q]) begin
+          walk_index_reg <= found_index;
+          walk_count_reg <= '0;
+          walk_alive_reg <= found_gates;
         end else if (change_now[q]) begin
           walk_index_reg <= following_index[q];
           walk_count_reg <= '0;
           walk_alive_reg <= next_gates[q];
         end else begin
-          walk_index_reg <= read_entry_2;
+          walk_index_reg <= walk_entry[q];
           walk_count_reg <= step_depth[q];
           walk_alive_reg <= walk_alive[q] & read_gates;
         end
@@ -543,7 +656,16 @@ module shp_gate_engine
         first_end_reg   <= '0;
       end else begin
         first_gates_reg <= read_gates;
-        first_end_reg   <= step_end;
+        first_end_reg   <= fetch_end;
+      end
+    end
+
+    // Phase of the running list
+    always_ff @(posedge anchor_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        anchor_end_reg <= '0;
+      end else begin
+        anchor_end_reg <= first_end[q];
       end
     end
 
@@ -555,6 +677,8 @@ module shp_gate_engine
         open_gates_reg <= '1;
       end else if (branch_start[q]) begin
         open_gates_reg <= first_gates[q];
+      end else if (found_now[q]) begin
+        open_gates_reg <= found_gates;
       end else if (change_now[q]) begin
         open_gates_reg <= next_gates[q];
       end else begin
@@ -578,7 +702,7 @@ module shp_gate_engine
     // Close times. The run of a class open in both entries keeps its close
     // time across an entry change.
     for (genvar c = 0; c < CLASSES; c++) begin : g_class
-      assign close_load[c] = branch_start[q] || (change_now[q] && !keep_close[q][c]) || (step_now[q] && extend_close[q][c]);
+      assign close_load[c] = branch_start[q] || found_now[q] || (change_now[q] && !keep_close[q][c]) || (step_now[q] && extend_close[q][c]);
 
       shp_clock_gate u_close_gate (
         .clk         (clk),
@@ -610,10 +734,13 @@ module shp_gate_engine
       for (int q = 0; q < LOCAL_PORTS; q++) begin
         running[q]        <= 1'b0;
         next_valid[q]     <= 1'b0;
-        walk_limit[q]     <= '0;
         walk_tag[q]       <= 1'b0;
         first_valid[q]    <= 1'b0;
         first_tag[q]      <= 1'b0;
+        first_search[q]   <= 1'b0;
+        first_checked[q]  <= 1'b0;
+        search_request[q] <= 1'b0;
+        hold[q]           <= 1'b0;
         restart[q]        <= 1'b0;
         enable_before[q]  <= 1'b0;
         list_length[q]    <= '0;
@@ -642,6 +769,31 @@ module shp_gate_engine
           first_tag[q]      <= !first_tag[q];
         end
 
+        // End of entry 0, from a compare after its read and after any step
+        if (fetch_now[q] || time_step) begin
+          first_checked[q] <= 1'b0;
+        end else if (first_port == 2'(q)) begin
+          first_search[q]  <= !first_near;
+          first_checked[q] <= 1'b1;
+        end
+
+        // A change request or a disable ends the search of the port, and
+        // so does a list start.
+        if (!gate_enable[q] || config_change_request[q] || branch_start[q] || found_now[q]) begin
+          search_request[q] <= 1'b0;
+        end else if (stop_now[q] || branch_launch[q]) begin
+          search_request[q] <= 1'b1;
+        end
+
+        // Gates closed after a search until the port is in phase
+        if (!gate_enable[q] || stop_now[q] || branch_start[q]) begin
+          hold[q] <= 1'b0;
+        end else if (found_now[q]) begin
+          hold[q] <= 1'b1;
+        end else if ((compare_port == 2'(q)) && !end_restart[q] && end_distance[31]) begin
+          hold[q] <= 1'b0;
+        end
+
         // A list that exists starts again from entry 0 when the gates are
         // enabled.
         if (gate_enable[q] && !enable_before[q] && (list_length[q] != 6'd0)) begin
@@ -657,20 +809,28 @@ module shp_gate_engine
             change_pending[q] <= 1'b0;
             restart[q]        <= 1'b1;
           end
-        end else if (branch_start[q]) begin
+        end else if (stop_now[q]) begin
+          running[q]    <= 1'b0;
+          next_valid[q] <= 1'b0;
+          walk_tag[q]   <= !walk_tag[q];
+        end else if (branch_start[q] || branch_launch[q]) begin
           if (change_pending[q]) begin
             list_half[q]      <= !list_half[q];
             list_length[q]    <= admin_length_port[q];
             change_pending[q] <= 1'b0;
-            walk_limit[q]     <= (admin_length_port[q] == 6'd1) ? 3'd1 : ((admin_length_port[q] > 6'd8) ? 3'(LOOK_AHEAD) : 3'(admin_length_port[q] - 6'd1));
-          end else begin
-            walk_limit[q]     <= (list_length[q] == 6'd1) ? 3'd1 : ((list_length[q] > 6'd8) ? 3'(LOOK_AHEAD) : 3'(list_length[q] - 6'd1));
           end
           restart[q]     <= 1'b0;
           first_valid[q] <= 1'b0;
-          running[q]     <= 1'b1;
+          running[q]     <= branch_start[q];
           next_valid[q]  <= 1'b0;
           walk_tag[q]    <= !walk_tag[q];
+          for (int c = 0; c < CLASSES; c++) begin
+            close_depth[q][c] <= '0;
+          end
+        end else if (found_now[q]) begin
+          running[q]    <= 1'b1;
+          next_valid[q] <= 1'b0;
+          walk_tag[q]   <= !walk_tag[q];
           for (int c = 0; c < CLASSES; c++) begin
             close_depth[q][c] <= '0;
           end
@@ -711,9 +871,9 @@ module shp_gate_engine
   // new close time.
   always_comb begin
     for (int q = 0; q < LOCAL_PORTS; q++) begin
-      gate_open[q*CLASSES +: CLASSES]   = open_gates[q];
-      gate_state[q*CLASSES +: CLASSES]  = open_gates[q];
-      close_never[q*CLASSES +: CLASSES] = never_close[q];
+      gate_open[q*CLASSES +: CLASSES]   = hold[q] ? 8'h00 : open_gates[q];
+      gate_state[q*CLASSES +: CLASSES]  = hold[q] ? 8'h00 : open_gates[q];
+      close_never[q*CLASSES +: CLASSES] = hold[q] ? 8'h00 : never_close[q];
       for (int c = 0; c < CLASSES; c++) begin
         close_time[(q*CLASSES+c)*32 +: 32] = close_end[q][c];
       end

@@ -42,6 +42,7 @@ module shp_part_regs
   output logic [LOCAL_PORTS*CLASSES*16-1:0]          quantum,
   input  logic [LOCAL_PORTS-1:0]                     drop_full,
   input  logic [LOCAL_PORTS-1:0]                     drop_length,
+  input  logic [LOCAL_PORTS*2-1:0]                   drop_burst,
   input  logic [LOCAL_PORTS-1:0]                     spurious_done,
   input  logic [LOCAL_PORTS*2-1:0]                   port_outstanding,
   input  logic [LOCAL_PORTS*4-1:0]                   port_candidates,
@@ -97,14 +98,14 @@ module shp_part_regs
 
   // Clock gates are held open during reset, so that a simulation that starts
   // with the reset already low still loads every reset value.
-  logic [15:0] drop_count [LOCAL_PORTS][3];
+  logic [15:0] drop_count [LOCAL_PORTS][4];
 
   for (genvar q = 0; q < LOCAL_PORTS; q++) begin : g_port
     logic       write_port;
     logic       base_write;
     logic       lead_write;
     logic       drops_write;
-    logic [2:0] drop_event;
+    logic [1:0] drop_event [4];
     logic        base_clk;
     logic        lead_clk;
     logic [63:0] base_time;
@@ -114,7 +115,10 @@ module shp_part_regs
     assign base_write  = write_port & (reg_index == REG_BASE_TIME);
     assign lead_write  = write_port & (reg_index == REG_LEAD);
     assign drops_write = write_port & (reg_index == REG_DROPS);
-    assign drop_event  = {spurious_done[q], drop_length[q], drop_full[q]};
+    assign drop_event[0] = {1'b0, drop_full[q]};
+    assign drop_event[1] = {1'b0, drop_length[q]};
+    assign drop_event[2] = {1'b0, spurious_done[q]};
+    assign drop_event[3] = drop_burst[q*2 +: 2];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -166,15 +170,22 @@ module shp_part_regs
 
     assign grant_lead[q*16 +: 16] = lead;
 
-    // Drop counters saturate, and a write of any value clears all three.
-    // An increment in the cycle of the clearing write still counts.
-    for (genvar k = 0; k < 3; k++) begin : g_drop
+    // Drop counters saturate, and a write of any value clears all four.
+    // An increment in the cycle of the clearing write still counts. Two burst
+    // discards can come in one cycle, an arrival and a head of its stream.
+    for (genvar k = 0; k < 4; k++) begin : g_drop
       logic        drop_clk;
       logic [15:0] count;
+      logic [16:0] count_sum;
+      logic        count_over;
+
+      // Only the burst field can step by two, so only it can pass 65,535.
+      assign count_sum  = {1'b0, count} + {15'd0, drop_event[k]};
+      assign count_over = (k == 3) & count_sum[16];
 
       shp_clock_gate u_drop_gate (
         .clk         (clk),
-        .enable      (~rst_n | drops_write | (drop_event[k] & (count != 16'hffff))),
+        .enable      (~rst_n | drops_write | ((drop_event[k] != 2'd0) & (count != 16'hffff))),
         .test_enable (scan_en),
         .gated_clk   (drop_clk)
       );
@@ -183,9 +194,11 @@ module shp_part_regs
         if (!rst_n) begin
           count <= '0;
         end else if (drops_write) begin
-          count <= {15'd0, drop_event[k]};
+          count <= {14'd0, drop_event[k]};
+        end else if (count_over) begin
+          count <= 16'hffff;
         end else begin
-          count <= count + 16'd1;
+          count <= count_sum[15:0];
         end
       end
 
@@ -250,6 +263,7 @@ module shp_part_regs
           register_data[15:0]  = drop_count[reg_port][0];
           register_data[31:16] = drop_count[reg_port][1];
           register_data[47:32] = drop_count[reg_port][2];
+          register_data[63:48] = drop_count[reg_port][3];
         end
         REG_STATUS: begin
           register_data[1:0]   = port_outstanding[reg_port*2 +: 2];

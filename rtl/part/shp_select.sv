@@ -13,6 +13,8 @@ module shp_select
 
   // Partition input registers
   input  logic [31:0]                                time_now,
+  input  logic                                       time_step,
+  input  logic [31:0]                                step_delta,
   input  logic                                       desc_valid,
   input  logic [PART_DESC_BITS-1:0]                  desc_data,
   input  logic                                       done_valid,
@@ -47,6 +49,7 @@ module shp_select
   input  logic [2*LOCAL_PORT_BITS-1:0]               level_port,
   input  logic [2*STREAM_BITS-1:0]                   level_stream,
   input  logic [2*LENGTH_BITS-1:0]                   level_octets,
+  input  logic [2*10-1:0]                            level_burst,
   input  logic [1:0]                                 level_debit,
   output logic [LOCAL_PORTS*CANDIDATES-1:0]          slot_valid,
   output logic [LOCAL_PORTS*CANDIDATES-1:0]          slot_head,
@@ -71,13 +74,15 @@ module shp_select
   // Counters and status
   output logic [LOCAL_PORTS-1:0]                     drop_full,
   output logic [LOCAL_PORTS-1:0]                     drop_length,
+  output logic [LOCAL_PORTS*2-1:0]                   drop_burst,
   output logic [LOCAL_PORTS-1:0]                     spurious_done,
   output logic [LOCAL_PORTS*2-1:0]                   port_outstanding,
   output logic [LOCAL_PORTS*4-1:0]                   port_candidates,
   output logic [LOCAL_PORTS*32-1:0]                  port_busy_until
 );
 
-  localparam int C = CANDIDATES;
+  localparam int C              = CANDIDATES;
+  localparam int PORT_SLOT_BITS = $clog2(C);
 
   // ==========================================================================
   // Descriptor fields
@@ -101,12 +106,13 @@ module shp_select
 
   logic [1:0]                 answer_valid;
   logic [LOCAL_PORT_BITS-1:0] answer_port      [2];
-  logic [SLOT_BITS-1:0]       answer_slot      [2];
+  logic [PORT_SLOT_BITS-1:0]  answer_slot      [2];
   logic [CLASS_BITS-1:0]      answer_class     [2];
   logic [1:0]                 broadcast_valid;
   logic [LOCAL_PORT_BITS-1:0] broadcast_port   [2];
   logic [STREAM_BITS-1:0]     broadcast_stream [2];
   logic [LENGTH_BITS-1:0]     broadcast_octets [2];
+  logic [9:0]                 broadcast_burst  [2];
   logic [1:0]                 broadcast_debit;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -120,16 +126,18 @@ module shp_select
         broadcast_port[b]   <= '0;
         broadcast_stream[b] <= '0;
         broadcast_octets[b] <= '0;
+        broadcast_burst[b]  <= '0;
         broadcast_debit[b]  <= 1'b0;
       end else begin
         answer_valid[b]     <= class_valid[b];
         answer_port[b]      <= class_port[b*LOCAL_PORT_BITS +: LOCAL_PORT_BITS];
-        answer_slot[b]      <= class_slot[b*SLOT_BITS +: SLOT_BITS];
+        answer_slot[b]      <= class_slot[b*SLOT_BITS +: PORT_SLOT_BITS];
         answer_class[b]     <= class_value[b*CLASS_BITS +: CLASS_BITS];
         broadcast_valid[b]  <= level_valid[b];
         broadcast_port[b]   <= level_port[b*LOCAL_PORT_BITS +: LOCAL_PORT_BITS];
         broadcast_stream[b] <= level_stream[b*STREAM_BITS +: STREAM_BITS];
         broadcast_octets[b] <= level_octets[b*LENGTH_BITS +: LENGTH_BITS];
+        broadcast_burst[b]  <= level_burst[b*10 +: 10];
         broadcast_debit[b]  <= level_debit[b];
       end
     end
@@ -161,16 +169,22 @@ module shp_select
   logic [LOCAL_PORTS-1:0]                 busy_past;
   logic [31:0]                            busy_until     [LOCAL_PORTS];
   logic [LOCAL_PORTS-1:0]                 port_event;
-  logic [SLOT_BITS-1:0]                   refresh_pointer;
+  logic [PORT_SLOT_BITS-1:0]              refresh_pointer;
+  logic [PORT_SLOT_BITS-1:0]              judged_pointer;
 
-  // One slot of each port is judged per cycle, in turn.
+  // One slot of each port is judged per cycle, in turn, and its judgement
+  // comes one cycle later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       refresh_pointer <= '0;
-    end else if (refresh_pointer == SLOT_BITS'(C - 1)) begin
-      refresh_pointer <= '0;
+      judged_pointer  <= '0;
     end else begin
-      refresh_pointer <= refresh_pointer + SLOT_BITS'(1);
+      judged_pointer <= refresh_pointer;
+      if (refresh_pointer == PORT_SLOT_BITS'(C - 1)) begin
+        refresh_pointer <= '0;
+      end else begin
+        refresh_pointer <= refresh_pointer + PORT_SLOT_BITS'(1);
+      end
     end
   end
 
@@ -186,9 +200,8 @@ module shp_select
     logic                   done_here;
     logic                   refresh_ready;
     logic [CLASS_BITS-1:0]  refresh_class;
-    logic [LENGTH_BITS-1:0] refresh_length;
+    logic [LENGTH_BITS-1:0] judged_length;
     logic                   refresh_valid;
-    logic [SLOT_BITS-1:0]   refresh_slot;
     logic                   refresh_fits;
     logic                   refresh_fits_done;
 
@@ -205,7 +218,7 @@ module shp_select
       assign window_open[c] = close_never[K] | ~gate_enable[q];
     end
 
-    assign port_event[q] = busy_write[q] | commit_frame[q] | done_accepted[q] | lead_changed[q];
+    assign port_event[q] = busy_write[q] | commit_frame[q] | done_accepted[q] | lead_changed[q] | time_step;
 
     shp_select_window u_window (
       .clk                 (clk),
@@ -219,12 +232,10 @@ module shp_select
       .gate_open           (gate_open[q*CLASSES +: CLASSES]),
       .close_never         (close_never[q*CLASSES +: CLASSES]),
       .close_time          (close_time[q*CLASSES*32 +: CLASSES*32]),
-      .refresh_pointer     (refresh_pointer),
       .refresh_ready       (refresh_ready),
       .refresh_class       (refresh_class),
-      .refresh_length      (refresh_length),
+      .judged_length       (judged_length),
       .refresh_valid       (refresh_valid),
-      .refresh_slot        (refresh_slot),
       .refresh_fits        (refresh_fits),
       .refresh_fits_done   (refresh_fits_done),
       .done_valid          (done_here),
@@ -243,6 +254,7 @@ module shp_select
       .clk               (clk),
       .rst_n             (rst_n),
       .scan_en           (scan_en),
+      .time_step         (time_step),
       .arrival_valid     (arrival_here),
       .arrival_stream    (desc_stream),
       .arrival_length    (desc_length),
@@ -250,20 +262,22 @@ module shp_select
       .port_full         (port_full[q]),
       .free_slot         (free_slot[q]),
       .answer_valid      (answer_here),
-      .answer_slot       (answer_slot[BANK]),
+      .answer_slot       (SLOT_BITS'(answer_slot[BANK])),
       .answer_class      (answer_class[BANK]),
       .max_length        (max_length[q*CLASSES*LENGTH_BITS +: CLASSES*LENGTH_BITS]),
       .drop_length       (drop_length[q]),
+      .drop_burst        (drop_burst[q*2 +: 2]),
       .level_valid       (broadcast_here),
       .level_stream      (broadcast_stream[BANK]),
       .level_octets      (broadcast_octets[BANK]),
+      .level_burst       (broadcast_burst[BANK]),
       .level_debit       (broadcast_debit[BANK]),
-      .refresh_pointer   (refresh_pointer),
+      .refresh_pointer   (SLOT_BITS'(refresh_pointer)),
       .refresh_ready     (refresh_ready),
       .refresh_class     (refresh_class),
-      .refresh_length    (refresh_length),
+      .judged_length     (judged_length),
       .refresh_valid     (refresh_valid),
-      .refresh_slot      (refresh_slot),
+      .refresh_slot      (SLOT_BITS'(judged_pointer)),
       .refresh_fits      (refresh_fits),
       .refresh_fits_done (refresh_fits_done),
       .port_event        (port_event[q]),
@@ -394,7 +408,8 @@ module shp_select
   // Debit and charge
   // ==========================================================================
 
-  // Debit and charge leave with the grant register.
+  // Debit and charge leave with the grant register, and take its port,
+  // stream and class fields.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       debit_valid  <= '0;
@@ -408,21 +423,17 @@ module shp_select
 
   always_ff @(posedge load_clk or negedge rst_n) begin
     if (!rst_n) begin
-      debit_port    <= '0;
-      debit_stream  <= '0;
-      debit_length  <= '0;
-      charge_port   <= '0;
-      charge_class  <= '0;
-      charge_length <= '0;
+      debit_length <= '0;
     end else begin
-      debit_port    <= pick;
-      debit_stream  <= result_stream[pick];
-      debit_length  <= result_length[pick];
-      charge_port   <= pick;
-      charge_class  <= result_class[pick];
-      charge_length <= result_length[pick];
+      debit_length <= result_length[pick];
     end
   end
+
+  assign debit_port    = grant_data[PART_GRANT_BITS-1 -: LOCAL_PORT_BITS];
+  assign debit_stream  = grant_data[TAG_BITS+CLASS_BITS +: STREAM_BITS];
+  assign charge_port   = debit_port;
+  assign charge_class  = grant_data[CLASS_BITS-1:0];
+  assign charge_length = debit_length;
 
   // ==========================================================================
   // Busy-until time
@@ -431,37 +442,60 @@ module shp_select
   // A frame grant sets max(busy_until, time_ns + GRANT_LEAD) + tx in three
   // steps, one addition or comparison each. A done of the same port on the
   // way sets the time that counts, and cancels the grant's update.
+  //
+  // time_step comes STEP_LAG cycles after time_now first holds the stepped
+  // time, and every busy-until time then moves by the step. A value that was
+  // already taken from the new time is not moved: a done of those cycles, and
+  // the lead time of a grant under way. A grant whose start was chosen from a
+  // new lead time and an old busy-until is chosen again at the pulse and
+  // written one cycle later.
+  localparam int STEP_LAG = 2;
+
   logic                       step1_valid;
   logic [LOCAL_PORT_BITS-1:0] step1_port;
-  logic [14:0]                step1_wire;
   logic [15:0]                step1_lead;
   logic                       step2_valid;
   logic [LOCAL_PORT_BITS-1:0] step2_port;
   logic [14:0]                step2_wire;
   logic [31:0]                step2_lead_time;
+  logic [31:0]                step2_busy;
   logic                       step3_valid;
   logic [LOCAL_PORT_BITS-1:0] step3_port;
   logic [14:0]                step3_wire;
   logic [31:0]                step3_start;
+  logic                       step3_again;
+  logic                       step3_load;
   logic [31:0]                done_busy;
   logic [31:0]                charge_busy;
   logic                       lead_first;
   logic [LOCAL_PORT_BITS-1:0] past_pointer;
   logic                       past_now;
+  logic [31:0]                step_move;
+  logic [LOCAL_PORTS-1:0]     past_trusted;
 
   function automatic logic earlier(input logic [31:0] first, input logic [31:0] second);
     return 1'((first - second) >> 31);
   endfunction
 
-  assign lead_first  = busy_past[step2_port] | earlier(busy_until[step2_port], step2_lead_time);
+  // Step 1 is the grant register's own cycle, so its port and length are
+  // taken from there.
+  assign step1_port = debit_port;
+
+  // Only a grant in step 3 at the pulse is chosen again. Grants are at least
+  // two cycles apart, so step 2 is then empty and still holds its operands.
+  assign step_move   = time_step ? step_delta : 32'd0;
+  assign step3_again = time_step & step3_valid;
+  assign step3_load  = step2_valid | step3_again;
+
+  // Start of the frame, with the busy-until brought to the new time
+  assign step2_busy  = busy_until[step2_port] + step_move;
+  assign lead_first  = past_trusted[step2_port] | earlier(step2_busy, step2_lead_time);
   assign done_busy   = time_now + {14'd0, next_wire_time[done_port]};
   assign charge_busy = step3_start + {14'd0, step3_wire, 3'b000};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step1_valid     <= 1'b0;
-      step1_port      <= '0;
-      step1_wire      <= '0;
       step1_lead      <= '0;
       step2_valid     <= 1'b0;
       step2_port      <= '0;
@@ -472,24 +506,26 @@ module shp_select
       step3_wire      <= '0;
       step3_start     <= '0;
     end else begin
-      step1_valid     <= load_frame;
-      step1_port      <= pick;
-      step1_wire      <= {1'b0, result_length[pick]} + 15'd20;
-      step1_lead      <= grant_lead[pick*16 +: 16];
-      step2_valid     <= step1_valid & ~done_accepted[step1_port];
-      step2_port      <= step1_port;
-      step2_wire      <= step1_wire;
-      step2_lead_time <= time_now + {16'd0, step1_lead};
-      step3_valid     <= step2_valid & ~done_accepted[step2_port];
-      step3_port      <= step2_port;
-      step3_wire      <= step2_wire;
-      step3_start     <= lead_first ? step2_lead_time : busy_until[step2_port];
+      step1_valid <= load_frame;
+      step1_lead  <= grant_lead[pick*16 +: 16];
+      step2_valid <= step1_valid & ~done_accepted[step1_port];
+      if (step1_valid) begin
+        step2_port      <= step1_port;
+        step2_wire      <= {1'b0, debit_length} + 15'd20;
+        step2_lead_time <= time_now + {16'd0, step1_lead};
+      end
+      step3_valid <= step3_load & ~done_accepted[step2_port];
+      step3_port  <= step2_port;
+      step3_wire  <= step2_wire;
+      step3_start <= lead_first ? step2_lead_time : step2_busy;
     end
   end
 
   // A busy-until time that has passed is flagged, one port per cycle, so
   // that it never wraps into the future after the port idles for 2^31 ns.
-  assign past_now = earlier(busy_until[past_pointer], time_now);
+  // A flag set in the cycles before a time step compared an old busy-until
+  // with the new time, so it is cleared at the pulse and taken again.
+  assign past_now = earlier(busy_until[past_pointer], time_now) & ~time_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -500,18 +536,27 @@ module shp_select
   end
 
   for (genvar q = 0; q < LOCAL_PORTS; q++) begin : g_busy
-    logic        done_write;
-    logic        charge_write;
-    logic        busy_clk;
-    logic [31:0] busy_time;
+    logic                done_write;
+    logic                charge_write;
+    logic                step_write;
+    logic                past_set;
+    logic [STEP_LAG-1:0] recent_done;
+    logic [STEP_LAG-1:0] recent_past;
+    logic                busy_clk;
+    logic [31:0]         busy_time;
+    logic [31:0]         busy_moved;
 
     assign done_write    = done_accepted[q];
-    assign charge_write  = step3_valid & (step3_port == LOCAL_PORT_BITS'(q));
+    assign charge_write  = step3_valid & ~step3_again & (step3_port == LOCAL_PORT_BITS'(q));
     assign busy_write[q] = done_write | charge_write;
+    assign step_write    = time_step & ~(|recent_done);
+    assign busy_moved    = busy_time + step_delta;
+    assign past_set      = (past_pointer == LOCAL_PORT_BITS'(q)) & past_now & ~busy_past[q] & ~busy_write[q];
+    assign past_trusted[q] = busy_past[q] & ~(time_step & (|recent_past));
 
     shp_clock_gate u_busy_gate (
       .clk         (clk),
-      .enable      (~rst_n | busy_write[q]),
+      .enable      (~rst_n | busy_write[q] | step_write),
       .test_enable (scan_en),
       .gated_clk   (busy_clk)
     );
@@ -521,19 +566,34 @@ module shp_select
         busy_time <= '0;
       end else if (done_write) begin
         busy_time <= done_busy;
-      end else begin
+      end else if (charge_write) begin
         busy_time <= charge_busy;
+      end else begin
+        busy_time <= busy_moved;
       end
     end
 
     assign busy_until[q] = busy_time;
+
+    // Dones and passed flags of the last STEP_LAG cycles
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        recent_done <= '0;
+        recent_past <= '0;
+      end else begin
+        recent_done <= STEP_LAG'({recent_done, done_write});
+        recent_past <= STEP_LAG'({recent_past, past_set});
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         busy_past[q] <= 1'b1;
       end else if (busy_write[q]) begin
         busy_past[q] <= 1'b0;
-      end else if (past_pointer == LOCAL_PORT_BITS'(q) && past_now) begin
+      end else if (time_step && (|recent_past)) begin
+        busy_past[q] <= 1'b0;
+      end else if (past_set) begin
         busy_past[q] <= 1'b1;
       end
     end
@@ -545,11 +605,12 @@ module shp_select
   // Arrivals and dones
   // ==========================================================================
 
-  logic arrival_write;
+  logic                      arrival_write;
+  logic                      arrival_clk;
+  logic [PORT_SLOT_BITS-1:0] arrival_index;
 
   assign arrival_write = desc_take & ~port_full[desc_port];
-
-  logic arrival_clk;
+  assign arrival_slot  = SLOT_BITS'(arrival_index);
 
   shp_clock_gate u_arrival_gate (
     .clk         (clk),
@@ -562,11 +623,11 @@ module shp_select
     if (!rst_n) begin
       arrival_port   <= '0;
       arrival_stream <= '0;
-      arrival_slot   <= '0;
+      arrival_index  <= '0;
     end else begin
       arrival_port   <= desc_port;
       arrival_stream <= desc_stream;
-      arrival_slot   <= free_slot[desc_port];
+      arrival_index  <= PORT_SLOT_BITS'(free_slot[desc_port]);
     end
   end
 

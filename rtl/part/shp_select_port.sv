@@ -9,6 +9,7 @@ module shp_select_port
   input  logic                               clk,
   input  logic                               rst_n,
   input  logic                               scan_en,
+  input  logic                               time_step,
 
   // Arrival
   input  logic                               arrival_valid,
@@ -24,18 +25,20 @@ module shp_select_port
   input  logic [CLASS_BITS-1:0]              answer_class,
   input  logic [CLASSES*LENGTH_BITS-1:0]     max_length,
   output logic                               drop_length,
+  output logic [1:0]                         drop_burst,
 
   // Level broadcast
   input  logic                               level_valid,
   input  logic [STREAM_BITS-1:0]             level_stream,
   input  logic [LENGTH_BITS-1:0]             level_octets,
+  input  logic [9:0]                         level_burst,
   input  logic                               level_debit,
 
   // Window judgements
   input  logic [SLOT_BITS-1:0]               refresh_pointer,
   output logic                               refresh_ready,
   output logic [CLASS_BITS-1:0]              refresh_class,
-  output logic [LENGTH_BITS-1:0]             refresh_length,
+  output logic [LENGTH_BITS-1:0]             judged_length,
   input  logic                               refresh_valid,
   input  logic [SLOT_BITS-1:0]               refresh_slot,
   input  logic                               refresh_fits,
@@ -104,16 +107,22 @@ module shp_select_port
   logic [C-1:0]           head_hit;
   logic [LENGTH_BITS-1:0] head_length;
   logic                   head_covered;
+  logic                   head_short;
+  logic [C-1:0]           burst_hit;
   logic [C-1:0]           commit_hit;
   logic                   commit_frame;
   logic                   kill;
   logic                   arrival_debit;
   logic                   answer_discard;
+  logic                   answer_long;
+  logic                   answer_short;
   logic [LENGTH_BITS-1:0] answer_length;
   logic [TAG_BITS-1:0]    answer_tag;
   logic [LENGTH_BITS-1:0] answer_max;
 
-  assign kill         = commit | done_kill;
+  // Selections under way are dropped at a time step, because their
+  // judgements may compare times from both sides of the step.
+  assign kill         = commit | done_kill | time_step;
   assign commit_frame = commit & ~result_discard;
 
   // ==========================================================================
@@ -162,6 +171,19 @@ module shp_select_port
   assign head_covered = (level_octets >= head_length);
 
   // ==========================================================================
+  // Burst below the frame
+  // ==========================================================================
+
+  // A head whose frame is longer than 16 x burst can never pass its bucket,
+  // so it becomes a discard. A slot committed in this cycle keeps its frame
+  // grant, and the slot is not counted.
+  assign head_short = (head_length > {level_burst, 4'b0000});
+
+  for (genvar s = 0; s < C; s++) begin : g_burst
+    assign burst_hit[s] = head_hit[s] & head_short & slot_known[s] & ~slot_discard[s] & ~commit_hit[s];
+  end
+
+  // ==========================================================================
   // Class answer
   // ==========================================================================
 
@@ -176,14 +198,19 @@ module shp_select_port
     end
   end
 
+  // The length rule comes first and is counted alone.
   assign answer_max     = max_length[answer_class*LENGTH_BITS +: LENGTH_BITS];
-  assign answer_discard = (answer_tag == DISCARD_TAG) | (answer_length > answer_max);
+  assign answer_long    = (answer_tag == DISCARD_TAG) | (answer_length > answer_max);
+  assign answer_short   = ~answer_long & (answer_length > {level_burst, 4'b0000});
+  assign answer_discard = answer_long | answer_short;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_length <= 1'b0;
+      drop_burst  <= '0;
     end else begin
-      drop_length <= answer_valid & answer_discard;
+      drop_length <= answer_valid & answer_long;
+      drop_burst  <= 2'(answer_valid & answer_short) + 2'(|burst_hit);
     end
   end
 
@@ -251,6 +278,8 @@ module shp_select_port
           slot_known[s]   <= 1'b1;
           slot_class[s]   <= answer_class;
           slot_discard[s] <= answer_discard;
+        end else if (burst_hit[s]) begin
+          slot_discard[s] <= 1'b1;
         end
 
         if (head_hit[s]) begin
@@ -275,14 +304,16 @@ module shp_select_port
   logic [C-1:0] refresh_hit;
 
   always_comb begin
-    refresh_ready  = 1'b0;
-    refresh_class  = '0;
-    refresh_length = '0;
+    refresh_ready = 1'b0;
+    refresh_class = '0;
+    judged_length = '0;
     for (int s = 0; s < C; s++) begin
       if (refresh_pointer == SLOT_BITS'(s)) begin
-        refresh_ready  = slot_valid[s] & slot_known[s];
-        refresh_class  = slot_class[s];
-        refresh_length = slot_length[s];
+        refresh_ready = slot_valid[s] & slot_known[s];
+        refresh_class = slot_class[s];
+      end
+      if (refresh_slot == SLOT_BITS'(s)) begin
+        judged_length = slot_length[s];
       end
     end
   end
@@ -302,7 +333,7 @@ module shp_select_port
         slot_fits_done[s] <= 1'b0;
       end else begin
         slot_written[s] <= arrival_hit[s] | answer_hit[s];
-        if (arrival_hit[s] || answer_hit[s]) begin
+        if (arrival_hit[s] || answer_hit[s] || time_step) begin
           slot_fresh[s]   <= 1'b0;
           slot_assumed[s] <= 1'b0;
         end else if (done_kill) begin
@@ -440,7 +471,7 @@ module shp_select_port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eligible <= '0;
-    end else if (!port_enable || commit) begin
+    end else if (!port_enable || commit || time_step) begin
       eligible <= '0;
     end else begin
       eligible <= frame_ok | discard_ok;

@@ -23,12 +23,10 @@ module shp_select_window
   input  logic [CLASSES*32-1:0]          close_time,
 
   // Slot under refresh
-  input  logic [SLOT_BITS-1:0]           refresh_pointer,
   input  logic                           refresh_ready,
   input  logic [CLASS_BITS-1:0]          refresh_class,
-  input  logic [LENGTH_BITS-1:0]         refresh_length,
+  input  logic [LENGTH_BITS-1:0]         judged_length,
   output logic                           refresh_valid,
-  output logic [SLOT_BITS-1:0]           refresh_slot,
   output logic                           refresh_fits,
   output logic                           refresh_fits_done,
 
@@ -131,7 +129,7 @@ module shp_select_window
 
   // Room needed beyond the frame's own 8 x length: 160 ns of overhead, the
   // lead or the frame ahead, and the margin.
-  logic [17:0] lead_need;
+  logic [16:0] lead_need;
   logic [17:0] done_need;
   logic [17:0] done_start;
 
@@ -142,36 +140,32 @@ module shp_select_window
       lead_need <= '0;
       done_need <= '0;
     end else begin
-      lead_need <= {2'd0, grant_lead} + 18'(160 + NOW_MARGIN);
+      lead_need <= {1'd0, grant_lead} + 17'(160 + NOW_MARGIN);
       done_need <= done_start + 18'(160 + DONE_MARGIN);
     end
   end
 
   // ==========================================================================
-  // Refresh stage 1: slot and close time
+  // Refresh stage 1: close time
   // ==========================================================================
 
-  logic                   stage_valid;
-  logic [SLOT_BITS-1:0]   stage_slot;
-  logic                   stage_usable;
-  logic [31:0]            stage_close;
-  logic [LENGTH_BITS-1:0] stage_length;
+  logic        stage_valid;
+  logic        stage_usable;
+  logic [31:0] stage_close;
 
   // A closed gate or one that never closes gives no usable close time, so
-  // the slot is judged not to fit until its next refresh.
+  // the slot is judged not to fit until its next refresh. The frame length
+  // is taken from the slot in stage 2. A slot written in stage 1 was free
+  // there, and its judgement is not valid.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid  <= 1'b0;
-      stage_slot   <= '0;
       stage_usable <= 1'b0;
       stage_close  <= '0;
-      stage_length <= '0;
     end else begin
       stage_valid  <= refresh_ready;
-      stage_slot   <= refresh_pointer;
       stage_usable <= gate_open[refresh_class] & ~close_never[refresh_class];
       stage_close  <= close_time[refresh_class*32 +: 32];
-      stage_length <= refresh_length;
     end
   end
 
@@ -190,9 +184,9 @@ module shp_select_window
   // Rooms are differences modulo 2^32 ns, negative when the close has passed
   assign room_time  = stage_close - time_now;
   assign room_busy  = stage_close - busy_until;
-  assign frame_time = {1'b0, stage_length, 3'b000};
+  assign frame_time = {1'b0, judged_length, 3'b000};
   assign need_busy  = frame_time + 18'd160;
-  assign need_lead  = frame_time + lead_need;
+  assign need_lead  = frame_time + {1'b0, lead_need};
   assign need_done  = {1'b0, frame_time} + {1'b0, done_need};
 
   function automatic logic covers(input logic [31:0] room, input logic [17:0] need);
@@ -206,7 +200,6 @@ module shp_select_window
   endfunction
 
   // A busy-until time long past may have wrapped, and the lead term rules.
-  assign refresh_slot      = stage_slot;
   assign refresh_fits      = stage_usable & covers(room_time, need_lead) & (busy_past | covers(room_busy, need_busy));
   assign refresh_fits_done = stage_usable & covers_done(room_time, need_done);
 

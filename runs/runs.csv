@@ -89,3 +89,4 @@ integration_r12_1,both,rtl,,,,,,,6a4446e,release 1.2 units model and testbench j
 cases_released_1,both,rtl,,,,,,,021289f,make cases-released: all 23 new cases fail on the RTL of release 1.1 (6cad032 with its patch)
 mutants_7,both,rtl,,,,,,,83617d7,release 1.2 RTL new draw: partition 26/30 and 15/20 pass; top 24/30 (25/30 with the case of 83617d7) and 14/20 fails the first bar; five survivors found unreachable by a fair case
 ci_landing_8,both,place,,,,,,,74fde96,clean clone .ci/run alone on 15 idle cores: every landing check passed in 979 s; an earlier run on 3a2ac5f with the release 1.2 RTL failed only the top's mutant check (24 of 30)
+layout_r12_1,both,route,0.216,0.000,0.103,2,0,1033473,ad6480b,first layout of the release 1.2 RTL at 4 threads; sign-off timing groups only: setup +0.366 part +0.216 top; worst signal slew 0.948 ns part 1.088 ns top (targets 1.164 and 1.177); die goals missed at 2371573 and 12304098 um2

@@ -890,3 +890,100 @@
     void'(u_ring.post_write(hop_of(port), register_address(port, REG_PORT_CTRL), enable_word(port, 0)));
     u_ring.flush();
   endtask
+
+  // ==========================================================================
+  // gates: a list change just behind the look-ahead
+  // ==========================================================================
+
+  // Port 1 runs lists of ten entries, so the look-ahead reads seven entries
+  // after each entry change. Each change has its base time 128 ns after the
+  // end of an entry of the old list whose next entry closes every gate, so
+  // the old list applies that entry and the new list starts about 18 cycles
+  // later, while a look-ahead read of the old list is still in flight
+  // (Interface and Register Manual, section 6). The new list must show its
+  // own entries in phase with its base time. The second change follows two
+  // entry changes of the first new list, so the two starts come at opposite
+  // states of the walk's read tag. Port 2 is disabled first, so no other
+  // port of the partition reads the list memory.
+  localparam int BEHIND_PORT   = 1;
+  localparam int BEHIND_LENGTH = 10;
+  localparam int BEHIND_GAP_NS = 128;
+  localparam bit [7:0] BEHIND_OLD_GATES [BEHIND_LENGTH] = '{8'h81, 8'h00, 8'h42, 8'h00, 8'h24, 8'h00, 8'h18, 8'h00, 8'h99, 8'h00};
+  localparam int       BEHIND_OLD_NS    [BEHIND_LENGTH] = '{1300, 1100, 1500, 1200, 1400, 1150, 1600, 1250, 1350, 1050};
+  localparam bit [7:0] BEHIND_NEW_GATES [BEHIND_LENGTH] = '{8'h3c, 8'hc3, 8'h00, 8'h5a, 8'h00, 8'ha5, 8'h00, 8'h66, 8'h00, 8'h0f};
+  localparam int       BEHIND_NEW_NS    [BEHIND_LENGTH] = '{1700, 1900, 1100, 1200, 1300, 1400, 1500, 1600, 1900, 1800};
+
+  task automatic write_behind_list(int half, bit old_list);
+    for (int e = 0; e < BEHIND_LENGTH; e++)
+      void'(u_ring.post_write(hop_of(BEHIND_PORT), gate_address(BEHIND_PORT, half, e),
+                              {32'd0, old_list ? BEHIND_OLD_GATES[e] : BEHIND_NEW_GATES[e],
+                               24'(old_list ? BEHIND_OLD_NS[e] : BEHIND_NEW_NS[e])}));
+  endtask
+
+  task automatic request_behind(longint base_ns);
+    void'(u_ring.post_write(hop_of(BEHIND_PORT), register_address(BEHIND_PORT, REG_ADMIN_BASE), base_ns));
+    void'(u_ring.post_write(hop_of(BEHIND_PORT), register_address(BEHIND_PORT, REG_PORT_CTRL),
+                            {39'd0, 1'b1, 2'd0, 6'd0, 2'd0, 6'(BEHIND_LENGTH), 7'd0, 1'b1}));
+    u_ring.flush();
+    if (tod_now > base_ns - 1000)
+      fail($sformatf("change behind the look-ahead: port %0d requested its list at %0d ns, too late for its base time %0d ns",
+                     BEHIND_PORT, tod_now, base_ns));
+  endtask
+
+  task automatic check_change_behind_walk();
+    bit [63:0] control;
+    longint    old_base;
+    longint    new_base;
+    longint    last_base;
+    longint    entry_end;
+    int        entry;
+    string     what;
+
+    what = "change behind the look-ahead";
+    void'(u_ring.post_write(hop_of(2), register_address(2, REG_PORT_CTRL), 64'h0000_0000_0000_0500));
+    u_ring.flush();
+
+    // Old list in phase with its base time
+    u_ring.read(hop_of(BEHIND_PORT), register_address(BEHIND_PORT, REG_PORT_CTRL), control);
+    write_behind_list(!control[25], 1);
+    u_ring.flush();
+    old_base = tod_now + 3000;
+    request_behind(old_base);
+
+    // New list into the other half, due 128 ns after the next end of an
+    // open entry that leaves time for the request
+    wait_until_ns(old_base + 500);
+    write_behind_list(control[25], 0);
+    u_ring.flush();
+    entry_end = old_base;
+    entry     = 0;
+    while (1) begin
+      entry_end += BEHIND_OLD_NS[entry];
+      if (BEHIND_OLD_GATES[entry] != 8'h00 && entry_end > tod_now + 2500)
+        break;
+      entry = (entry + 1) % BEHIND_LENGTH;
+    end
+    new_base = entry_end + BEHIND_GAP_NS;
+    request_behind(new_base);
+
+    // The old list comes back 128 ns after the end of entry 1 of the new
+    // one. Its entries are still in the other half.
+    last_base = new_base + BEHIND_NEW_NS[0] + BEHIND_NEW_NS[1] + BEHIND_GAP_NS;
+    fork
+      begin
+        check_entry(BEHIND_PORT, BEHIND_NEW_GATES[0], new_base, BEHIND_NEW_NS[0], {what, ", new entry 0"});
+        check_entry(BEHIND_PORT, BEHIND_NEW_GATES[1], new_base + BEHIND_NEW_NS[0], BEHIND_NEW_NS[1], {what, ", new entry 1"});
+      end
+      begin
+        wait_until_ns(new_base + 300);
+        request_behind(last_base);
+      end
+    join
+    check_entry(BEHIND_PORT, BEHIND_OLD_GATES[0], last_base, BEHIND_OLD_NS[0], {what, ", old entry 0 again"});
+    check_entry(BEHIND_PORT, BEHIND_OLD_GATES[2], last_base + BEHIND_OLD_NS[0] + BEHIND_OLD_NS[1], BEHIND_OLD_NS[2],
+                {what, ", old entry 2 again"});
+
+    void'(u_ring.post_write(hop_of(BEHIND_PORT), register_address(BEHIND_PORT, REG_PORT_CTRL),
+                            {48'd0, 2'd0, 6'(BEHIND_LENGTH), 8'd0}));
+    u_ring.flush();
+  endtask

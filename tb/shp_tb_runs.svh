@@ -1046,6 +1046,7 @@
     check_steps_in_traffic();
     check_step_into_first_entry();
     check_time_steps();
+    check_change_behind_walk();
   endtask
 
   // Class 5 of port 4 and class 6 of port 5 (local ports 0 and 1 of

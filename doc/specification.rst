@@ -1903,14 +1903,18 @@ phase                     shp_gate_engine         ring slot                     
 12.5 Selection tree and window check
 ------------------------------------
 
-The window check of each port (manual, section 5.3) adds the frame's
-8 x length to a need that is prepared one cycle ahead, and compares the sum
-with the room to the close time. A room of 2^18 ns or more (2^19 ns for the
-judgement prepared for a done, from release 1.1) covers every need without a
-compare. The margins are 172 ns and 220 ns with ``CANDIDATES`` at 4, and
-236 ns and 348 ns at 12. The busy-until time lies at most
-65,535 + 2 x 131,224 = 327,983 ns ahead of ``time_ns``, and a busy-until
-time that has passed is flagged before the 32-bit view can wrap. The
+The window check of each port (manual, section 5.3) takes one slot in two
+cycles. The first registers the slot's class. The second reads the gate
+state and close time of that class from the gate engine's registers, adds
+the frame's 8 x length, the overhead, the margin and the lead or the frame
+ahead in one sum, and compares it with the room to the close time. Nothing
+of the check is held between the two cycles but the class, so the close time
+and ``time_ns`` of a judgement are those of one cycle. A room of 2^18 ns or
+more (2^19 ns for the judgement prepared for a done, from release 1.1)
+covers every need without a compare. The margins are 172 ns and 220 ns with
+``CANDIDATES`` at 4, and 236 ns and 348 ns at 12. The busy-until time lies
+at most 65,535 + 2 x 131,224 = 327,983 ns ahead of ``time_ns``, and a
+busy-until time that has passed is flagged before the 32-bit view can wrap. The
 arithmetic of the window check is given in the table below.
 
 ========================  ======================  ============================  ============================  ==========  ==============================
@@ -1920,15 +1924,13 @@ commit_wire, tail_wire    shp_select_window       length + 20                   
 next_wire_time            shp_select_window       8 x wire length of the frame  131,224                       18          fits
                                                   behind
 frame_time                shp_select_window       8 x length                    131,064                       18          fits
-lead_need                 shp_select_window       GRANT_LEAD + 160 + 172        65,867, 65,931 with 12        17          fits
-                                                                                candidates
 done_start                shp_select_window       max(GRANT_LEAD,               131,224                       18          fits
                                                   next_wire_time)
-done_need                 shp_select_window       done_start + 160 + 220        131,604                       18          fits
 need_busy                 shp_select_window       frame_time + 160              131,224                       18          fits
-need_lead                 shp_select_window       frame_time + lead_need        131,064 + 65,867 = 196,931    18          fits
-need_done                 shp_select_window       frame_time + done_need        131,064 + 131,224 + 380 =     18, 19      1.0.1: OVERFLOW, wraps above
-                                                                                262,668                       from 1.1    262,143 when the two lengths
+need_lead                 shp_select_window       frame_time + GRANT_LEAD +     131,064 + 65,867 = 196,931,   18          fits
+                                                  160 + 172                     196,995 with 12 candidates
+need_done                 shp_select_window       frame_time + done_start +     131,064 + 131,224 + 380 =     18, 19      1.0.1: OVERFLOW, wraps above
+                                                  160 + 220                     262,668                       from 1.1    262,143 when the two lengths
                                                                                                                           add up to 32,701 or more. 1.1:
                                                                                                                           fits
 room_time                 shp_select_window       close - time_ns               134,217,720                   32          wraps modulo 2^32, negative

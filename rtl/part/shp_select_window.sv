@@ -129,43 +129,27 @@ module shp_select_window
 
   // Room needed beyond the frame's own 8 x length: 160 ns of overhead, the
   // lead or the frame ahead, and the margin.
-  logic [16:0] lead_need;
-  logic [17:0] done_need;
   logic [17:0] done_start;
 
   assign done_start = ({2'd0, grant_lead} >= next_wire_time) ? {2'd0, grant_lead} : next_wire_time;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lead_need <= '0;
-      done_need <= '0;
-    end else begin
-      lead_need <= {1'd0, grant_lead} + 17'(160 + NOW_MARGIN);
-      done_need <= done_start + 18'(160 + DONE_MARGIN);
-    end
-  end
-
   // ==========================================================================
-  // Refresh stage 1: close time
+  // Refresh stage 1: class
   // ==========================================================================
 
-  logic        stage_valid;
-  logic        stage_usable;
-  logic [31:0] stage_close;
+  logic                  stage_valid;
+  logic [CLASS_BITS-1:0] stage_class;
 
-  // A closed gate or one that never closes gives no usable close time, so
-  // the slot is judged not to fit until its next refresh. The frame length
-  // is taken from the slot in stage 2. A slot written in stage 1 was free
-  // there, and its judgement is not valid.
+  // The gate state and close time are read in stage 2, from the gate engine's
+  // own registers. The frame length is taken from the slot in stage 2. A slot
+  // written in stage 1 was free there, and its judgement is not valid.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid  <= 1'b0;
-      stage_usable <= 1'b0;
-      stage_close  <= '0;
+      stage_valid <= 1'b0;
+      stage_class <= '0;
     end else begin
-      stage_valid  <= refresh_ready;
-      stage_usable <= gate_open[refresh_class] & ~close_never[refresh_class];
-      stage_close  <= close_time[refresh_class*32 +: 32];
+      stage_valid <= refresh_ready;
+      stage_class <= refresh_class;
     end
   end
 
@@ -173,6 +157,8 @@ module shp_select_window
   // Refresh stage 2: judgement
   // ==========================================================================
 
+  logic        stage_usable;
+  logic [31:0] stage_close;
   logic [31:0] room_time;
   logic [31:0] room_busy;
   logic [17:0] frame_time;
@@ -181,13 +167,18 @@ module shp_select_window
   logic [18:0] need_done;
   logic        event_last;
 
+  // A closed gate or one that never closes gives no usable close time, so
+  // the slot is judged not to fit until its next refresh.
+  assign stage_usable = gate_open[stage_class] & ~close_never[stage_class];
+  assign stage_close  = close_time[stage_class*32 +: 32];
+
   // Rooms are differences modulo 2^32 ns, negative when the close has passed
   assign room_time  = stage_close - time_now;
   assign room_busy  = stage_close - busy_until;
   assign frame_time = {1'b0, judged_length, 3'b000};
   assign need_busy  = frame_time + 18'd160;
-  assign need_lead  = frame_time + {1'b0, lead_need};
-  assign need_done  = {1'b0, frame_time} + {1'b0, done_need};
+  assign need_lead  = frame_time + {2'd0, grant_lead} + 18'(160 + NOW_MARGIN);
+  assign need_done  = {1'b0, frame_time} + {1'b0, done_start} + 19'(160 + DONE_MARGIN);
 
   function automatic logic covers(input logic [31:0] room, input logic [17:0] need);
     return ~room[31] & ((|room[30:18]) | (room[17:0] >= need));

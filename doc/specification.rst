@@ -1952,6 +1952,25 @@ longest that a bucket grants, need 262,428 ns and wrap as well. The sum
 wraps whenever the two lengths add up to 32,701 octets or more. Release 1.1
 holds the sum and its compare in 19 bits.
 
+A class without candidates has a deficit of 0 (manual, section 5.4), so the
+deficit engine holds a deficit only for a class that has a known candidate.
+Each port has min(``CANDIDATES``, 8) entries, 4 in this release. An entry
+holds a class, its deficit and its order against the other entries of the
+port, one bit for each ordered pair. The class answer that makes a class
+present takes the lowest free entry at 0. The commit of the last candidate
+of the class frees the entry in the grant register's cycle (cycle 6 of
+section 3.3), and a free entry stands for a deficit of 0, so the engine has
+no clearing step. An answered slot holds no class yet, so the other slots of
+its port take at most ``CANDIDATES`` - 1 entries and one is always free. A
+class answered in the cycle in which its last candidate is committed keeps
+its entry at 0. An entry that starts at 0 takes its order bits from the sign
+and the zero of each other deficit, including a deficit that the engine
+writes in the same cycle. The engine charges and refills one entry a cycle,
+so a refill takes at most 4 cycles. The tree finds the entry of each slot by
+its class. With ``CANDIDATES`` at 4 a port keeps 4 deficits and 12 order
+bits, where one entry for each of the 8 classes took 8 deficits and 56 order
+bits.
+
 The busy-until time, the selection and the deficits hold the arithmetic
 given in the table below.
 
@@ -1979,6 +1998,8 @@ charged                   shp_select_deficit      deficit - (length + 20)       
 refilled                  shp_select_deficit      deficit + QUANTUM             65,535 + 65,535 = 131,070     18 signed   fits, then clamps at 65,535
                                                                                                                           (manual, section 5.4)
 deficit                   shp_select_deficit      stored deficit                -65,536 to 65,535             17 signed   saturates
+op_entry, second_entry    shp_select_deficit      deficit entry of a class      min(CANDIDATES, 8) - 1 = 3,   2, 3 with   fits
+                                                                                7 with 12 candidates          12
 new_key, key              shp_select_deficit      order compare, sign bit       17-bit compare                17          fits
                                                   inverted
 ========================  ======================  ============================  ============================  ==========  ==============================

@@ -83,6 +83,7 @@ module shp_select
 
   localparam int C              = CANDIDATES;
   localparam int PORT_SLOT_BITS = $clog2(C);
+  localparam int ENTRIES        = (C < CLASSES) ? C : CLASSES;
 
   // ==========================================================================
   // Descriptor fields
@@ -163,7 +164,11 @@ module shp_select
   logic [LOCAL_PORTS-1:0]                 commit_frame;
   logic [LOCAL_PORTS*CLASSES-1:0]         class_present;
   logic [CLASSES-1:0]                     outstanding_classes [LOCAL_PORTS];
-  logic [LOCAL_PORTS*CLASSES*CLASSES-1:0] class_ahead;
+  logic [LOCAL_PORTS-1:0]                 port_answer;
+  logic [LOCAL_PORTS*CLASS_BITS-1:0]      port_answer_class;
+  logic [LOCAL_PORTS*ENTRIES-1:0]         entry_valid;
+  logic [LOCAL_PORTS*ENTRIES*CLASS_BITS-1:0] entry_class;
+  logic [LOCAL_PORTS*ENTRIES*ENTRIES-1:0] entry_ahead;
   logic [LOCAL_PORTS-1:0]                 deficit_busy;
   logic [LOCAL_PORTS-1:0]                 busy_write;
   logic [LOCAL_PORTS-1:0]                 busy_past;
@@ -210,6 +215,9 @@ module shp_select
     assign broadcast_here = broadcast_valid[BANK] & (broadcast_port[BANK] == LOCAL_PORT_BITS'(q));
     assign done_here      = done_valid & active & (done_port == LOCAL_PORT_BITS'(q));
 
+    assign port_answer[q]                                 = answer_here;
+    assign port_answer_class[q*CLASS_BITS +: CLASS_BITS] = answer_class[BANK];
+
     // A port with GATE_ENABLE 0 has every gate open and no window check.
     for (genvar c = 0; c < CLASSES; c++) begin : g_class
       localparam int K = q * CLASSES + c;
@@ -250,7 +258,9 @@ module shp_select
       .outstanding_classes (outstanding_classes[q])
     );
 
-    shp_select_port u_port (
+    shp_select_port #(
+      .ENTRIES (ENTRIES)
+    ) u_port (
       .clk               (clk),
       .rst_n             (rst_n),
       .scan_en           (scan_en),
@@ -285,7 +295,9 @@ module shp_select
       .window_open       (window_open),
       .port_room         (port_room),
       .port_enable       (~deficit_busy[q]),
-      .class_ahead       (class_ahead[q*CLASSES*CLASSES +: CLASSES*CLASSES]),
+      .entry_valid       (entry_valid[q*ENTRIES +: ENTRIES]),
+      .entry_class       (entry_class[q*ENTRIES*CLASS_BITS +: ENTRIES*CLASS_BITS]),
+      .entry_ahead       (entry_ahead[q*ENTRIES*ENTRIES +: ENTRIES*ENTRIES]),
       .done_kill         (done_accepted[q]),
       .commit            (commit[q]),
       .result_valid      (result_valid[q]),
@@ -388,7 +400,9 @@ module shp_select
   // Deficits
   // ==========================================================================
 
-  shp_select_deficit u_deficit (
+  shp_select_deficit #(
+    .ENTRIES (ENTRIES)
+  ) u_deficit (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
@@ -398,10 +412,13 @@ module shp_select
     .commit_last   (result_last[pick]),
     .commit_class  (result_class[pick]),
     .commit_length (result_length[pick]),
-    .class_present (class_present),
+    .answer_valid  (port_answer),
+    .answer_class  (port_answer_class),
     .quantum       (quantum),
     .port_busy     (deficit_busy),
-    .class_ahead   (class_ahead)
+    .entry_valid   (entry_valid),
+    .entry_class   (entry_class),
+    .entry_ahead   (entry_ahead)
   );
 
   // ==========================================================================

@@ -5,7 +5,9 @@
 
 module shp_select_port
   import shp_pkg::*;
-(
+#(
+  parameter int ENTRIES = (CANDIDATES < CLASSES) ? CANDIDATES : CLASSES
+) (
   input  logic                               clk,
   input  logic                               rst_n,
   input  logic                               scan_en,
@@ -52,7 +54,9 @@ module shp_select_port
   input  logic                               port_enable,
 
   // Tree
-  input  logic [CLASSES*CLASSES-1:0]         class_ahead,
+  input  logic [ENTRIES-1:0]                 entry_valid,
+  input  logic [ENTRIES*CLASS_BITS-1:0]      entry_class,
+  input  logic [ENTRIES*ENTRIES-1:0]         entry_ahead,
   input  logic                               done_kill,
   input  logic                               commit,
   output logic                               result_valid,
@@ -96,7 +100,7 @@ module shp_select_port
 
   logic [C-1:0]           eligible;
   logic [C-1:0]           eligible_staged;
-  logic [CLASSES-1:0]     best_classes;
+  logic [ENTRIES-1:0]     best_entries;
   logic [C-1:0]           winner;
 
   logic                   arrival_write;
@@ -482,24 +486,33 @@ module shp_select_port
   // Tree stage 1: classes of largest deficit
   // ==========================================================================
 
-  logic [CLASSES-1:0] class_eligible;
-  logic [CLASSES-1:0] best_now;
+  // Every known slot's class holds one deficit entry, and the order bits of
+  // the entries stand for those of their classes.
+  logic [ENTRIES-1:0] slot_entry [C];
+  logic [ENTRIES-1:0] entry_eligible;
+  logic [ENTRIES-1:0] best_now;
+
+  for (genvar s = 0; s < C; s++) begin : g_slot_entry
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+      assign slot_entry[s][e] = entry_valid[e] & (slot_class[s] == entry_class[e*CLASS_BITS +: CLASS_BITS]);
+    end
+  end
 
   always_comb begin
-    class_eligible = '0;
+    entry_eligible = '0;
     for (int s = 0; s < C; s++) begin
       if (eligible[s]) begin
-        class_eligible[slot_class[s]] = 1'b1;
+        entry_eligible = entry_eligible | slot_entry[s];
       end
     end
   end
 
   always_comb begin
-    for (int c = 0; c < CLASSES; c++) begin
-      best_now[c] = class_eligible[c];
-      for (int d = 0; d < CLASSES; d++) begin
-        if (class_eligible[d] && !class_ahead[c*CLASSES+d]) begin
-          best_now[c] = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      best_now[e] = entry_eligible[e];
+      for (int f = 0; f < ENTRIES; f++) begin
+        if (entry_eligible[f] && !entry_ahead[e*ENTRIES+f]) begin
+          best_now[e] = 1'b0;
         end
       end
     end
@@ -508,13 +521,13 @@ module shp_select_port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eligible_staged <= '0;
-      best_classes    <= '0;
+      best_entries    <= '0;
     end else if (kill) begin
       eligible_staged <= '0;
-      best_classes    <= '0;
+      best_entries    <= '0;
     end else begin
       eligible_staged <= eligible;
-      best_classes    <= best_now;
+      best_entries    <= best_now;
     end
   end
 
@@ -526,7 +539,7 @@ module shp_select_port
   logic [C-1:0] oldest;
 
   for (genvar s = 0; s < C; s++) begin : g_contender
-    assign contender[s] = eligible_staged[s] & best_classes[slot_class[s]];
+    assign contender[s] = eligible_staged[s] & (|(best_entries & slot_entry[s]));
   end
 
   always_comb begin

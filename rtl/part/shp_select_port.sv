@@ -426,15 +426,17 @@ module shp_select_port
     end
   end
 
+  // The classes present leave unregistered, because the partition registers
+  // them once more as the credit unit's active classes.
+  assign class_present = present_now;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_head     <= '0;
-      class_present <= '0;
-      candidates    <= '0;
+      slot_head  <= '0;
+      candidates <= '0;
     end else begin
-      slot_head     <= head_now;
-      class_present <= present_now;
-      candidates    <= count_now;
+      slot_head  <= head_now;
+      candidates <= count_now;
     end
   end
 

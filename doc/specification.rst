@@ -288,7 +288,8 @@ gate schedule engine  shp_gate_engine,  walk of each port's operational      gat
                                         close times with a look-ahead of 8
                                         entries, in-phase search shared by
                                         the four ports
-stamp time            shp_stamp_time    stamp time, time steps, step of      .
+stamp time            shp_stamp_time    stamp time and its value three       .
+                                        cycles earlier, time steps, step of
                                         each port's busy-until
 selection tree        shp_select        candidate slots, age matrix,         flip-flops
                                         eligibility, deficit tree,
@@ -798,7 +799,13 @@ Cycle  Registers loaded
 
 The stamp lags ``time_ns`` by two cycles. No time is lost by that, because
 every ``last_update`` takes the same stamp from which its elapsed time was
-measured. A window judgement made in the 2 cycles between the new
+measured. The bucket and credit units form the elapsed time in stage 2 and
+write the stamp back from stage 5, so they take ``stamp_late``, the stamp
+of three cycles earlier, which the stamp unit gives for all three. It is the
+stamp before its last move while that move is less than 3 cycles old, and
+the stamp itself after that. The stamp moves at most once for each new
+``time_ns``, which comes at least 4 cycles after the one before (section
+2.1), so the value is exact. A window judgement made in the 2 cycles between the new
 ``time_ns`` and the pulse compares a stepped time with close times and
 busy-until times of the old time. The selection handles those cycles as
 follows:
@@ -2052,6 +2059,10 @@ hold_count                shp_stamp_time          8,191 at every step, counts   
                                                   down to 0
 stamp                     shp_bucket, shp_credit  stamp_ns[18:3]                65,535                        16          wraps modulo 65,536 (manual,
                                                                                                                           section 9)
+stamp_before              shp_stamp_time          stamp before its last move    65,535                        16          fits
+stamp_age                 shp_stamp_time          cycles since the last move    3                             2           saturates at 3
+stamp_late                shp_bucket, shp_credit  stamp of three cycles         65,535                        16          fits, exact while moves are
+                                                  earlier                                                                 4 cycles apart or more
 ========================  ======================  ============================  ============================  ==========  ==============================
 
 12.9 Top: counters

@@ -127,6 +127,7 @@ module shp_part
   // ==========================================================================
 
   logic [15:0] stamp;
+  logic [15:0] stamp_late;
   logic        time_step;
   logic [31:0] step_delta;
 
@@ -135,6 +136,7 @@ module shp_part
     .rst_n      (core_rst_n),
     .time_now   (time_now),
     .stamp      (stamp),
+    .stamp_late (stamp_late),
     .time_step  (time_step),
     .step_delta (step_delta)
   );
@@ -363,6 +365,7 @@ module shp_part
       .rst_n          (core_rst_n),
       .scan_en        (scan_en),
       .stamp          (stamp),
+      .stamp_late     (stamp_late),
       .clear          (clear),
       .clear_addr     (clear_addr),
       .arrival_valid  (arrival_valid[b]),
@@ -431,6 +434,7 @@ module shp_part
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .stamp        (stamp),
+    .stamp_late   (stamp_late),
     .clear        (clear),
     .clear_addr   (clear_addr),
     .grant_valid  (charge_valid),

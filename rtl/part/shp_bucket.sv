@@ -12,6 +12,7 @@ module shp_bucket
   input  logic                                 rst_n,
   input  logic                                 scan_en,
   input  logic [15:0]                          stamp,
+  input  logic [15:0]                          stamp_late,
 
   // Memory clear
   input  logic                                 clear,
@@ -649,7 +650,6 @@ module shp_bucket
   logic [15:0] rate_3;
   logic [15:0] elapsed_raw;
   logic [13:0] elapsed_3;
-  logic [15:0] stamp_3;
   logic [9:0]  burst_3;
   logic [2:0]  class_3;
   logic [13:0] debit_3;
@@ -661,7 +661,6 @@ module shp_bucket
       level_3   <= '0;
       rate_3    <= '0;
       elapsed_3 <= '0;
-      stamp_3   <= '0;
       burst_3   <= '0;
       class_3   <= '0;
       debit_3   <= '0;
@@ -669,7 +668,6 @@ module shp_bucket
       level_3   <= read_word[63:45];
       rate_3    <= read_word[28:13];
       elapsed_3 <= (elapsed_raw[15:13] != 3'd0) ? ELAPSED_LIMIT : elapsed_raw[13:0];
-      stamp_3   <= stamp;
       burst_3   <= read_word[12:3];
       class_3   <= read_word[2:0];
       debit_3   <= (pipe_kind[2] == KIND_DEBIT) ? length_2 : '0;
@@ -695,7 +693,6 @@ module shp_bucket
 
   logic [18:0] level_4;
   logic [15:0] rate_4;
-  logic [15:0] stamp_4;
   logic [9:0]  burst_4;
   logic [2:0]  class_4;
   logic [13:0] debit_4;
@@ -704,14 +701,12 @@ module shp_bucket
     if (!rst_n) begin
       level_4 <= '0;
       rate_4  <= '0;
-      stamp_4 <= '0;
       burst_4 <= '0;
       class_4 <= '0;
       debit_4 <= '0;
     end else begin
       level_4 <= level_3;
       rate_4  <= rate_3;
-      stamp_4 <= stamp_3;
       burst_4 <= burst_3;
       class_4 <= class_3;
       debit_4 <= debit_3;
@@ -724,7 +719,6 @@ module shp_bucket
   logic [19:0] level_less_5;
   logic [14:0] burst_less_5;
   logic [15:0] rate_5;
-  logic [15:0] stamp_5;
   logic [9:0]  burst_5;
   logic [2:0]  class_5;
 
@@ -734,7 +728,6 @@ module shp_bucket
       level_less_5 <= '0;
       burst_less_5 <= '0;
       rate_5       <= '0;
-      stamp_5      <= '0;
       burst_5      <= '0;
       class_5      <= '0;
     end else begin
@@ -742,7 +735,6 @@ module shp_bucket
       level_less_5 <= {1'b0, level_4} - {1'b0, debit_4, 5'b0};
       burst_less_5 <= {1'b0, burst_4, 4'b0} - {1'b0, debit_4};
       rate_5       <= rate_4;
-      stamp_5      <= stamp_4;
       burst_5      <= burst_4;
       class_5      <= class_4;
     end
@@ -771,7 +763,7 @@ module shp_bucket
     if (!rst_n) begin
       write_back_word <= '0;
     end else begin
-      write_back_word <= {new_level, stamp_5, rate_5, burst_5, class_5};
+      write_back_word <= {new_level, stamp_late, rate_5, burst_5, class_5};
     end
   end
 

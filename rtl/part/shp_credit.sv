@@ -10,6 +10,7 @@ module shp_credit
   input  logic                         rst_n,
   input  logic                         scan_en,
   input  logic [15:0]                  stamp,
+  input  logic [15:0]                  stamp_late,
 
   // Memory clear
   input  logic                         clear,
@@ -621,7 +622,6 @@ module shp_credit
   logic [31:0] credit_3;
   logic [13:0] elapsed_3;
   logic [15:0] rest_3;
-  logic [15:0] stamp_3;
   logic [14:0] debit_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -629,13 +629,11 @@ module shp_credit
       credit_3     <= '0;
       elapsed_3    <= '0;
       rest_3       <= '0;
-      stamp_3      <= '0;
       debit_3      <= '0;
     end else begin
       credit_3     <= read_word[63:32];
       elapsed_3    <= (since_2 >= ELAPSED_LIMIT) ? 14'(ELAPSED_LIMIT) : since_2[13:0];
       rest_3       <= read_word[15:0];
-      stamp_3      <= stamp;
       debit_3      <= debit_2;
     end
   end
@@ -758,7 +756,6 @@ module shp_credit
   end
 
   logic [31:0] credit_4;
-  logic [15:0] stamp_4;
   logic [14:0] debit_4;
   logic [15:0] high_4;
   logic [15:0] low_4;
@@ -767,14 +764,12 @@ module shp_credit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit_4   <= '0;
-      stamp_4    <= '0;
       debit_4    <= '0;
       high_4     <= '0;
       low_4      <= '0;
       unshaped_4 <= 1'b0;
     end else begin
       credit_4   <= credit_3;
-      stamp_4    <= stamp_3;
       debit_4    <= debit_3;
       high_4     <= high_3;
       low_4      <= low_3;
@@ -826,7 +821,6 @@ module shp_credit
   logic signed [17:0] zero_result_5;
   logic signed [17:0] low_result_5;
   logic               unshaped_5;
-  logic [15:0]        stamp_5;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -838,7 +832,6 @@ module shp_credit
       zero_result_5 <= '0;
       low_result_5  <= '0;
       unshaped_5    <= 1'b0;
-      stamp_5       <= '0;
     end else begin
       to_high_5     <= bound(high_wide_4 - credit_wide_4);
       to_zero_5     <= bound(-credit_wide_4);
@@ -848,7 +841,6 @@ module shp_credit
       zero_result_5 <= (debit_octets_4 < low_octets_4) ? -debit_octets_4 : -low_octets_4;
       low_result_5  <= -low_octets_4;
       unshaped_5    <= unshaped_4;
-      stamp_5       <= stamp_4;
     end
   end
 
@@ -902,7 +894,7 @@ module shp_credit
     if (!rst_n) begin
       write_back_word <= '0;
     end else begin
-      write_back_word <= {new_credit[31:0], stamp_5, rest_5};
+      write_back_word <= {new_credit[31:0], stamp_late, rest_5};
     end
   end
 
@@ -936,7 +928,7 @@ module shp_credit
         slot_word  <= '0;
       end else begin
         slot_class <= pipe_addr[5][5:1];
-        slot_word  <= {new_credit[31:0], stamp_5, rest_5};
+        slot_word  <= {new_credit[31:0], stamp_late, rest_5};
       end
     end
 

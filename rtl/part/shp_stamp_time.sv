@@ -10,6 +10,7 @@ module shp_stamp_time
   input  logic                 rst_n,
   input  logic [TIME_BITS-1:0] time_now,
   output logic [15:0]          stamp,
+  output logic [15:0]          stamp_late,
   output logic                 time_step,
   output logic [31:0]          step_delta
 );
@@ -45,6 +46,8 @@ module shp_stamp_time
   logic                 first_update;
   logic [18:0]          stamp_ns;
   logic [12:0]          hold_count;
+  logic [15:0]          stamp_before;
+  logic [1:0]           stamp_age;
 
   logic                 advance;
   logic                 step_seen;
@@ -114,7 +117,24 @@ module shp_stamp_time
     end
   end
 
+  // Stamp of three cycles earlier, which the bucket and credit units write
+  // back with the elapsed time they took at the current stamp. The stamp
+  // moves at most once in 4 cycles, as time_ns does, so the value before its
+  // last move and the cycles since then give it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stamp_before <= '0;
+      stamp_age    <= 2'd3;
+    end else if ((first_update && time_moved) || advance || (step_seen && hold_count == '0)) begin
+      stamp_before <= stamp_ns[18:3];
+      stamp_age    <= 2'd0;
+    end else if (stamp_age != 2'd3) begin
+      stamp_age    <= stamp_age + 2'd1;
+    end
+  end
+
   assign stamp      = stamp_ns[18:3];
+  assign stamp_late = (stamp_age == 2'd3) ? stamp_ns[18:3] : stamp_before;
   assign step_delta = delta;
 
 endmodule

@@ -118,7 +118,10 @@ reset of a domain      any       any       level through a synchronizer on the f
 =====================  ========  ========  ============================================
 
 The ring crossings exist in all five ring nodes, one at the top and one in
-each partition. The time-of-day crossing is at the west end of the top only.
+each partition. In a partition the held read data is the answer register
+of the register block, which holds it from the acknowledge until the next
+request and has no reset, and the node's ring side reads it in place. The
+top's node holds the answer in a register of its own. The time-of-day crossing is at the west end of the top only.
 Because a new time is held for four clk_ptp cycles (32 ns), it stays stable
 for longer than the three clk_core periods (21.4 ns) that the core side needs
 to see the handshake bit and load it.

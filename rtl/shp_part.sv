@@ -197,7 +197,9 @@ module shp_part
 
   // The ring ports have no registers of their own: the node's output
   // register is the one clk_ring cycle that each node adds.
-  shp_ring_node u_ring_node (
+  shp_ring_node #(
+    .READ_DATA_HELD (1'b1)
+  ) u_ring_node (
     .clk_ring       (clk_ring),
     .rst_ring_n     (ring_rst_n),
     .clk_core       (clk_core),

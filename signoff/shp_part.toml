@@ -144,8 +144,8 @@ reason = "held in the ring domain while the request is high, and loaded in the c
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_node.response_data"]
-reason = "held in the core domain while the acknowledge is high, and loaded in the ring domain only on the synchronized acknowledge"
+from   = ["u_regs.core_rdata"]
+reason = "the register block's answer, held in the core domain from its acknowledge until the next request, and loaded in the ring domain only on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"

@@ -5,7 +5,9 @@
 
 module shp_ring_node
   import shp_pkg::*;
-(
+#(
+  parameter bit READ_DATA_HELD = 1'b0
+) (
   input  logic                      clk_ring,
   input  logic                      rst_ring_n,
   input  logic                      clk_core,
@@ -307,9 +309,15 @@ module shp_ring_node
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (waiting && core_ack) begin
-      response_data <= core_rdata;
+  // Where the core side holds its read data from its acknowledge until the
+  // next request, and through a core reset, the ring side takes it in place.
+  if (READ_DATA_HELD) begin : g_read_in_place
+    assign response_data = core_rdata;
+  end else begin : g_read_held
+    always_ff @(posedge clk_core) begin
+      if (waiting && core_ack) begin
+        response_data <= core_rdata;
+      end
     end
   end
 

@@ -310,17 +310,17 @@ module shp_part_regs
     end
   end
 
+  // The ring node reads core_rdata in place until its next request, so it
+  // has no reset: a core reset must not change an answer already given.
   shp_clock_gate u_answer_gate (
     .clk         (clk),
-    .enable      (~rst_n | answer_now),
+    .enable      (answer_now),
     .test_enable (scan_en),
     .gated_clk   (answer_clk)
   );
 
-  always_ff @(posedge answer_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_rdata <= '0;
-    end else if (|unit_ack) begin
+  always_ff @(posedge answer_clk) begin
+    if (|unit_ack) begin
       core_rdata <= unit_data;
     end else begin
       core_rdata <= register_data;

@@ -391,7 +391,7 @@ Cycle  Stream bank (debit)                  Class table (frame grant)
                                             credit_rest registered
 10     rate x elapsed, first stage          idle_slope x elapsed + credit_rest,
                                             first stage
-11     rate x elapsed, second stage         carry-select add of the product
+11     rate x elapsed, second stage         sum of the two partial products
 12     refill, clip at burst, debit         accrual sum[31:9] and rest
                                             sum[8:0], clip at hi_credit or
                                             clear, debit of 32 x (length + 20),
@@ -414,7 +414,7 @@ Cycle  Class table (transmit-done)
 5      word 0 registered
 6      elapsed time, credit and credit_rest registered
 7      idle_slope x elapsed + credit_rest, first stage
-8      carry-select add of the product
+8      sum of the two partial products
 9      accrual and rest, clip at hi_credit or clear
 10     write back of credit, stamp and credit_rest
 =====  ============================================================
@@ -425,13 +425,14 @@ cycle late. The measured cycles above replace them.
 
 The multiplier ``shp_mult16`` takes a 16-bit slope or rate and a 14-bit
 elapsed time, which saturates at 8,192 units, and gives a 30-bit product.
-The kept part of the accrual, ``credit_rest``, enters it as a fifteenth row
-of its first stage, through an addend input that the bucket units tie to 0.
-The first stage reduces the 15 rows to two in six levels of 3:2
-compressors (15, 10, 7, 5, 4, 3, 2), the same depth as for the 14 partial
-products alone, so no stage is added. The write-back cycles of the tables
-are those of the RTL of release 1.1, and they differ from release 1.1's
-table only by its error. A separate add after the multiplier would have
+The first stage forms two 16 by 7 products, of the low and the high 7 bits
+of the elapsed time, and the second stage adds them. The kept part of the
+accrual, ``credit_rest``, is added to the low product in the first stage,
+through an addend input that the bucket units tie to 0, so no stage is
+added. The two products hold 46 bits between the stages, where a
+carry-save tree over the 15 rows held 59, and synthesis builds them
+smaller. The write-back cycles of the tables are those of the RTL of
+release 1.1, and they differ from release 1.1's table only by its error. A separate add after the multiplier would have
 moved every credit write-back one cycle later, the ring access to about
 330 ns and the grant's write-back behind a done to the loop's last cycle.
 The elapsed time saturates in the cycle that forms it, from the registered
@@ -631,8 +632,8 @@ order, whatever their credit or activity. Its rules are the following:
   14.
 - It reads word 0 in cycle t and word 1 in t+1. A grant, a done or a ring
   access that takes cycle t+1 has the class read again from t later.
-- It forms the elapsed time in t+2, multiplies in t+3 with the rest as the
-  fifteenth row, adds in t+4 and accrues, clips or clears in t+5 into one
+- It forms the elapsed time in t+2, multiplies in t+3 with the rest added
+  to the low product, adds in t+4 and accrues, clips or clears in t+5 into one
   of three hold registers. The result is written in the first free cycle
   from t+6.
 - A class whose grant or done write is in flight is skipped, because that
@@ -1800,9 +1801,13 @@ elapsed_3                 shp_credit              min(stamp - last_update of    
                                                                                                                           8,192 (manual, section 5.2)
 rest_3                    shp_credit              credit_rest of word 0         511, 65,535 after a ring      16          fits
                                                                                 write
+low_q                     shp_mult16              multiplicand x multiplier     65,535 x 127 + 65,535 =       23          fits
+                                                  [6:0] + addend                8,388,480
+high_q                    shp_mult16              multiplicand x multiplier     65,535 x 127 = 8,322,945      23          fits
+                                                  [13:7]
 product                   shp_mult16              idle_slope x elapsed +        65,535 x 8,192 + 65,535 =     30          fits
-                                                  credit_rest, the addend a     536,928,255
-                                                  row of stage 1
+                                                  credit_rest, high_q x 128 +   536,928,255
+                                                  low_q
 accrual                   shp_credit              product[29:9]                 1,048,687                     21 in 34    fits, the rest is kept
                                                                                                               signed
 rest_5                    shp_credit              product[8:0], or 0 at a       511                           9, 16       fits, stored bits 15:9 are 0

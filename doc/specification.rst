@@ -1774,9 +1774,7 @@ new_level                 shp_bucket              min(burst x 512, level +      
                                                   refill) - debit, floor 0                                                5.1)
 level_octets              shp_bucket              level[18:5]                   16,368 after a refill         14          fits
 head_covered              shp_select_port         level_octets >= length        14-bit compare                14          fits
-phase                     shp_bucket              ring slot, cycle 15 of 16     0 to 15                       4           wraps modulo 16
 full_addr                 shp_bucket              sweep word address            0 to 255                      8           wraps modulo 256
-full_timer, head_timer    shp_bucket              sweep spacing                 11 and 5                      4 and 3     fits
 full_tokens               shp_bucket              sweep visits owed             3                             2           saturates at 3
 head_tokens               shp_bucket              head refreshes owed           3                             2           saturates at 3
 debit_count               shp_bucket              debits queued                 4                             3           fits
@@ -1836,10 +1834,8 @@ held_count                shp_credit              configurations held per port  
 event_count               shp_credit              grants and dones queued       8                             4           fits
 refresh_class             shp_credit              class visited, plain round    0 to 31                       5           wraps modulo 32
                                                   robin
-refresh_timer             shp_credit              visit owed every 6 cycles     5                             3           fits
 refresh_tokens            shp_credit              visits owed                   15                            4           saturates at 15
 refresh_flight            shp_credit              visits in stages 1 to 5       3                             2           fits
-phase                     shp_credit              ring slot                     0 to 15                       4           wraps modulo 16
 ========================  ======================  ============================  ============================  ==========  ==============================
 
 Up to release 1.1 the refresh visited only active classes with a negative
@@ -2013,7 +2009,14 @@ DROP_BURST                shp_part_regs           +1 per discard above 16 x     
                                                   burst, at arrival and at                                                section 7.3)
                                                   the head
 busy_until view           shp_part_regs           PORT_STATUS bits 47:16        32-bit view                   32          wraps modulo 2^32
-clear_addr                shp_part                memory clear address          255                           8           fits, 256 cycles
+clear_addr                shp_part                memory clear address, runs    255                           8           wraps modulo 256
+                                                  on after the clear
+ring_phase                shp_part                clear_addr[3:0], ring slot    0 to 15                       4           wraps modulo 16, cycle 15 of
+                                                  of the memory units                                                     16 reserved
+sweep_timer               shp_part                sweep and refresh spacing     11                            4           wraps modulo 12, heads every
+                                                                                                                          48 / (2 x CANDIDATES), words
+                                                                                                                          every 12 and refresh every 6
+                                                                                                                          cycles
 word_index                shp_ring_node           word of a packet              5                             3           fits
 header_hop - 1            shp_ring_node           hop of a passed packet        1 to 7                        3           fits, hop 0 with ack 0 is
                                                                                                                           taken

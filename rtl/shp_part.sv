@@ -76,18 +76,53 @@ module shp_part
 
   logic       clear;
   logic [7:0] clear_addr;
+  logic [3:0] ring_phase;
 
+  // The clear address runs on after the clear, so its low bits also count
+  // the ring slot phase of the memory units, cycle 15 of every 16.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       clear      <= 1'b1;
       clear_addr <= '0;
-    end else if (clear) begin
+    end else begin
       clear_addr <= clear_addr + 8'd1;
       if (clear_addr == 8'hff) begin
         clear <= 1'b0;
       end
     end
   end
+
+  assign ring_phase = clear_addr[3:0];
+
+  // ==========================================================================
+  // Sweep and refresh spacing
+  // ==========================================================================
+
+  // Heads are visited every 48 cycles when none is blocked, and the whole
+  // bank every 3,072, which leaves a quarter of margin on both sweep periods.
+  // One class refresh is owed every 6 cycles, so a round of the 32 classes is
+  // owed every 192 cycles and a visit may come up to 64 cycles late. Every
+  // period divides 12, so one timer paces all three.
+  localparam int HEAD_PERIOD    = 48 / (2 * C);
+  localparam int FULL_PERIOD    = 12;
+  localparam int REFRESH_PERIOD = 6;
+
+  logic [3:0] sweep_timer;
+  logic       head_tick;
+  logic       full_tick;
+  logic       refresh_tick;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sweep_timer <= '0;
+    end else if (!clear) begin
+      sweep_timer <= full_tick ? '0 : sweep_timer + 4'd1;
+    end
+  end
+
+  assign full_tick    = (sweep_timer == 4'(FULL_PERIOD - 1));
+  assign head_tick    = ((int'(sweep_timer) % HEAD_PERIOD) == HEAD_PERIOD - 1);
+  assign refresh_tick = ((int'(sweep_timer) % REFRESH_PERIOD) == REFRESH_PERIOD - 1);
 
   // ==========================================================================
   // Input registers
@@ -368,6 +403,9 @@ module shp_part
       .scan_en        (scan_en),
       .stamp          (stamp),
       .stamp_late     (stamp_late),
+      .phase          (ring_phase),
+      .head_tick      (head_tick),
+      .full_tick      (full_tick),
       .clear          (clear),
       .clear_addr     (clear_addr),
       .arrival_valid  (arrival_valid[b]),
@@ -437,6 +475,8 @@ module shp_part
     .scan_en      (scan_en),
     .stamp        (stamp),
     .stamp_late   (stamp_late),
+    .phase        (ring_phase),
+    .refresh_tick (refresh_tick),
     .clear        (clear),
     .clear_addr   (clear_addr),
     .grant_valid  (charge_valid),

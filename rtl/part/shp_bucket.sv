@@ -13,6 +13,9 @@ module shp_bucket
   input  logic                                 scan_en,
   input  logic [15:0]                          stamp,
   input  logic [15:0]                          stamp_late,
+  input  logic [3:0]                           phase,
+  input  logic                                 head_tick,
+  input  logic                                 full_tick,
 
   // Memory clear
   input  logic                                 clear,
@@ -73,11 +76,6 @@ module shp_bucket
   localparam int PORT_SLOT_BITS  = $clog2(CANDIDATES);
   localparam int DEBIT_DEPTH     = 4;
 
-  // Heads are visited every 48 cycles when none is blocked, and the whole
-  // bank every 3,072, which leaves a quarter of margin on both sweep periods.
-  localparam int HEAD_PERIOD     = 48 / SLOTS;
-  localparam int FULL_PERIOD     = 12;
-
   localparam logic [2:0] KIND_ARRIVAL    = 3'd0;
   localparam logic [2:0] KIND_DEBIT      = 3'd1;
   localparam logic [2:0] KIND_HEAD       = 3'd2;
@@ -123,19 +121,10 @@ module shp_bucket
   // Ring slot
   // ==========================================================================
 
-  logic [3:0] phase;
   logic       ring_pending;
   logic       ring_urgent;
   logic       ring_turn;
   logic       protect_slot;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase <= '0;
-    end else begin
-      phase <= phase + 4'd1;
-    end
-  end
 
   // Cycle 15 of every 16 belongs to the ring. If the ring misses it, the
   // ring keeps first place until it is served, so its wait stays bounded.
@@ -227,17 +216,11 @@ module shp_bucket
   logic                       head_valid;
   logic [7:0]                 head_addr;
   logic [1:0]                 head_tokens;
-  logic [$clog2(HEAD_PERIOD+1)-1:0] head_timer;
-  logic                       head_tick;
 
   logic [7:0]                 full_addr;
   logic [1:0]                 full_tokens;
-  logic [3:0]                 full_timer;
-  logic                       full_tick;
 
   assign head_request = slot_valid & slot_head;
-  assign head_tick    = (head_timer == ($bits(head_timer))'(HEAD_PERIOD - 1));
-  assign full_tick    = (full_timer == 4'(FULL_PERIOD - 1));
 
   shp_round_robin #(
     .WIDTH (SLOTS)
@@ -538,16 +521,12 @@ module shp_bucket
     if (!rst_n) begin
       head_valid  <= 1'b0;
       head_tokens <= '0;
-      head_timer  <= '0;
       full_tokens <= '0;
-      full_timer  <= '0;
     end else if (clear) begin
       head_valid  <= 1'b0;
       head_tokens <= '0;
       full_tokens <= '0;
     end else begin
-      head_timer <= head_tick ? '0 : head_timer + 1'b1;
-      full_timer <= full_tick ? '0 : full_timer + 4'd1;
       if (head_load) begin
         head_valid <= head_found;
       end

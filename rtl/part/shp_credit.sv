@@ -11,6 +11,8 @@ module shp_credit
   input  logic                         scan_en,
   input  logic [15:0]                  stamp,
   input  logic [15:0]                  stamp_late,
+  input  logic [3:0]                   phase,
+  input  logic                         refresh_tick,
 
   // Memory clear
   input  logic                         clear,
@@ -47,10 +49,6 @@ module shp_credit
   // ==========================================================================
 
   localparam int EVENT_DEPTH    = 8;
-
-  // One refresh is owed every 6 cycles, so a round of the 32 classes is
-  // owed every 192 cycles and a visit may come up to 64 cycles late.
-  localparam int REFRESH_PERIOD = 6;
 
   // Elapsed times saturate at 65,536 ns
   localparam logic [15:0] ELAPSED_LIMIT = 16'd8192;
@@ -122,18 +120,9 @@ module shp_credit
   // Ring slot
   // ==========================================================================
 
-  logic [3:0] phase;
   logic       ring_pending;
   logic       ring_urgent;
   logic       ring_turn;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase <= '0;
-    end else begin
-      phase <= phase + 4'd1;
-    end
-  end
 
   // Cycle 15 of every 16 belongs to the ring. A write-back may not land in
   // it (no read at 9) and a second read may not take it (no double read at
@@ -229,10 +218,6 @@ module shp_credit
   // a grant, a done or a ring access.
   logic [4:0] refresh_class;
   logic [3:0] refresh_tokens;
-  logic [2:0] refresh_timer;
-  logic       refresh_tick;
-
-  assign refresh_tick = (refresh_timer == 3'(REFRESH_PERIOD - 1));
 
   // Held refresh results
   logic        hold_valid [3];
@@ -505,13 +490,10 @@ module shp_credit
     if (!rst_n) begin
       refresh_class  <= '0;
       refresh_tokens <= '0;
-      refresh_timer  <= '0;
     end else if (clear) begin
       refresh_class  <= '0;
       refresh_tokens <= '0;
-      refresh_timer  <= '0;
     end else begin
-      refresh_timer  <= refresh_tick ? '0 : refresh_timer + 3'd1;
       refresh_tokens <= token_sum[4] ? 4'd15 : token_sum[3:0];
       if (refresh_retry) begin
         refresh_class <= pipe_addr[1][5:1];

@@ -1786,8 +1786,8 @@ debit_count               shp_bucket              debits queued                 
 The credit update accrues, clips and debits the credit of a class in stages
 3 to 5 of its pipeline (section 3.3). With ``H`` and ``L`` the limits and
 ``D`` the debit in units, stage 4 forms the bounds of the compares in 34
-signed bits and holds each from 0 to 2^21, because the accrual stays below
-2^21. Stage 5 only compares the accrual with them. The three fixed results
+signed bits and holds each from 0 to 2^21 - 1, because the accrual is at
+most 1,048,687. Stage 5 only compares the accrual with them. The three fixed results
 of a clip or clamp are multiples of 32 units and are held in octets. The
 arithmetic of the unit is given in the table below.
 
@@ -1815,13 +1815,13 @@ high_4, low_4             shp_credit              hi_credit, lo_credit, in      
                                                   octets
 credit_4                  shp_credit              stored credit                 -2^31 to 2^31 - 1             32 signed   fits
 high_debit_4              shp_credit              hi_credit - debit, in octets  -16,403 to 65,535             18 signed   fits
-to_high_5                 shp_credit              H - credit                    2^31 + 2,097,120              34 signed,  clamps to 0 to 2^21, the same
-                                                                                                              22 held     compares, since the accrual
-                                                                                                                          stays below 2^21
-to_zero_5                 shp_credit              -credit                       2^31                          34 signed,  clamps to 0 to 2^21, as
-                                                                                                              22 held     to_high_5
-to_low_5                  shp_credit              D - L - credit                2^31 + 524,896                34 signed,  clamps to 0 to 2^21, as
-                                                                                                              22 held     to_high_5
+to_high_5                 shp_credit              H - credit                    2^31 + 2,097,120              34 signed,  clamps to 0 to 2^21 - 1, the
+                                                                                                              21 held     same compares, since the
+                                                                                                                          accrual is at most 1,048,687
+to_zero_5                 shp_credit              -credit                       2^31                          34 signed,  clamps to 0 to 2^21 - 1, as
+                                                                                                              21 held     to_high_5
+to_low_5                  shp_credit              D - L - credit                2^31 + 524,896                34 signed,  clamps to 0 to 2^21 - 1, as
+                                                                                                              21 held     to_high_5
 after_debit_5             shp_credit              credit - D                    -2^31 - 524,896               33 signed   fits
 high_result_5             shp_credit              max(H - D, -L), in octets     -65,535 to 65,535             18 signed   fits, a multiple of 32 units
 zero_result_5             shp_credit              -min(D, L), in octets         -65,535                       18 signed   fits, a multiple of 32 units

@@ -53,9 +53,9 @@ module shp_credit
   // Elapsed times saturate at 65,536 ns
   localparam logic [15:0] ELAPSED_LIMIT = 16'd8192;
 
-  // An accrual stays below 2^21 units, so a bound at or above that is never
-  // reached and is held as 2^21.
-  localparam logic [21:0] BOUND_NEVER   = 22'h200000;
+  // An accrual is at most 1,048,687 units, so a bound at or above 2^21 - 1
+  // is never reached and is held as 2^21 - 1.
+  localparam logic [20:0] BOUND_NEVER   = 21'h1fffff;
 
   localparam logic [2:0] KIND_GRANT      = 3'd0;
   localparam logic [2:0] KIND_DONE       = 3'd1;
@@ -765,8 +765,9 @@ module shp_credit
   //   A >= H     when accrual >= H - credit
   //   A >= 0     when accrual >= -credit
   //   A - D < -L when accrual < D - L - credit
-  // Each bound is held from 0 to 2^21, which decides the same compares. The
-  // three fixed results are multiples of 32 and are held in octets.
+  // Each bound is held from 0 to 2^21 - 1, which decides the same
+  // compares. The three fixed results are multiples of 32 and are held in
+  // octets.
   logic signed [33:0] credit_wide_4;
   logic signed [33:0] high_wide_4;
   logic signed [33:0] low_wide_4;
@@ -785,19 +786,19 @@ module shp_credit
   assign debit_octets_4 = signed'({3'b0, debit_4});
   assign high_debit_4   = high_octets_4 - debit_octets_4;
 
-  function automatic logic [21:0] bound(input logic signed [33:0] value);
+  function automatic logic [20:0] bound(input logic signed [33:0] value);
     if (value < 0) begin
       return '0;
     end else if (value >= 34'(BOUND_NEVER)) begin
       return BOUND_NEVER;
     end else begin
-      return value[21:0];
+      return value[20:0];
     end
   endfunction
 
-  logic [21:0]        to_high_5;
-  logic [21:0]        to_zero_5;
-  logic [21:0]        to_low_5;
+  logic [20:0]        to_high_5;
+  logic [20:0]        to_zero_5;
+  logic [20:0]        to_low_5;
   logic signed [32:0] after_debit_5;
   logic signed [17:0] high_result_5;
   logic signed [17:0] zero_result_5;

@@ -118,7 +118,10 @@ reset of a domain      any       any       level through a synchronizer on the f
 =====================  ========  ========  ============================================
 
 The ring crossings exist in all five ring nodes, one at the top and one in
-each partition. The time-of-day crossing is at the west end of the top only.
+each partition. In a partition the held read data is the answer register
+of the register block, which holds it from the acknowledge until the next
+request and has no reset, and the node's ring side reads it in place. The
+top's node holds the answer in a register of its own. The time-of-day crossing is at the west end of the top only.
 Because a new time is held for four clk_ptp cycles (32 ns), it stays stable
 for longer than the three clk_core periods (21.4 ns) that the core side needs
 to see the handshake bit and load it.
@@ -288,7 +291,8 @@ gate schedule engine  shp_gate_engine,  walk of each port's operational      gat
                                         close times with a look-ahead of 8
                                         entries, in-phase search shared by
                                         the four ports
-stamp time            shp_stamp_time    stamp time, time steps, step of      .
+stamp time            shp_stamp_time    stamp time and its value three       .
+                                        cycles earlier, time steps, step of
                                         each port's busy-until
 selection tree        shp_select        candidate slots, age matrix,         flip-flops
                                         eligibility, deficit tree,
@@ -387,7 +391,7 @@ Cycle  Stream bank (debit)                  Class table (frame grant)
                                             credit_rest registered
 10     rate x elapsed, first stage          idle_slope x elapsed + credit_rest,
                                             first stage
-11     rate x elapsed, second stage         carry-select add of the product
+11     rate x elapsed, second stage         sum of the two partial products
 12     refill, clip at burst, debit         accrual sum[31:9] and rest
                                             sum[8:0], clip at hi_credit or
                                             clear, debit of 32 x (length + 20),
@@ -410,7 +414,7 @@ Cycle  Class table (transmit-done)
 5      word 0 registered
 6      elapsed time, credit and credit_rest registered
 7      idle_slope x elapsed + credit_rest, first stage
-8      carry-select add of the product
+8      sum of the two partial products
 9      accrual and rest, clip at hi_credit or clear
 10     write back of credit, stamp and credit_rest
 =====  ============================================================
@@ -421,13 +425,14 @@ cycle late. The measured cycles above replace them.
 
 The multiplier ``shp_mult16`` takes a 16-bit slope or rate and a 14-bit
 elapsed time, which saturates at 8,192 units, and gives a 30-bit product.
-The kept part of the accrual, ``credit_rest``, enters it as a fifteenth row
-of its first stage, through an addend input that the bucket units tie to 0.
-The first stage reduces the 15 rows to two in six levels of 3:2
-compressors (15, 10, 7, 5, 4, 3, 2), the same depth as for the 14 partial
-products alone, so no stage is added. The write-back cycles of the tables
-are those of the RTL of release 1.1, and they differ from release 1.1's
-table only by its error. A separate add after the multiplier would have
+The first stage forms two 16 by 7 products, of the low and the high 7 bits
+of the elapsed time, and the second stage adds them. The kept part of the
+accrual, ``credit_rest``, is added to the low product in the first stage,
+through an addend input that the bucket units tie to 0, so no stage is
+added. The two products hold 46 bits between the stages, where a
+carry-save tree over the 15 rows held 59, and synthesis builds them
+smaller. The write-back cycles of the tables are those of the RTL of
+release 1.1, and they differ from release 1.1's table only by its error. A separate add after the multiplier would have
 moved every credit write-back one cycle later, the ring access to about
 330 ns and the grant's write-back behind a done to the loop's last cycle.
 The elapsed time saturates in the cycle that forms it, from the registered
@@ -627,8 +632,8 @@ order, whatever their credit or activity. Its rules are the following:
   14.
 - It reads word 0 in cycle t and word 1 in t+1. A grant, a done or a ring
   access that takes cycle t+1 has the class read again from t later.
-- It forms the elapsed time in t+2, multiplies in t+3 with the rest as the
-  fifteenth row, adds in t+4 and accrues, clips or clears in t+5 into one
+- It forms the elapsed time in t+2, multiplies in t+3 with the rest added
+  to the low product, adds in t+4 and accrues, clips or clears in t+5 into one
   of three hold registers. The result is written in the first free cycle
   from t+6.
 - A class whose grant or done write is in flight is skipped, because that
@@ -798,7 +803,13 @@ Cycle  Registers loaded
 
 The stamp lags ``time_ns`` by two cycles. No time is lost by that, because
 every ``last_update`` takes the same stamp from which its elapsed time was
-measured. A window judgement made in the 2 cycles between the new
+measured. The bucket and credit units form the elapsed time in stage 2 and
+write the stamp back from stage 5, so they take ``stamp_late``, the stamp
+of three cycles earlier, which the stamp unit gives for all three. It is the
+stamp before its last move while that move is less than 3 cycles old, and
+the stamp itself after that. The stamp moves at most once for each new
+``time_ns``, which comes at least 4 cycles after the one before (section
+2.1), so the value is exact. A window judgement made in the 2 cycles between the new
 ``time_ns`` and the pulse compares a stepped time with close times and
 busy-until times of the old time. The selection handles those cycles as
 follows:
@@ -1763,9 +1774,7 @@ new_level                 shp_bucket              min(burst x 512, level +      
                                                   refill) - debit, floor 0                                                5.1)
 level_octets              shp_bucket              level[18:5]                   16,368 after a refill         14          fits
 head_covered              shp_select_port         level_octets >= length        14-bit compare                14          fits
-phase                     shp_bucket              ring slot, cycle 15 of 16     0 to 15                       4           wraps modulo 16
 full_addr                 shp_bucket              sweep word address            0 to 255                      8           wraps modulo 256
-full_timer, head_timer    shp_bucket              sweep spacing                 11 and 5                      4 and 3     fits
 full_tokens               shp_bucket              sweep visits owed             3                             2           saturates at 3
 head_tokens               shp_bucket              head refreshes owed           3                             2           saturates at 3
 debit_count               shp_bucket              debits queued                 4                             3           fits
@@ -1777,8 +1786,8 @@ debit_count               shp_bucket              debits queued                 
 The credit update accrues, clips and debits the credit of a class in stages
 3 to 5 of its pipeline (section 3.3). With ``H`` and ``L`` the limits and
 ``D`` the debit in units, stage 4 forms the bounds of the compares in 34
-signed bits and holds each from 0 to 2^21, because the accrual stays below
-2^21. Stage 5 only compares the accrual with them. The three fixed results
+signed bits and holds each from 0 to 2^21 - 1, because the accrual is at
+most 1,048,687. Stage 5 only compares the accrual with them. The three fixed results
 of a clip or clamp are multiples of 32 units and are held in octets. The
 arithmetic of the unit is given in the table below.
 
@@ -1790,9 +1799,13 @@ elapsed_3                 shp_credit              min(stamp - last_update of    
                                                                                                                           8,192 (manual, section 5.2)
 rest_3                    shp_credit              credit_rest of word 0         511, 65,535 after a ring      16          fits
                                                                                 write
+low_q                     shp_mult16              multiplicand x multiplier     65,535 x 127 + 65,535 =       23          fits
+                                                  [6:0] + addend                8,388,480
+high_q                    shp_mult16              multiplicand x multiplier     65,535 x 127 = 8,322,945      23          fits
+                                                  [13:7]
 product                   shp_mult16              idle_slope x elapsed +        65,535 x 8,192 + 65,535 =     30          fits
-                                                  credit_rest, the addend a     536,928,255
-                                                  row of stage 1
+                                                  credit_rest, high_q x 128 +   536,928,255
+                                                  low_q
 accrual                   shp_credit              product[29:9]                 1,048,687                     21 in 34    fits, the rest is kept
                                                                                                               signed
 rest_5                    shp_credit              product[8:0], or 0 at a       511                           9, 16       fits, stored bits 15:9 are 0
@@ -1802,13 +1815,13 @@ high_4, low_4             shp_credit              hi_credit, lo_credit, in      
                                                   octets
 credit_4                  shp_credit              stored credit                 -2^31 to 2^31 - 1             32 signed   fits
 high_debit_4              shp_credit              hi_credit - debit, in octets  -16,403 to 65,535             18 signed   fits
-to_high_5                 shp_credit              H - credit                    2^31 + 2,097,120              34 signed,  clamps to 0 to 2^21, the same
-                                                                                                              22 held     compares, since the accrual
-                                                                                                                          stays below 2^21
-to_zero_5                 shp_credit              -credit                       2^31                          34 signed,  clamps to 0 to 2^21, as
-                                                                                                              22 held     to_high_5
-to_low_5                  shp_credit              D - L - credit                2^31 + 524,896                34 signed,  clamps to 0 to 2^21, as
-                                                                                                              22 held     to_high_5
+to_high_5                 shp_credit              H - credit                    2^31 + 2,097,120              34 signed,  clamps to 0 to 2^21 - 1, the
+                                                                                                              21 held     same compares, since the
+                                                                                                                          accrual is at most 1,048,687
+to_zero_5                 shp_credit              -credit                       2^31                          34 signed,  clamps to 0 to 2^21 - 1, as
+                                                                                                              21 held     to_high_5
+to_low_5                  shp_credit              D - L - credit                2^31 + 524,896                34 signed,  clamps to 0 to 2^21 - 1, as
+                                                                                                              21 held     to_high_5
 after_debit_5             shp_credit              credit - D                    -2^31 - 524,896               33 signed   fits
 high_result_5             shp_credit              max(H - D, -L), in octets     -65,535 to 65,535             18 signed   fits, a multiple of 32 units
 zero_result_5             shp_credit              -min(D, L), in octets         -65,535                       18 signed   fits, a multiple of 32 units
@@ -1821,10 +1834,8 @@ held_count                shp_credit              configurations held per port  
 event_count               shp_credit              grants and dones queued       8                             4           fits
 refresh_class             shp_credit              class visited, plain round    0 to 31                       5           wraps modulo 32
                                                   robin
-refresh_timer             shp_credit              visit owed every 6 cycles     5                             3           fits
 refresh_tokens            shp_credit              visits owed                   15                            4           saturates at 15
 refresh_flight            shp_credit              visits in stages 1 to 5       3                             2           fits
-phase                     shp_credit              ring slot                     0 to 15                       4           wraps modulo 16
 ========================  ======================  ============================  ============================  ==========  ==============================
 
 Up to release 1.1 the refresh visited only active classes with a negative
@@ -2021,7 +2032,14 @@ DROP_BURST                shp_part_regs           +1 per discard above 16 x     
                                                   burst, at arrival and at                                                section 7.3)
                                                   the head
 busy_until view           shp_part_regs           PORT_STATUS bits 47:16        32-bit view                   32          wraps modulo 2^32
-clear_addr                shp_part                memory clear address          255                           8           fits, 256 cycles
+clear_addr                shp_part                memory clear address, runs    255                           8           wraps modulo 256
+                                                  on after the clear
+ring_phase                shp_part                clear_addr[3:0], ring slot    0 to 15                       4           wraps modulo 16, cycle 15 of
+                                                  of the memory units                                                     16 reserved
+sweep_timer               shp_part                sweep and refresh spacing     11                            4           wraps modulo 12, heads every
+                                                                                                                          48 / (2 x CANDIDATES), words
+                                                                                                                          every 12 and refresh every 6
+                                                                                                                          cycles
 word_index                shp_ring_node           word of a packet              5                             3           fits
 header_hop - 1            shp_ring_node           hop of a passed packet        1 to 7                        3           fits, hop 0 with ack 0 is
                                                                                                                           taken
@@ -2075,6 +2093,10 @@ hold_count                shp_stamp_time          8,191 at every step, counts   
                                                   down to 0
 stamp                     shp_bucket, shp_credit  stamp_ns[18:3]                65,535                        16          wraps modulo 65,536 (manual,
                                                                                                                           section 9)
+stamp_before              shp_stamp_time          stamp before its last move    65,535                        16          fits
+stamp_age                 shp_stamp_time          cycles since the last move    3                             2           saturates at 3
+stamp_late                shp_bucket, shp_credit  stamp of three cycles         65,535                        16          fits, exact while moves are
+                                                  earlier                                                                 4 cycles apart or more
 ========================  ======================  ============================  ============================  ==========  ==============================
 
 12.9 Top: counters

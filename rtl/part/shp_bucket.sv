@@ -12,6 +12,10 @@ module shp_bucket
   input  logic                                 rst_n,
   input  logic                                 scan_en,
   input  logic [15:0]                          stamp,
+  input  logic [15:0]                          stamp_late,
+  input  logic [3:0]                           phase,
+  input  logic                                 head_tick,
+  input  logic                                 full_tick,
 
   // Memory clear
   input  logic                                 clear,
@@ -72,11 +76,6 @@ module shp_bucket
   localparam int PORT_SLOT_BITS  = $clog2(CANDIDATES);
   localparam int DEBIT_DEPTH     = 4;
 
-  // Heads are visited every 48 cycles when none is blocked, and the whole
-  // bank every 3,072, which leaves a quarter of margin on both sweep periods.
-  localparam int HEAD_PERIOD     = 48 / SLOTS;
-  localparam int FULL_PERIOD     = 12;
-
   localparam logic [2:0] KIND_ARRIVAL    = 3'd0;
   localparam logic [2:0] KIND_DEBIT      = 3'd1;
   localparam logic [2:0] KIND_HEAD       = 3'd2;
@@ -122,19 +121,10 @@ module shp_bucket
   // Ring slot
   // ==========================================================================
 
-  logic [3:0] phase;
   logic       ring_pending;
   logic       ring_urgent;
   logic       ring_turn;
   logic       protect_slot;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase <= '0;
-    end else begin
-      phase <= phase + 4'd1;
-    end
-  end
 
   // Cycle 15 of every 16 belongs to the ring. If the ring misses it, the
   // ring keeps first place until it is served, so its wait stays bounded.
@@ -226,17 +216,11 @@ module shp_bucket
   logic                       head_valid;
   logic [7:0]                 head_addr;
   logic [1:0]                 head_tokens;
-  logic [$clog2(HEAD_PERIOD+1)-1:0] head_timer;
-  logic                       head_tick;
 
   logic [7:0]                 full_addr;
   logic [1:0]                 full_tokens;
-  logic [3:0]                 full_timer;
-  logic                       full_tick;
 
   assign head_request = slot_valid & slot_head;
-  assign head_tick    = (head_timer == ($bits(head_timer))'(HEAD_PERIOD - 1));
-  assign full_tick    = (full_timer == 4'(FULL_PERIOD - 1));
 
   shp_round_robin #(
     .WIDTH (SLOTS)
@@ -537,16 +521,12 @@ module shp_bucket
     if (!rst_n) begin
       head_valid  <= 1'b0;
       head_tokens <= '0;
-      head_timer  <= '0;
       full_tokens <= '0;
-      full_timer  <= '0;
     end else if (clear) begin
       head_valid  <= 1'b0;
       head_tokens <= '0;
       full_tokens <= '0;
     end else begin
-      head_timer <= head_tick ? '0 : head_timer + 1'b1;
-      full_timer <= full_tick ? '0 : full_timer + 4'd1;
       if (head_load) begin
         head_valid <= head_found;
       end
@@ -649,7 +629,6 @@ module shp_bucket
   logic [15:0] rate_3;
   logic [15:0] elapsed_raw;
   logic [13:0] elapsed_3;
-  logic [15:0] stamp_3;
   logic [9:0]  burst_3;
   logic [2:0]  class_3;
   logic [13:0] debit_3;
@@ -661,7 +640,6 @@ module shp_bucket
       level_3   <= '0;
       rate_3    <= '0;
       elapsed_3 <= '0;
-      stamp_3   <= '0;
       burst_3   <= '0;
       class_3   <= '0;
       debit_3   <= '0;
@@ -669,7 +647,6 @@ module shp_bucket
       level_3   <= read_word[63:45];
       rate_3    <= read_word[28:13];
       elapsed_3 <= (elapsed_raw[15:13] != 3'd0) ? ELAPSED_LIMIT : elapsed_raw[13:0];
-      stamp_3   <= stamp;
       burst_3   <= read_word[12:3];
       class_3   <= read_word[2:0];
       debit_3   <= (pipe_kind[2] == KIND_DEBIT) ? length_2 : '0;
@@ -695,7 +672,6 @@ module shp_bucket
 
   logic [18:0] level_4;
   logic [15:0] rate_4;
-  logic [15:0] stamp_4;
   logic [9:0]  burst_4;
   logic [2:0]  class_4;
   logic [13:0] debit_4;
@@ -704,14 +680,12 @@ module shp_bucket
     if (!rst_n) begin
       level_4 <= '0;
       rate_4  <= '0;
-      stamp_4 <= '0;
       burst_4 <= '0;
       class_4 <= '0;
       debit_4 <= '0;
     end else begin
       level_4 <= level_3;
       rate_4  <= rate_3;
-      stamp_4 <= stamp_3;
       burst_4 <= burst_3;
       class_4 <= class_3;
       debit_4 <= debit_3;
@@ -724,7 +698,6 @@ module shp_bucket
   logic [19:0] level_less_5;
   logic [14:0] burst_less_5;
   logic [15:0] rate_5;
-  logic [15:0] stamp_5;
   logic [9:0]  burst_5;
   logic [2:0]  class_5;
 
@@ -734,7 +707,6 @@ module shp_bucket
       level_less_5 <= '0;
       burst_less_5 <= '0;
       rate_5       <= '0;
-      stamp_5      <= '0;
       burst_5      <= '0;
       class_5      <= '0;
     end else begin
@@ -742,7 +714,6 @@ module shp_bucket
       level_less_5 <= {1'b0, level_4} - {1'b0, debit_4, 5'b0};
       burst_less_5 <= {1'b0, burst_4, 4'b0} - {1'b0, debit_4};
       rate_5       <= rate_4;
-      stamp_5      <= stamp_4;
       burst_5      <= burst_4;
       class_5      <= class_4;
     end
@@ -771,7 +742,7 @@ module shp_bucket
     if (!rst_n) begin
       write_back_word <= '0;
     end else begin
-      write_back_word <= {new_level, stamp_5, rate_5, burst_5, class_5};
+      write_back_word <= {new_level, stamp_late, rate_5, burst_5, class_5};
     end
   end
 

@@ -10,6 +10,9 @@ module shp_credit
   input  logic                         rst_n,
   input  logic                         scan_en,
   input  logic [15:0]                  stamp,
+  input  logic [15:0]                  stamp_late,
+  input  logic [3:0]                   phase,
+  input  logic                         refresh_tick,
 
   // Memory clear
   input  logic                         clear,
@@ -47,16 +50,12 @@ module shp_credit
 
   localparam int EVENT_DEPTH    = 8;
 
-  // One refresh is owed every 6 cycles, so a round of the 32 classes is
-  // owed every 192 cycles and a visit may come up to 64 cycles late.
-  localparam int REFRESH_PERIOD = 6;
-
   // Elapsed times saturate at 65,536 ns
   localparam logic [15:0] ELAPSED_LIMIT = 16'd8192;
 
-  // An accrual stays below 2^21 units, so a bound at or above that is never
-  // reached and is held as 2^21.
-  localparam logic [21:0] BOUND_NEVER   = 22'h200000;
+  // An accrual is at most 1,048,687 units, so a bound at or above 2^21 - 1
+  // is never reached and is held as 2^21 - 1.
+  localparam logic [20:0] BOUND_NEVER   = 21'h1fffff;
 
   localparam logic [2:0] KIND_GRANT      = 3'd0;
   localparam logic [2:0] KIND_DONE       = 3'd1;
@@ -121,18 +120,9 @@ module shp_credit
   // Ring slot
   // ==========================================================================
 
-  logic [3:0] phase;
   logic       ring_pending;
   logic       ring_urgent;
   logic       ring_turn;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase <= '0;
-    end else begin
-      phase <= phase + 4'd1;
-    end
-  end
 
   // Cycle 15 of every 16 belongs to the ring. A write-back may not land in
   // it (no read at 9) and a second read may not take it (no double read at
@@ -228,10 +218,6 @@ module shp_credit
   // a grant, a done or a ring access.
   logic [4:0] refresh_class;
   logic [3:0] refresh_tokens;
-  logic [2:0] refresh_timer;
-  logic       refresh_tick;
-
-  assign refresh_tick = (refresh_timer == 3'(REFRESH_PERIOD - 1));
 
   // Held refresh results
   logic        hold_valid [3];
@@ -504,13 +490,10 @@ module shp_credit
     if (!rst_n) begin
       refresh_class  <= '0;
       refresh_tokens <= '0;
-      refresh_timer  <= '0;
     end else if (clear) begin
       refresh_class  <= '0;
       refresh_tokens <= '0;
-      refresh_timer  <= '0;
     end else begin
-      refresh_timer  <= refresh_tick ? '0 : refresh_timer + 3'd1;
       refresh_tokens <= token_sum[4] ? 4'd15 : token_sum[3:0];
       if (refresh_retry) begin
         refresh_class <= pipe_addr[1][5:1];
@@ -621,7 +604,6 @@ module shp_credit
   logic [31:0] credit_3;
   logic [13:0] elapsed_3;
   logic [15:0] rest_3;
-  logic [15:0] stamp_3;
   logic [14:0] debit_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -629,13 +611,11 @@ module shp_credit
       credit_3     <= '0;
       elapsed_3    <= '0;
       rest_3       <= '0;
-      stamp_3      <= '0;
       debit_3      <= '0;
     end else begin
       credit_3     <= read_word[63:32];
       elapsed_3    <= (since_2 >= ELAPSED_LIMIT) ? 14'(ELAPSED_LIMIT) : since_2[13:0];
       rest_3       <= read_word[15:0];
-      stamp_3      <= stamp;
       debit_3      <= debit_2;
     end
   end
@@ -758,7 +738,6 @@ module shp_credit
   end
 
   logic [31:0] credit_4;
-  logic [15:0] stamp_4;
   logic [14:0] debit_4;
   logic [15:0] high_4;
   logic [15:0] low_4;
@@ -767,14 +746,12 @@ module shp_credit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit_4   <= '0;
-      stamp_4    <= '0;
       debit_4    <= '0;
       high_4     <= '0;
       low_4      <= '0;
       unshaped_4 <= 1'b0;
     end else begin
       credit_4   <= credit_3;
-      stamp_4    <= stamp_3;
       debit_4    <= debit_3;
       high_4     <= high_3;
       low_4      <= low_3;
@@ -788,8 +765,9 @@ module shp_credit
   //   A >= H     when accrual >= H - credit
   //   A >= 0     when accrual >= -credit
   //   A - D < -L when accrual < D - L - credit
-  // Each bound is held from 0 to 2^21, which decides the same compares. The
-  // three fixed results are multiples of 32 and are held in octets.
+  // Each bound is held from 0 to 2^21 - 1, which decides the same
+  // compares. The three fixed results are multiples of 32 and are held in
+  // octets.
   logic signed [33:0] credit_wide_4;
   logic signed [33:0] high_wide_4;
   logic signed [33:0] low_wide_4;
@@ -808,25 +786,24 @@ module shp_credit
   assign debit_octets_4 = signed'({3'b0, debit_4});
   assign high_debit_4   = high_octets_4 - debit_octets_4;
 
-  function automatic logic [21:0] bound(input logic signed [33:0] value);
+  function automatic logic [20:0] bound(input logic signed [33:0] value);
     if (value < 0) begin
       return '0;
     end else if (value >= 34'(BOUND_NEVER)) begin
       return BOUND_NEVER;
     end else begin
-      return value[21:0];
+      return value[20:0];
     end
   endfunction
 
-  logic [21:0]        to_high_5;
-  logic [21:0]        to_zero_5;
-  logic [21:0]        to_low_5;
+  logic [20:0]        to_high_5;
+  logic [20:0]        to_zero_5;
+  logic [20:0]        to_low_5;
   logic signed [32:0] after_debit_5;
   logic signed [17:0] high_result_5;
   logic signed [17:0] zero_result_5;
   logic signed [17:0] low_result_5;
   logic               unshaped_5;
-  logic [15:0]        stamp_5;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -838,7 +815,6 @@ module shp_credit
       zero_result_5 <= '0;
       low_result_5  <= '0;
       unshaped_5    <= 1'b0;
-      stamp_5       <= '0;
     end else begin
       to_high_5     <= bound(high_wide_4 - credit_wide_4);
       to_zero_5     <= bound(-credit_wide_4);
@@ -848,7 +824,6 @@ module shp_credit
       zero_result_5 <= (debit_octets_4 < low_octets_4) ? -debit_octets_4 : -low_octets_4;
       low_result_5  <= -low_octets_4;
       unshaped_5    <= unshaped_4;
-      stamp_5       <= stamp_4;
     end
   end
 
@@ -902,7 +877,7 @@ module shp_credit
     if (!rst_n) begin
       write_back_word <= '0;
     end else begin
-      write_back_word <= {new_credit[31:0], stamp_5, rest_5};
+      write_back_word <= {new_credit[31:0], stamp_late, rest_5};
     end
   end
 
@@ -936,7 +911,7 @@ module shp_credit
         slot_word  <= '0;
       end else begin
         slot_class <= pipe_addr[5][5:1];
-        slot_word  <= {new_credit[31:0], stamp_5, rest_5};
+        slot_word  <= {new_credit[31:0], stamp_late, rest_5};
       end
     end
 

@@ -1847,9 +1847,12 @@ walked entry by entry, and only the search of section 3.9 sums its cycle
 time. After a search every end lies less than 2^30 ns ahead. The end of
 entry 0 of a first pass is loaded only once it lies less than 2^30 ns
 ahead, and the port's gates stay closed until then (section 3.9), so every
-close time, and every ``room_time`` of section 12.5, stays below 2^31 ns. The
-arithmetic of the unit is given in
-the table below.
+close time, and every ``room_time`` of section 12.5, stays below 2^31 ns. A
+close time lies at most 7 intervals after the current entry's end, below
+2^27 ns, so each is held as its bits 26:0 and one bit that is set when its
+bits 31:27 are one above those of the current end. The bit is cleared at an
+entry change that moves the current end's bits 31:27 up to the kept close
+time's. The arithmetic of the unit is given in the table below.
 
 ========================  ======================  ============================  ============================  ==========  ==============================
 Signal or field           Unit                    Computes                      Worst value                   Width       Result
@@ -1860,8 +1863,13 @@ step_end                  shp_gate_engine         previous end, base time or    
                                                   time_ns, plus interval
 end_distance              shp_gate_engine         time_ns[31:0] - current_end   below 2^30 ahead or behind    32          wraps modulo 2^32, sign valid
                                                                                 after a search                            below 2^31 (section 3.9)
-close_end                 shp_gate_engine         end of the open run, up to 8  8 x 16,777,215 = 134,217,720  32          fits below 2^31
-                                                  entries                       ahead
+close_end                 shp_gate_engine         end of the open run, up to 8  8 x 16,777,215 = 134,217,720  32, held    fits below 2^31, given out as
+                                                  entries                       ahead                         as 28       close_time
+close_low                 shp_gate_engine         bits 26:0 of close_end        any                           27          fits
+close_high_ahead          shp_gate_engine         bits 31:27 of close_end less  close_end - current_end at    1           fits, bits 31:27 are
+                                                  those of current_end          most 7 x 16,777,215 =                     current_end[31:27] +
+                                                                                117,440,505, below 2^27, so               close_high_ahead modulo 32
+                                                                                0 or 1
 base_reached              shp_gate_engine         time_ns >= ADMIN_BASE_TIME    64-bit compare                64          fits
 anchor_end                shp_gate_engine         ADMIN_BASE_TIME or start of   2^64 - 1                      64          wraps modulo 2^64, never
                                                   entry 0, plus interval                                                  reached

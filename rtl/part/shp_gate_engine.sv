@@ -413,10 +413,14 @@ module shp_gate_engine
   logic [4:0]             following_index [LOCAL_PORTS];
   logic [31:0]            end_source      [LOCAL_PORTS];
   logic [31:0]            step_end;
+  logic                   step_carry;
   logic [63:0]            fetch_base;
   logic [63:0]            fetch_end;
 
   assign step_end = walk_end[read_port_2] + 32'(read_interval);
+
+  // Carry of the step into bit 27, as the interval has no bit 27
+  assign step_carry = step_end[27] ^ walk_end[read_port_2][27];
 
   // Entry 0 of a change still to come ends its interval after the base
   // time, and of any other start after the time it is read.
@@ -542,6 +546,17 @@ module shp_gate_engine
     assign open_load    = !gate_enable[q] || current_load || branch_idle[q];
     assign never_load   = !gate_enable[q] || branch_start[q] || found_now[q] || branch_idle[q] || last_step[q];
     assign anchor_load  = branch_start[q] || branch_launch[q];
+
+    // A close time lies at most 7 intervals, less than 2^27 ns, after the
+    // current end, so it is held as bits 26:0 and whether bits 31:27 are
+    // one above those of the current end.
+    logic [4:0] current_high_next;
+    logic       walk_high_ahead;
+    logic       change_high_ahead;
+
+    assign current_high_next = current_end_reg[31:27] + 5'd1;
+    assign walk_high_ahead   = walk_end_reg[31:27] != current_end_reg[31:27];
+    assign change_high_ahead = next_end_reg[31:27] != current_end_reg[31:27];
 
     shp_clock_gate u_current_gate (
       .clk         (clk),
@@ -711,15 +726,28 @@ module shp_gate_engine
         .gated_clk   (close_clk[c])
       );
 
-      logic [31:0] close_end_reg;
+      logic [26:0] close_low_reg;
+      logic        close_high_ahead;
 
-      assign close_end[q][c] = close_end_reg;
+      assign close_end[q][c] = {close_high_ahead ? current_high_next : current_end_reg[31:27], close_low_reg};
 
       always_ff @(posedge close_clk[c] or negedge rst_n) begin
         if (!rst_n) begin
-          close_end_reg <= '0;
+          close_low_reg <= '0;
         end else begin
-          close_end_reg <= end_source[q];
+          close_low_reg <= end_source[q][26:0];
+        end
+      end
+
+      // A close time kept across an entry change stays, and the current end
+      // moves up to it.
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          close_high_ahead <= 1'b0;
+        end else if (close_load[c]) begin
+          close_high_ahead <= step_now[q] && (walk_high_ahead || step_carry);
+        end else if (change_now[q]) begin
+          close_high_ahead <= close_high_ahead && !change_high_ahead;
         end
       end
     end

@@ -842,50 +842,58 @@ ahead, and at every ``time_step`` pulse for each enabled port with a
 running or searching list. The search reads the gate list through the
 engine's memory port in cycles that no functional read or ring access
 wants. The search's one 64-bit register holds ``T``, then ``T - E``, and
-finally the result. The port's half, length and anchor are read from the
+finally the result. One 32-bit adder forms ``T - E`` a half at a time,
+rebuilds ``T[31:0]`` when the walk finds its entry, and adds the entry's
+remaining time to it. The port's half, length and anchor are read from the
 engine while the search runs, because a list start or swap withdraws the
 port's request and ends its search first. The states are given in the table
 below, with ``T`` the start time, ``E`` the anchor and ``L`` the list length.
 
-======  ======================================================================
-State   Work
-======  ======================================================================
-IDLE    pick the next requesting port, round robin, not in a cycle of a
-        ``time_step`` pulse
-LOAD    ``T`` from ``time_ns``
-SPLIT   ``T - E`` in 65 bits, its sign kept and its low 64 bits held
-CHOOSE  ``T >= E``: to SUM. ``T < E`` and ``E - T`` at most 2^30: to FIRST.
-        Otherwise back to IDLE, and the port is retried later
-FIRST   read entry 0, load entry 0 with the end ``E[31:0]``
-SUM     read the L intervals, each at least 1,024 ns, into the cycle time
-        ``C``
-DIVIDE  restoring remainder ``r`` of ``T - E`` by ``C``, one bit a cycle,
-        leading zero bytes skipped 8 bits a cycle. The dividend is rotated,
-        so it stands whole again after the last bit
-WALK    read entries 1 to L - 1 and then entry 0, subtracting each interval
-        from ``r`` until it is below ``I(k)``, so entry k ends ``I(k) - r``
-        after ``T``. Past entry 0 without a find, back to IDLE, and the port
-        is searched again
-FINISH  end ``(T - E)[31:0] + E[31:0] + I(k) - r``, which is
-        ``T[31:0] + I(k) - r``, loaded as the port's current entry
-======  ======================================================================
+==========  ==================================================================
+State       Work
+==========  ==================================================================
+IDLE        pick the next requesting port, round robin, not in a cycle of a
+            ``time_step`` pulse
+LOAD        ``T`` from ``time_ns``
+SPLIT_LOW   ``T[31:0] - E[31:0]``, its carry kept, and the register turned
+            round by 32 bits
+SPLIT_HIGH  ``T[63:32] - E[63:32]`` with that carry, its sign kept, and the
+            register turned round again to hold ``T - E``
+CHOOSE      ``T >= E``: to SUM. ``T < E`` and ``E - T`` at most 2^30: to
+            FIRST. Otherwise back to IDLE, and the port is retried later
+FIRST       read entry 0, load entry 0 with the end ``E[31:0]``
+SUM         read the L intervals, each at least 1,024 ns, into the cycle time
+            ``C``
+DIVIDE      restoring remainder ``r`` of ``T - E`` by ``C``, one bit a cycle,
+            leading zero bytes skipped 8 bits a cycle. The dividend is
+            rotated, so it stands whole again after the last bit
+WALK        read entries 1 to L - 1 and then entry 0, subtracting each
+            interval from ``r`` until it is below ``I(k)``, so entry k ends
+            ``I(k) - r`` after ``T``. At the find, ``T[31:0]`` is rebuilt as
+            ``(T - E)[31:0] + E[31:0]``. Past entry 0 without a find, back to
+            IDLE, and the port is searched again
+FINISH      end ``T[31:0] + I(k) - r``, loaded as the port's current entry
+==========  ==================================================================
 
 The walk starts at the entry after the first pass's entry 0, so the
 remainder of ``T - E`` itself places it. This gives the entry and end of
 the manual's rule, ``r = (T - first_end + I(0)) mod CT`` walked from entry
 0, whenever the intervals of WALK are those of SUM.
 
-Without contention a search takes ``74 + L + p - 7s`` cycles from the event
+Without contention a search takes ``75 + L + p - 7s`` cycles from the event
 that requests it, where ``p`` is the walk position of the entry found (k for
 entry k from 1 up, L for entry 0) and ``s`` the number of bytes that the
 division skips, at most 7 and at least the leading zero bytes of ``T - E``.
-The worst is 138 cycles (L = 32, entry 0, s = 0), 2 cycles fewer than the
-140 of the search before the area changes. The FIRST case takes 8 cycles.
+The worst is 139 cycles (L = 32, entry 0, s = 0), 1 cycle fewer than the
+140 of the search before the area changes. The FIRST case takes 9 cycles.
 Both figures are derived from the RTL, with the list's read data returned
-2 cycles after the read issues. A simulation of the search unit alone,
-with a list memory that answers every read in those 2 cycles, gave the
-same counts for six cases, 138, 103 and 58 cycles with L = 32 among them
-and 8 for the FIRST case. That simulation is not kept in the project.
+2 cycles after the read issues. A simulation of the search unit before
+the split difference, with a list memory that answers every read in those
+2 cycles, gave 138, 103 and 58 cycles in three cases with L = 32 and 8 for
+the FIRST case. A simulation of the present engine beside that one, with
+one idle cycle added after its SPLIT, matched every output in every cycle,
+so each of those counts is now one higher. Neither simulation is kept in
+the project.
 
 The time for all four ports of a partition to be in phase is derived in
 the table below. After the last event that started a search, the search
@@ -900,14 +908,14 @@ interval, and the ring, one access in 16 cycles, take at most
 ==============================================  ==========
 Step                                            Cycles
 ==============================================  ==========
-four searches without contention, 4 x 138       552
+four searches without contention, 4 x 139       556
 other accesses at the start, 4 ports x 8 and 1  33
 ring
 other accesses during ``D``                     0.2857 D
-``D = (552 + 33) / (1 - 0.2857)``               819
+``D = (556 + 33) / (1 - 0.2857)``               825
 ==============================================  ==========
 
-The four ports are in phase within 819 cycles of the last event that
+The four ports are in phase within 825 cycles of the last event that
 started a search (derived), not counting the retries of a port whose entry
 0 lies more than 2^30 ns ahead and a search run again after a ring write
 to its list. The manual states 2,048 cycles (14.6 us), counted for a step
@@ -1876,8 +1884,10 @@ anchor_end                shp_gate_engine         ADMIN_BASE_TIME or start of   
 elapsed                   shp_gate_search         T, then T - anchor_end        2^64 - 1                      64          wraps modulo 2^64, whole again
                                                   rotated in the division,                                                after the last bit
                                                   then the result
-split_difference          shp_gate_search         T - anchor_end                -2^64 + 1 to 2^64 - 1         65 signed   fits, sign chooses FIRST or
-                                                                                                                          SUM
+add_sum                   shp_gate_search         each half of T - anchor_end   33-bit sum                    33          fits, the carry out of the
+                                                  with the carry between them,                                            high half gives the sign that
+                                                  T[31:0] rebuilt at the find,                                            chooses FIRST or SUM
+                                                  then plus distance
 near                      shp_gate_search         anchor_end - T at most 2^30   bits 63:30 of T - anchor_end  34          fits, else retried (manual,
                                                                                 all 1                                     section 9)
 cycle_time                shp_gate_search         sum of OPER_LENGTH intervals  32 x 16,777,215 =             29          fits below 2^29
@@ -1892,8 +1902,10 @@ issue_entry,              shp_gate_search         read counters, OPER_LENGTH    
 return_entry                                      addressing entry 0
 walk_difference           shp_gate_search         remainder - I(k)              -16,777,215 to 536,870,879    30 signed   fits
 distance                  shp_gate_search         I(k) - remainder              1 to 16,777,215               24 in 29    fits
-result_end                shp_gate_search         (T - anchor_end)[31:0] +      32-bit view, at most          32          wraps modulo 2^32, sign valid
-                                                  anchor_end[31:0] + distance   16,777,215 ahead                          below 2^31
+result (add_sum)          shp_gate_search         T[31:0] + distance, with      32-bit view, at most          32          wraps modulo 2^32, sign valid
+                                                  T[31:0] = (T -                16,777,215 ahead                          below 2^31
+                                                  anchor_end)[31:0] +
+                                                  anchor_end[31:0]
 walk_entry                shp_gate_engine         next entry, 0 after           31                            5           wraps at OPER_LENGTH
                                                   OPER_LENGTH - 1
 following_index           shp_gate_engine         entry after the current one   31                            5           wraps at OPER_LENGTH
@@ -2399,7 +2411,7 @@ ring access latency                 315.6 of 320 ns            322.9 ns by the t
 full sweep, every stream word       4,096 cycles               4,096 cycles                   3.5
 class refresh, every class word 0   active classes with a      256 cycles, 221 measured in a  3.5
                                     negative credit only       unit simulation
-gate list in phase after a late     catch-up at up to 200 ns   819 cycles derived, 509        3.9
+gate list in phase after a late     catch-up at up to 200 ns   825 cycles derived, 509        3.9
 enable or a step                    an entry, enable within    measured before the area
                                     2^31 ns                    changes, 2,048 stated
 window check at wrap                19-bit need at a done      unchanged, busy_until moved    12.5
@@ -2522,7 +2534,7 @@ ns                               nominal 32 ns does not move ``busy_until``, so 
 grant at a step                  A grant can come up to 4 cycles after the 19-cycle loop
                                  when its selection meets a step (section 3.8). The manual
                                  states it as the outcome of a step.
-search bound                     The 819 cycles of section 3.9 are derived, and 509 cycles
+search bound                     The 825 cycles of section 3.9 are derived, and 509 cycles
                                  were measured in a simulation of the search before the
                                  area changes. The bench's step cases check that the gates
                                  are closed and in phase, not the bound.

@@ -43,7 +43,8 @@ module shp_gate_search
   typedef enum logic [3:0] {
     IDLE,
     LOAD,
-    SPLIT,
+    SPLIT_LOW,
+    SPLIT_HIGH,
     CHOOSE,
     FIRST,
     SUM,
@@ -58,7 +59,8 @@ module shp_gate_search
 
   // The time register holds T, then T - first_end as the dividend, and
   // after the division the result: its end in bits 31:0, its gates in bits
-  // 39:32 and its entry in bits 44:40.
+  // 39:32 and its entry in bits 44:40. ahead holds the carry between the
+  // two halves of the difference, then its sign.
   state_t                  state;
   logic [1:0]              port;
   logic                    ahead;
@@ -140,14 +142,40 @@ module shp_gate_search
   // Arithmetic
   // ==========================================================================
 
-  logic [TIME_BITS:0]    split_difference;
+  logic [31:0]           add_operand;
+  logic                  add_subtract;
+  logic                  add_carry;
+  logic [32:0]           add_sum;
   logic                  near;
   logic [CYCLE_BITS:0]   shifted;
   logic [CYCLE_BITS+1:0] divide_difference;
   logic [CYCLE_BITS:0]   walk_difference;
-  logic [31:0]           result_end;
 
-  assign split_difference  = {1'b0, elapsed} - {1'b0, anchor_time};
+  // One 32-bit adder serves the two halves of T - E, T rebuilt from the
+  // dividend and the anchor when the walk finds its entry, and the end.
+  always_comb begin
+    add_subtract = 1'b0;
+    add_carry    = 1'b0;
+    add_operand  = anchor_time[31:0];
+    case (state)
+      SPLIT_LOW: begin
+        add_subtract = 1'b1;
+        add_carry    = 1'b1;
+      end
+      SPLIT_HIGH: begin
+        add_subtract = 1'b1;
+        add_carry    = ahead;
+        add_operand  = anchor_time[63:32];
+      end
+      FINISH: begin
+        add_operand  = 32'(remainder[23:0]);
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign add_sum = {1'b0, elapsed[31:0]} + {1'b0, add_operand ^ {32{add_subtract}}} + 33'(add_carry);
 
   // Entry 0 ends less than 2^30 ns ahead
   assign near              = &elapsed[TIME_BITS-1:NEAR_BITS];
@@ -155,9 +183,6 @@ module shp_gate_search
   assign shifted           = {remainder, elapsed[TIME_BITS-1]};
   assign divide_difference = {1'b0, shifted} - (CYCLE_BITS+2)'(cycle_time);
   assign walk_difference   = {1'b0, remainder} - (CYCLE_BITS+1)'(read_interval);
-
-  // T - r + A(k) + I(k), with T rebuilt from the dividend and the anchor
-  assign result_end        = elapsed[31:0] + anchor_time[31:0] + 32'(remainder[23:0]);
 
   assign found_port  = port;
   assign found_end   = elapsed[31:0];
@@ -204,12 +229,20 @@ module shp_gate_search
           // wide fan-out.
           LOAD: begin
             elapsed <= time_ns;
-            state   <= SPLIT;
+            state   <= SPLIT_LOW;
           end
 
-          SPLIT: begin
-            ahead   <= split_difference[TIME_BITS];
-            elapsed <= split_difference[TIME_BITS-1:0];
+          // T - E a half at a time, the halves turning round through the
+          // low 32 bits
+          SPLIT_LOW: begin
+            ahead   <= add_sum[32];
+            elapsed <= {add_sum[31:0], elapsed[TIME_BITS-1:32]};
+            state   <= SPLIT_HIGH;
+          end
+
+          SPLIT_HIGH: begin
+            ahead   <= !add_sum[32];
+            elapsed <= {add_sum[31:0], elapsed[TIME_BITS-1:32]};
             state   <= CHOOSE;
           end
 
@@ -284,6 +317,7 @@ module shp_gate_search
             if (read_return) begin
               return_entry <= return_entry + 6'd1;
               if (walk_difference[CYCLE_BITS]) begin
+                elapsed[31:0]  <= add_sum[31:0];
                 elapsed[39:32] <= read_gates;
                 elapsed[44:40] <= return_address;
                 remainder      <= CYCLE_BITS'(read_interval - remainder[23:0]);
@@ -296,8 +330,9 @@ module shp_gate_search
             end
           end
 
+          // T - r + A(k) + I(k)
           FINISH: begin
-            elapsed[31:0] <= result_end;
+            elapsed[31:0] <= add_sum[31:0];
             found_valid   <= 1'b1;
             state         <= IDLE;
           end

@@ -1879,6 +1879,10 @@ close_high_ahead          shp_gate_engine         bits 31:27 of close_end less  
                                                                                 117,440,505, below 2^27, so               close_high_ahead modulo 32
                                                                                 0 or 1
 base_reached              shp_gate_engine         time_ns >= ADMIN_BASE_TIME    64-bit compare                64          fits
+first_borrow,             shp_gate_engine         E[29:0] < T[29:0], E[63:30]   30-bit and 34-bit compares    30, 34      fits, E - T in [0, 2^30) with
+first_same, first_above                           = T[63:30], E[63:30] =                                                  no wrap past 2^64
+                                                  T[63:30] + 1 without a carry
+                                                  chain, for E the entry 0 end
 anchor_end                shp_gate_engine         ADMIN_BASE_TIME or start of   2^64 - 1                      64          wraps modulo 2^64, never
                                                   entry 0, plus interval                                                  reached
 elapsed                   shp_gate_search         T, then T - anchor_end        2^64 - 1                      64          wraps modulo 2^64, whole again

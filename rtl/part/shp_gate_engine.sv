@@ -116,9 +116,11 @@ module shp_gate_engine
   logic [31:0]            end_distance;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                   base_reached;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [64:0]            first_distance;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [63:0]            first_compared;
+  logic                   first_borrow;
+  logic                   first_same;
+  logic [33:0]            first_carries;
+  logic                   first_above;
   logic                   first_near;
   logic [LOCAL_PORTS-1:0] end_restart;
 
@@ -128,8 +130,17 @@ module shp_gate_engine
 
   // Entry 0 of the next list ends less than 2^30 ns ahead. first_port is a
   // copy of compare_port, kept apart to halve the load on the port selects.
-  assign first_distance = {1'b0, first_end[first_port]} - {1'b0, time_ns};
-  assign first_near     = !first_distance[64] && (first_distance[63:30] == 34'd0);
+  assign first_compared = first_end[first_port];
+
+  // E - T lies in [0, 2^30) when bits 63:30 of E equal those of T, or those
+  // of T plus one if the low 30 bits borrow and T is not within 2^30 ns of
+  // the wrap. The second compare needs no carry chain: E_hi + ~T_hi is 0
+  // exactly when the carry into each bit is the OR of the two bits below.
+  assign first_borrow   = first_compared[29:0] < time_ns[29:0];
+  assign first_same     = first_compared[63:30] == time_ns[63:30];
+  assign first_carries  = {first_compared[62:30] | ~time_ns[62:30], 1'b0};
+  assign first_above    = ((first_compared[63:30] ^ ~time_ns[63:30]) == first_carries) && !(&time_ns[63:30]);
+  assign first_near     = first_borrow ? first_above : first_same;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

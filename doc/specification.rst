@@ -1860,7 +1860,8 @@ close time lies at most 7 intervals after the current entry's end, below
 2^27 ns, so each is held as its bits 26:0 and one bit that is set when its
 bits 31:27 are one above those of the current end. The bit is cleared at an
 entry change that moves the current end's bits 31:27 up to the kept close
-time's. The arithmetic of the unit is given in the table below.
+time's. The next entry's end lies one interval after the current end, below
+2^24 ns, and is held the same way from bit 24. The arithmetic of the unit is given in the table below.
 
 ========================  ======================  ============================  ============================  ==========  ==============================
 Signal or field           Unit                    Computes                      Worst value                   Width       Result
@@ -1878,6 +1879,10 @@ close_high_ahead          shp_gate_engine         bits 31:27 of close_end less  
                                                   those of current_end          most 7 x 16,777,215 =                     current_end[31:27] +
                                                                                 117,440,505, below 2^27, so               close_high_ahead modulo 32
                                                                                 0 or 1
+next_low,                 shp_gate_engine         bits 23:0 of the next         next end - current_end is     24, 1       fits
+next_high_ahead                                   entry's end, and whether its  one interval, at most
+                                                  bits 31:24 are one above      16,777,215, below 2^24, so 0
+                                                  those of current_end          or 1
 base_reached              shp_gate_engine         time_ns >= ADMIN_BASE_TIME    64-bit compare                64          fits
 first_borrow,             shp_gate_engine         E[29:0] < T[29:0], E[63:30]   30-bit and 34-bit compares    30, 34      fits, E - T in [0, 2^30) with
 first_same, first_above                           = T[63:30], E[63:30] =                                                  no wrap past 2^64

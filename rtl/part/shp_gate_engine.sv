@@ -425,13 +425,15 @@ module shp_gate_engine
   logic [31:0]            end_source      [LOCAL_PORTS];
   logic [31:0]            step_end;
   logic                   step_carry;
+  logic                   next_carry;
   logic [63:0]            fetch_base;
   logic [63:0]            fetch_end;
 
   assign step_end = walk_end[read_port_2] + 32'(read_interval);
 
-  // Carry of the step into bit 27, as the interval has no bit 27
+  // Carries of the step into bits 27 and 24, as the interval has neither
   assign step_carry = step_end[27] ^ walk_end[read_port_2][27];
+  assign next_carry = step_end[24] ^ walk_end[read_port_2][24];
 
   // Entry 0 of a change still to come ends its interval after the base
   // time, and of any other start after the time it is read.
@@ -530,7 +532,8 @@ module shp_gate_engine
     logic [31:0] walk_end_reg;
     logic [7:0]  walk_alive_reg;
     logic [7:0]  next_gates_reg;
-    logic [31:0] next_end_reg;
+    logic [23:0] next_low_reg;
+    logic        next_high_ahead;
     logic [7:0]  first_gates_reg;
     logic [63:0] first_end_reg;
     logic [63:0] anchor_end_reg;
@@ -544,7 +547,7 @@ module shp_gate_engine
     assign walk_end[q]      = walk_end_reg;
     assign walk_alive[q]    = walk_alive_reg;
     assign next_gates[q]    = next_gates_reg;
-    assign next_end[q]      = next_end_reg;
+    assign next_end[q]      = {next_high_ahead ? current_end_reg[31:24] + 8'd1 : current_end_reg[31:24], next_low_reg};
     assign first_gates[q]   = first_gates_reg;
     assign first_end[q]     = first_end_reg;
     assign anchor_end[q]    = anchor_end_reg;
@@ -560,14 +563,15 @@ module shp_gate_engine
 
     // A close time lies at most 7 intervals, less than 2^27 ns, after the
     // current end, so it is held as bits 26:0 and whether bits 31:27 are
-    // one above those of the current end.
+    // one above those of the current end. The next end lies one interval,
+    // less than 2^24 ns, after it and is held the same way from bit 24.
     logic [4:0] current_high_next;
     logic       walk_high_ahead;
     logic       change_high_ahead;
 
     assign current_high_next = current_end_reg[31:27] + 5'd1;
     assign walk_high_ahead   = walk_end_reg[31:27] != current_end_reg[31:27];
-    assign change_high_ahead = next_end_reg[31:27] != current_end_reg[31:27];
+    assign change_high_ahead = next_high_ahead && (&current_end_reg[26:24]);
 
     shp_clock_gate u_current_gate (
       .clk         (clk),
@@ -667,11 +671,13 @@ module shp_gate_engine
     // Next entry
     always_ff @(posedge next_clk or negedge rst_n) begin
       if (!rst_n) begin
-        next_gates_reg <= '0;
-        next_end_reg   <= '0;
+        next_gates_reg  <= '0;
+        next_low_reg    <= '0;
+        next_high_ahead <= 1'b0;
       end else begin
-        next_gates_reg <= read_gates;
-        next_end_reg   <= end_source[q];
+        next_gates_reg  <= read_gates;
+        next_low_reg    <= end_source[q][23:0];
+        next_high_ahead <= next_carry;
       end
     end
 

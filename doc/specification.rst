@@ -1853,15 +1853,16 @@ valid while the two lie less than 2^31 ns (2.1 s) apart. The furthest close
 time lies 8 entries ahead, at most 134,217,720 ns. The running list is
 walked entry by entry, and only the search of section 3.9 sums its cycle
 time. After a search every end lies less than 2^30 ns ahead. The end of
-entry 0 of a first pass is loaded only once it lies less than 2^30 ns
-ahead, and the port's gates stay closed until then (section 3.9), so every
-close time, and every ``room_time`` of section 12.5, stays below 2^31 ns. A
-close time lies at most 7 intervals after the current entry's end, below
-2^27 ns, so each is held as its bits 26:0 and one bit that is set when its
-bits 31:27 are one above those of the current end. The bit is cleared at an
-entry change that moves the current end's bits 31:27 up to the kept close
-time's. The next entry's end lies one interval after the current end, below
-2^24 ns, and is held the same way from bit 24. The arithmetic of the unit is given in the table below.
+entry 0 of a first pass is loaded only once it lies less than 2^30 ns ahead,
+and the port's gates stay closed until then (section 3.9), so every close
+time, and every ``room_time`` of section 12.5, stays below 2^31 ns. A close
+time, like the end of the walk's last entry, lies at most 7 intervals after
+the current entry's end, below 2^27 ns, so each is held as its bits 26:0 and
+one bit that is set when its bits 31:27 are one above those of the current
+end. The bit is cleared at an entry change that moves the current end's bits
+31:27 up to the kept close time's. The next entry's end lies one interval
+after the current end, below 2^24 ns, and is held the same way from bit 24.
+The arithmetic of the unit is given in the table below.
 
 ========================  ======================  ============================  ============================  ==========  ==============================
 Signal or field           Unit                    Computes                      Worst value                   Width       Result
@@ -1879,6 +1880,11 @@ close_high_ahead          shp_gate_engine         bits 31:27 of close_end less  
                                                   those of current_end          most 7 x 16,777,215 =                     current_end[31:27] +
                                                                                 117,440,505, below 2^27, so               close_high_ahead modulo 32
                                                                                 0 or 1
+walk_low,                 shp_gate_engine         bits 26:0 of the end of the   at most 7 x 16,777,215 =      27, 1       fits
+walk_high_ahead                                   walk's last entry, and        117,440,505 after
+                                                  whether its bits 31:27 are    current_end, below 2^27, so
+                                                  one above those of            0 or 1
+                                                  current_end
 next_low,                 shp_gate_engine         bits 23:0 of the next         next end - current_end is     24, 1       fits
 next_high_ahead                                   entry's end, and whether its  one interval, at most
                                                   bits 31:24 are one above      16,777,215, below 2^24, so 0

@@ -529,7 +529,8 @@ module shp_gate_engine
     logic [31:0] current_end_reg;
     logic [4:0]  walk_index_reg;
     logic [2:0]  walk_count_reg;
-    logic [31:0] walk_end_reg;
+    logic [26:0] walk_low_reg;
+    logic        walk_high_ahead;
     logic [7:0]  walk_alive_reg;
     logic [7:0]  next_gates_reg;
     logic [23:0] next_low_reg;
@@ -540,11 +541,21 @@ module shp_gate_engine
     logic [7:0]  open_gates_reg;
     logic [7:0]  never_close_reg;
 
+    // A close time or the walk's end lies at most 7 intervals, less than
+    // 2^27 ns, after the current end, so it is held as bits 26:0 and whether
+    // bits 31:27 are one above those of the current end. The next end lies
+    // one interval, less than 2^24 ns, after it and is held the same way
+    // from bit 24.
+    logic [4:0] current_high_next;
+    logic       change_high_ahead;
+
+    assign current_high_next = current_end_reg[31:27] + 5'd1;
+
     assign current_index[q] = current_index_reg;
     assign current_end[q]   = current_end_reg;
     assign walk_index[q]    = walk_index_reg;
     assign walk_count[q]    = walk_count_reg;
-    assign walk_end[q]      = walk_end_reg;
+    assign walk_end[q]      = {walk_high_ahead ? current_high_next : current_end_reg[31:27], walk_low_reg};
     assign walk_alive[q]    = walk_alive_reg;
     assign next_gates[q]    = next_gates_reg;
     assign next_end[q]      = {next_high_ahead ? current_end_reg[31:24] + 8'd1 : current_end_reg[31:24], next_low_reg};
@@ -561,16 +572,6 @@ module shp_gate_engine
     assign never_load   = !gate_enable[q] || branch_start[q] || found_now[q] || branch_idle[q] || last_step[q];
     assign anchor_load  = branch_start[q] || branch_launch[q];
 
-    // A close time lies at most 7 intervals, less than 2^27 ns, after the
-    // current end, so it is held as bits 26:0 and whether bits 31:27 are
-    // one above those of the current end. The next end lies one interval,
-    // less than 2^24 ns, after it and is held the same way from bit 24.
-    logic [4:0] current_high_next;
-    logic       walk_high_ahead;
-    logic       change_high_ahead;
-
-    assign current_high_next = current_end_reg[31:27] + 5'd1;
-    assign walk_high_ahead   = walk_end_reg[31:27] != current_end_reg[31:27];
     assign change_high_ahead = next_high_ahead && (&current_end_reg[26:24]);
 
     shp_clock_gate u_current_gate (
@@ -643,11 +644,13 @@ module shp_gate_engine
     always_ff @(posedge walk_clk or negedge rst_n) begin
       if (!rst_n) begin
         walk_index_reg <= '0;
-        walk_count_reg <= '0;
-        walk_end_reg   <= '0;
-        walk_alive_reg <= '0;
+        walk_count_reg  <= '0;
+        walk_low_reg    <= '0;
+        walk_high_ahead <= 1'b0;
+        walk_alive_reg  <= '0;
       end else begin
-        walk_end_reg <= end_source[q];
+        walk_low_reg    <= end_source[q][26:0];
+        walk_high_ahead <= step_now[q] && (walk_high_ahead || step_carry);
         if (branch_start[q]) begin
           walk_index_reg <= '0;
           walk_count_reg <= '0;

@@ -116,9 +116,11 @@ module shp_gate_engine
   logic [31:0]            end_distance;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                   base_reached;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [64:0]            first_distance;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [63:0]            first_compared;
+  logic                   first_borrow;
+  logic                   first_same;
+  logic [33:0]            first_carries;
+  logic                   first_above;
   logic                   first_near;
   logic [LOCAL_PORTS-1:0] end_restart;
 
@@ -128,8 +130,17 @@ module shp_gate_engine
 
   // Entry 0 of the next list ends less than 2^30 ns ahead. first_port is a
   // copy of compare_port, kept apart to halve the load on the port selects.
-  assign first_distance = {1'b0, first_end[first_port]} - {1'b0, time_ns};
-  assign first_near     = !first_distance[64] && (first_distance[63:30] == 34'd0);
+  assign first_compared = first_end[first_port];
+
+  // E - T lies in [0, 2^30) when bits 63:30 of E equal those of T, or those
+  // of T plus one if the low 30 bits borrow and T is not within 2^30 ns of
+  // the wrap. The second compare needs no carry chain: E_hi + ~T_hi is 0
+  // exactly when the carry into each bit is the OR of the two bits below.
+  assign first_borrow   = first_compared[29:0] < time_ns[29:0];
+  assign first_same     = first_compared[63:30] == time_ns[63:30];
+  assign first_carries  = {first_compared[62:30] | ~time_ns[62:30], 1'b0};
+  assign first_above    = ((first_compared[63:30] ^ ~time_ns[63:30]) == first_carries) && !(&time_ns[63:30]);
+  assign first_near     = first_borrow ? first_above : first_same;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -413,10 +424,16 @@ module shp_gate_engine
   logic [4:0]             following_index [LOCAL_PORTS];
   logic [31:0]            end_source      [LOCAL_PORTS];
   logic [31:0]            step_end;
+  logic                   step_carry;
+  logic                   next_carry;
   logic [63:0]            fetch_base;
   logic [63:0]            fetch_end;
 
   assign step_end = walk_end[read_port_2] + 32'(read_interval);
+
+  // Carries of the step into bits 27 and 24, as the interval has neither
+  assign step_carry = step_end[27] ^ walk_end[read_port_2][27];
+  assign next_carry = step_end[24] ^ walk_end[read_port_2][24];
 
   // Entry 0 of a change still to come ends its interval after the base
   // time, and of any other start after the time it is read.
@@ -512,24 +529,36 @@ module shp_gate_engine
     logic [31:0] current_end_reg;
     logic [4:0]  walk_index_reg;
     logic [2:0]  walk_count_reg;
-    logic [31:0] walk_end_reg;
+    logic [26:0] walk_low_reg;
+    logic        walk_high_ahead;
     logic [7:0]  walk_alive_reg;
     logic [7:0]  next_gates_reg;
-    logic [31:0] next_end_reg;
+    logic [23:0] next_low_reg;
+    logic        next_high_ahead;
     logic [7:0]  first_gates_reg;
     logic [63:0] first_end_reg;
     logic [63:0] anchor_end_reg;
     logic [7:0]  open_gates_reg;
     logic [7:0]  never_close_reg;
 
+    // A close time or the walk's end lies at most 7 intervals, less than
+    // 2^27 ns, after the current end, so it is held as bits 26:0 and whether
+    // bits 31:27 are one above those of the current end. The next end lies
+    // one interval, less than 2^24 ns, after it and is held the same way
+    // from bit 24.
+    logic [4:0] current_high_next;
+    logic       change_high_ahead;
+
+    assign current_high_next = current_end_reg[31:27] + 5'd1;
+
     assign current_index[q] = current_index_reg;
     assign current_end[q]   = current_end_reg;
     assign walk_index[q]    = walk_index_reg;
     assign walk_count[q]    = walk_count_reg;
-    assign walk_end[q]      = walk_end_reg;
+    assign walk_end[q]      = {walk_high_ahead ? current_high_next : current_end_reg[31:27], walk_low_reg};
     assign walk_alive[q]    = walk_alive_reg;
     assign next_gates[q]    = next_gates_reg;
-    assign next_end[q]      = next_end_reg;
+    assign next_end[q]      = {next_high_ahead ? current_end_reg[31:24] + 8'd1 : current_end_reg[31:24], next_low_reg};
     assign first_gates[q]   = first_gates_reg;
     assign first_end[q]     = first_end_reg;
     assign anchor_end[q]    = anchor_end_reg;
@@ -542,6 +571,8 @@ module shp_gate_engine
     assign open_load    = !gate_enable[q] || current_load || branch_idle[q];
     assign never_load   = !gate_enable[q] || branch_start[q] || found_now[q] || branch_idle[q] || last_step[q];
     assign anchor_load  = branch_start[q] || branch_launch[q];
+
+    assign change_high_ahead = next_high_ahead && (&current_end_reg[26:24]);
 
     shp_clock_gate u_current_gate (
       .clk         (clk),
@@ -613,11 +644,13 @@ module shp_gate_engine
     always_ff @(posedge walk_clk or negedge rst_n) begin
       if (!rst_n) begin
         walk_index_reg <= '0;
-        walk_count_reg <= '0;
-        walk_end_reg   <= '0;
-        walk_alive_reg <= '0;
+        walk_count_reg  <= '0;
+        walk_low_reg    <= '0;
+        walk_high_ahead <= 1'b0;
+        walk_alive_reg  <= '0;
       end else begin
-        walk_end_reg <= end_source[q];
+        walk_low_reg    <= end_source[q][26:0];
+        walk_high_ahead <= step_now[q] && (walk_high_ahead || step_carry);
         if (branch_start[q]) begin
           walk_index_reg <= '0;
           walk_count_reg <= '0;
@@ -641,11 +674,13 @@ module shp_gate_engine
     // Next entry
     always_ff @(posedge next_clk or negedge rst_n) begin
       if (!rst_n) begin
-        next_gates_reg <= '0;
-        next_end_reg   <= '0;
+        next_gates_reg  <= '0;
+        next_low_reg    <= '0;
+        next_high_ahead <= 1'b0;
       end else begin
-        next_gates_reg <= read_gates;
-        next_end_reg   <= end_source[q];
+        next_gates_reg  <= read_gates;
+        next_low_reg    <= end_source[q][23:0];
+        next_high_ahead <= next_carry;
       end
     end
 
@@ -711,15 +746,28 @@ module shp_gate_engine
         .gated_clk   (close_clk[c])
       );
 
-      logic [31:0] close_end_reg;
+      logic [26:0] close_low_reg;
+      logic        close_high_ahead;
 
-      assign close_end[q][c] = close_end_reg;
+      assign close_end[q][c] = {close_high_ahead ? current_high_next : current_end_reg[31:27], close_low_reg};
 
       always_ff @(posedge close_clk[c] or negedge rst_n) begin
         if (!rst_n) begin
-          close_end_reg <= '0;
+          close_low_reg <= '0;
         end else begin
-          close_end_reg <= end_source[q];
+          close_low_reg <= end_source[q][26:0];
+        end
+      end
+
+      // A close time kept across an entry change stays, and the current end
+      // moves up to it.
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          close_high_ahead <= 1'b0;
+        end else if (close_load[c]) begin
+          close_high_ahead <= step_now[q] && (walk_high_ahead || step_carry);
+        end else if (change_now[q]) begin
+          close_high_ahead <= close_high_ahead && !change_high_ahead;
         end
       end
     end

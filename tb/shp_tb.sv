@@ -606,6 +606,7 @@ module shp_tb;
   `include "tb/shp_tb_runs.svh"
   `include "tb/shp_tb_long.svh"
   `include "tb/shp_tb_rules.svh"
+  `include "tb/shp_tb_deficit.svh"
 
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -650,6 +651,7 @@ module shp_tb;
       "order": begin
         run_order();
         check_burst_discards();
+        check_deficit_entries();
       end
       "window": begin
         run_window();

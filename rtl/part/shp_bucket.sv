@@ -76,12 +76,11 @@ module shp_bucket
   localparam int PORT_SLOT_BITS  = $clog2(CANDIDATES);
   localparam int DEBIT_DEPTH     = 4;
 
-  localparam logic [2:0] KIND_ARRIVAL    = 3'd0;
-  localparam logic [2:0] KIND_DEBIT      = 3'd1;
-  localparam logic [2:0] KIND_HEAD       = 3'd2;
-  localparam logic [2:0] KIND_FULL       = 3'd3;
-  localparam logic [2:0] KIND_RING_READ  = 3'd4;
-  localparam logic [2:0] KIND_RING_WRITE = 3'd5;
+  // Bit 0 of the kind marks the events that write back
+  localparam logic [1:0] KIND_ARRIVAL = 2'd0;
+  localparam logic [1:0] KIND_DEBIT   = 2'd1;
+  localparam logic [1:0] KIND_HEAD    = 2'd2;
+  localparam logic [1:0] KIND_FULL    = 2'd3;
 
   // Elapsed times stop at 65,536 ns, so a refill never wraps across a time
   // step, whose stamp moves by exactly that much.
@@ -93,24 +92,31 @@ module shp_bucket
 
   // An event issued in cycle t reads the bank in t and writes it back in
   // t + 6. Stages 1 to 5 therefore hold every write that is still pending.
+  // A ring access is flagged in stages 1 and 2 only, and is not valid there.
+  logic                      pipe_ring   [1:2];
   logic                      pipe_valid  [1:6];
-  logic [2:0]                pipe_kind   [1:6];
+  logic [1:0]                pipe_kind   [1:6];
   logic [7:0]                pipe_addr   [1:6];
-  logic                      pipe_writes [1:6];
   logic [PORT_SLOT_BITS-1:0] pipe_slot   [1:6];
+  logic                      pipe_writes [1:6];
+
+  always_comb begin
+    for (int k = 1; k <= 6; k++) begin
+      pipe_writes[k] = pipe_valid[k] && pipe_kind[k][0];
+    end
+  end
 
   logic write_back;
 
-  assign write_back = pipe_valid[6] && pipe_writes[6];
+  assign write_back = pipe_writes[6];
 
   function automatic logic pending_write(input logic [7:0] addr,
-                                         input logic       valid [1:6],
                                          input logic       writes [1:6],
                                          input logic [7:0] addrs [1:6]);
     logic hit;
     hit = 1'b0;
     for (int k = 1; k <= 5; k++) begin
-      if (valid[k] && writes[k] && (addrs[k] == addr)) begin
+      if (writes[k] && (addrs[k] == addr)) begin
         hit = 1'b1;
       end
     end
@@ -271,9 +277,9 @@ module shp_bucket
     end
   end
 
-  assign ring_can    = ring_pending && !write_back && !ring_older && !pending_write(ring_addr, pipe_valid, pipe_writes, pipe_addr);
-  assign debit_can   = debit_ready && !write_back && !(debit_next_behind && ring_pending) && !protect_slot && !pending_write(debit_next_addr, pipe_valid, pipe_writes, pipe_addr);
-  assign arrival_can = stage_valid && !write_back && !pending_write(stage_addr, pipe_valid, pipe_writes, pipe_addr);
+  assign ring_can    = ring_pending && !write_back && !ring_older && !pending_write(ring_addr, pipe_writes, pipe_addr);
+  assign debit_can   = debit_ready && !write_back && !(debit_next_behind && ring_pending) && !protect_slot && !pending_write(debit_next_addr, pipe_writes, pipe_addr);
+  assign arrival_can = stage_valid && !write_back && !pending_write(stage_addr, pipe_writes, pipe_addr);
 
   always_comb begin
     issue_ring    = 1'b0;
@@ -297,14 +303,14 @@ module shp_bucket
   assign sweep_free = !clear && !write_back && !ring_turn && !debit_can && !arrival_can && !ring_can;
   assign head_go    = sweep_free && head_valid && (head_tokens != 2'd0);
   assign full_go    = sweep_free && !head_go && (full_tokens != 2'd0) && !protect_slot;
-  assign skip_head  = head_go && pending_write(head_addr, pipe_valid, pipe_writes, pipe_addr);
-  assign skip_full  = full_go && pending_write(full_addr, pipe_valid, pipe_writes, pipe_addr);
+  assign skip_head  = head_go && pending_write(head_addr, pipe_writes, pipe_addr);
+  assign skip_full  = full_go && pending_write(full_addr, pipe_writes, pipe_addr);
   assign issue_head = head_go && !skip_head;
   assign issue_full = full_go && !skip_full;
   assign issue_any  = issue_ring || issue_debit || issue_arrival || issue_head || issue_full;
   assign stage_load = !stage_valid || issue_arrival;
 
-  logic [2:0]                issue_kind;
+  logic [1:0]                issue_kind;
   logic [7:0]                issue_addr;
   logic [LENGTH_BITS-1:0]    issue_length;
   logic [PORT_SLOT_BITS-1:0] issue_slot;
@@ -315,7 +321,6 @@ module shp_bucket
     issue_length = '0;
     issue_slot   = '0;
     if (issue_ring) begin
-      issue_kind = ring_write ? KIND_RING_WRITE : KIND_RING_READ;
       issue_addr = ring_addr;
     end else if (issue_debit) begin
       issue_kind   = KIND_DEBIT;
@@ -572,31 +577,28 @@ module shp_bucket
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 1; k <= 6; k++) begin
-        pipe_valid[k]  <= 1'b0;
-        pipe_kind[k]   <= '0;
-        pipe_addr[k]   <= '0;
-        pipe_writes[k] <= 1'b0;
-        pipe_slot[k]   <= '0;
+        pipe_valid[k] <= 1'b0;
+        pipe_kind[k]  <= '0;
+        pipe_addr[k]  <= '0;
+        pipe_slot[k]  <= '0;
       end
-      length_1 <= '0;
-      length_2 <= '0;
+      pipe_ring[1] <= 1'b0;
+      pipe_ring[2] <= 1'b0;
+      length_1     <= '0;
+      length_2     <= '0;
     end else begin
-      pipe_valid[1]  <= issue_any;
-      pipe_kind[1]   <= issue_kind;
-      pipe_addr[1]   <= issue_addr;
-      pipe_writes[1] <= issue_debit || issue_full;
-      pipe_slot[1]   <= issue_slot;
+      pipe_ring[1]  <= issue_ring;
+      pipe_valid[1] <= issue_any && !issue_ring;
+      pipe_kind[1]  <= issue_kind;
+      pipe_addr[1]  <= issue_addr;
+      pipe_slot[1]  <= issue_slot;
       for (int k = 2; k <= 6; k++) begin
-        pipe_kind[k]   <= pipe_kind[k-1];
-        pipe_addr[k]   <= pipe_addr[k-1];
-        pipe_writes[k] <= pipe_writes[k-1];
-        pipe_slot[k]   <= pipe_slot[k-1];
+        pipe_valid[k] <= pipe_valid[k-1];
+        pipe_kind[k]  <= pipe_kind[k-1];
+        pipe_addr[k]  <= pipe_addr[k-1];
+        pipe_slot[k]  <= pipe_slot[k-1];
       end
-      pipe_valid[2] <= pipe_valid[1];
-      pipe_valid[3] <= pipe_valid[2] && !pipe_kind[2][2];
-      pipe_valid[4] <= pipe_valid[3];
-      pipe_valid[5] <= pipe_valid[4];
-      pipe_valid[6] <= pipe_valid[5];
+      pipe_ring[2]  <= pipe_ring[1];
       length_1      <= issue_length;
       length_2      <= length_1;
     end
@@ -618,7 +620,7 @@ module shp_bucket
     end
   end
 
-  assign ring_ack   = pipe_valid[2] && pipe_kind[2][2];
+  assign ring_ack   = pipe_ring[2];
   assign ring_rdata = read_word;
 
   // ==========================================================================

@@ -57,11 +57,9 @@ module shp_credit
   // is never reached and is held as 2^21 - 1.
   localparam logic [20:0] BOUND_NEVER   = 21'h1fffff;
 
-  localparam logic [2:0] KIND_GRANT      = 3'd0;
-  localparam logic [2:0] KIND_DONE       = 3'd1;
-  localparam logic [2:0] KIND_REFRESH    = 3'd2;
-  localparam logic [2:0] KIND_RING_READ  = 3'd4;
-  localparam logic [2:0] KIND_RING_WRITE = 3'd5;
+  localparam logic [1:0] KIND_GRANT   = 2'd0;
+  localparam logic [1:0] KIND_DONE    = 2'd1;
+  localparam logic [1:0] KIND_REFRESH = 2'd2;
 
   logic [5:0] ring_word;
 
@@ -74,10 +72,11 @@ module shp_credit
   // An event reads its credit word in cycle t, the configuration word in
   // t + 1 when it needs it, and writes the credit word back in t + 6. A
   // refresh reads in the same cycles but leaves its result in a hold
-  // register, written in the first free cycle.
-  logic       pipe_valid  [1:6];
-  logic [2:0] pipe_kind   [1:6];
-  logic [5:0] pipe_addr   [1:6];
+  // register, written in the first free cycle. Grants, dones and refreshes
+  // address word 0 only, so the stages hold the class and not the word.
+  logic       pipe_ring   [1:2];
+  logic [1:0] pipe_kind   [1:6];
+  logic [5:1] pipe_addr   [1:6];
   logic       pipe_writes [1:6];
 
   logic       fixed_write   [1:6];
@@ -87,8 +86,8 @@ module shp_credit
   always_comb begin
     refresh_flight = '0;
     for (int k = 1; k <= 6; k++) begin
-      fixed_write[k]   = pipe_valid[k] && pipe_writes[k] && (pipe_kind[k] != KIND_REFRESH);
-      refresh_alive[k] = pipe_valid[k] && pipe_writes[k] && (pipe_kind[k] == KIND_REFRESH);
+      fixed_write[k]   = pipe_writes[k] && (pipe_kind[k] != KIND_REFRESH);
+      refresh_alive[k] = pipe_writes[k] && (pipe_kind[k] == KIND_REFRESH);
     end
     for (int k = 1; k <= 5; k++) begin
       refresh_flight = refresh_flight + 2'(refresh_alive[k]);
@@ -103,9 +102,9 @@ module shp_credit
 
   // Grants, dones and the ring wait only for the writes of grants and
   // dones. A refresh of the same word is dropped instead.
-  function automatic logic pending_write(input logic [5:0] addr,
+  function automatic logic pending_write(input logic [5:1] addr,
                                          input logic       writes [1:6],
-                                         input logic [5:0] addrs [1:6]);
+                                         input logic [5:1] addrs [1:6]);
     logic hit;
     hit = 1'b0;
     for (int k = 1; k <= 5; k++) begin
@@ -202,9 +201,9 @@ module shp_credit
 
   assign next_word_class = next_done ? held_class[next_port][0] : next_class;
   assign next_addr       = {next_port, next_word_class, 1'b0};
-  assign done_popping    = (pipe_valid[1] && (pipe_kind[1] == KIND_DONE) && (pipe_addr[1][5:4] == next_port))
-                        || (pipe_valid[2] && (pipe_kind[2] == KIND_DONE) && (pipe_addr[2][5:4] == next_port))
-                        || (pipe_valid[3] && (pipe_kind[3] == KIND_DONE) && (pipe_addr[3][5:4] == next_port));
+  assign done_popping    = (pipe_writes[1] && (pipe_kind[1] == KIND_DONE) && (pipe_addr[1][5:4] == next_port))
+                        || (pipe_writes[2] && (pipe_kind[2] == KIND_DONE) && (pipe_addr[2][5:4] == next_port))
+                        || (pipe_writes[3] && (pipe_kind[3] == KIND_DONE) && (pipe_addr[3][5:4] == next_port));
 
   // ==========================================================================
   // Refresh
@@ -275,10 +274,10 @@ module shp_credit
   assign double_can = !write_back_next && !(ring_pending && ((phase == 4'd9) || (phase == 4'd14)));
 
   assign ring_can   = ring_pending && !second_read && !write_back && !ring_older
-                   && !pending_write(ring_word, fixed_write, pipe_addr);
+                   && !(!ring_word[0] && pending_write(ring_word[5:1], fixed_write, pipe_addr));
   assign event_can  = next_ready && !second_read && !write_back && !(next_behind && ring_pending)
                    && (next_done ? (!done_popping && !(ring_pending && (phase == 4'd9))) : double_can)
-                   && !pending_write(next_addr, fixed_write, pipe_addr);
+                   && !pending_write(next_addr[5:1], fixed_write, pipe_addr);
 
   always_comb begin
     issue_ring  = 1'b0;
@@ -306,21 +305,21 @@ module shp_credit
   assign refresh_go    = !clear && !write_back && !second_read && !issue_event && !issue_ring
                       && !refresh_alive[1] && !hold_any && (refresh_tokens != 4'd0) && !write_back_next
                       && (refresh_flight != 2'd3) && !(ring_pending && (phase == 4'd14));
-  assign skip_refresh  = refresh_go && pending_write({refresh_class, 1'b0}, fixed_write, pipe_addr);
+  assign skip_refresh  = refresh_go && pending_write(refresh_class, fixed_write, pipe_addr);
   assign issue_refresh = refresh_go && !skip_refresh;
   assign issue_any     = issue_ring || issue_event || issue_refresh;
 
   // A grant, a done or a ring write that issues on a word replaces any
   // refresh of that word
-  function automatic logic replaced(input logic [5:0] addr,
+  function automatic logic replaced(input logic [5:1] addr,
                                     input logic       event_now,
-                                    input logic [5:0] event_addr,
+                                    input logic [5:1] event_addr,
                                     input logic       ring_now,
-                                    input logic [5:0] ring_at);
+                                    input logic [5:1] ring_at);
     return (event_now && (event_addr == addr)) || (ring_now && (ring_at == addr));
   endfunction
 
-  logic [2:0]             issue_kind;
+  logic [1:0]             issue_kind;
   logic [5:0]             issue_addr;
   logic [LENGTH_BITS-1:0] issue_length;
 
@@ -329,7 +328,6 @@ module shp_credit
     issue_addr   = {refresh_class, 1'b0};
     issue_length = '0;
     if (issue_ring) begin
-      issue_kind = ring_write ? KIND_RING_WRITE : KIND_RING_READ;
       issue_addr = ring_word;
     end else if (issue_event) begin
       issue_kind   = next_done ? KIND_DONE : KIND_GRANT;
@@ -363,10 +361,10 @@ module shp_credit
     end else if (write_back) begin
       memory_enable = 1'b1;
       memory_write  = 1'b1;
-      memory_addr   = pipe_addr[6];
+      memory_addr   = {pipe_addr[6], 1'b0};
     end else if (second_read || refresh_read) begin
       memory_enable = 1'b1;
-      memory_addr   = {pipe_addr[1][5:1], 1'b1};
+      memory_addr   = {pipe_addr[1], 1'b1};
     end else if (issue_ring && ring_write) begin
       memory_enable = 1'b1;
       memory_write  = 1'b1;
@@ -496,7 +494,7 @@ module shp_credit
     end else begin
       refresh_tokens <= token_sum[4] ? 4'd15 : token_sum[3:0];
       if (refresh_retry) begin
-        refresh_class <= pipe_addr[1][5:1];
+        refresh_class <= pipe_addr[1];
       end else if (refresh_go) begin
         refresh_class <= refresh_class + 5'd1;
       end
@@ -531,11 +529,11 @@ module shp_credit
   logic ring_replaces;
   logic refresh_drop [1:5];
 
-  assign ring_replaces = issue_ring && ring_write;
+  assign ring_replaces = issue_ring && ring_write && !ring_word[0];
 
   always_comb begin
     for (int k = 1; k <= 5; k++) begin
-      refresh_drop[k] = refresh_alive[k] && replaced(pipe_addr[k], issue_event, next_addr, ring_replaces, ring_word);
+      refresh_drop[k] = refresh_alive[k] && replaced(pipe_addr[k], issue_event, next_addr[5:1], ring_replaces, ring_word[5:1]);
     end
     refresh_drop[1] = refresh_drop[1] || refresh_retry;
   end
@@ -544,29 +542,26 @@ module shp_credit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 1; k <= 6; k++) begin
-        pipe_valid[k]  <= 1'b0;
         pipe_kind[k]   <= '0;
         pipe_addr[k]   <= '0;
         pipe_writes[k] <= 1'b0;
       end
-      second_read <= 1'b0;
-      length_1    <= '0;
-      debit_2     <= '0;
+      pipe_ring[1] <= 1'b0;
+      pipe_ring[2] <= 1'b0;
+      second_read  <= 1'b0;
+      length_1     <= '0;
+      debit_2      <= '0;
     end else begin
-      pipe_valid[1]  <= issue_any;
+      pipe_ring[1]   <= issue_ring;
       pipe_kind[1]   <= issue_kind;
-      pipe_addr[1]   <= issue_addr;
+      pipe_addr[1]   <= issue_addr[5:1];
       pipe_writes[1] <= issue_event || issue_refresh;
       for (int k = 2; k <= 6; k++) begin
         pipe_kind[k]   <= pipe_kind[k-1];
         pipe_addr[k]   <= pipe_addr[k-1];
         pipe_writes[k] <= pipe_writes[k-1] && !refresh_drop[k-1];
       end
-      pipe_valid[2] <= pipe_valid[1];
-      pipe_valid[3] <= pipe_valid[2] && !pipe_kind[2][2];
-      pipe_valid[4] <= pipe_valid[3];
-      pipe_valid[5] <= pipe_valid[4];
-      pipe_valid[6] <= pipe_valid[5];
+      pipe_ring[2]  <= pipe_ring[1];
       second_read   <= issue_event && !next_done;
       length_1      <= issue_length;
       debit_2       <= (pipe_kind[1] == KIND_GRANT) ? (15'(length_1) + 15'd20) : '0;
@@ -590,7 +585,7 @@ module shp_credit
     end
   end
 
-  assign ring_ack   = pipe_valid[2] && pipe_kind[2][2];
+  assign ring_ack   = pipe_ring[2];
   assign ring_rdata = read_word;
 
   // ==========================================================================
@@ -631,7 +626,7 @@ module shp_credit
   logic [15:0] low_3;
 
   // A done takes the configuration held since its frame's grant
-  assign done_3  = pipe_valid[3] && (pipe_kind[3] == KIND_DONE);
+  assign done_3  = pipe_writes[3] && (pipe_kind[3] == KIND_DONE);
   assign port_3  = pipe_addr[3][5:4];
   assign slope_3 = done_3 ? held_slope[port_3][0] : read_word[63:48];
   assign high_3  = done_3 ? held_high[port_3][0] : read_word[47:32];
@@ -654,7 +649,7 @@ module shp_credit
   // by its done, both in stage 3
   logic grant_3;
 
-  assign grant_3 = pipe_valid[3] && (pipe_kind[3] == KIND_GRANT);
+  assign grant_3 = pipe_writes[3] && (pipe_kind[3] == KIND_GRANT);
 
   // Entry 0 is the oldest frame of the port. A done shifts entry 1 down,
   // and a grant fills the first free entry.
@@ -845,7 +840,7 @@ module shp_credit
 
   assign accrual    = signed'({13'b0, product[29:9]});
   assign grant_5    = pipe_kind[5] == KIND_GRANT;
-  assign active_5   = class_active[pipe_addr[5][5:1]];
+  assign active_5   = class_active[pipe_addr[5]];
   assign reach_high = accrual >= 34'(to_high_5);
   assign reach_zero = accrual >= 34'(to_zero_5);
   assign below_low  = grant_5 && (accrual < 34'(to_low_5));
@@ -910,7 +905,7 @@ module shp_credit
         slot_class <= '0;
         slot_word  <= '0;
       end else begin
-        slot_class <= pipe_addr[5][5:1];
+        slot_class <= pipe_addr[5];
         slot_word  <= {new_credit[31:0], stamp_late, rest_5};
       end
     end
@@ -921,7 +916,7 @@ module shp_credit
       end else if (load_here) begin
         slot_valid <= 1'b1;
       end else if ((hold_drain && (drain_slot == 2'(h)))
-                || replaced({slot_class, 1'b0}, issue_event, next_addr, ring_replaces, ring_word)) begin
+                || replaced(slot_class, issue_event, next_addr[5:1], ring_replaces, ring_word[5:1])) begin
         slot_valid <= 1'b0;
       end
     end
@@ -934,7 +929,7 @@ module shp_credit
   logic [4:0] class_6;
   logic [4:0] ring_class;
 
-  assign class_6    = pipe_addr[6][5:1];
+  assign class_6    = pipe_addr[6];
   assign ring_class = ring_word[5:1];
 
   always_ff @(posedge clk or negedge rst_n) begin

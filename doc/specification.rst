@@ -351,8 +351,10 @@ Cycle  Where            Registers loaded
                         counter update
 2      partition        done input register
 3      partition        the port's outstanding count, queue and
-                        busy-until, and its eligibility vector, which
-                        already uses the new count and busy-until
+                        busy-until, its eligibility vector, which
+                        already uses the new count and busy-until, and
+                        the retiring frame's port and class for the
+                        credit unit
 4      selection tree   first tree stage
 5      selection tree   second tree stage, winning slot
 6      partition        grant output register, freed slot, deficits,
@@ -2508,6 +2510,9 @@ area changes keep the behaviour at the ports and registers:
   (section 3.8)
 - widths cut to their worst values, with the multiplier at 16 by 14 bits
   in all three units (section 12)
+- the class of the frame that a done retires, which the selection gives
+  the credit unit with the done from the head of the port's outstanding
+  frames, in place of a copy held in the credit unit
 
 A refresh without its three hold registers saved 189 registers more but
 let a class go up to 286 cycles without an update, and was withdrawn
@@ -2527,8 +2532,7 @@ The cell area after the area changes is still 9.1% above release 1.1's,
 and the scan cell area at the floorplan 108,848 um2 above it, where about
 10,000 um2 would keep the die within its goal. The remaining candidates,
 none of them made, are a stamp delay line shared by the credit unit and
-both bucket units (96 registers), the retiring frame's class held once
-instead of twice (21 registers), the close-time table by depth (256
+both bucket units (96 registers), the close-time table by depth (256
 registers, which needs the selection tree changed) and the anchor and
 ``first_end`` registers (120 to 156 registers). They do not close the gap
 alone, which needs the register and logic savings planned for the next

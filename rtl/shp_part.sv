@@ -320,6 +320,7 @@ module shp_part
   logic [LENGTH_BITS-1:0]            charge_length;
   logic                              retire_valid;
   logic [LOCAL_PORT_BITS-1:0]        retire_port;
+  logic [CLASS_BITS-1:0]             retire_class;
   logic [LOCAL_PORTS*CLASSES-1:0]    class_active;
   logic [LOCAL_PORTS*CLASSES-1:0]    credit_ok;
   logic [LOCAL_PORTS*CLASSES-1:0]    class_busy;
@@ -375,6 +376,7 @@ module shp_part
     .charge_length    (charge_length),
     .retire_valid     (retire_valid),
     .retire_port      (retire_port),
+    .retire_class     (retire_class),
     .class_active     (class_active),
     .credit_ok        (credit_ok),
     .class_busy       (class_busy),
@@ -485,6 +487,7 @@ module shp_part
     .grant_length (charge_length),
     .done_valid   (retire_valid),
     .done_port    (retire_port),
+    .done_class   (retire_class),
     .class_active (class_active),
     .credit_ok    (credit_ok),
     .class_busy   (class_busy),

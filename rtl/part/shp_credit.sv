@@ -25,6 +25,7 @@ module shp_credit
   input  logic [LENGTH_BITS-1:0]       grant_length,
   input  logic                         done_valid,
   input  logic [LOCAL_PORT_BITS-1:0]   done_port,
+  input  logic [CLASS_BITS-1:0]        done_class,
 
   // Class state
   input  logic [LOCAL_PORTS*CLASSES-1:0] class_active,
@@ -132,7 +133,6 @@ module shp_credit
   // Configuration held per outstanding frame
   // ==========================================================================
 
-  logic [CLASS_BITS-1:0] held_class [LOCAL_PORTS][2];
   logic [15:0]           held_slope [LOCAL_PORTS][2];
   logic [15:0]           held_high  [LOCAL_PORTS][2];
   logic [1:0]            held_count [LOCAL_PORTS];
@@ -180,7 +180,7 @@ module shp_credit
     end else if (done_valid) begin
       next_done   = 1'b1;
       next_port   = done_port;
-      next_class  = '0;
+      next_class  = done_class;
       next_length = '0;
       next_behind = done_in_behind;
     end else begin
@@ -192,18 +192,11 @@ module shp_credit
     end
   end
 
-  // A done reads the class of its frame from the head of the port's held
-  // configuration, which is popped in stage 3. A second done of the same port
-  // waits until then.
-  logic [2:0] next_word_class;
+  // A done comes with the class of the frame that it retires, from the
+  // selection's outstanding frames.
   logic [5:0] next_addr;
-  logic       done_popping;
 
-  assign next_word_class = next_done ? held_class[next_port][0] : next_class;
-  assign next_addr       = {next_port, next_word_class, 1'b0};
-  assign done_popping    = (pipe_writes[1] && (pipe_kind[1] == KIND_DONE) && (pipe_addr[1][5:4] == next_port))
-                        || (pipe_writes[2] && (pipe_kind[2] == KIND_DONE) && (pipe_addr[2][5:4] == next_port))
-                        || (pipe_writes[3] && (pipe_kind[3] == KIND_DONE) && (pipe_addr[3][5:4] == next_port));
+  assign next_addr = {next_port, next_class, 1'b0};
 
   // ==========================================================================
   // Refresh
@@ -276,7 +269,7 @@ module shp_credit
   assign ring_can   = ring_pending && !second_read && !write_back && !ring_older
                    && !(!ring_word[0] && pending_write(ring_word[5:1], fixed_write, pipe_addr));
   assign event_can  = next_ready && !second_read && !write_back && !(next_behind && ring_pending)
-                   && (next_done ? (!done_popping && !(ring_pending && (phase == 4'd9))) : double_can)
+                   && (next_done ? !(ring_pending && (phase == 4'd9)) : double_can)
                    && !pending_write(next_addr[5:1], fixed_write, pipe_addr);
 
   always_comb begin
@@ -445,7 +438,7 @@ module shp_credit
       end else begin
         entry_done   <= 1'b1;
         entry_port   <= done_port;
-        entry_class  <= '0;
+        entry_class  <= done_class;
         entry_length <= '0;
       end
     end
@@ -660,10 +653,8 @@ module shp_credit
     logic                  newest_load;
     logic                  oldest_clk;
     logic                  newest_clk;
-    logic [CLASS_BITS-1:0] oldest_class;
     logic [15:0]           oldest_slope;
     logic [15:0]           oldest_high;
-    logic [CLASS_BITS-1:0] newest_class;
     logic [15:0]           newest_slope;
     logic [15:0]           newest_high;
 
@@ -672,10 +663,8 @@ module shp_credit
     assign oldest_load = done_here || (grant_here && (held_count[q] == 2'd0));
     assign newest_load = grant_here && (held_count[q] != 2'd0);
 
-    assign held_class[q][0] = oldest_class;
     assign held_slope[q][0] = oldest_slope;
     assign held_high[q][0]  = oldest_high;
-    assign held_class[q][1] = newest_class;
     assign held_slope[q][1] = newest_slope;
     assign held_high[q][1]  = newest_high;
 
@@ -695,15 +684,12 @@ module shp_credit
 
     always_ff @(posedge oldest_clk or negedge rst_n) begin
       if (!rst_n) begin
-        oldest_class <= '0;
         oldest_slope <= '0;
         oldest_high  <= '0;
       end else if (done_here) begin
-        oldest_class <= newest_class;
         oldest_slope <= newest_slope;
         oldest_high  <= newest_high;
       end else begin
-        oldest_class <= pipe_addr[3][3:1];
         oldest_slope <= read_word[63:48];
         oldest_high  <= read_word[47:32];
       end
@@ -711,11 +697,9 @@ module shp_credit
 
     always_ff @(posedge newest_clk or negedge rst_n) begin
       if (!rst_n) begin
-        newest_class <= '0;
         newest_slope <= '0;
         newest_high  <= '0;
       end else begin
-        newest_class <= pipe_addr[3][3:1];
         newest_slope <= read_word[63:48];
         newest_high  <= read_word[47:32];
       end

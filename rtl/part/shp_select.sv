@@ -62,6 +62,7 @@ module shp_select
   output logic [LENGTH_BITS-1:0]                     charge_length,
   output logic                                       retire_valid,
   output logic [LOCAL_PORT_BITS-1:0]                 retire_port,
+  output logic [CLASS_BITS-1:0]                      retire_class,
   output logic [LOCAL_PORTS*CLASSES-1:0]             class_active,
   input  logic [LOCAL_PORTS*CLASSES-1:0]             credit_ok,
   input  logic [LOCAL_PORTS*CLASSES-1:0]             class_busy,
@@ -164,6 +165,7 @@ module shp_select
   logic [LOCAL_PORTS-1:0]                 commit_frame;
   logic [LOCAL_PORTS*CLASSES-1:0]         class_present;
   logic [CLASSES-1:0]                     outstanding_classes [LOCAL_PORTS];
+  logic [CLASS_BITS-1:0]                  oldest_class   [LOCAL_PORTS];
   logic [LOCAL_PORTS-1:0]                 port_answer;
   logic [LOCAL_PORTS*CLASS_BITS-1:0]      port_answer_class;
   logic [LOCAL_PORTS*ENTRIES-1:0]         entry_valid;
@@ -255,7 +257,8 @@ module shp_select
       .next_wire_time      (next_wire_time[q]),
       .port_room           (port_room),
       .outstanding         (port_outstanding[q*2 +: 2]),
-      .outstanding_classes (outstanding_classes[q])
+      .outstanding_classes (outstanding_classes[q]),
+      .oldest_class        (oldest_class[q])
     );
 
     shp_select_port #(
@@ -653,6 +656,7 @@ module shp_select
       arrival_valid <= '0;
       retire_valid  <= 1'b0;
       retire_port   <= '0;
+      retire_class  <= '0;
       drop_full     <= '0;
       spurious_done <= '0;
     end else begin
@@ -660,7 +664,8 @@ module shp_select
       arrival_valid[1] <= arrival_write & desc_port[1];
       retire_valid     <= |done_accepted;
       if (done_valid) begin
-        retire_port <= done_port;
+        retire_port  <= done_port;
+        retire_class <= oldest_class[done_port];
       end
       for (int q = 0; q < LOCAL_PORTS; q++) begin
         drop_full[q] <= desc_take & (desc_port == LOCAL_PORT_BITS'(q)) & port_full[q];

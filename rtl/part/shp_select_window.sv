@@ -42,7 +42,8 @@ module shp_select_window
 
   // Status
   output logic [1:0]                     outstanding,
-  output logic [CLASSES-1:0]             outstanding_classes
+  output logic [CLASSES-1:0]             outstanding_classes,
+  output logic [CLASS_BITS-1:0]          oldest_class
 );
 
   // Each slot is judged once in every CANDIDATES cycles. The time term is
@@ -112,6 +113,8 @@ module shp_select_window
       tail_wire  <= commit_wire;
     end
   end
+
+  assign oldest_class = head_class;
 
   always_comb begin
     outstanding_classes = '0;

@@ -479,8 +479,9 @@ Chain   Clock     ``scan_in``  ``scan_out``  Content
 ======  ========  ===========  ============  =================================
 
 The 17 SRAMs are not on any chain. Each SRAM wrapper ties ``A_BIST_EN``,
-``A_BIST_CLK`` and the other BIST inputs to 0, ``A_BM`` to all ones and
-``A_DLY`` to 1, so no SRAM test pin reaches the macro's ports. From the
+``A_BIST_CLK`` and the other BIST inputs to 0 and ``A_DLY`` to 1, so no SRAM
+test pin reaches the macro's ports. ``A_BM`` is all ones except in the stream
+banks, where the bucket unit drives it from its own write-back control. From the
 ports the memories can be written and read only over the register ring
 (manual, sections 7.3 and 7.4).
 

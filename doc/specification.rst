@@ -1022,13 +1022,22 @@ counter memory  48-bit frame and octet counters              {port[3:0], class[2
 ==============  ===========================================  ====================================
 
 Each macro sits behind a wrapper (``shp_sram_256x64``, ``shp_sram_256x32``,
-``shp_sram_64x64``, ``shp_sram_256x48``) with ``A_DLY`` tied to 1, ``A_BM``
-all ones and the BIST inputs tied inactive. The read data of every SRAM is
-registered at once, in a flip-flop placed beside the macro's pins, because
-the read path sets the cycle. Its margin is derived in the table below from
-the kit's slow-corner clock-to-output at a clock slew of 0.19 ns and a load
-of 10 fF, with the 8% grade and the 5% late derate, against the 6.94 ns left
-of the period after setup uncertainty.
+``shp_sram_64x64``, ``shp_sram_256x48``) with ``A_DLY`` tied to 1 and the
+BIST inputs tied inactive. ``A_BM`` is tied to all ones, except in the
+stream banks, whose bucket unit clears the mask of the rate field (bits
+28:13) for a write-back. A write-back therefore stores only the level,
+``last_update``, burst and class, and the rate is not carried through the
+pipeline. This keeps every stored word exact, because a ring write to a
+stream word waits for every write-back of that word in flight and no
+write-back starts from a word read before a ring write (manual, section
+7.2). The clear after reset and every ring write use the full mask.
+
+The read data of every SRAM is registered at once, in a flip-flop placed
+beside the macro's pins, because the read path sets the cycle. Its margin
+is derived in the table below from the kit's slow-corner clock-to-output
+at a clock slew of 0.19 ns and a load of 10 fF, with the 8% grade and the
+5% late derate, against the 6.94 ns left of the period after setup
+uncertainty.
 
 ========  ========  ======  =========  ===========
 Macro     Kit (ns)  Graded  With OCV   Left (ns)
@@ -2510,6 +2519,9 @@ area changes keep the behaviour at the ports and registers:
   (section 3.8)
 - widths cut to their worst values, with the multiplier at 16 by 14 bits
   in all three units (section 12)
+- the rate field of a stream word, which a write-back leaves as stored
+  under the stream bank's bit mask, so the rate is not carried from the
+  read to the write-back (section 4)
 - the class of the frame that a done retires, which the selection gives
   the credit unit with the done from the head of the port's outstanding
   frames, in place of a copy held in the credit unit

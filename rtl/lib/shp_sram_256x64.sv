@@ -9,6 +9,7 @@ module shp_sram_256x64 (
   input  logic        write,
   input  logic [7:0]  addr,
   input  logic [63:0] wdata,
+  input  logic [63:0] write_mask,
   output logic [63:0] rdata
 );
 
@@ -28,7 +29,7 @@ module shp_sram_256x64 (
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
     .A_DOUT      (rdata),
-    .A_BM        ({64{1'b1}}),
+    .A_BM        (write_mask),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
     .A_BIST_MEN  (1'b0),

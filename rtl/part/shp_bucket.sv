@@ -344,23 +344,29 @@ module shp_bucket
   logic        memory_write;
   logic [7:0]  memory_addr;
   logic [63:0] memory_wdata;
+  logic [63:0] memory_mask;
   logic [63:0] memory_rdata;
-  logic [63:0] write_back_word;
+  logic [47:0] write_back_word;
 
+  // A write-back leaves the rate as stored. No ring write can come between
+  // the read and the write-back of a word, so the stored rate is the one
+  // that was read.
   always_comb begin
     memory_enable = 1'b0;
     memory_write  = 1'b0;
     memory_addr   = issue_addr;
-    memory_wdata  = write_back_word;
+    memory_wdata  = {write_back_word[47:13], 16'b0, write_back_word[12:0]};
+    memory_mask   = '1;
     if (clear) begin
       memory_enable = 1'b1;
       memory_write  = 1'b1;
       memory_addr   = clear_addr;
       memory_wdata  = '0;
     end else if (write_back) begin
-      memory_enable = 1'b1;
-      memory_write  = 1'b1;
-      memory_addr   = pipe_addr[6];
+      memory_enable      = 1'b1;
+      memory_write       = 1'b1;
+      memory_addr        = pipe_addr[6];
+      memory_mask[28:13] = '0;
     end else if (issue_ring && ring_write) begin
       memory_enable = 1'b1;
       memory_write  = 1'b1;
@@ -371,12 +377,13 @@ module shp_bucket
   end
 
   shp_sram_256x64 u_bank (
-    .clk    (clk),
-    .enable (memory_enable),
-    .write  (memory_write),
-    .addr   (memory_addr),
-    .wdata  (memory_wdata),
-    .rdata  (memory_rdata)
+    .clk        (clk),
+    .enable     (memory_enable),
+    .write      (memory_write),
+    .addr       (memory_addr),
+    .wdata      (memory_wdata),
+    .write_mask (memory_mask),
+    .rdata      (memory_rdata)
   );
 
   // ==========================================================================
@@ -673,7 +680,6 @@ module shp_bucket
   );
 
   logic [18:0] level_4;
-  logic [15:0] rate_4;
   logic [9:0]  burst_4;
   logic [2:0]  class_4;
   logic [13:0] debit_4;
@@ -681,13 +687,11 @@ module shp_bucket
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level_4 <= '0;
-      rate_4  <= '0;
       burst_4 <= '0;
       class_4 <= '0;
       debit_4 <= '0;
     end else begin
       level_4 <= level_3;
-      rate_4  <= rate_3;
       burst_4 <= burst_3;
       class_4 <= class_3;
       debit_4 <= debit_3;
@@ -699,7 +703,6 @@ module shp_bucket
   logic [19:0] headroom_5;
   logic [19:0] level_less_5;
   logic [14:0] burst_less_5;
-  logic [15:0] rate_5;
   logic [9:0]  burst_5;
   logic [2:0]  class_5;
 
@@ -708,14 +711,12 @@ module shp_bucket
       headroom_5   <= '0;
       level_less_5 <= '0;
       burst_less_5 <= '0;
-      rate_5       <= '0;
       burst_5      <= '0;
       class_5      <= '0;
     end else begin
       headroom_5   <= {1'b0, burst_4, 9'b0} - {1'b0, level_4};
       level_less_5 <= {1'b0, level_4} - {1'b0, debit_4, 5'b0};
       burst_less_5 <= {1'b0, burst_4, 4'b0} - {1'b0, debit_4};
-      rate_5       <= rate_4;
       burst_5      <= burst_4;
       class_5      <= class_4;
     end
@@ -744,7 +745,7 @@ module shp_bucket
     if (!rst_n) begin
       write_back_word <= '0;
     end else begin
-      write_back_word <= {new_level, stamp_late, rate_5, burst_5, class_5};
+      write_back_word <= {new_level, stamp_late, burst_5, class_5};
     end
   end
 
@@ -755,7 +756,7 @@ module shp_bucket
   assign level_valid  = pipe_valid[6];
   assign level_port   = {BANK[0], pipe_addr[6][7]};
   assign level_stream = pipe_addr[6][6:0];
-  assign level_octets = write_back_word[63:50];
+  assign level_octets = write_back_word[47:34];
   assign level_burst  = write_back_word[12:3];
   assign level_debit  = pipe_valid[6] && (pipe_kind[6] == KIND_DEBIT);
 

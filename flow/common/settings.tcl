@@ -51,7 +51,7 @@ set part_utilization     0.52
 set part_util_tolerance  0.01
 set part_macro_halo      15.0
 set part_core_margin     4.2
-set top_channel          21.0
+set top_channel          25.0
 set top_south_rows       10
 set top_aspect           5.0
 set top_min_end          100.0

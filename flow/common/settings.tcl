@@ -52,7 +52,7 @@ set part_util_tolerance  0.01
 set part_macro_halo      15.0
 set part_core_margin     4.2
 set top_channel          25.0
-set top_south_rows       10
+set top_south_rows       11
 set top_aspect           5.0
 set top_min_end          100.0
 set top_north_channel    110.0

@@ -212,11 +212,20 @@ covered by testbench cases that fail on the RTL of release 1.1, as
 ``make cases-released`` showed. Their runs on the RTL of release 1.2 belong
 to its closing runs and are not recorded here yet.
 
-The area changes made after this review keep the behaviour at the ports
-and registers but change register widths, the multiplier and how the
-search walks (specification, sections 3.3, 3.9 and 14.4). They have not
-been reviewed in this way. A cheaper refresh that the area work tried did
-not meet the manual's 256-cycle bound and was withdrawn (specification,
+The area changes that followed (specification, section 14.4) keep the
+behaviour at the ports and registers. Those of the second area pass move
+registers and a stage that the specification names: the window check's
+close-time stage, the deficit engine's entries, the stamp delay lines, the
+ring node's answer register, the multiplier's first stage, the phase
+timer, the close-time and end encodings and the search's adder. They were
+reviewed once against the requirements, the specification and the manual
+by working cases through the texts and the RTL, with lockstep simulations
+of the old and new deficit and gate engines (about 380,000 deficit checks
+at ``CANDIDATES`` 4 to 12, and about 100 million gate-engine compares across
+the 2^24, 2^27 and 2^32 ns boundaries and steps of the time of day) and a
+proof that the new entry-0 test equals the old one. That review gave
+finding A1. A cheaper refresh that the first area pass tried did not meet
+the manual's 256-cycle bound and was withdrawn (specification,
 section 3.5).
 
 ====  ========  ==================================  ==================================  ====================
@@ -333,4 +342,18 @@ C11   low       A PORT_CTRL write that reaches the  The order is free in that cy
                 port in the cycle in which its      and both outcomes are stated
                 search loads the entry has two      (manual, section 6).
                 outcomes, neither stated.
+A1    medium    Port 1 holds classes 2 and 4 at     No change of the RTL: no design     none yet
+                deficits of -5,234 and -10,779 and  can count a class before its
+                a class 4 frame of 6,879 octets is  answer. The manual states a window
+                granted in cycle t. The first       of 32 core cycles around the grant
+                descriptor of class 3 was accepted  in which a new class may or may
+                11 cycles before t and its class    not count (section 5.4). The
+                answer returns in t+4, when the     answer comes about 15 cycles
+                refill test runs. The test sees     after acceptance and the test 2 to
+                only negative classes and refills   about 30 cycles after the grant,
+                both, where the manual's "no class  derived by reading, not measured.
+                with a candidate" counts class 3.
+                Release 1.2's first area pass ran
+                the test 2 cycles later and did
+                not refill.
 ====  ========  ==================================  ==================================  ====================

@@ -462,7 +462,11 @@ grants the eligible candidate whose class has the largest deficit, and among
 equal deficits the oldest. At a frame grant of class c the deficit of c is
 reduced by ``length + 20``. When after that no class of the port with a
 candidate has a deficit of 0 or more, every class of the port gains its
-``QUANTUM``. A class without candidates has a deficit of 0.
+``QUANTUM``. A class without candidates has a deficit of 0. The test
+after a grant is made a few cycles after it, so a class whose first
+candidate is accepted on the descriptor pins within 32 core cycles of the
+grant, before or after it, may or may not count as a class with a
+candidate in that test.
 
 6. Gate control lists
 =====================

@@ -1120,7 +1120,8 @@ solved width gives with ample room.
 
 The die is a 5:1 strip between the queue manager on the north edge and the
 MAC strip on the south edge. The partitions stand in a row from west to
-east, with plain channels of 21 um between them (at most 25 um). The top's
+east, with plain channels of 25 um between them, the most that the
+requirements allow. The top's
 own logic lies in bands and ends around the row, as the table below shows.
 
 ===========  ===============================================================
@@ -1139,7 +1140,7 @@ east end     ring output register
 
 The strip's size is derived in the table below from the partition outline
 of section 5.1. The counter memory with its halos and the channel below it
-set the north band, ten rows set the south band, and the top repeats the
+set the north band, eleven rows set the south band, and the top repeats the
 partition's margins of 4.32 um and 7.56 um. About 915 nets pass under the
 counter memory (its 270 pins on its south edge, the nets between the two
 halves of the strip and the counter unit). With only the halos' gap there,
@@ -1159,6 +1160,17 @@ die area                                                  11,373,976 um2
 ========================================================  ============
 
 The die stays below the goal of 11,500,000 um2.
+
+The table gives the strip of release 1.0, with channels of 21 um and a
+south band of 10 rows. Release 1.2's smaller partition (1,817.28 x
+1,198.26 um) narrows the strip, and with those settings the middle
+channel's south mouth overflowed by 17 tracks at global route, where the
+``mac_done`` report bus climbs to the counter unit beside the trees of the
+south band. Channels of 25 um left 6 tracks, and the route repair then
+left 21 short markers beside the stacked band registers and clock pads of
+the south band. With 25 um channels and 11 rows both levels route with no
+overflow and no marker, and the strip is 7,579.20 x 1,515.78 um
+(11,488,430 um2), within its goal (run layout_r12_2).
 
 A bus that crosses more than about 2.5 mm was planned to get a register
 stage in the top. The queue-manager pins sit at x = 3,899 um and the

@@ -371,18 +371,21 @@
 
   // Frames above 16 times the burst are discarded at their arrival and
   // counted in DROP_BURST (DROPS bits 63:48). The longest frame that fits
-  // and a minimum frame at a burst of 4 are granted. A frame waiting behind
-  // an empty bucket is discarded when a ring write lowers its burst.
+  // and a minimum frame at a burst of 4 are granted. Frames waiting behind
+  // empty buckets are discarded when ring writes lower their bursts. Three
+  // streams wait on one port, so the lowered frames sit in slots 0 to 2.
   localparam int BURST_CASES = 6;
   localparam int BURST_PORTS   [BURST_CASES] = '{1, 3, 5, 7, 11, 9};
   localparam int BURST_LENGTHS [BURST_CASES] = '{16368, 16369, 16383, 65, 64, 1000};
   localparam int BURST_SIZES   [BURST_CASES] = '{1023, 1023, 1023, 4, 4, 100};
   localparam int LOWERED       = 5;
+  localparam int LOWERED_COUNT = 3;
 
   task automatic check_burst_discards();
     int         frames_before [BURST_CASES];
     int         discards_before [BURST_CASES];
     bit         discard;
+    int         count;
     int         port;
     int         waited;
     bit         waiting;
@@ -393,9 +396,12 @@
 
     for (int i = 0; i < BURST_CASES; i++) begin
       port = BURST_PORTS[i];
-      void'(u_ring.post_write(hop_of(port), stream_address(port, 70),
-                              i == LOWERED ? stream_word(0, 0, BURST_SIZES[i], 0)
-                                           : stream_word(16 * BURST_SIZES[i], 16384, BURST_SIZES[i], 0)));
+      if (i == LOWERED)
+        for (int stream = 70; stream < 70 + LOWERED_COUNT; stream++)
+          void'(u_ring.post_write(hop_of(port), stream_address(port, stream), stream_word(0, 0, BURST_SIZES[i], 0)));
+      else
+        void'(u_ring.post_write(hop_of(port), stream_address(port, 70),
+                                stream_word(16 * BURST_SIZES[i], 16384, BURST_SIZES[i], 0)));
       void'(u_ring.post_write(hop_of(port), register_address(port, REG_DROPS), 64'd0));
     end
     u_ring.flush();
@@ -403,6 +409,9 @@
       frames_before[i]   = u_qm.frame_grants[BURST_PORTS[i]];
       discards_before[i] = u_qm.discard_grants[BURST_PORTS[i]];
       u_qm.push(BURST_PORTS[i], 70, BURST_LENGTHS[i]);
+      if (i == LOWERED)
+        for (int stream = 71; stream < 70 + LOWERED_COUNT; stream++)
+          u_qm.push(BURST_PORTS[i], stream, BURST_LENGTHS[i]);
     end
     waited = 0;
     do begin
@@ -415,30 +424,32 @@
           waiting = 1;
     end while (waiting && waited < 400);
 
-    // The waiting frame's burst is lowered to 800 octets
+    // The waiting frames' bursts are lowered to 800 octets
     if (u_qm.frame_grants[BURST_PORTS[LOWERED]] != frames_before[LOWERED]
         || u_qm.discard_grants[BURST_PORTS[LOWERED]] != discards_before[LOWERED])
-      fail("burst lowered under a waiting frame: the frame behind an empty bucket left before its burst was lowered");
-    op = u_ring.post_write(hop_of(BURST_PORTS[LOWERED]), stream_address(BURST_PORTS[LOWERED], 70), stream_word(0, 0, 50, 0));
+      fail("burst lowered under a waiting frame: a frame behind an empty bucket left before its burst was lowered");
+    for (int stream = 70; stream < 70 + LOWERED_COUNT; stream++)
+      op = u_ring.post_write(hop_of(BURST_PORTS[LOWERED]), stream_address(BURST_PORTS[LOWERED], stream), stream_word(0, 0, 50, 0));
     u_ring.wait_op(op);
     lowered_ns = op.last_word_ns + 400;
-    while (u_qm.discard_grants[BURST_PORTS[LOWERED]] == discards_before[LOWERED]
+    while (u_qm.discard_grants[BURST_PORTS[LOWERED]] < discards_before[LOWERED] + LOWERED_COUNT
            && tod_now < lowered_ns + longint'((64 + 24) * period_ns) + model.decision_ns + model.gate_lag_ns)
       wait_cycles(1);
 
     for (int i = 0; i < BURST_CASES; i++) begin
       port    = BURST_PORTS[i];
       discard = BURST_LENGTHS[i] > 16 * BURST_SIZES[i] || i == LOWERED;
-      what    = i == LOWERED ? "burst lowered under a waiting frame"
+      count   = i == LOWERED ? LOWERED_COUNT : 1;
+      what    = i == LOWERED ? "burst lowered under waiting frames"
                              : $sformatf("frame of %0d octets at burst %0d", BURST_LENGTHS[i], BURST_SIZES[i]);
-      if (discard && u_qm.discard_grants[port] != discards_before[i] + 1)
-        fail($sformatf("%s: port %0d did not return the frame as a discard grant (%0d frame grants, %0d discard grants since)",
-                       what, port, u_qm.frame_grants[port] - frames_before[i], u_qm.discard_grants[port] - discards_before[i]));
+      if (discard && u_qm.discard_grants[port] != discards_before[i] + count)
+        fail($sformatf("%s: port %0d did not return %0d frames as discard grants (%0d frame grants, %0d discard grants since)",
+                       what, port, count, u_qm.frame_grants[port] - frames_before[i], u_qm.discard_grants[port] - discards_before[i]));
       else if (!discard && u_qm.frame_grants[port] != frames_before[i] + 1)
         fail($sformatf("%s: port %0d did not grant the frame, which its bucket holds", what, port));
       u_ring.read(hop_of(port), register_address(port, REG_DROPS), drops);
-      if (drops[63:48] != (discard ? 1 : 0))
-        fail($sformatf("%s: port %0d DROPS reads %016h, DROP_BURST must be %0d", what, port, drops, discard ? 1 : 0));
+      if (drops[63:48] != (discard ? count : 0))
+        fail($sformatf("%s: port %0d DROPS reads %016h, DROP_BURST must be %0d", what, port, drops, discard ? count : 0));
       post_check(hop_of(port), register_address(port, REG_DROPS));
     end
     finish_checks();

@@ -561,11 +561,12 @@
     watch_search(what, port, op.last_word_ns + 400 + model.gate_lag_ns, until_ns, through_entry);
   endtask
 
-  localparam int EARLY_PORT   = 12;
-  localparam int LATE_PORT    = 13;
-  localparam int LATEST_PORT  = 14;
-  localparam int REWRITE_PORT = 4;
-  localparam int SEARCH_PORT  = 10;
+  localparam int EARLY_PORT       = 12;
+  localparam int LATE_PORT        = 13;
+  localparam int LATEST_PORT      = 14;
+  localparam int REWRITE_PORT     = 4;
+  localparam int SEARCH_PORT      = 10;
+  localparam int SECOND_LATE_PORT = 1;
 
   task automatic check_late_enables();
     longint     base;
@@ -578,7 +579,7 @@
     bit [7:0]   seen;
     int         reported;
     int         closed;
-    int         ports [5] = '{EARLY_PORT, LATE_PORT, LATEST_PORT, REWRITE_PORT, SEARCH_PORT};
+    int         ports [6] = '{EARLY_PORT, LATE_PORT, LATEST_PORT, REWRITE_PORT, SEARCH_PORT, SECOND_LATE_PORT};
 
     // Every case port is disabled with no list after the core reset, so
     // its administrative half is half 1
@@ -587,6 +588,7 @@
     set_case_list(LATEST_PORT, 2, 8'h3c, 8'hc3, 2400, 2200);
     set_case_list(REWRITE_PORT, 2, 8'h3c, 8'hc3, 100000, 50000);
     set_case_list(SEARCH_PORT, 32, 8'h3c, 8'hc3, 1500, 1500);
+    set_case_list(SECOND_LATE_PORT, 2, 8'h3c, 8'hc3, 2400, 2200);
     foreach (ports[i])
       write_case_list(ports[i], 1);
     u_ring.flush();
@@ -620,6 +622,10 @@
       begin
         wait_ring_cycles(20);
         enable_late("entry 0 rewritten before a late enable", REWRITE_PORT, watch_ns, 0);
+      end
+      begin
+        wait_ring_cycles(40);
+        enable_late("enable 10 ms after the base time", SECOND_LATE_PORT, watch_ns);
       end
     join
 

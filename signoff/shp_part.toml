@@ -1,6 +1,11 @@
 include = "signoff/shp_part.limits.toml"
 design = "designs/shp_part.json"
 
+# The flat design is large, so every tool's time-out is six times its
+# default: the mutant check's equivalence proofs stopped undecided at
+# the default.
+patience = 6
+
 [files]
 synth = "build/synth/shp_part/synth.v"
 def   = "build/part/final.def"

@@ -97,7 +97,7 @@ RELEASED_CASES  := \
     'credit|negative for 600 us:' 'credit|negative for 10 ms:' 'credit|closed gate for 1 ms:' \
     'credit|quiet for 520 us:' 'credit|quiet for 600 us:' \
     'order|frame of 16369 octets at burst 1023:' 'order|frame of 16383 octets at burst 1023:' \
-    'order|frame of 65 octets at burst 4:' 'order|burst lowered under a waiting frame:' \
+    'order|frame of 65 octets at burst 4:' 'order|burst lowered under waiting frames:' \
     'enable|enable 10 ms after the base time:' 'enable|enable 3 s after the base time:' \
     'enable|second PORT_CTRL write during a search:' 'enable|entry 0 rewritten before a late enable:' \
     'gates|step of 600 us:' 'gates|step of 10 ms:' 'gates|step of 3 s:' 'gates|step of 1 ms back:' \

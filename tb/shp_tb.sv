@@ -607,6 +607,7 @@ module shp_tb;
   `include "tb/shp_tb_long.svh"
   `include "tb/shp_tb_rules.svh"
   `include "tb/shp_tb_deficit.svh"
+  `include "tb/shp_tb_boundary.svh"
 
   initial begin
     if (!$value$plusargs("test=%s", test))

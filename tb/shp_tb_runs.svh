@@ -1047,6 +1047,7 @@
     check_step_into_first_entry();
     check_time_steps();
     check_change_behind_walk();
+    check_time_boundaries();
   endtask
 
   // Class 5 of port 4 and class 6 of port 5 (local ports 0 and 1 of

@@ -2388,10 +2388,9 @@ reach the credit pipeline, class word 0, the arrival and the gate engine,
 so it is not an ECO. Its RTL holds the window judgement of release 1.1
 (section 13), and release 1.1 stays buildable from its own commit.
 
-This section and the manual describe release 1.2 ahead of its RTL. The
-RTL, reference model and testbench of release 1.2 stand at commit 83617d7,
-where the top's mutant check is not yet met (section 14.5), and the main
-line keeps the RTL of release 1.1 until it is.
+The main line holds the RTL, reference model and testbench of release
+1.2 with the area changes of section 14.4. Release 1.2 is not yet signed
+off (section 14.5).
 
 14.1 Change
 -----------
@@ -2534,6 +2533,15 @@ gates       steps of 600 us, 10 ms and 3 s forward and 1 ms back in
 reset_core  a frame that arrives before its stream word is written
 ==========  ===============================================================
 
+Further cases answer survivors of the mutant check and logic that the area
+changes left unseen (runs mutants_7 and mutants_8). They check only what the
+manual fixes: a step of the time of day back into entry 0 of a first pass
+and a list change whose base time comes 128 ns after an entry end of the
+old list, while a look-ahead read is in flight (gates); a class that enters
+the deficit order at 0 beside a charged class or beside a class at 0, and
+bursts lowered under frames waiting in three slots of one port (order); a
+late enable of a port of partition 0 (enable).
+
 ``make cases-released`` builds the present testbench and reference model on
 the RTL of release 1.1 and passes only if each of the 23 failure lines of
 these cases appears. Every one of them was seen there. Neighbouring cases
@@ -2554,48 +2562,47 @@ the partition after the ECO (so_part15). The cell counts of section 1 and
 the layout figures of section 5 are those of release 1.0.1 until the
 closing runs of release 1.2 measure them again.
 
-The partition's die goal of 2,180,000 um2 is missed. The outline solved at
-52% for the integrated RTL of release 1.2 gave a die of 2,454,295 um2, and
-after the area changes that followed a die of 2,371,573 um2 and a top strip
-of 12,304,098 um2 against its goal of 11,500,000 um2 (run area_r12_1). The
-area changes keep the behaviour at the ports and registers:
+Release 1.2's first RTL missed the partition's die goal: the outline
+solved at 52% gave 2,454,295 um2 before any area change and 2,371,573 um2
+after a first area pass (run area_r12_1). A second pass (run area_r12_2)
+took area out of every unit without a change of behaviour at the ports or
+registers:
 
-- the search's start time and interval of entry 0, its walk starting at
-  entry 1 without the two correction steps (section 3.9)
-- the stamp unit's 64-bit difference, replaced by three flags and 32 bits
-  (section 3.8)
-- widths cut to their worst values, with the multiplier at 16 by 14 bits
-  in all three units (section 12)
-- the rate field of a stream word, which a write-back leaves as stored
-  under the stream bank's bit mask, so the rate is not carried from the
-  read to the write-back (section 4)
-- the class of the frame that a done retires, which the selection gives
-  the credit unit with the done from the head of the port's outstanding
-  frames, in place of a copy held in the credit unit
+- the window check reads the close time and sums the needs in its judging
+  cycle, and the deficit engine keeps a deficit only for each class with a
+  candidate, in entries with order bits (section 12.5)
+- one stamp of three cycles earlier from the stamp unit replaces three
+  delay lines of the stamp, the ring node reads the register block's
+  answer register, the multiplier's first stage is two 16 by 7 products,
+  and one phase timer paces the sweeps and the refresh (sections 3.3, 3.5
+  and 3.8)
+- close times, the next end and the walk's end are held as low bits with
+  one carry bit against the current end, and the search uses one 32-bit
+  adder in two halves, one cycle more a search (sections 3.9 and 12.4)
+- the retiring frame's class comes from the selection, unused pipeline bits
+  are gone, and the stream banks are written with a mask that keeps the
+  rate field (section 4)
 
-A refresh without its three hold registers saved 189 registers more but
-let a class go up to 286 cycles without an update, and was withdrawn
-(section 3.5). Synthesis of the partition is compared with release 1.1 in
-the table below (run area_r12_1). Every release 1.2 netlist meets timing
-at synthesis by the estimate.
+A refresh without its three hold registers saved 189 registers more in the
+first pass but let a class go up to 286 cycles without an update, and was
+withdrawn (section 3.5). Synthesis of the partition is compared with
+release 1.1 in the table below. Every netlist meets timing at synthesis by
+the estimate.
 
 ======================================  ======  =========  ==========
 Partition RTL                           Cells   Registers  Area (um2)
 ======================================  ======  =========  ==========
 release 1.1                             43,641  9,552      1,073,357
 release 1.2, before the area changes    52,557  10,799     1,205,611
-release 1.2, after the area changes     51,240  10,225     1,171,108
+release 1.2, after the first pass       51,240  10,225     1,171,108
+release 1.2, after the second pass      47,956  8,910      1,089,697
 ======================================  ======  =========  ==========
 
-The cell area after the area changes is still 9.1% above release 1.1's,
-and the scan cell area at the floorplan 108,848 um2 above it, where about
-10,000 um2 would keep the die within its goal. The remaining candidates,
-none of them made, are a stamp delay line shared by the credit unit and
-both bucket units (96 registers), the close-time table by depth (256
-registers, which needs the selection tree changed) and the anchor and
-``first_end`` registers (120 to 156 registers). They do not close the gap
-alone, which needs the register and logic savings planned for the next
-release.
+The scan cell area at the floorplan is 932,974 um2, and the outline at 52%
+is 1,817.28 x 1,198.26 um (2,177,582 um2), within the goal of 2,180,000 um2.
+The strip, with channels of 25 um and a south band of 11 rows (section
+5.2), is 7,579.20 x 1,515.78 um (11,488,430 um2), within the goal of
+11,500,000 um2 (run layout_r12_2).
 
 14.5 Open items
 ---------------

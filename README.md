@@ -22,28 +22,26 @@ check passing (closing run 6, `runs/closing_6.rst`). The release notes
 (`doc/release_notes.rst`) give each release, its commit and how it is
 rebuilt: 1.0 at 7414b0f, 1.0.1 at 2d05aba, 1.1 at 6cad032.
 
-The main line holds release 1.2 in progress, which is not released and not
-signed off. Release 1.2 removes the rules of use of release 1.1 in a new
-revision of the RTL: class credits accrue exactly with a kept part of each
-accrual, every class is refreshed whatever its state, elapsed times run on
-a stamp time that a step of the time of day cannot wrap, frames longer
-than their stream's bucket are discarded, and a gate list enabled late or
-hit by a time step finds its entry in force by a search. Its manual,
-specification, design review and integration notes are on the main line,
-written ahead of the RTL as the plan requires, together with the flow's
-new scan-enable trees and the run records.
+The main line holds release 1.2, which is not yet released or signed off.
+Release 1.2 removes the rules of use of release 1.1 in a new revision of
+the RTL: class credits accrue exactly with a kept part of each accrual,
+every class is refreshed whatever its state, elapsed times run on a stamp
+time that a step of the time of day cannot wrap, frames longer than their
+stream's bucket are discarded, and a gate list enabled late or hit by a
+time step finds its entry in force by a search. Its manual, specification,
+design review and integration notes describe it, and its RTL, reference
+model and testbench are on the main line.
 
-The RTL, reference model and testbench of release 1.2 stand at commit
-83617d7. There the twelve testbench runs pass at both levels with the
-sign-off command's coverage check (`runs/integration_r12_1.rst`), every
-new case fails on the RTL of release 1.1 as it must
-(`runs/cases_released_1.rst`), and the partition's mutant check passes,
-but the top's stands at 25 of 30 against its bar of 26
-(`runs/mutants_7.rst`), so the landing checks fail on it. Until that is
-answered the main line's `rtl/`, `tb/` and `model/` are those of release
-1.1 with its change joined, and they do not yet follow the manual of
-release 1.2. Release 1.2 also misses the die goals, so no layout of it has
-been built (`runs/area_r12_1.rst`).
+Two area passes brought the partition back within the die goal: 8,910
+registers and 932,974 um2 of scan-inserted cells, a die of 2,177,582 um2
+against 2,180,000 um2, and a strip of 11,488,430 um2 against 11,500,000
+um2 (runs area_r12_2 and layout_r12_2). Both levels route with no
+overflow and no router marker, and the sign-off command's timing, logic
+and layout groups pass on them. The testbench passes at both levels with
+the coverage check, and the 23 cases of release 1.2 fail on the RTL of
+release 1.1 as they must (`make cases-released`). The release is still
+open: the mutant check, the deck checks and the closing and release runs
+are listed under Open items.
 
 `make signoff` builds from the main line's RTL at both levels and signs off
 the main configurations `signoff/shp_part.toml` and `signoff/shp_top.toml`.

@@ -1168,8 +1168,8 @@ channel's south mouth overflowed by 17 tracks at global route, where the
 ``mac_done`` report bus climbs to the counter unit beside the trees of the
 south band. Channels of 25 um left 6 tracks, and the route repair then
 left 21 short markers beside the stacked band registers and clock pads of
-the south band. With 25 um channels and 11 rows both levels route with no
-overflow and no marker, and the strip is 7,579.20 x 1,515.78 um
+the south band. With 25 um channels and 11 rows the top routes with no
+overflow and both levels with no marker, and the strip is 7,579.20 x 1,515.78 um
 (11,488,430 um2), within its goal (run layout_r12_2).
 
 A bus that crosses more than about 2.5 mm was planned to get a register

@@ -35,8 +35,10 @@ under the flow's gate of 10, but the route repair then left 21 short
 markers on Metal2 and Metal3 in the south band, beside a column of done
 registers placed under the partition's pins and a clock balancing pad.
 Channels of 28 um routed clean but break the limit and were not kept. A
-south band of 11 rows with channels of 25 um gave no overflow and no
-marker at either level, and the strip stays within its goal.
+south band of 11 rows with channels of 25 um gave no overflow at the top,
+and no router marker at either level. The partition's global route left
+2 tracks of overflow on 2 edges, as in run layout_r12_1, which detailed
+routing cleared. The strip stays within its goal.
 
 =====================================  =========  =========  ===========
 Top settings                           Overflow   Markers    Strip (um2)

@@ -36,7 +36,7 @@ Two area passes brought the partition back within the die goal: 8,910
 registers and 932,974 um2 of scan-inserted cells, a die of 2,177,582 um2
 against 2,180,000 um2, and a strip of 11,488,430 um2 against 11,500,000
 um2 (runs area_r12_2 and layout_r12_2). Both levels route with no
-overflow and no router marker, and the sign-off command's timing, logic
+router marker, and the sign-off command's timing, logic
 and layout groups pass on them. The testbench passes at both levels with
 the coverage check, and the 23 cases of release 1.2 fail on the RTL of
 release 1.1 as they must (`make cases-released`). The release is still

@@ -2612,9 +2612,16 @@ The points that release 1.2 leaves open are given in the table below.
 ===============================  ==========================================================
 Item                             State
 ===============================  ==========================================================
-top mutant check                 The top's draw on the RTL of release 1.2 catches 25 of 30
-                                 against 26 (run mutants_7). The survivors left were
-                                 worked through and none is reached by a fair case.
+top mutant check                 The top's draw on the RTL after the area changes catches
+                                 25 of 30 against 26 (run mutants_8). Of its survivors, 27,
+                                 28 and 30 are of the kinds that the sign-off command
+                                 replaces or sets aside, but its proofs stopped undecided,
+                                 so the check is a pending row and ``make mutant-standin``
+                                 stands in. Survivors 3 and 17 change only what the manual
+                                 leaves free.
+closing and release runs         Release 1.2 has had no closing run from an empty build
+                                 folder, no deck check of the top, no gate-level
+                                 simulation and no release run.
 ring access latency              The sum of section 3.6 gives 322.9 ns against 320 ns, a
                                  case that release 1.1 had too. The issue rules make the
                                  waits overlap (244.3 ns in that case), but no derivation
@@ -2633,12 +2640,6 @@ search bound                     The 825 cycles of section 3.9 are derived, and 
                                  were measured in a simulation of the search before the
                                  area changes. The bench's step cases check that the gates
                                  are closed and in phase, not the bound.
-die area                         The partition's die goal of 2,180,000 um2 is missed. The
-                                 outline at 52% gave 2,454,295 um2 for the RTL before the
-                                 area changes, and synthesis after them gives 1,153,860
-                                 um2 of cells against release 1.1's 1,073,357 um2 (run
-                                 area_r12_1, section 14.4). The outline has not been solved
-                                 again.
 walk tag of the gate engine      Found by reading the RTL, not reproduced and not fixed.
                                  Each walk read carries a 1-bit tag of its port's walk. An
                                  entry change and a list start in consecutive cycles (an

@@ -40,14 +40,14 @@ and no router marker at either level. The partition's global route left
 2 tracks of overflow on 2 edges, as in run layout_r12_1, which detailed
 routing cleared. The strip stays within its goal.
 
-=====================================  =========  =========  ===========
-Top settings                           Overflow   Markers    Strip (um2)
-=====================================  =========  =========  ===========
+=====================================  =========  ==========  ===========
+Top settings                           Overflow   Markers     Strip (um2)
+=====================================  =========  ==========  ===========
 channels 21 um, 10 rows                17 tracks  not routed  11,430,720
 channels 25 um, 10 rows                6 tracks   21          11,430,720
 channels 28 um, 10 rows (over limit)   0          .           11,488,430
 channels 25 um, 11 rows                0          0           11,488,430
-=====================================  =========  =========  ===========
+=====================================  =========  ==========  ===========
 
 2. Results
 ==========

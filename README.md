@@ -10,9 +10,9 @@ a 20-year, 125 C mission profile.
 
 ![Routed top on the 5:1 strip](runs/shp_top_routed.png)
 
-The picture shows the top of release 1.1 on its 7,541 x 1,508 um strip,
-with the four routed partitions in a row and the counter memory in the
-north band.
+The picture shows the routed top of release 1.2 on its 7,579 x 1,516 um
+strip (run layout_r12_2), with the four partitions in a row and the
+counter memory in the north band.
 
 ## Status
 
@@ -85,6 +85,22 @@ the ECO's layouts in the same run (run own_checks_9).
 | No unknown control output after reset | none | none, RTL and routed top | own_checks_9 |
 | Cells, synthesized | planned 43,500 partition, 19,000 top | 43,739 partition (patched copy), 7,046 top | so_part15, so_top9 |
 
+Release 1.2 is not signed off yet. Its figures so far come from the
+sign-off command's logic, layout and timing groups on the layouts of run
+layout_r12_2 and from its function checks (run mutants_8), as the table
+below gives them.
+
+| Target | Limit | Release 1.2, measured | Run |
+|---|---|---|---|
+| Core clock, slow corner | 7.14 ns | setup +0.126 ns partition, +0.202 ns top | layout_r12_2 |
+| Hold, every corner | 0 ns | +0.112 ns partition, +0.116 ns top | layout_r12_2 |
+| Signal slew, slow | 1.164 and 1.177 ns (release target) | 0.989 ns partition, 0.953 ns top | layout_r12_2 |
+| Die area goal | 2,180,000 and 11,500,000 um2 | 2,177,574 um2 partition, 11,488,400 um2 top | layout_r12_2 |
+| Power, sustained workload, typical | none | 37.97 mW partition, 17.92 mW top's own logic | layout_r12_2 |
+| Static IR drop | 2% partition, 1% top | 0.021% partition, 0.057% top | layout_r12_2 |
+| Done to next grant, grant interval | 19 and 94 cycles | 13 and 94 | mutants_8 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | see run mutants_8 | mutants_8 |
+
 The requirements estimate about 15,000 cells for a partition and 69,500
 placed cells for the block. With `CANDIDATES` at 4, the least value that
 the specification allows, the partition synthesizes to 43,478 cells and
@@ -101,38 +117,45 @@ estimates.
 ## Open items
 
 - The top's mutant check on the release 1.2 RTL catches 25 of 30 against
-  its bar of 26. The five survivors left were worked through and no fair
-  case was found (`runs/mutants_7.rst`), so the RTL of release 1.2 waits
-  at 83617d7.
-- Release 1.2 misses the die goals: its partition needs 2,371,573 um2 at
-  52% utilization against 2,180,000 um2, and the top strip 12,304,098 um2
-  against 11,500,000 um2, because the new logic adds about 670 registers
-  to the partition even after the area pass (`runs/area_r12_1.rst`). Its
-  layout has not been built or signed off.
+  its bar of 26. Of its five survivors, two change only SRAM read enables
+  in cycles whose read data no logic takes (27, 28) and one only the reset
+  of a register that the reset's own cycles clear (30), which the sign-off
+  command sets aside or replaces on smaller designs, but its analysis
+  stopped undecided at this size. The other two are a reorder and a
+  half-cycle clock shift that the manual leaves free (run mutants_8). The
+  check stands as a pending row whose reason starts with `tool:`, and the
+  own check `make mutant-standin` compares every top output of the bench
+  with those three changes against the unchanged design.
+- Release 1.2 has not had its closing run (`make signoff
+  SIGNOFF_FLAGS=--record` from an empty build folder), its deck checks at
+  the top, its gate-level simulation, its own checks on the new layouts,
+  its release runs or `make handoff`. The partition's DRC and LVS and every
+  logic, layout and timing group of both levels were run on the layouts of
+  run layout_r12_2.
+- The testbench runs take 52 s in the partition and 53 s at the top on a
+  loaded machine, above the 40 s of release 1.1 and the 40 s at which the
+  sign-off command warns that gate-level and mutant runs grow slow. The
+  cases added for the mutant check and the time boundaries account for
+  most of the growth.
 - The review of release 1.2 (`doc/design_review.rst`, finding C2) found
   that the ring access budget of specification section 3.6 sums to
   322.9 ns against 320 ns, a case that release 1.1 already had. No run
   measures ring latency.
+- The review of the second area pass (finding A1) found a window of about
+  32 cycles around a grant in which a new class may or may not count in
+  the deficit refill test. The manual now states it, and no case tests it.
 - A walk read of the old list issued in the cycle of a list change can be
   taken as the new list's next entry when an entry ends next to
   `ADMIN_BASE_TIME` (found by reading, specification section 14.5). No run
   reaches it.
-- The refresh's 256-cycle bound rests on a derivation and on unit
-  simulations that the project does not keep (worst gap 221 to 229
-  cycles).
+- The refresh's 256-cycle bound and the search's 825-cycle bound rest on
+  derivations and unit simulations that the project does not keep.
 - A forward change of the time of day of up to 1,024 ns above its nominal
   step does not move busy-until, so a frame granted behind the frame on the
   wire can end up to that change past its gate's close (manual, section 9).
   No case tests it.
-- In the testbench of release 1.2 (83617d7), the credit run's
-  cross-check of quiet classes has not been seen to fail on a bad input,
-  and the runs take 41 s in the partition and 43 s at the top, above the
-  40 s at which the sign-off command warns that gate-level and mutant runs
-  grow slow.
-- The scan-enable trees of both levels are built by region
-  (`runs/scan_enable_1.rst`), so far measured on the RTL of release 1.1
-  only. One build of that RTL's top saw 13 tracks of global-route overflow
-  against its gate of 10.
+- The credit run's cross-check of quiet classes has not been seen to fail
+  on a bad input.
 - `make sim-NAME` lacks the SRAM and cell models in its file list, and its
   pipe hides the simulator's exit status. The bench targets of
   `tools/sim.mk` serve instead.

@@ -133,3 +133,48 @@ cases-released-check:
 	    else echo "cases-released: $$run shows no failure '$$line' on release 1.1, see $(RELEASED_DIR)/$$run.log"; missing=1; fi; \
 	done; \
 	if [ $$missing -eq 0 ]; then echo "cases-released: every case fails on the RTL of release 1.1, as it must"; else exit 1; fi
+
+# --------------------------------------------------------------------------
+# Top mutants that the sign-off analysis leaves undecided
+# --------------------------------------------------------------------------
+
+# Each variant forces one mutant of the top from the testbench:
+#   counter_read  u_counter.u_memory.read_enable stuck at 1
+#   list_read     u_part0.u_gate_engine.u_list.read_enable also high in writes
+#   recent_past   u_part0.u_select.g_busy[1].recent_past without its reset
+# Every bench run of every variant must pass and give the output trace of
+# the unchanged design. The variant list_skip drops one gate list read and
+# must fail (make mutant-standin STANDIN_VARIANTS=list_skip).
+STANDIN_VARIANTS ?= counter_read list_read recent_past
+STANDIN_DIR      := $(BENCH_DIR)/standin
+STANDIN_BIN      := $(STANDIN_DIR)/verilator/Vshp_tb_standin
+STANDIN_TIMEOUT  := 600
+
+.PHONY: mutant-standin
+
+$(STANDIN_BIN): $(BENCH_RTL) $(BENCH_FILES) $(CELL_MODELS) $(wildcard tb/*.svh) tb/shp_tb_standin.sv
+	@mkdir -p $(STANDIN_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	    --x-initial unique --x-assign unique -O1 -j $(TOOL_THREADS) \
+	    --top-module shp_tb_standin -Mdir $(STANDIN_DIR)/verilator -I. \
+	    $(BENCH_RTL) $(SRAM_MODELS) $(CELL_MODELS) $(BENCH_FILES) tb/shp_tb_standin.sv \
+	    > $(STANDIN_DIR)/verilator.log 2>&1 \
+	    || { grep -m 10 '%Error' $(STANDIN_DIR)/verilator.log; exit 1; }
+
+mutant-standin: $(STANDIN_BIN)
+	@rm -f $(STANDIN_DIR)/*-*.log $(STANDIN_DIR)/*-*.trace
+	@for variant in none $(STANDIN_VARIANTS); do for run in $(BENCH_RUNS); do echo $$variant $$run; done; done \
+	    | xargs -P $(TOOL_THREADS) -L 1 sh -c 'timeout $(STANDIN_TIMEOUT) $(STANDIN_BIN) +test=$$1 +variant=$$0 \
+	        +trace=$(STANDIN_DIR)/$$0-$$1.trace +period_ns=$(BENCH_PERIOD) > $(STANDIN_DIR)/$$0-$$1.log 2>&1; true'
+	@failed=0; \
+	for variant in none $(STANDIN_VARIANTS); do for run in $(BENCH_RUNS); do \
+	    log=$(STANDIN_DIR)/$$variant-$$run.log; \
+	    if ! grep -v '^- \|^FIGURE' $$log | tail -1 | grep -q '^BENCH PASS$$'; then \
+	        echo "$$variant, $$run: BENCH FAIL, see $$log"; failed=1; fi; \
+	    if [ $$variant != none ]; then \
+	        python3 tb/shp_trace_compare.py $(STANDIN_DIR)/none-$$run.trace \
+	            $(STANDIN_DIR)/$$variant-$$run.trace "$$variant, $$run" || failed=1; fi; \
+	done; done; \
+	if [ $$failed -eq 0 ]; then echo "mutant-standin: PASS, every run of $(STANDIN_VARIANTS) gives the unchanged output trace"; \
+	else echo "mutant-standin: FAIL"; exit 1; fi

@@ -22,7 +22,7 @@ module shp_tb_standin;
     if (!$value$plusargs("variant=%s", variant))
       variant = "none";
     if (!$value$plusargs("skip_read=%d", skip_read))
-      skip_read = 100;
+      skip_read = 1;
     kept_past = 2'b11;
     case (variant)
       "none": ;
@@ -96,7 +96,9 @@ module shp_tb_standin;
   always @(posedge bench.dut.u_part0.u_select.clk)
     kept_past <= {kept_past[0], bench.dut.u_part0.u_select.g_busy[1].past_set};
 
-  // One gate list read dropped, to show that the comparison fails
+  // The first gate list read after the reset dropped, to show that the
+  // comparison fails. Many later reads return a word that the engine
+  // already holds, so dropping one of them changes no output.
   always @(negedge bench.clk_core) begin
     if (variant == "list_skip" && released && bench.dut.u_part0.u_gate_engine.u_list.read_enable) begin
       list_reads++;

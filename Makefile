@@ -129,7 +129,7 @@ ci: lock grade
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 TOP_LAYOUT    ?= top-layout
-OWN_CHECKS    := own-checks scan-sim xprop cases-released
+OWN_CHECKS    := own-checks scan-sim xprop cases-released mutant-standin
 
 signoff-layout:
 	$(MAKE) grade-check synth

@@ -132,11 +132,12 @@ estimates.
   its release runs or `make handoff`. The partition's DRC and LVS and every
   logic, layout and timing group of both levels were run on the layouts of
   run layout_r12_2.
-- The testbench runs take 52 s in the partition and 53 s at the top on a
-  loaded machine, above the 40 s of release 1.1 and the 40 s at which the
+- The testbench runs take 58 s in the partition and 53 s at the top (run
+  ci_landing_9), above the 40 s of release 1.1 and the 40 s at which the
   sign-off command warns that gate-level and mutant runs grow slow. The
   cases added for the mutant check and the time boundaries account for
-  most of the growth.
+  most of the growth, and the landing checks take 27 minutes on an idle
+  machine against the aim of 20.
 - The review of release 1.2 (`doc/design_review.rst`, finding C2) found
   that the ring access budget of specification section 3.6 sums to
   322.9 ns against 320 ns, a case that release 1.1 already had. No run
@@ -181,9 +182,10 @@ line's RTL, the partition's
 layout flow through placement with its floorplan and scan checks, the
 equivalence proof of the placed partition against the RTL, and the sign-off
 command's early check on both levels, in two lanes side by side
-(`CI_CORES` gives them fewer cores). A clean-clone run took 979 s on the 15
-cores of an idle machine (run ci_landing_8), against the aim of 20
-minutes.
+(`CI_CORES` gives them fewer cores). A clean-clone run on the release 1.2
+RTL took 1,632 s on the 15 cores of an idle machine (run ci_landing_9),
+above the aim of 20 minutes, because the longer bench runs repeat for
+every mutant.
 
 `make signoff` rebuilds both levels from the RTL to GDS, runs the sign-off
 command on `signoff/shp_part.toml` and `signoff/shp_top.toml`

@@ -39,6 +39,10 @@ close-time carry       boundary with class 1 open across them      not grant a c
                                                                     ns, with its gate open until 37446748112
 =====================  ===========================================  ==========================================
 
+Run mutants_7 named port 2 for its survivor 5. The draw's text gives the
+index of the netlist's array, which runs the other way, and the mutated
+register is port 1's walk tag, as the mutated netlist shows.
+
 Two faults of the new deficit entries that the bench did not see (a
 deficit written in the cycle a class enters, and a tie at 0 with a new
 class) are caught by two order cases, a class entering beside a charge

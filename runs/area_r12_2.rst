@@ -22,7 +22,7 @@ unit at 49,000 um2 and each bucket unit at 30,000 um2.
 
 The table below gives each group of changes with the synthesis of the
 partition before and after it (``make synth-part``, line FLOW-040), each
-measured on its own branch from the same start at ad6480b.
+measured on its own branch from the same start at f834d84.
 
 ==================================================  =========  ==============
 Change                                              Registers  Area (um2)
@@ -51,7 +51,7 @@ stream banks written with a mask that keeps the     -96        -4,491
 rate field
 ==================================================  =========  ==============
 
-The integrated RTL (release branch at 9717cfb) synthesizes as follows.
+The integrated RTL (release branch at 71eca27) synthesizes as follows.
 
 ==========================================  ==============  ==============
 Figure                                      Release 1.1     Release 1.2

@@ -7,7 +7,7 @@
 Landing checks, 9
 ===================
 
-``.ci/run`` ran on a clean clone of the main line at 4f7223d, which holds
+``.ci/run`` ran on a clean clone of the main line at 587c23a, which holds
 the release 1.2 RTL after its area passes, the cases of run mutants_8 and
 the top's pending mutant row, with an empty HOME, alone on the 15 cores of
 an otherwise idle machine. Every landing check passed in 1,632 s::

@@ -8,7 +8,7 @@ Release 1.2 layout, run 1
 ===========================
 
 The release 1.2 RTL, model and testbench (as at 83617d7, on the release
-branch at ad6480b) were synthesized and laid out at both levels with the
+branch at f834d84) were synthesized and laid out at both levels with the
 flow of the main line, including the scan-enable tree built by region
 (record scan_enable_1), at 4 layout threads: ``make part-layout``,
 ``make synth-top`` and ``make top-layout``. The sign-off command then

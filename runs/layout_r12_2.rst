@@ -12,7 +12,7 @@ synthesized and laid out at both levels at 3 and 4 layout threads, and the
 sign-off command judged each level's logic, layout and timing groups
 (``--only size,equiv,rtl,structure,crossings,placement,macros,grid,routing,
 antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,
-exceptions,goals``, 4 jobs) on the release branch at 9717cfb. The function
+exceptions,goals``, 4 jobs) on the release branch at 71eca27. The function
 groups, the deck checks (drc, lvs) and the gate-level simulation were not
 run here.
 

@@ -12,7 +12,7 @@ partition, so the sign-off command's mutant check drew anew at both levels
 (``signoff run signoff/shp_part.toml`` and ``signoff/shp_top.toml`` with
 ``--only lock,design,bench,coverage,mutants``). Three draws were made as
 the RTL and testbench moved. The last ran on the release branch at
-125ca8d with the configurations' patience at 6. The bars are 26 of 30
+4f5612a with the configurations' patience at 6. The bars are 26 of 30
 mutants over all modules and 14 of 20 in control logic.
 
 1. Cases added

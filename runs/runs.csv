@@ -89,8 +89,8 @@ integration_r12_1,both,rtl,,,,,,,6a4446e,release 1.2 units model and testbench j
 cases_released_1,both,rtl,,,,,,,021289f,make cases-released: all 23 new cases fail on the RTL of release 1.1 (6cad032 with its patch)
 mutants_7,both,rtl,,,,,,,83617d7,release 1.2 RTL new draw: partition 26/30 and 15/20 pass; top 24/30 (25/30 with the case of 83617d7) and 14/20 fails the first bar; five survivors found unreachable by a fair case
 ci_landing_8,both,place,,,,,,,74fde96,clean clone .ci/run alone on 15 idle cores: every landing check passed in 979 s; an earlier run on 3a2ac5f with the release 1.2 RTL failed only the top's mutant check (24 of 30)
-layout_r12_1,both,route,0.216,0.000,0.103,2,0,1033473,ad6480b,first layout of the release 1.2 RTL at 4 threads; sign-off timing groups only: setup +0.366 part +0.216 top; worst signal slew 0.948 ns part 1.088 ns top (targets 1.164 and 1.177); die goals missed at 2371573 and 12304098 um2
-area_r12_2,part,floorplan,,,,,,932974,9717cfb,release 1.2 second area pass: 47956 cells 8910 registers 1089697 um2 synthesized; scan cell area in the area column; die 2177582 um2 within 2180000; strip 11488430 um2 within 11500000 with 25 um channels and an 11-row south band
-layout_r12_2,both,route,0.126,0.000,0.112,2,0,1063609,9717cfb,release 1.2 after the area passes at 3 and 4 threads; sign-off logic layout and timing groups pass at both levels; top setup +0.202 hold +0.116; worst signal slew 0.989 ns part 0.953 ns top; 21 um channels overflowed 17 tracks and 25 um with 10 rows left 21 markers
-mutants_8,both,rtl,,,,,,,125ca8d,release 1.2 after the area passes with the new cases: partition 26/30 and 14/20 pass; top 25/30 and 14/20 fails the first bar; survivors 27 28 30 of kinds the command sets aside or replaces left undecided at patience 6; 3 and 17 change only what the manual leaves free
-ci_landing_9,both,ci,,,,,,,4f7223d,clean clone .ci/run alone on 15 idle cores with the release 1.2 RTL: every landing check passed in 1632 s (aim 1200 s not met); partition mutants pass and the top's stand open on their tool: row
+layout_r12_1,both,route,0.216,0.000,0.103,2,0,1033473,f834d84,first layout of the release 1.2 RTL at 4 threads; sign-off timing groups only: setup +0.366 part +0.216 top; worst signal slew 0.948 ns part 1.088 ns top (targets 1.164 and 1.177); die goals missed at 2371573 and 12304098 um2
+area_r12_2,part,floorplan,,,,,,932974,71eca27,release 1.2 second area pass: 47956 cells 8910 registers 1089697 um2 synthesized; scan cell area in the area column; die 2177582 um2 within 2180000; strip 11488430 um2 within 11500000 with 25 um channels and an 11-row south band
+layout_r12_2,both,route,0.126,0.000,0.112,2,0,1063609,71eca27,release 1.2 after the area passes at 3 and 4 threads; sign-off logic layout and timing groups pass at both levels; top setup +0.202 hold +0.116; worst signal slew 0.989 ns part 0.953 ns top; 21 um channels overflowed 17 tracks and 25 um with 10 rows left 21 markers
+mutants_8,both,rtl,,,,,,,4f5612a,release 1.2 after the area passes with the new cases: partition 26/30 and 14/20 pass; top 25/30 and 14/20 fails the first bar; survivors 27 28 30 of kinds the command sets aside or replaces left undecided at patience 6; 3 and 17 change only what the manual leaves free
+ci_landing_9,both,ci,,,,,,,587c23a,clean clone .ci/run alone on 15 idle cores with the release 1.2 RTL: every landing check passed in 1632 s (aim 1200 s not met); partition mutants pass and the top's stand open on their tool: row

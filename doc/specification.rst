@@ -2619,6 +2619,10 @@ top mutant check                 The top's draw on the RTL after the area change
                                  so the check is a pending row and ``make mutant-standin``
                                  stands in. Survivors 3 and 17 change only what the manual
                                  leaves free.
+gate-level simulation            Six of the twelve bench runs fail on the partition's
+                                 netlists, also on those of the RTL before the area
+                                 changes, while the netlists are proved equal to the RTL
+                                 (run gatesim_r12_1). The cause is not found.
 closing and release runs         Release 1.2 has had no closing run from an empty build
                                  folder, no deck check of the top, no gate-level
                                  simulation and no release run.

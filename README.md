@@ -126,6 +126,11 @@ estimates.
   check stands as a pending row whose reason starts with `tool:`, and the
   own check `make mutant-standin` compares every top output of the bench
   with those three changes against the unchanged design.
+- The gate-level simulation of the release 1.2 partition fails six of
+  its twelve runs on both netlists (stream words and credits that the
+  sweep and the refresh should have updated), as the RTL before the area
+  passes did, while the equivalence checks prove the netlists equal to the
+  RTL (run gatesim_r12_1). The cause is not found yet.
 - Release 1.2 has not had its closing run (`make signoff
   SIGNOFF_FLAGS=--record` from an empty build folder), its deck checks at
   the top, its gate-level simulation, its own checks on the new layouts,

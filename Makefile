@@ -20,6 +20,7 @@ include tools/sim.mk
 include tools/checks.mk
 include tools/scan.mk
 include tools/xprop.mk
+include tools/gate_unit.mk
 
 .PHONY: help lock ci ci-signoff ci-early signoff signoff-layout clean
 

@@ -291,8 +291,12 @@ module shp_gate_engine
 
   // Each read carries the tag of the walk or start that asked for it, so a
   // read that an entry change has overtaken is dropped. A port has one read
-  // at a time, and any move of its walk other than the step changes the
-  // tag, so a walk read returns to the entry that it was issued for.
+  // at a time, and any move of its walk other than the step inverts the
+  // tag, so a walk read returns to the entry that it was issued for. A walk
+  // can move in the cycle of the issue and again in the next (an entry
+  // change, then a list start), which restores the tag. The tag is
+  // therefore also compared one cycle after the issue, and read_moved_2
+  // drops the read when the walk moved in its issue cycle.
   logic        read_valid_1;
   logic        read_walk_1;
   logic [1:0]  read_port_1;
@@ -303,6 +307,7 @@ module shp_gate_engine
   logic        read_walk_2;
   logic [1:0]  read_port_2;
   logic        read_tag_2;
+  logic        read_moved_2;
   logic        ring_2;
   logic        search_2;
   logic [31:0] read_word;
@@ -319,6 +324,7 @@ module shp_gate_engine
       read_walk_2  <= 1'b0;
       read_port_2  <= '0;
       read_tag_2   <= 1'b0;
+      read_moved_2 <= 1'b0;
       ring_2       <= 1'b0;
       search_2     <= 1'b0;
       read_word    <= '0;
@@ -333,6 +339,7 @@ module shp_gate_engine
       read_walk_2  <= read_walk_1;
       read_port_2  <= read_port_1;
       read_tag_2   <= read_tag_1;
+      read_moved_2 <= read_tag_1 != walk_tag[read_port_1];
       ring_2       <= ring_1;
       search_2     <= search_1;
       read_word    <= memory_rdata;
@@ -460,7 +467,7 @@ module shp_gate_engine
                          && found_valid && (found_port == 2'(q));
       change_now[q]      = gate_enable[q] && !stop_now[q] && !start_now[q] && running[q] && next_valid[q] && end_reached[q];
       step_now[q]        = gate_enable[q] && !stop_now[q] && running[q] && !start_now[q] && !change_now[q] && read_valid_2
-                         && read_walk_2 && (read_port_2 == 2'(q)) && (read_tag_2 == walk_tag[q]);
+                         && read_walk_2 && (read_port_2 == 2'(q)) && (read_tag_2 == walk_tag[q]) && !read_moved_2;
       fetch_now[q]       = gate_enable[q] && !start_now[q] && read_valid_2 && !read_walk_2
                          && (read_port_2 == 2'(q)) && (read_tag_2 == first_tag[q]);
       step_depth[q]      = walk_count[q] + 3'd1;

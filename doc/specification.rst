@@ -1643,12 +1643,20 @@ stream word is written are counted as discards.
 ----------------------
 
 The sign-off command repeats every testbench run on the synthesized and the
-final netlists. Two simulations of the project's own complete it:
+final netlists. Three simulations of the project's own complete it:
 
 - a short four-state simulation after reset, in which no control output is
   unknown
 - a scan shift simulation through every chain of both levels, in shift mode
   at 20 MHz
+- a unit simulation of the gate schedule engine alone (``make gate-unit``),
+  whose testbench drives the time of day so that an entry change with a
+  walk read of the old list in flight is followed by a list start in the
+  next cycle (section 12.4). It checks the gates and close times of the new
+  list's four entries and the ends of the first three.
+  ``make gate-unit-before`` runs it on the RTL of commit f2a89c8, which
+  lacks the second tag compare, and passes only if it fails there with an
+  entry of the old list as entry 1
 
 11.3 Sign-off
 -------------
@@ -1896,6 +1904,18 @@ one bit that is set when its bits 31:27 are one above those of the current
 end. The bit is cleared at an entry change that moves the current end's bits
 31:27 up to the kept close time's. The next entry's end lies one interval
 after the current end, below 2^24 ns, and is held the same way from bit 24.
+
+The walk of each port has one read of the gate list in flight, returned
+two cycles after its issue. Every move of a port's walk other than a step
+(an entry change, a list start, a search result or a time step) inverts
+the port's 1-bit ``walk_tag``, and a walk read carries the tag of its
+issue cycle. The walk can move in the cycle of the issue and again in the
+next, when an entry change is followed by a list start, and the two
+inversions restore the tag. A walk read is therefore taken only if its tag
+equals the port's both one cycle after the issue and at the return, which
+costs one register (``read_moved_2``). A read of the old list never becomes
+entry 1 of a new list (manual, section 6).
+
 The arithmetic of the unit is given in the table below.
 
 ========================  ======================  ============================  ============================  ==========  ==============================
@@ -2644,16 +2664,6 @@ search bound                     The 825 cycles of section 3.9 are derived, and 
                                  were measured in a simulation of the search before the
                                  area changes. The bench's step cases check that the gates
                                  are closed and in phase, not the bound.
-walk tag of the gate engine      Found by reading the RTL, not reproduced and not fixed.
-                                 Each walk read carries a 1-bit tag of its port's walk. An
-                                 entry change and a list start in consecutive cycles (an
-                                 old entry that ends next to ``ADMIN_BASE_TIME``) toggle
-                                 the tag twice, so a walk read of the old list issued in
-                                 the cycle of the change returns with a valid tag and is
-                                 taken as the new list's next entry. The port then shows
-                                 the gates and interval of that old entry as entry 1 of the
-                                 new list, which the manual (section 6) does not allow. A
-                                 2-bit tag, 8 registers, would remove it.
 refresh gap                      The 256-cycle bound of the refresh rests on a rate
                                  derivation and unit simulations (worst gap 221 to 229
                                  cycles), which are not kept in the project. No run checks

@@ -150,10 +150,6 @@ estimates.
 - The review of the second area pass (finding A1) found a window of about
   32 cycles around a grant in which a new class may or may not count in
   the deficit refill test. The manual now states it, and no case tests it.
-- A walk read of the old list issued in the cycle of a list change can be
-  taken as the new list's next entry when an entry ends next to
-  `ADMIN_BASE_TIME` (found by reading, specification section 14.5). No run
-  reaches it.
 - The refresh's 256-cycle bound and the search's 825-cycle bound rest on
   derivations and unit simulations that the project does not keep.
 - A forward change of the time of day of up to 1,024 ns above its nominal
@@ -191,6 +187,10 @@ command's early check on both levels, in two lanes side by side
 RTL took 1,632 s on the 15 cores of an idle machine (run ci_landing_9),
 above the aim of 20 minutes, because the longer bench runs repeat for
 every mutant.
+
+`make gate-unit` runs the unit testbench of the gate schedule engine, and
+`make gate-unit-before` shows it failing on the RTL of commit f2a89c8
+(specification, section 11.2). Neither is part of the landing checks.
 
 `make signoff` rebuilds both levels from the RTL to GDS, runs the sign-off
 command on `signoff/shp_part.toml` and `signoff/shp_top.toml`

@@ -20,6 +20,7 @@ module shp_top_time
 
   logic [TIME_BITS-1:0] tod_sample;
   logic [TIME_BITS-1:0] tod_held;
+  logic                 capture_run;
   logic [1:0]           phase;
   logic                 capture;
   logic                 ptp_toggle;
@@ -30,14 +31,26 @@ module shp_top_time
     tod_sample <= tod_ns;
   end
 
-  // Every fourth cycle
-  // The phase restarts at 2 so that the second cycle after a PTP reset takes a sample, and
-  // no sample is taken during the reset.
-  assign capture = (phase == 2'd3);
+  // Capture run level
+  // The reset is asserted asynchronously, so it reaches the capture only through these two
+  // flops. The capture enable and the toggle then change at clk_ptp edges alone, and the
+  // assertion can never tear tod_held.
+  shp_sync2 u_run_sync (
+    .clk      (clk_ptp),
+    .rst_n    (1'b1),
+    .data_in  (rst_ptp_n),
+    .data_out (capture_run)
+  );
 
-  always_ff @(posedge clk_ptp or negedge rst_ptp_n) begin
-    if (!rst_ptp_n) begin
-      phase      <= 2'd2;
+  // Every fourth cycle
+  // The phase restarts at 0, so the first capture comes four cycles after the run level
+  // rises. tod_held then holds for four cycles after the toggle's reset, however short the
+  // reset was.
+  assign capture = capture_run & (phase == 2'd3);
+
+  always_ff @(posedge clk_ptp) begin
+    if (!capture_run) begin
+      phase      <= 2'd0;
       ptp_toggle <= 1'b0;
     end else begin
       phase <= phase + 2'd1;
@@ -48,9 +61,8 @@ module shp_top_time
   end
 
   // Holding register
-  // No reset: a PTP reset must leave the held time as it was. Loads stop during the reset,
-  // because the toggle's reset can look like a capture request to the core side. Each value
-  // holds for 32 ns, longer than the core side takes to capture it (28.6 ns at most).
+  // No reset: a PTP reset must leave the held time as it was. Each value holds for 32 ns,
+  // longer than the core side takes to capture it (28.6 ns at most).
   always_ff @(posedge clk_ptp) begin
     if (capture) begin
       tod_held <= tod_sample;

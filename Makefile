@@ -20,6 +20,7 @@ include tools/sim.mk
 include tools/checks.mk
 include tools/scan.mk
 include tools/xprop.mk
+include tools/ptp_reset.mk
 
 .PHONY: help lock ci ci-signoff ci-early signoff signoff-layout clean
 
@@ -129,7 +130,7 @@ ci: lock grade
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 TOP_LAYOUT    ?= top-layout
-OWN_CHECKS    := own-checks scan-sim xprop cases-released mutant-standin
+OWN_CHECKS    := own-checks scan-sim xprop ptp-reset ptp-reset-before cases-released mutant-standin
 
 signoff-layout:
 	$(MAKE) grade-check synth

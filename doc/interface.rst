@@ -881,11 +881,12 @@ Reset           Effect
                 accepts its first descriptor 256 cycles plus the synchronizer and
                 pipeline delay (at most 270 cycles) after release. The PTP and ring
                 domains keep running.
-``rst_ptp_n``   Stops the time-of-day capture. ``time_ns`` in the core domain holds
-                its last value until the first capture after release, within
-                100 ns. Shaping goes on with the held time, and the new time is
-                a step of the time of day if it differs by more than 1,024 ns
-                (section 9).
+``rst_ptp_n``   Stops the time-of-day capture within 3 ``clk_ptp`` cycles of the
+                assertion, and a time captured before it stops can still reach
+                ``time_ns``. ``time_ns`` in the core domain holds its last value
+                until the first capture after release, within 100 ns. Shaping
+                goes on with the held time, and the new time is a step of the
+                time of day if it differs by more than 1,024 ns (section 9).
 ``rst_ring_n``  Drops the words on the ring, so ``ring_out_valid`` is low. An access
                 in progress is abandoned, and a write that was not yet carried out
                 is lost, while a write whose packet ended before the reset may

@@ -124,7 +124,9 @@ request and has no reset, and the node's ring side reads it in place. The
 top's node holds the answer in a register of its own. The time-of-day crossing is at the west end of the top only.
 Because a new time is held for four clk_ptp cycles (32 ns), it stays stable
 for longer than the three clk_core periods (21.4 ns) that the core side needs
-to see the handshake bit and load it.
+to see the handshake bit and load it. The same four cycles pass between the
+handshake bit's return to 0 at a PTP reset and the next load of the held
+time (section 3.7).
 
 2.2 Modes
 ---------
@@ -174,9 +176,11 @@ rst_core_n   every core-domain control register of     The ring nodes refuse acc
              The core side of the time crossing is
              not reset, so time_ns keeps following
              the time of day.
-rst_ptp_n    time-of-day input and holding registers   The core side holds time_ns at
-             and the sending side of their handshake   its last value, and shaping
-                                                       goes on with it.
+rst_ptp_n    capture phase and handshake bit of the    The core side holds time_ns at
+             time of day, on clk_ptp after two more    its last value, and shaping
+             flops (section 3.7). The input and        goes on with it.
+             holding registers have no reset, and the
+             held time is kept.
 rst_ring_n   ring registers of all five nodes, the     The core side finishes an
              east output register and the ring side    access that it had started and
              of every ring crossing                    drops its answer. Functional
@@ -225,9 +229,12 @@ The longest is 160 ns, which is 4 clk_ring, 20 clk_ptp and 22.4 clk_core
 cycles. The same minimum applies to all three resets, so that one rule
 serves the tester and the chip. Every control register has an asynchronous
 reset, so the pipelines are empty from the moment of assertion, whatever the
-length. Data registers without a reset are qualified by a valid bit that has
-one. The SRAMs are not reset. They are cleared after release, as section 2.5
-describes, and that clear is not part of the minimum length.
+length. The exceptions are the capture phase and handshake bit of the time
+of day, which the PTP reset clears on clk_ptp within four cycles of the
+assertion (section 3.7). Data registers without a reset are qualified by a
+valid bit that has one. The SRAMs are not reset. They are cleared after
+release, as section 2.5 describes, and that clear is not part of the minimum
+length.
 
 2.5 Release and first transfer
 ------------------------------
@@ -261,9 +268,9 @@ which the ring master discards. A packet that starts 4 clk_ring cycles
 (160 ns) after release or later reaches every node out of reset.
 
 After ``rst_ptp_n`` rises, the first new time reaches the partitions within
-84 ns: 16 ns for the synchronizer, up to 32 ns to the next sample, 21.4 ns
-for the handshake and 14.3 ns for the time bus (section 3.7). The manual
-allows 100 ns.
+99.7 ns: 16 ns for the reset synchronizer, 16 ns for the capture's run
+level, 32 ns to the first sample, 21.4 ns for the handshake and 14.3 ns for
+the time bus (section 3.7). The manual allows 100 ns.
 
 3. Units and pipeline
 =====================
@@ -755,6 +762,24 @@ worst lag                                            75.7
 The manual (section 9) allows 100 ns, which leaves 24 ns. Just after a new
 time arrives the lag is 36.6 ns (8.0 + 14.3 + 14.3), so it varies by
 39.1 ns as ``time_ns`` moves in steps.
+
+The PTP reset is asserted asynchronously, while the holding register has no
+reset and its load enable is the capture. The synchronized reset therefore
+reaches the capture through two more flops on clk_ptp (``shp_sync2``),
+whose output is the capture's run level. The run level clears the phase and
+the handshake bit on the clock and qualifies the capture, so the load
+enable and the handshake bit change only at clk_ptp edges and an assertion
+never leaves the held time partly loaded. A capture in the first two or
+three cycles after the assertion, before the run level falls, is a normal
+one and can still reach ``time_ns``. After that the holding register keeps
+its value. A handshake bit of 1 returns to 0, which the core side takes as
+a new time, and it loads the same value again.
+
+After release the phase starts at 0, so the first capture comes four
+cycles after the run level rises. However short the reset, the held time
+then stays unchanged for four clk_ptp cycles after the handshake bit's
+return to 0, as after every other change of it. The time from release to
+the first new time at the partitions is derived in section 2.5.
 
 3.8 Stamp time
 --------------
@@ -1643,12 +1668,27 @@ stream word is written are counted as discards.
 ----------------------
 
 The sign-off command repeats every testbench run on the synthesized and the
-final netlists. Two simulations of the project's own complete it:
+final netlists. Three simulations of the project's own complete it:
 
 - a short four-state simulation after reset, in which no control output is
   unknown
 - a scan shift simulation through every chain of both levels, in shift mode
   at 20 MHz
+- a four-state simulation of the time-of-day unit behind its reset
+  synchronizer, with the PTP reset asserted 2.0, 0.25 and 0.1 ns before and
+  0.1 and 2.0 ns after a capture edge for 160 ns, and 0.1 ns before and
+  after one for 3 ns, each with the handshake bit at 0 and at 1
+
+Zero-delay simulation shows no metastability, so in the last of these a
+monitor makes unknown every bit of the holding register that a load would
+change, wherever its load enable changes away from a clk_ptp edge within
+0.3 ns before or 0.2 ns after one. The run fails if the load enable or the
+handshake bit changes away from an edge, if the held time is loaded within
+four clk_ptp cycles of a change of the handshake bit, or if ``time_ns`` is
+unknown, goes back, takes anything but a clean capture from before the
+reset took effect, or resumes more than 100 ns after release at the
+partitions. The same run on the time unit of commit f2a89c8, whose reset
+cleared the phase and the handshake bit asynchronously, must fail.
 
 11.3 Sign-off
 -------------
@@ -1674,6 +1714,7 @@ hold-buffer area under 10% of cells      both             make signoff
 flat timing across the hierarchy         flat             make signoff
 scan shift simulation                    both             make signoff
 four-state simulation after reset        top              make signoff
+PTP reset at a capture edge              top time unit    make signoff
 grade checks                             kit, routed      make signoff
 =======================================  ===============  ================
 

@@ -138,7 +138,7 @@ reason = "held in the core domain while the acknowledge is high, and loaded in t
 [[crossing]]
 scheme = "qualified"
 from   = ["u_time.tod_held"]
-reason = "held for four PTP cycles after each toggle, and loaded in the core domain only on a change of the synchronized toggle"
+reason = "held for four PTP cycles after each change of the toggle, its return to 0 at a PTP reset included, since the PTP reset reaches the capture and the toggle only through a two-flop synchronizer on clk_ptp and the first capture after release comes four cycles after that synchronizer's output rises; loaded in the core domain only on a change of the synchronized toggle"
 
 [[crossing]]
 scheme = "other"

@@ -137,7 +137,7 @@ A descriptor is handled as follows, in this order:
    manager breaks the credit rule.
 2. Otherwise it takes a free slot of the port. The stream word is read to
    find the stream's class and burst, and the descriptor becomes a
-   candidate.
+   candidate. A candidate keeps the class read at its arrival.
 3. If its length is above ``MAX_LENGTH`` of its class, or its tag is 7, it
    is marked as a discard and ``DROP_LENGTH`` of the port is incremented.
 4. Otherwise, if its length is above ``16 * burst`` octets of its stream
@@ -184,7 +184,9 @@ A grant is transferred in a cycle in which ``qm_grant_valid`` and
 ``qm_grant_ready`` are both high. ``qm_grant_data`` holds the port (bits
 13:10), the stream (bits 9:3) and the tag (bits 2:0) of the descriptor. The
 queue manager may hold ``qm_grant_ready`` low, and the grant then stays on
-the port unchanged until it is taken.
+the port unchanged until it is taken. A grant is made, and its bucket,
+credit, deficit and busy-until updates are issued, before its transfer.
+``qm_grant_ready`` low delays only its transfer.
 
 A frame grant echoes the descriptor's tag (0 to 6). The queue manager must
 hand the frame to the port's MAC. A discard grant carries tag 7. It names
@@ -347,10 +349,11 @@ word 1
 =========  ===========  =========================================================
 
 A class is active while it has a candidate on the port, discards included,
-or a frame grant outstanding. The credit is updated at every grant and done
-of the class, and by a refresh that visits all 32 classes of the partition
-in turn, whatever their credit or activity, each at least once in 256
-cycles. Each update first accrues the idle slope:
+or a frame grant outstanding. At the update for a done, the frame that it
+retires no longer counts. The credit is updated at every grant and done of
+the class, and by a refresh that visits all 32 classes of the partition in
+turn, whatever their credit or activity, each at least once in 256 cycles.
+Each update first accrues the idle slope:
 
 - ``elapsed`` is taken from ``last_update`` as for the stream word
   (section 5.1)
@@ -459,22 +462,27 @@ fewer than two frame grants outstanding. A discard is eligible as soon as it
 is the oldest candidate of its stream. Each class of each port has a deficit
 counter, in octets, clamped to the range -65,536 to 65,535. The selection
 grants the eligible candidate whose class has the largest deficit, and among
-equal deficits the oldest. At a frame grant of class c the deficit of c is
-reduced by ``length + 20``. When after that no class of the port with a
-candidate has a deficit of 0 or more, every class of the port gains its
-``QUANTUM``. A class without candidates has a deficit of 0. The test
-after a grant is made a few cycles after it, so a class whose first
-candidate is accepted on the descriptor pins within 32 core cycles of the
-grant, before or after it, may or may not count as a class with a
-candidate in that test.
+equal deficits the oldest. The order of a discard grant against the grants
+of other streams of the port is free. At a frame grant of class c the
+deficit of c is reduced by ``length + 20``. When after that no class of the
+port with a candidate has a deficit of 0 or more, every class of the port
+gains its ``QUANTUM``. A class without candidates has a deficit of 0.
+
+The test for ``QUANTUM`` is made a few cycles after the grant, and both see
+a candidate only some cycles after its acceptance. A candidate accepted on
+the descriptor pins within 32 core cycles of the grant, before or after it,
+may therefore count as accepted after the grant or after the test. A class
+whose candidates were all accepted within those 32 cycles can thus be a
+class without candidates at the grant, in the test or at both.
 
 6. Gate control lists
 =====================
 
 Each port has two lists of 32 entries in the gate list memory, an
 administrative one and an operational one. An entry holds the gate states
-of the eight classes (bits 31:24, 1 is open) and an interval in ns (bits
-23:0). An interval below 1,024 ns is taken as 1,024 ns.
+of the eight classes (bits 31:24, bit 24 + c for class c, 1 is open) and an
+interval in ns (bits 23:0). An interval below 1,024 ns is taken as
+1,024 ns.
 
 While ``GATE_ENABLE`` is 0 every gate of the port is open and the list is
 not read. Writing ``CONFIG_CHANGE`` to 1 asks for the administrative list to
@@ -558,9 +566,10 @@ end of entry 0 of the new list, and the look-ahead extends it from there.
 
 ``close(c)`` is the end of the run of consecutive entries, from the current
 one on, in which class c is open. The engine looks ahead at most 8 entries.
-If the run reaches the eighth entry, ``close(c)`` is that entry's end, which
-is earlier than the true close and can only delay a frame. If the run covers
-the whole list, the gate never closes and the window check passes. While the
+If the run covers every entry of a list of at most 8 entries, the gate never
+closes and the window check passes. Otherwise, if the run reaches the eighth
+entry, counting the current one, ``close(c)`` is that entry's end, which is
+earlier than the true close and can only delay a frame. While the
 engine is still looking ahead after an entry change, the close time used is
 the end of the last entry that it has read.
 
@@ -710,17 +719,22 @@ and 14 clear, names the address, and its status is 1 when the node accepted
 it. The second, with bit 14 set, carries the data of the last read back in
 words 2 to 5, and its status is 1 when that data is valid. A node refuses an
 access, with status 0, while its previous access is still in progress, and
-while its core domain is in reset or its memory clear runs. A refused
-access changes nothing. An accepted access is carried out, and read data is
-valid, within 8 ``clk_ring`` cycles of the packet's last word.
+while its core domain is in reset or its memory clear runs. A refused access
+changes nothing. An accepted access is carried out, and read data is valid,
+within 8 ``clk_ring`` cycles of the packet's last word. A write, or the
+first packet of a read, that the node accepts stays in progress for at least
+2 ``clk_ring`` cycles after its last word.
 
 A header with bit 15 set is a write, whatever bit 14 holds. A fetch has
 status 1 only when the node's last read is complete and no other access of
 the node is running, and a fetch with status 0 passes its data words
-unchanged. The data of a read stays valid for fetches until the node
-accepts its next read. A word takes 7 ``clk_ring`` cycles from
-``ring_in_data`` to ``ring_out_data``: the top's input and output registers
-and five nodes.
+unchanged. The data of a read stays valid for fetches until the node accepts
+its next read. A read that is complete when a core reset starts can still be
+fetched after the reset and its memory clear, with status 1 and the data
+read before the reset. A read that the reset cuts is fetched with status 0,
+and so can be a read that was carried out but not yet complete when the
+reset started. A word takes 7 ``clk_ring`` cycles from ``ring_in_data`` to
+``ring_out_data``: the top's input and output registers and five nodes.
 
 7.2 Ordering on one word
 ------------------------
@@ -774,7 +788,7 @@ Address                Name                        Contents
 0x0200 to 0x02FF       GATE_LIST                   ``{port, half, entry}``, bits 31:0
 0x0300 to 0x033F       CLASS_TABLE                 ``{port, class, word}``
 0x0400 + 16q + 0       PORT_CTRL q                 see below
-0x0400 + 16q + 1       ADMIN_BASE_TIME q           64 bits, ns
+0x0400 + 16q + 1       ADMIN_BASE_TIME q           64 bits, ns, reset 0
 0x0400 + 16q + 2       GRANT_LEAD q                bits 15:0, ns, reset 256
 0x0400 + 16q + 3       DROPS q                     see below
 0x0400 + 16q + 4       PORT_STATUS q               read only, see below
@@ -787,7 +801,8 @@ Address                Name                        Contents
 
 The gate list's ``half`` bit (address bit 5) selects the memory half. The
 half in use as the operational list is shown in ``PORT_CTRL``, and a ring
-write to it changes the running list.
+write to it changes the running list. A write to an entry that the
+look-ahead has already read may show from this pass or from the next.
 
 The fields of ``PORT_CTRL`` are given in the table below. A write sets
 ``GATE_ENABLE`` and ``ADMIN_LENGTH`` to the written values, and a 0 in bit
@@ -943,11 +958,11 @@ stamp of sections 5.1 and 5.2. A step of the time of day moves the stamp
 time as the table gives only when no other step came less than 8,192 cycles
 (58.5 us) before it. Otherwise the stamp time stays, and every step, moving
 or not, starts the 8,192 cycles again. The stamp time never moves back. The
-first time update after a core reset sets it to ``time_ns[18:0]`` (section
-8). Without steps and corrections back, its bits 18:3 equal
-``time_ns[18:3]`` two cycles late. After a correction back they run ahead
-of ``time_ns`` by the size of the correction, which only the elapsed times
-use.
+first time update after a core reset sets it to ``time_ns[18:0]``, and
+starts the 8,192 cycles when it is a step (section 8). Without steps and
+corrections back, its bits 18:3 equal ``time_ns[18:3]`` two cycles late.
+After a correction back they run ahead of ``time_ns`` by the size of the
+correction, which only the elapsed times use.
 
 A correction back, as a PTP servo makes, is not a step. No search runs and
 no busy-until time moves. The current gate entry lasts longer by the

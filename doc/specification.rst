@@ -1668,7 +1668,7 @@ stream word is written are counted as discards.
 ----------------------
 
 The sign-off command repeats every testbench run on the synthesized and the
-final netlists. Five simulations of the project's own complete it:
+final netlists. Four simulations of the project's own complete it:
 
 - a short four-state simulation after reset, in which no control output is
   unknown

@@ -919,7 +919,11 @@ reset.
 A core reset does not clear ``time_ns``, which keeps following the time of
 day, or holds its last value while ``rst_ptp_n`` is low. After power-up it
 is defined only once the first time has been carried, within 100 ns of the
-first release of ``rst_ptp_n``. Each partition's
+first release of ``rst_ptp_n``. If ``rst_core_n`` is released before then,
+the first time update takes the undefined value, and the stamp time keeps
+an offset from ``time_ns[18:3]`` (section 9) until the next core reset.
+Elapsed times, and so refills and accruals, are not affected, but the
+``last_update`` fields read over the ring carry the offset. Each partition's
 copy of it is cleared and takes ``time_ns`` in the first cycle after
 release. That is the first time update after the reset. It sets the stamp
 time (section 9), and it is a step for the gate lists and busy-until times

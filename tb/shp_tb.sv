@@ -101,13 +101,14 @@ module shp_tb;
   // Run settings
   // ==========================================================================
 
-  localparam real PTP_PERIOD_NS  = 8.0;
-  localparam real RING_PERIOD_NS = 40.0;
-  localparam real RESET_NS       = 160.0;
-  localparam int  CLEAR_CYCLES   = 256;
-  localparam int  READY_CYCLES   = 270;
-  localparam int  DONE_TO_GRANT  = 19;
-  localparam int  GRANT_INTERVAL = 94;
+  localparam real PTP_PERIOD_NS   = 8.0;
+  localparam real RING_PERIOD_NS  = 40.0;
+  localparam real RESET_NS        = 160.0;
+  localparam real TIME_DEFINED_NS = 100.0;
+  localparam int  CLEAR_CYCLES    = 256;
+  localparam int  READY_CYCLES    = 270;
+  localparam int  DONE_TO_GRANT   = 19;
+  localparam int  GRANT_INTERVAL  = 94;
 
   string  test;
   real    watchdog_ns;
@@ -337,7 +338,8 @@ module shp_tb;
   // reset and leaves its own reset before the new time reaches it, so its
   // first time update loads the stamp time from the old time. The new time
   // then comes as a step inside the hold-off. At the first power-on of a run
-  // the core has captured no time yet.
+  // time_ns is undefined until the first capture, so the core reset is
+  // released only once that capture has been carried.
   task automatic power_on(longint start_ns);
     bit [63:0] caps;
     bit [63:0] part_caps;
@@ -350,7 +352,10 @@ module shp_tb;
     #(RESET_NS + 40.0);
     rst_ptp_n  = 1'b1;
     rst_ring_n = 1'b1;
-    #(13.0);
+    if (held_ns > 0)
+      #(13.0);
+    else
+      #(TIME_DEFINED_NS + 20.0);
     rst_core_n = 1'b1;
     wait_ready();
     if (held_ns > 0) begin

@@ -924,7 +924,7 @@ the first time update takes the undefined value, and the stamp time keeps
 an offset from ``time_ns[18:3]`` (section 9) until the next core reset.
 Elapsed times, and so refills and accruals, are not affected, but the
 ``last_update`` fields read over the ring carry the offset. Each partition's
-copy of it is cleared and takes ``time_ns`` in the first cycle after
+copy of ``time_ns`` is cleared and takes ``time_ns`` in the first cycle after
 release. That is the first time update after the reset. It sets the stamp
 time (section 9), and it is a step for the gate lists and busy-until times
 unless ``time_ns`` is at most 1,024 ns. It comes during the memory clear,

@@ -466,7 +466,9 @@ equal deficits the oldest. The order of a discard grant against the grants
 of other streams of the port is free. At a frame grant of class c the
 deficit of c is reduced by ``length + 20``. When after that no class of the
 port with a candidate has a deficit of 0 or more, every class of the port
-gains its ``QUANTUM``. A class without candidates has a deficit of 0.
+gains its ``QUANTUM``. A class without candidates has a deficit of 0. A
+discard waiting on the port counts as a candidate of its class in these
+rules.
 
 The test for ``QUANTUM`` is made a few cycles after the grant, and both see
 a candidate only some cycles after its acceptance. A candidate accepted on
@@ -721,7 +723,9 @@ words 2 to 5, and its status is 1 when that data is valid. A node refuses an
 access, with status 0, while its previous access is still in progress, and
 while its core domain is in reset or its memory clear runs. A refused access
 changes nothing. An accepted access is carried out, and read data is valid,
-within 8 ``clk_ring`` cycles of the packet's last word. A write, or the
+within 8 ``clk_ring`` cycles of the packet's last word, so a fetch that
+reaches the node more than 8 ``clk_ring`` cycles after the last word of its
+read finds the read complete. A write, or the
 first packet of a read, that the node accepts stays in progress for at least
 2 ``clk_ring`` cycles after its last word.
 

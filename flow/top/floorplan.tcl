@@ -163,9 +163,12 @@ foreach bterm [[block] getBTerms] {
         lappend east_scan $pattern
     }
 }
+# The done pins spread over 200 um below the middle channel. Packed into
+# 120 um, their registers and the report bus to the counter crowded the
+# channel's south mouth, which overflowed by 21 tracks.
 set middle [expr {$die_width / 2}]
 pin_group queue_manager {qm_*}                     top    [expr {$middle - 150}] [expr {$middle + 150}]
-pin_group mac_done      {mac_done_*}               bottom [expr {$middle - 60}] [expr {$middle + 60}]
+pin_group mac_done      {mac_done_*}               bottom [expr {$middle - 100}] [expr {$middle + 100}]
 pin_group west          [concat clk_* rst_* tod_* ring_in_* scan_en scan_mode $west_scan] \
                                                    left   0 $die_height
 pin_group east          [concat ring_out_* $east_scan] \
@@ -183,9 +186,9 @@ foreach inst $parts {
     set from [expr {[um [$box xMin]] + 20}]
     set to [expr {[um [$box xMax]] - 20}]
     if {$index == 1} {
-        set to [expr {min($to, $middle - 80)}]
+        set to [expr {min($to, $middle - 120)}]
     } elseif {$index == 2} {
-        set from [expr {max($from, $middle + 80)}]
+        set from [expr {max($from, $middle + 120)}]
     }
     pin_group mac_gate$index $bits bottom $from $to
 }

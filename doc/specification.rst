@@ -764,9 +764,9 @@ the time of day (manual, section 9). It registers the partition's input
 register of ``time_ns`` (``time_now``) into ``time_last`` and registers
 the kind of the change from all 64 bits as three flags: forward by 1 to
 1,024 ns, back by 1 to 1,024 ns, and forward by 1 to 65,536 ns. Each flag
-tests the upper bits of the difference for 0 without a carry chain. Only
-the low 32 bits of the difference are kept, as ``step_delta``. The stamp
-time moves as given in the table below.
+tests the upper bits of the difference for 0 without a carry chain. The low
+32 bits of the difference are kept in ``delta``. The stamp time moves as
+given in the table below.
 
 ==============================  =================  =======================  =========
 Difference                      Stamp time         ``time_step`` pulse      Hold-off
@@ -784,19 +784,20 @@ A step moves the stamp time only when the hold-off counter, loaded with
 step less than 8,192 cycles after another, moving or not, leaves it where it
 is. The first time update after a core reset loads ``time_ns[18:0]`` in place
 of these rules and pulses ``time_step`` when its difference from the
-cleared ``time_now`` is a step (manual, section 8). ``step_delta`` is the
-difference modulo 2^32. It is loaded with the flags and held until the next
-change of ``time_ns``, which comes at least 4 cycles later, so it is valid
-with the pulse. The cycles from a new ``time_ns`` at the partition's input
-register are given in the table below.
+cleared ``time_now`` is a step (manual, section 8). ``step_delta`` takes
+``delta`` with the pulse, from the flags of the same update. The next
+update after a core reset can reach ``time_now`` one cycle after the first
+and reload ``delta``, which does not change ``step_delta``. The cycles from
+a new ``time_ns`` at the partition's input register are given in the table
+below.
 
 =====  ==============================================================
 Cycle  Registers loaded
 =====  ==============================================================
 0      ``time_now``, new value
-1      ``time_last``, the three flags and ``step_delta``
-2      stamp time, ``time_step`` and the hold-off counter, from the
-       flags
+1      ``time_last``, the three flags and ``delta``
+2      stamp time, ``time_step``, ``step_delta`` and the hold-off
+       counter, from the flags
 3      bucket and credit units see the new ``stamp``. At a pulse,
        ``busy_until`` of each port is moved by ``step_delta``, every
        gate of each enabled port with a running or searching list is
@@ -811,8 +812,15 @@ of three cycles earlier, which the stamp unit gives for all three. It is the
 stamp before its last move while that move is less than 3 cycles old, and
 the stamp itself after that. The stamp moves at most once for each new
 ``time_ns``, which comes at least 4 cycles after the one before (section
-2.1), so the value is exact. A window judgement made in the 2 cycles between the new
-``time_ns`` and the pulse compares a stepped time with close times and
+2.1), so the value is exact in operation. The only two moves closer than
+that are the load of ``time_now`` in the first cycle after a core reset and
+the update that can follow it a cycle later. ``stamp_late`` can then be
+wrong for up to 4 cycles. These cycles lie at the start of the 256-cycle
+memory clear, in which neither bucket unit nor the credit unit issues an
+access, so no word is written back with that value.
+
+A window judgement made in the 2 cycles between the new ``time_ns`` and
+the pulse compares a stepped time with close times and
 busy-until times of the old time. The selection handles those cycles as
 follows:
 
@@ -2140,12 +2148,13 @@ ahead_small, back_small   shp_stamp_time          1 <= time_now - time_last <=  
                                                   1,024, and the same back                                                without a carry chain
 ahead_jump                shp_stamp_time          1 <= time_now - time_last <=  64-bit test                   1           fits
                                                   65,536
-step_delta                shp_stamp_time          (time_now - time_last)        2^32 - 1                      32          wraps modulo 2^32
+delta                     shp_stamp_time          (time_now - time_last)        2^32 - 1                      32          wraps modulo 2^32
                                                   modulo 2^32, held to the
                                                   next change
-jump_ns                   shp_stamp_time          step_delta[18:0] with         65,536                        19          fits
+step_delta                shp_stamp_time          delta, taken at a step        2^32 - 1                      32          wraps modulo 2^32
+jump_ns                   shp_stamp_time          delta[18:0] with              65,536                        19          fits
                                                   ahead_jump, else 65,536
-stamp_ns                  shp_stamp_time          stamp time, plus step_delta   2^19 - 1                      19          wraps modulo 2^19
+stamp_ns                  shp_stamp_time          stamp time, plus delta        2^19 - 1                      19          wraps modulo 2^19
                                                   or jump_ns
 hold_count                shp_stamp_time          8,191 at every step, counts   8,191                         13          fits
                                                   down to 0
@@ -2154,7 +2163,9 @@ stamp                     shp_bucket, shp_credit  stamp_ns[18:3]                
 stamp_before              shp_stamp_time          stamp before its last move    65,535                        16          fits
 stamp_age                 shp_stamp_time          cycles since the last move    3                             2           saturates at 3
 stamp_late                shp_bucket, shp_credit  stamp of three cycles         65,535                        16          fits, exact while moves are
-                                                  earlier                                                                 4 cycles apart or more
+                                                  earlier                                                                 4 cycles apart or more, as
+                                                                                                                          they are after the memory
+                                                                                                                          clear (section 3.8)
 ========================  ======================  ============================  ============================  ==========  ==============================
 
 12.9 Top: counters

@@ -70,9 +70,7 @@ module shp_stamp_time
     end
   end
 
-  // The low 32 bits of the step are held from one time update to the next,
-  // which comes at least four cycles later, so step_delta is still valid
-  // in the cycle of the time_step pulse.
+  // Low 32 bits of the change
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delta <= '0;
@@ -84,6 +82,17 @@ module shp_stamp_time
   assign advance   = time_moved & ahead_small;
   assign step_seen = time_moved & ~ahead_small & ~back_small;
   assign jump_ns   = ahead_jump ? delta[18:0] : STEP_JUMP_NS;
+
+  // The step is registered with its pulse, because the first update after a
+  // core reset can be followed by the next one a cycle later, which reloads
+  // delta before the pulse.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_delta <= '0;
+    end else if (step_seen) begin
+      step_delta <= delta;
+    end
+  end
 
   // A step moves the stamp by its size, at most 65,536 ns, where every
   // elapsed time saturates. A step less than 8,192 cycles after another does
@@ -120,7 +129,11 @@ module shp_stamp_time
   // Stamp of three cycles earlier, which the bucket and credit units write
   // back with the elapsed time they took at the current stamp. The stamp
   // moves at most once in 4 cycles, as time_ns does, so the value before its
-  // last move and the cycles since then give it.
+  // last move and the cycles since then give it. The one exception is the
+  // load at a core release and the update after it, which can be a cycle
+  // apart, so stamp_late is wrong for up to 4 cycles. Both fall in the
+  // first cycles of the memory clear, when neither unit issues an access,
+  // so no word is written back with that value.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stamp_before <= '0;
@@ -135,6 +148,5 @@ module shp_stamp_time
 
   assign stamp      = stamp_ns[18:3];
   assign stamp_late = (stamp_age == 2'd3) ? stamp_ns[18:3] : stamp_before;
-  assign step_delta = delta;
 
 endmodule

@@ -481,7 +481,9 @@ With ``CANDIDATES`` at 4 the margin is 1 cycle. The sum takes the worst
 wait in the partition and at the arbiter together. With the reports in port
 order the partition wait is at most 3 cycles, and the sustained run measures
 13 cycles (section 3.4). A grant whose selection meets a step of the time of
-day can come up to 4 cycles after this bound (section 3.8).
+day can come up to 4 cycles after this bound, and on a port with
+``GATE_ENABLE`` 1 a grant whose done meets a move of the busy-until times
+up to ``CANDIDATES`` + 2 cycles after it (section 3.8).
 
 3.4 In-phase burst
 ------------------
@@ -765,43 +767,52 @@ register of ``time_ns`` (``time_now``) into ``time_last`` and registers
 the kind of the change from all 64 bits as three flags: forward by 1 to
 1,024 ns, back by 1 to 1,024 ns, and forward by 1 to 65,536 ns. Each flag
 tests the upper bits of the difference for 0 without a carry chain. The low
-32 bits of the difference are kept in ``delta``. The stamp time moves as
-given in the table below.
+32 bits of the difference are kept in ``delta``. The stamp time and the
+busy-until times move as given in the table below.
 
-==============================  =================  =======================  =========
-Difference                      Stamp time         ``time_step`` pulse      Hold-off
-==============================  =================  =======================  =========
-0                               stays              no                       counts
-above 0, at most 1,024 ns       plus difference    no                       counts
-below 0, at most 1,024 ns back  stays              no                       counts
-above 1,024 ns                  plus min(diff,     yes                      restarts
+==============================  =================  ===============  =================  =========
+Difference                      Stamp time         ``time_step``    Busy-until move    Hold-off
+==============================  =================  ===============  =================  =========
+0                               stays              no               none               counts
+above 0, at most 32 ns          plus difference    no               none               counts
+above 32 ns, at most 1,024 ns   plus difference    no               difference - 32    counts
+below 0, at most 1,024 ns back  stays              no               none               counts
+above 1,024 ns                  plus min(diff,     yes              difference         restarts
                                 65,536 ns)
-more than 1,024 ns back         plus 65,536 ns     yes                      restarts
-==============================  =================  =======================  =========
+more than 1,024 ns back         plus 65,536 ns     yes              difference,        restarts
+                                                                    modulo 2^32
+==============================  =================  ===============  =================  =========
+
+A normal update moves the busy-until times by what it adds to the nominal
+32 ns between two updates (section 2.1), because a frame on the wire
+runs in real time and so ends that much later in the new time of day.
 
 A step moves the stamp time only when the hold-off counter, loaded with
 8,191 at every step and counted down in each cycle, has reached 0, so that a
 step less than 8,192 cycles after another, moving or not, leaves it where it
 is. The first time update after a core reset loads ``time_ns[18:0]`` in place
 of these rules and pulses ``time_step`` when its difference from the
-cleared ``time_now`` is a step (manual, section 8). ``step_delta`` takes
-``delta`` with the pulse, from the flags of the same update. The next
-update after a core reset can reach ``time_now`` one cycle after the first
-and reload ``delta``, which does not change ``step_delta``. The cycles from
-a new ``time_ns`` at the partition's input register are given in the table
-below.
+cleared ``time_now`` is a step (manual, section 8). The move is registered
+in ``move_ns``, with its pulse ``busy_move``, from ``delta`` and the flags
+of the same update. ``busy_move`` comes with every ``time_step`` and with
+every normal update above 32 ns, and only the busy-until times and the
+window check see it. The next update after a core reset can reach
+``time_now`` one cycle after the first and reload ``delta``, which does not
+change ``move_ns``. The cycles from a new ``time_ns`` at the partition's
+input register are given in the table below.
 
 =====  ==============================================================
 Cycle  Registers loaded
 =====  ==============================================================
 0      ``time_now``, new value
 1      ``time_last``, the three flags and ``delta``
-2      stamp time, ``time_step``, ``step_delta`` and the hold-off
-       counter, from the flags
-3      bucket and credit units see the new ``stamp``. At a pulse,
-       ``busy_until`` of each port is moved by ``step_delta``, every
-       gate of each enabled port with a running or searching list is
-       closed, and its search is queued
+2      stamp time, ``time_step``, ``busy_move``, ``move_ns`` and the
+       hold-off counter, from the flags
+3      bucket and credit units see the new ``stamp``. At
+       ``busy_move``, ``busy_until`` of each port is moved by
+       ``move_ns``. At ``time_step``, every gate of each enabled port
+       with a running or searching list is closed, and its search is
+       queued
 =====  ==============================================================
 
 The stamp lags ``time_ns`` by two cycles. No time is lost by that, because
@@ -819,21 +830,29 @@ wrong for up to 4 cycles. These cycles lie at the start of the 256-cycle
 memory clear, in which neither bucket unit nor the credit unit issues an
 access, so no word is written back with that value.
 
-A window judgement made in the 2 cycles between the new ``time_ns`` and
-the pulse compares a stepped time with close times and
-busy-until times of the old time. The selection handles those cycles as
+A window judgement made in cycles 0 to 2, before the move, compares the new
+time with busy-until times of the old time, and at a step also with the
+close times of the old list. The selection handles those cycles as
 follows:
 
-- A done in cycles 1 and 2 sets ``busy_until`` from the new time, and the
-  move at the pulse leaves it as it is.
-- A frame grant in flight at the pulse takes its start from the moved
+- A done in cycles 0 to 2 sets ``busy_until`` from the new time, and the
+  move leaves it as it is.
+- A frame grant in flight at ``busy_move`` takes its start from the moved
   ``busy_until`` and its lead time, chosen again.
 - A busy-until time flagged as passed in those cycles is judged again, and
-  none is flagged in the cycle of the pulse.
-- Selections under way at the pulse are dropped and made again, so a port
+  none is flagged in the cycle of ``busy_move``.
+- Every judgement of the window check is dropped at ``busy_move``, as at a
+  done, and made again from the moved ``busy_until``.
+- At a step, selections under way are dropped and made again, so a port
   can be granted again 4 cycles after the pulse. A transmit-done that meets
   a step can therefore see its grant up to 4 cycles after the 19-cycle loop
   of section 3.3.
+- A move without a step leaves the selections under way, so a grant
+  committed in the 3 cycles after ``busy_move`` can rest on a judgement of
+  the old busy-until time. On a port with ``GATE_ENABLE`` 1, a
+  transmit-done less than ``CANDIDATES`` + 2 cycles after ``busy_move``
+  finds its prepared judgement dropped, and its grant waits for the slot to
+  be judged again, up to ``CANDIDATES`` + 2 cycles after the 19-cycle loop.
 
 From cycle 3 the hold of section 3.9 masks the gates of every port with a
 search, so no selection made after the pulse uses the old list's close
@@ -2059,7 +2078,7 @@ step2_wire                shp_select              length + 20, from the grant   
 step2_lead_time           shp_select              time_ns + GRANT_LEAD          32-bit view                   32          wraps modulo 2^32
 charge_busy               shp_select              start + 8 x (length + 20)     start + 131,224               32          wraps modulo 2^32
 done_busy                 shp_select              time_ns + next_wire_time      time_ns + 131,224             32          wraps modulo 2^32
-step_busy                 shp_select              busy_until + step_delta       32-bit view                   32          wraps modulo 2^32 (manual,
+step_busy                 shp_select              busy_until + move_ns          32-bit view                   32          wraps modulo 2^32 (manual,
                                                                                                                           section 9)
 earlier()                 shp_select              sign of a - b                 327,983                       32          fits below 2^31
 past_pointer              shp_select              port checked for a passed     0 to 3                        2           wraps modulo 4
@@ -2151,7 +2170,8 @@ ahead_jump                shp_stamp_time          1 <= time_now - time_last <=  
 delta                     shp_stamp_time          (time_now - time_last)        2^32 - 1                      32          wraps modulo 2^32
                                                   modulo 2^32, held to the
                                                   next change
-step_delta                shp_stamp_time          delta, taken at a step        2^32 - 1                      32          wraps modulo 2^32
+move_ns                   shp_stamp_time          delta at a step, delta - 32   2^32 - 1                      32          wraps modulo 2^32
+                                                  at a normal update
 jump_ns                   shp_stamp_time          delta[18:0] with              65,536                        19          fits
                                                   ahead_jump, else 65,536
 stamp_ns                  shp_stamp_time          stamp time, plus delta        2^19 - 1                      19          wraps modulo 2^19
@@ -2643,14 +2663,12 @@ ring access latency              The sum of section 3.6 gives 322.9 ns against 3
                                  covers every memory and mix, and no run measures the
                                  latency. A late access is a fetch with status 0, which the
                                  ring master repeats.
-forward change of up to 1,024    A normal update that moves ``time_ns`` more than its
-ns                               nominal 32 ns does not move ``busy_until``, so a frame
-                                 granted behind the frame on the wire can end up to the
-                                 change later than its window check judged (manual, section
-                                 9). The manual states the outcome, and no case tests it.
-grant at a step                  A grant can come up to 4 cycles after the 19-cycle loop
-                                 when its selection meets a step (section 3.8). The manual
-                                 states it as the outcome of a step.
+grant at a step or a move        A grant can come up to 4 cycles after the 19-cycle loop
+                                 when its selection meets a step, and on a port with
+                                 ``GATE_ENABLE`` 1 up to ``CANDIDATES`` + 2 cycles after it
+                                 when its done meets a move of the busy-until times
+                                 (section 3.8). Both bounds are derived, and no case
+                                 measures them.
 search bound                     The 825 cycles of section 3.9 are derived, and 509 cycles
                                  were measured in a simulation of the search before the
                                  area changes. The bench's step cases check that the gates

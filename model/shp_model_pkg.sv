@@ -1117,6 +1117,9 @@ package shp_model_pkg;
     // step moves the stamp time by its size, at most 65,536 ns, except
     // within the hold-off after the previous step, where it does not move.
     // A change back of up to 1,024 ns is no step and leaves the stamp time.
+    // A forward change of up to 1,024 ns is a normal update, which moves
+    // every busy-until time by at least delta_ns, the change less the real
+    // time of one update.
     function void time_step(longint now_ns, longint delta_ns);
       longint old_stamp;
       real    since;
@@ -1124,6 +1127,8 @@ package shp_model_pkg;
       old_stamp = stamp_of(now_ns - delta_ns);
       if (delta_ns > 0 && delta_ns <= STEP_LIMIT_NS) begin
         add_segment(now_ns, old_stamp + delta_ns, delta_ns);
+        foreach (ports[p])
+          ports[p].earliest_end += delta_ns;
         return;
       end
       if (delta_ns < 0 && delta_ns >= -STEP_LIMIT_NS) begin

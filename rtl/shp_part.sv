@@ -164,7 +164,8 @@ module shp_part
   logic [15:0] stamp;
   logic [15:0] stamp_late;
   logic        time_step;
-  logic [31:0] step_delta;
+  logic        busy_move;
+  logic [31:0] move_ns;
 
   shp_stamp_time u_stamp (
     .clk        (clk_core),
@@ -173,7 +174,8 @@ module shp_part
     .stamp      (stamp),
     .stamp_late (stamp_late),
     .time_step  (time_step),
-    .step_delta (step_delta)
+    .busy_move  (busy_move),
+    .move_ns    (move_ns)
   );
 
   // ==========================================================================
@@ -336,7 +338,8 @@ module shp_part
     .active           (~clear),
     .time_now         (time_now[31:0]),
     .time_step        (time_step),
-    .step_delta       (step_delta),
+    .busy_move        (busy_move),
+    .move_ns          (move_ns),
     .desc_valid       (desc_held & desc_ready_seen),
     .desc_data        (desc_data_held),
     .done_valid       (done_held),

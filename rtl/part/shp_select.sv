@@ -14,7 +14,8 @@ module shp_select
   // Partition input registers
   input  logic [31:0]                                time_now,
   input  logic                                       time_step,
-  input  logic [31:0]                                step_delta,
+  input  logic                                       busy_move,
+  input  logic [31:0]                                move_ns,
   input  logic                                       desc_valid,
   input  logic [PART_DESC_BITS-1:0]                  desc_data,
   input  logic                                       done_valid,
@@ -228,7 +229,7 @@ module shp_select
       assign window_open[c] = close_never[K] | ~gate_enable[q];
     end
 
-    assign port_event[q] = busy_write[q] | commit_frame[q] | done_accepted[q] | lead_changed[q] | time_step;
+    assign port_event[q] = busy_write[q] | commit_frame[q] | done_accepted[q] | lead_changed[q] | busy_move;
 
     shp_select_window u_window (
       .clk                 (clk),
@@ -268,6 +269,7 @@ module shp_select
       .rst_n             (rst_n),
       .scan_en           (scan_en),
       .time_step         (time_step),
+      .busy_move         (busy_move),
       .arrival_valid     (arrival_here),
       .arrival_stream    (desc_stream),
       .arrival_length    (desc_length),
@@ -463,12 +465,12 @@ module shp_select
   // steps, one addition or comparison each. A done of the same port on the
   // way sets the time that counts, and cancels the grant's update.
   //
-  // time_step comes STEP_LAG cycles after time_now first holds the stepped
-  // time, and every busy-until time then moves by the step. A value that was
-  // already taken from the new time is not moved: a done of those cycles, and
-  // the lead time of a grant under way. A grant whose start was chosen from a
-  // new lead time and an old busy-until is chosen again at the pulse and
-  // written one cycle later.
+  // busy_move comes STEP_LAG cycles after time_now first holds a stepped
+  // time, or one that moved forward by more than 32 ns, and every busy-until
+  // time then moves by move_ns. A value that was already taken from the new
+  // time is not moved: a done of those cycles, and the lead time of a grant
+  // under way. A grant whose start was chosen from a new lead time and an old
+  // busy-until is chosen again at the pulse and written one cycle later.
   localparam int STEP_LAG = 2;
 
   logic                       step1_valid;
@@ -503,8 +505,8 @@ module shp_select
 
   // Only a grant in step 3 at the pulse is chosen again. Grants are at least
   // two cycles apart, so step 2 is then empty and still holds its operands.
-  assign step_move   = time_step ? step_delta : 32'd0;
-  assign step3_again = time_step & step3_valid;
+  assign step_move   = busy_move ? move_ns : 32'd0;
+  assign step3_again = busy_move & step3_valid;
   assign step3_load  = step2_valid | step3_again;
 
   // Start of the frame, with the busy-until brought to the new time
@@ -543,9 +545,9 @@ module shp_select
 
   // A busy-until time that has passed is flagged, one port per cycle, so
   // that it never wraps into the future after the port idles for 2^31 ns.
-  // A flag set in the cycles before a time step compared an old busy-until
-  // with the new time, so it is cleared at the pulse and taken again.
-  assign past_now = earlier(busy_until[past_pointer], time_now) & ~time_step;
+  // A flag set in the cycles before a move compared an old busy-until with
+  // the new time, so it is cleared at the pulse and taken again.
+  assign past_now = earlier(busy_until[past_pointer], time_now) & ~busy_move;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -569,10 +571,10 @@ module shp_select
     assign done_write    = done_accepted[q];
     assign charge_write  = step3_valid & ~step3_again & (step3_port == LOCAL_PORT_BITS'(q));
     assign busy_write[q] = done_write | charge_write;
-    assign step_write    = time_step & ~(|recent_done);
-    assign busy_moved    = busy_time + step_delta;
+    assign step_write    = busy_move & ~(|recent_done);
+    assign busy_moved    = busy_time + move_ns;
     assign past_set      = (past_pointer == LOCAL_PORT_BITS'(q)) & past_now & ~busy_past[q] & ~busy_write[q];
-    assign past_trusted[q] = busy_past[q] & ~(time_step & (|recent_past));
+    assign past_trusted[q] = busy_past[q] & ~(busy_move & (|recent_past));
 
     shp_clock_gate u_busy_gate (
       .clk         (clk),
@@ -611,7 +613,7 @@ module shp_select
         busy_past[q] <= 1'b1;
       end else if (busy_write[q]) begin
         busy_past[q] <= 1'b0;
-      end else if (time_step && (|recent_past)) begin
+      end else if (busy_move && (|recent_past)) begin
         busy_past[q] <= 1'b0;
       end else if (past_set) begin
         busy_past[q] <= 1'b1;

@@ -12,6 +12,7 @@ module shp_select_port
   input  logic                               rst_n,
   input  logic                               scan_en,
   input  logic                               time_step,
+  input  logic                               busy_move,
 
   // Arrival
   input  logic                               arrival_valid,
@@ -324,7 +325,8 @@ module shp_select_port
 
   // A judgement is fresh when it was taken after the last change of the port
   // state. At a done, a fresh judgement made for the case of a done becomes
-  // the assumed one until the slot is judged again.
+  // the assumed one until the slot is judged again. A move of the busy-until
+  // time drops both, also in the cycle of a done.
   for (genvar s = 0; s < C; s++) begin : g_judge
     assign refresh_hit[s] = refresh_valid & (refresh_slot == SLOT_BITS'(s)) & ~slot_written[s];
 
@@ -337,7 +339,7 @@ module shp_select_port
         slot_fits_done[s] <= 1'b0;
       end else begin
         slot_written[s] <= arrival_hit[s] | answer_hit[s];
-        if (arrival_hit[s] || answer_hit[s] || time_step) begin
+        if (arrival_hit[s] || answer_hit[s] || time_step || busy_move) begin
           slot_fresh[s]   <= 1'b0;
           slot_assumed[s] <= 1'b0;
         end else if (done_kill) begin

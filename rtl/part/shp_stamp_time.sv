@@ -12,7 +12,8 @@ module shp_stamp_time
   output logic [15:0]          stamp,
   output logic [15:0]          stamp_late,
   output logic                 time_step,
-  output logic [31:0]          step_delta
+  output logic                 busy_move,
+  output logic [31:0]          move_ns
 );
 
   localparam logic [18:0] STEP_JUMP_NS = 19'd65536;
@@ -50,6 +51,8 @@ module shp_stamp_time
   logic [1:0]           stamp_age;
 
   logic                 advance;
+  logic                 advance_long;
+  logic [31:0]          nominal_ns;
   logic                 step_seen;
   logic [18:0]          jump_ns;
 
@@ -79,18 +82,24 @@ module shp_stamp_time
     end
   end
 
-  assign advance   = time_moved & ahead_small;
-  assign step_seen = time_moved & ~ahead_small & ~back_small;
-  assign jump_ns   = ahead_jump ? delta[18:0] : STEP_JUMP_NS;
+  assign advance      = time_moved & ahead_small;
+  assign advance_long = advance & (delta[10:0] > 11'd32);
+  assign nominal_ns   = {26'd0, ahead_small, 5'd0};
+  assign step_seen    = time_moved & ~ahead_small & ~back_small;
+  assign jump_ns      = ahead_jump ? delta[18:0] : STEP_JUMP_NS;
 
-  // The step is registered with its pulse, because the first update after a
+  // A step moves every busy-until time by the whole change, and a normal
+  // update by what it adds to the nominal 32 ns between two updates. The
+  // amount is registered with the pulse, because the first update after a
   // core reset can be followed by the next one a cycle later, which reloads
   // delta before the pulse.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_delta <= '0;
-    end else if (step_seen) begin
-      step_delta <= delta;
+      busy_move <= 1'b0;
+      move_ns   <= '0;
+    end else begin
+      busy_move <= step_seen | advance_long;
+      move_ns   <= delta - nominal_ns;
     end
   end
 

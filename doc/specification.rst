@@ -758,6 +758,12 @@ The manual (section 9) allows 100 ns, which leaves 24 ns. Just after a new
 time arrives the lag is 36.6 ns (8.0 + 14.3 + 14.3), so it varies by
 39.1 ns as ``time_ns`` moves in steps.
 
+The window check (manual, section 5.3) adds the 100 ns to both of its
+terms. The time term needs it because the judgement is made on
+``time_ns``. The busy term needs it because a busy-until time set at a
+done, or at a grant to an idle wire, is counted from ``time_ns``, while
+the MAC starts the held frame, or the granted one, on the time of day.
+
 3.8 Stamp time
 --------------
 
@@ -2022,7 +2028,7 @@ next_wire_time            shp_select_window       8 x wire length of the frame  
 frame_time                shp_select_window       8 x length                    131,064                       18          fits
 done_start                shp_select_window       max(GRANT_LEAD,               131,224                       18          fits
                                                   next_wire_time)
-need_busy                 shp_select_window       frame_time + 160              131,224                       18          fits
+need_busy                 shp_select_window       frame_time + 160 + 100        131,324                       18          fits
 need_lead                 shp_select_window       frame_time + GRANT_LEAD +     131,064 + 65,867 = 196,931,   18          fits
                                                   160 + 172                     196,995 with 12 candidates
 need_done                 shp_select_window       frame_time + done_start +     131,064 + 131,224 + 380 =     18, 19      1.0.1: OVERFLOW, wraps above

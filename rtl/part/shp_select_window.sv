@@ -48,11 +48,16 @@ module shp_select_window
 
   // Each slot is judged once in every CANDIDATES cycles. The time term is
   // judged against time_ns plus a margin for the time that passes until the
-  // judgement is next renewed, 8 ns per cycle plus 100 ns for the steps of
-  // time_ns. A judgement made for the case of a done can be used until its
-  // slot has been judged again after that done.
-  localparam int NOW_MARGIN  = 8 * (CANDIDATES + 5) + 100;
-  localparam int DONE_MARGIN = 8 * (2 * CANDIDATES + 7) + 100;
+  // judgement is next renewed, 8 ns per cycle plus LAG_MARGIN for the lag of
+  // time_ns behind the time of day. A judgement made for the case of a done
+  // can be used until its slot has been judged again after that done.
+  //
+  // The busy term takes LAG_MARGIN as well. A busy-until time is counted
+  // from time_ns, at a done or at a grant to an idle wire, while the MAC
+  // starts the frame on the time of day.
+  localparam int LAG_MARGIN  = 100;
+  localparam int NOW_MARGIN  = 8 * (CANDIDATES + 5) + LAG_MARGIN;
+  localparam int DONE_MARGIN = 8 * (2 * CANDIDATES + 7) + LAG_MARGIN;
 
   // ==========================================================================
   // Outstanding frames
@@ -179,7 +184,7 @@ module shp_select_window
   assign room_time  = stage_close - time_now;
   assign room_busy  = stage_close - busy_until;
   assign frame_time = {1'b0, judged_length, 3'b000};
-  assign need_busy  = frame_time + 18'd160;
+  assign need_busy  = frame_time + 18'(160 + LAG_MARGIN);
   assign need_lead  = frame_time + {2'd0, grant_lead} + 18'(160 + NOW_MARGIN);
   assign need_done  = {1'b0, frame_time} + {1'b0, done_start} + 19'(160 + DONE_MARGIN);
 

@@ -854,8 +854,8 @@ follows:
   a step can therefore see its grant up to 4 cycles after the 19-cycle loop
   of section 3.3.
 - A move without a step leaves the selections under way, so a grant
-  committed in the 3 cycles after ``busy_move`` can rest on a judgement of
-  the old busy-until time. On a port with ``GATE_ENABLE`` 1, a
+  committed in the cycle of ``busy_move`` or up to 3 cycles after it can
+  rest on a judgement of the old busy-until time. On a port with ``GATE_ENABLE`` 1, a
   transmit-done less than ``CANDIDATES`` + 2 cycles after ``busy_move``
   finds its prepared judgement dropped, and its grant waits for the slot to
   be judged again, up to ``CANDIDATES`` + 2 cycles after the 19-cycle loop.

@@ -12,7 +12,8 @@ module shp_stamp_time
   output logic [15:0]          stamp,
   output logic [15:0]          stamp_late,
   output logic                 time_step,
-  output logic [31:0]          step_delta
+  output logic                 busy_move,
+  output logic [31:0]          move_ns
 );
 
   localparam logic [18:0] STEP_JUMP_NS = 19'd65536;
@@ -50,6 +51,8 @@ module shp_stamp_time
   logic [1:0]           stamp_age;
 
   logic                 advance;
+  logic                 advance_long;
+  logic [31:0]          nominal_ns;
   logic                 step_seen;
   logic [18:0]          jump_ns;
 
@@ -70,9 +73,7 @@ module shp_stamp_time
     end
   end
 
-  // The low 32 bits of the step are held from one time update to the next,
-  // which comes at least four cycles later, so step_delta is still valid
-  // in the cycle of the time_step pulse.
+  // Low 32 bits of the change
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delta <= '0;
@@ -81,9 +82,26 @@ module shp_stamp_time
     end
   end
 
-  assign advance   = time_moved & ahead_small;
-  assign step_seen = time_moved & ~ahead_small & ~back_small;
-  assign jump_ns   = ahead_jump ? delta[18:0] : STEP_JUMP_NS;
+  assign advance      = time_moved & ahead_small;
+  assign advance_long = advance & (delta[10:0] > 11'd32);
+  assign nominal_ns   = {26'd0, ahead_small, 5'd0};
+  assign step_seen    = time_moved & ~ahead_small & ~back_small;
+  assign jump_ns      = ahead_jump ? delta[18:0] : STEP_JUMP_NS;
+
+  // A step moves every busy-until time by the whole change, and a normal
+  // update by what it adds to the nominal 32 ns between two updates. The
+  // amount is registered with the pulse, because the first update after a
+  // core reset can be followed by the next one a cycle later, which reloads
+  // delta before the pulse.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_move <= 1'b0;
+      move_ns   <= '0;
+    end else begin
+      busy_move <= step_seen | advance_long;
+      move_ns   <= delta - nominal_ns;
+    end
+  end
 
   // A step moves the stamp by its size, at most 65,536 ns, where every
   // elapsed time saturates. A step less than 8,192 cycles after another does
@@ -120,7 +138,11 @@ module shp_stamp_time
   // Stamp of three cycles earlier, which the bucket and credit units write
   // back with the elapsed time they took at the current stamp. The stamp
   // moves at most once in 4 cycles, as time_ns does, so the value before its
-  // last move and the cycles since then give it.
+  // last move and the cycles since then give it. The one exception is the
+  // load at a core release and the update after it, which can be a cycle
+  // apart, so stamp_late is wrong for up to 4 cycles. Both fall in the
+  // first cycles of the memory clear, when neither unit issues an access,
+  // so no word is written back with that value.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stamp_before <= '0;
@@ -135,6 +157,5 @@ module shp_stamp_time
 
   assign stamp      = stamp_ns[18:3];
   assign stamp_late = (stamp_age == 2'd3) ? stamp_ns[18:3] : stamp_before;
-  assign step_delta = delta;
 
 endmodule

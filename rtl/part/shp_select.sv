@@ -177,6 +177,7 @@ module shp_select
   logic [LOCAL_PORTS-1:0]                 busy_past;
   logic [31:0]                            busy_until     [LOCAL_PORTS];
   logic [LOCAL_PORTS-1:0]                 port_event;
+  logic                                   judged_move;
   logic [PORT_SLOT_BITS-1:0]              refresh_pointer;
   logic [PORT_SLOT_BITS-1:0]              judged_pointer;
 
@@ -195,6 +196,12 @@ module shp_select
       end
     end
   end
+
+  // A move below 4 ns keeps the window judgements. A judgement lives at most
+  // 2 * CANDIDATES + 7 cycles, so it sees at most eight such moves, which the
+  // busy term's 32 ns allowance covers. A servo's rate corrections then never
+  // drop the judgements that the done-to-grant loop relies on.
+  assign judged_move = busy_move & (|move_ns[31:2]);
 
   for (genvar q = 0; q < LOCAL_PORTS; q++) begin : g_port
     localparam int BANK = q / 2;
@@ -229,7 +236,7 @@ module shp_select
       assign window_open[c] = close_never[K] | ~gate_enable[q];
     end
 
-    assign port_event[q] = busy_write[q] | commit_frame[q] | done_accepted[q] | lead_changed[q] | busy_move;
+    assign port_event[q] = busy_write[q] | commit_frame[q] | done_accepted[q] | lead_changed[q] | judged_move;
 
     shp_select_window u_window (
       .clk                 (clk),
@@ -269,7 +276,7 @@ module shp_select
       .rst_n             (rst_n),
       .scan_en           (scan_en),
       .time_step         (time_step),
-      .busy_move         (busy_move),
+      .busy_move         (judged_move),
       .arrival_valid     (arrival_here),
       .arrival_stream    (desc_stream),
       .arrival_length    (desc_length),

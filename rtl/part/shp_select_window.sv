@@ -54,8 +54,10 @@ module shp_select_window
   //
   // The busy term takes LAG_MARGIN as well. A busy-until time is counted
   // from time_ns, at a done or at a grant to an idle wire, while the MAC
-  // starts the frame on the time of day.
+  // starts the frame on the time of day. MOVE_MARGIN covers the busy-until
+  // moves below 4 ns, which leave the judgements in place.
   localparam int LAG_MARGIN  = 100;
+  localparam int MOVE_MARGIN = 32;
   localparam int NOW_MARGIN  = 8 * (CANDIDATES + 5) + LAG_MARGIN;
   localparam int DONE_MARGIN = 8 * (2 * CANDIDATES + 7) + LAG_MARGIN;
 
@@ -184,7 +186,7 @@ module shp_select_window
   assign room_time  = stage_close - time_now;
   assign room_busy  = stage_close - busy_until;
   assign frame_time = {1'b0, judged_length, 3'b000};
-  assign need_busy  = frame_time + 18'(160 + LAG_MARGIN);
+  assign need_busy  = frame_time + 18'(160 + LAG_MARGIN + MOVE_MARGIN);
   assign need_lead  = frame_time + {2'd0, grant_lead} + 18'(160 + NOW_MARGIN);
   assign need_done  = {1'b0, frame_time} + {1'b0, done_start} + 19'(160 + DONE_MARGIN);
 

@@ -678,9 +678,10 @@ its class, until the port's list changes. A step of the time of day costs
 each enabled port up to 14.6 us of closed gates, and each class and stream
 whose update spans the step accrues the step as time, up to 65,536 ns in
 all. A PTP servo's corrections back of up to 1,024 ns are not steps and
-cost nothing, while a forward correction of up to 1,024 ns is taken as
-elapsed time and can let a frame granted just after it end up to that
-correction past its gate's close (manual, section 9).
+cost nothing. A forward correction of up to 1,024 ns is taken as elapsed
+time and moves every busy-until time by what it adds to the nominal 32 ns,
+so only a frame granted before it, or in the 3 cycles after it, can end up
+to that correction past its gate's close (manual, section 9).
 
 7. Hand-off views
 =================

@@ -432,16 +432,21 @@ a frame                    frame may start at once
 A frame of length L occupies the wire for ``tx = 8 * (L + 20)`` ns. Each
 port keeps a busy-until time, the end of the frames that it has been granted.
 A candidate of class c is gate-eligible when the port's ``GATE_ENABLE`` is 0,
-or when the gate of class c is open now and
+or when the gate of class c is open now and both
 
-    ``max(busy_until, time_ns + GRANT_LEAD) + tx <= close(c)``
+    ``busy_until + 132 + tx <= close(c)``
 
-where ``close(c)`` is the time at which the gate of class c closes (section
-6). ``GRANT_LEAD`` bounds the time from the selection to the frame's start
+    ``time_ns + GRANT_LEAD + tx <= close(c)``
+
+hold, where ``close(c)`` is the time at which the gate of class c closes
+(section 6). ``GRANT_LEAD`` bounds the time from the selection to the frame's start
 on an idle wire, and the queue manager and MAC must start a frame within it.
-At a frame grant, ``busy_until`` becomes the left-hand side of the check. At
-a done, ``busy_until`` becomes ``time_ns + tx`` of the next outstanding frame
-if there is one, else ``time_ns``.
+At a frame grant, ``busy_until`` becomes ``max(busy_until, time_ns +
+GRANT_LEAD) + tx``. At a done, ``busy_until`` becomes ``time_ns + tx`` of
+the next outstanding frame if there is one, else ``time_ns``. The MAC starts
+a frame on the time of day, which ``time_ns`` lags by up to 100 ns (section
+9), so the busy term holds 100 ns for that lag and 32 ns for the small moves
+of ``busy_until`` of section 9.
 
 Each slot is judged once in every ``CANDIDATES`` cycles, and the judgement
 for the cycle after a done is prepared in advance. To keep every judgement
@@ -450,8 +455,9 @@ safe until the next one, the time term of the check is taken as
 ``time_ns + GRANT_LEAD + 8 * (2 * CANDIDATES + 7) + 100`` ns for the
 judgement prepared for a done. A frame therefore never runs past its gate's
 close within one operational list (section 6 gives the case of a list
-change), and a frame that would fit with less spare than this margin on an
-idle port waits for the next window.
+change), but for a frame granted before a forward change of the time of day
+(section 9). A frame that would fit with less spare than these margins waits
+for the next window.
 
 5.4 Selection
 -------------
@@ -977,10 +983,18 @@ A correction back, as a PTP servo makes, is not a step. No search runs and
 no busy-until time moves. The current gate entry lasts longer by the
 correction, and each busy-until time counts the frames on the wire up to
 the correction longer than they are, which can only delay a grant. A
-forward change of up to 1,024 ns is a normal update. It accrues exactly,
-but the busy-until times are not moved by it, so a frame granted behind the
-frame on the wire in the following microseconds can end up to that change
-later than its window check judged.
+forward change of up to 1,024 ns is a normal update, and it accrues
+exactly. When it exceeds the nominal 32 ns of an update, ``busy_until`` of
+every port moves forward by the change less 32 ns, modulo 2^32, 2 cycles
+after the new ``time_ns``, with the same rules for dones and grants in
+flight as at a step (table below). No search runs and no selection under way
+is dropped. A move of 4 ns or more drops the window judgements of every
+port, which are made again, so on a port whose ``GATE_ENABLE`` is 1 the
+grant that a done makes room for can come up to ``CANDIDATES + 2`` cycles
+after the 19 cycles of section 4.3 when the done meets such a move. A frame
+granted before the change, on the wire or held by the MAC, or granted from a
+selection under way at the move, up to 3 cycles after it, can end up to the
+change past its close.
 
 The outcome of a step of the time of day is given in the table below.
 

@@ -152,10 +152,6 @@ estimates.
   the deficit refill test. The manual now states it, and no case tests it.
 - The refresh's 256-cycle bound and the search's 825-cycle bound rest on
   derivations and unit simulations that the project does not keep.
-- A forward change of the time of day of up to 1,024 ns above its nominal
-  step does not move busy-until, so a frame granted behind the frame on the
-  wire can end up to that change past its gate's close (manual, section 9).
-  No case tests it.
 - The credit run's cross-check of quiet classes has not been seen to fail
   on a bad input.
 - `make sim-NAME` lacks the SRAM and cell models in its file list, and its

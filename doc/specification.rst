@@ -766,7 +766,8 @@ time arrives the lag is 36.6 ns (8.0 + 14.3 + 14.3), so it varies by
 39.1 ns as ``time_ns`` moves in steps.
 
 The window check (manual, section 5.3) adds the 100 ns to both of its
-terms. The time term needs it because the judgement is made on
+terms, and 32 ns more to the busy term for the small busy-until moves of
+section 3.8. The time term needs it because the judgement is made on
 ``time_ns``. The busy term needs it because a busy-until time set at a
 done, or at a grant to an idle wire, is counted from ``time_ns``, while
 the MAC starts the held frame, or the granted one, on the time of day.
@@ -872,8 +873,13 @@ follows:
   ``busy_until`` and its lead time, chosen again.
 - A busy-until time flagged as passed in those cycles is judged again, and
   none is flagged in the cycle of ``busy_move``.
-- Every judgement of the window check is dropped at ``busy_move``, as at a
-  done, and made again from the moved ``busy_until``.
+- Every judgement of the window check is dropped at a ``busy_move`` whose
+  ``move_ns`` is 4 ns or more, as at a done, and made again from the moved
+  ``busy_until``. A smaller move keeps them. A judgement lives at most
+  2 * ``CANDIDATES`` + 7 cycles, so it sees at most eight moves, and the
+  busy term keeps 32 ns more than the lag for them (``need_busy`` is
+  ``frame_time + 160 + 100 + 32``). A servo's rate corrections, which move
+  the time of day by a few ns at an update, then drop no judgement.
 - At a step, selections under way are dropped and made again, so a port
   can be granted again 4 cycles after the pulse. A transmit-done that meets
   a step can therefore see its grant up to 4 cycles after the 19-cycle loop
@@ -881,7 +887,7 @@ follows:
 - A move without a step leaves the selections under way, so a grant
   committed in the cycle of ``busy_move`` or up to 3 cycles after it can
   rest on a judgement of the old busy-until time. On a port with ``GATE_ENABLE`` 1, a
-  transmit-done less than ``CANDIDATES`` + 2 cycles after ``busy_move``
+  transmit-done less than ``CANDIDATES`` + 2 cycles after a move of 4 ns or more
   finds its prepared judgement dropped, and its grant waits for the slot to
   be judged again, up to ``CANDIDATES`` + 2 cycles after the 19-cycle loop.
 
@@ -2089,7 +2095,7 @@ next_wire_time            shp_select_window       8 x wire length of the frame  
 frame_time                shp_select_window       8 x length                    131,064                       18          fits
 done_start                shp_select_window       max(GRANT_LEAD,               131,224                       18          fits
                                                   next_wire_time)
-need_busy                 shp_select_window       frame_time + 160 + 100        131,324                       18          fits
+need_busy                 shp_select_window       frame_time + 292              131,356                       18          fits
 need_lead                 shp_select_window       frame_time + GRANT_LEAD +     131,064 + 65,867 = 196,931,   18          fits
                                                   160 + 172                     196,995 with 12 candidates
 need_done                 shp_select_window       frame_time + done_start +     131,064 + 131,224 + 380 =     18, 19      1.0.1: OVERFLOW, wraps above

@@ -26,7 +26,11 @@ puts "before repair:"
 report_worst_slack -max
 report_worst_slack -min
 
-set repair_setup_margin $setup_margin
+# The repair times the nominal extraction, while the slow corner takes 12%
+# more capacitance, which cost up to 0.23 ns on the SRAM input paths. The
+# partition's timing view then asked for a longer period than the top's
+# clock, so the repair keeps 0.25 ns.
+set repair_setup_margin 0.25
 set violations_file [report_file drc.rpt]
 remove_fillers
 set hook [setting_from_env REPAIR_HOOK ""]

@@ -13,10 +13,47 @@ package shp_tb_pkg;
   longint   cycle;
   real      period_ns = 7.14;
 
-  // Granted frames on their way from the queue manager to the MACs
+  // Time of day between PTP edges. Its offset from the simulation time
+  // moves only where the time of day does not advance at its nominal rate,
+  // and those moves are kept for a while, so that a frame's wire can be
+  // judged against the changes made since its grant.
+  real      tod_edge_real = 0.0;
+  int       tod_tick_ns   = 8;
+  real      offset_real  [$];
+  real      offset_value [$];
+
+  function automatic real tod_exact();
+    return real'(tod_now) + ($realtime - tod_edge_real) * real'(tod_tick_ns) / 8.0;
+  endfunction
+
+  function automatic real tod_offset();
+    return tod_exact() - $realtime;
+  endfunction
+
+  function automatic void note_offset();
+    offset_real.push_back($realtime);
+    offset_value.push_back(tod_offset());
+    while (offset_real.size() > 2 && offset_real[1] < $realtime - 50000.0) begin
+      void'(offset_real.pop_front());
+      void'(offset_value.pop_front());
+    end
+  endfunction
+
+  // Offset in force at an earlier simulation time
+  function automatic real offset_at(real when);
+    for (int i = offset_real.size() - 1; i >= 0; i--)
+      if (offset_real[i] <= when)
+        return offset_value[i];
+    return offset_value.size() != 0 ? offset_value[0] : tod_offset();
+  endfunction
+
+  // Granted frames on their way from the queue manager to the MACs, with the
+  // simulation time and exact time of day at which the grant was first shown
   typedef struct {
     shp_frame frame;
     longint   ready_cycle;
+    real      shown_real;
+    real      shown_tod;
   } mac_item_t;
 
   mac_item_t mac_queue [PORTS][$];

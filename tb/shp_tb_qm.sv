@@ -38,6 +38,8 @@ module shp_tb_qm (
   bit [13:0]  grant_data;
   longint     grant_first_ns;
   longint     grant_first_cycle;
+  real        grant_first_real;
+  real        grant_first_tod;
   int         round_robin;
 
   // Statistics
@@ -78,6 +80,8 @@ module shp_tb_qm (
     grant_data     = 0;
     grant_first_ns = 0;
     grant_first_cycle = 0;
+    grant_first_real  = 0.0;
+    grant_first_tod   = 0.0;
     round_robin    = 0;
     sent           = 0;
     dropped        = 0;
@@ -236,6 +240,8 @@ module shp_tb_qm (
       grant_data        = qm_grant_data;
       grant_first_ns    = tod_now;
       grant_first_cycle = cycle;
+      grant_first_real  = $realtime - period_ns;
+      grant_first_tod   = tod_exact() - period_ns * real'(tod_tick_ns) / 8.0;
     end else if (qm_grant_data != grant_data)
       fail($sformatf("grant changed from %04h to %04h before it was taken", grant_data, qm_grant_data));
     if (qm_grant_ready !== 1'b1)
@@ -264,6 +270,8 @@ module shp_tb_qm (
     frame_grant_ns[port].push_back(tod_now);
     item.frame       = frame;
     item.ready_cycle = cycle + 2;
+    item.shown_real  = grant_first_real;
+    item.shown_tod   = grant_first_tod;
     mac_queue[port].push_back(item);
   endtask
 

@@ -1537,6 +1537,56 @@
       wait_ready();
       check_time_of_day(0, 127, $sformatf("core reset at %0.1f ns after a PTP edge", 4.0 * step + 0.5));
     end
+    check_busy_after_resets();
+  endtask
+
+  // The first time update after a core reset is a step for the busy-until
+  // times (Interface and Register Manual, section 8), so busy_until of an
+  // idle port then reads time_ns[31:0] of the release. time_ns lags the
+  // time of day by at most 100 ns (section 9), and a partition takes it
+  // within the 14 cycles of synchronizer and pipeline that the ready time
+  // of section 8 allows after the release (270 less the 256 of the clear).
+  // Each reset starts just after a PTP edge, and its length puts the
+  // release at a different place in the 32 ns between two samples of the
+  // time of day. The time of day is moved 15 us below 2^40 ns in the first
+  // reset, by a multiple of 32 ns, so the releases come on either side of
+  // 2^40 ns. Every partition is read in turn, at a different local port.
+  localparam int  RELEASE_PORTS [4] = '{2, 7, 8, 13};
+  localparam real RELEASE_RESETS_NS [8] = '{160.0, 196.0, 232.0, 268.0, 400.0, 340.0, 376.0, 252.0};
+  localparam real RELEASE_LAG_NS = 100.0;
+
+  task automatic check_busy_after_resets();
+    bit [63:0] status;
+    real       release_ns;
+    real       after_ns;
+    real       latest_ns;
+    bit [31:0] busy;
+    bit [31:0] released;
+    int        port;
+
+    latest_ns = (READY_CYCLES - CLEAR_CYCLES) * period_ns;
+    foreach (RELEASE_RESETS_NS[k]) begin
+      do begin
+        @(posedge clk_ptp);
+        #(0.5);
+      end while (tod_now % 32 != 0);
+      rst_core_n = 1'b0;
+      if (k == 0)
+        u_ptp.set_time((64'd1 << 40) - 15360);
+      core_reset(RELEASE_RESETS_NS[k]);
+      release_ns = tod_exact();
+      released   = 32'(longint'(release_ns));
+      wait_ready();
+      port = RELEASE_PORTS[k % 4];
+      u_ring.read(hop_of(port), register_address(port, REG_PORT_STATUS), status);
+      busy     = status[47:16];
+      after_ns = real'(signed'(busy - released));
+      if (status[7:0] != 0 || after_ns < -RELEASE_LAG_NS - 1.0 || after_ns > latest_ns + 1.0)
+        fail($sformatf("port %0d PORT_STATUS reads %016h after a core reset of %0.0f ns released at %0.1f ns, busy_until %0d must lie from %0.0f ns before to %0.0f ns after the time of day's bits 31:0 at the release, %0d",
+                       port, status, RELEASE_RESETS_NS[k], release_ns, busy, RELEASE_LAG_NS, latest_ns, released));
+      else
+        $display("INFO core reset of %0.0f ns: port %0d busy_until %0.1f ns from the release", RELEASE_RESETS_NS[k], port, after_ns);
+    end
   endtask
 
   // ==========================================================================

@@ -489,6 +489,7 @@
     drain(40000.0, "window");
     check_status(5);
     check_busy_after_done();
+    check_done_near_close();
   endtask
 
   // Local port 3 of every partition sends a long frame and a shorter one
@@ -577,6 +578,79 @@
         $display("INFO port %0d: time_ns %0d at the done with a frame behind (reported at %0d), %0d at the last done",
                  port, start, 32'(done_ns[k]), last_done);
     end
+  endtask
+
+  // Port 10 changes to a list whose entry 0 opens classes 0 and 1 and whose
+  // entry 1 keeps class 1 open alone. A 766-octet frame of class 1 goes out
+  // at the start of entry 0 with a 112-octet frame held behind it. A class 0
+  // frame then arrives, sized so that behind the held frame it would end 3
+  // to 11 ns after class 0 closes. The MAC reports the done in the first
+  // cycle after the long frame ends and starts the held frame at once,
+  // while time_ns lags that start by up to 76 ns, so the class 0 frame must
+  // wait for the next entry 0 (Interface and Register Manual, section 5.3).
+  localparam int     DONE_CASE_PORT    = 10;
+  localparam int     DONE_CASE_FIRST   = 766;
+  localparam int     DONE_CASE_HELD    = 112;
+  localparam longint DONE_CASE_OPEN_NS = 10050;
+  localparam longint DONE_CASE_SHUT_NS = 1024;
+  localparam real    DONE_CASE_OVER_NS = 3.0;
+
+  task automatic check_done_near_close();
+    int     port;
+    int     granted_before;
+    int     length;
+    longint base;
+    longint close_ns;
+    longint granted_ns;
+    real    held_start;
+    real    over_ns;
+
+    port = DONE_CASE_PORT;
+    set_grant_lead(port, 256);
+    void'(u_ring.post_write(hop_of(port), stream_address(port, 40), stream_word(4000, 16384, 250, 1)));
+    void'(u_ring.post_write(hop_of(port), stream_address(port, 41), stream_word(4000, 16384, 250, 0)));
+    u_ring.flush();
+    base = tod_now + 5000;
+    configure_gates(8'h14, port, base);
+    close_ns = base + DONE_CASE_OPEN_NS;
+
+    // Long frame and the frame held behind it
+    wait_until_ns(base + 100);
+    granted_before = u_qm.frame_grants[port];
+    u_qm.push(port, 40, DONE_CASE_FIRST);
+    u_qm.push(port, 40, DONE_CASE_HELD);
+    while (u_qm.frame_grants[port] < granted_before + 2 && tod_now < base + 3000)
+      @(posedge clk_core);
+    if (u_qm.frame_grants[port] < granted_before + 2 || !u_mac.busy[port]) begin
+      fail($sformatf("done near a close: port %0d did not put its %0d-octet frame on the wire with the %0d-octet one granted behind it",
+                     port, DONE_CASE_FIRST, DONE_CASE_HELD));
+      return;
+    end
+    held_start = u_mac.start_real[port] + wire_cycles(DONE_CASE_FIRST) * period_ns + tod_offset();
+
+    // Class 0 frame that ends just past the close behind the held frame
+    length  = int'($ceil((real'(close_ns) + DONE_CASE_OVER_NS - held_start - real'(wire_ns(DONE_CASE_HELD))) / 8.0)) - 20;
+    over_ns = held_start + real'(wire_ns(DONE_CASE_HELD) + wire_ns(length)) - real'(close_ns);
+    $display("INFO done near a close: port %0d starts its held frame at %0.1f ns, and a %0d-octet class 0 frame behind it would end %0.1f ns after the close at %0d ns",
+             port, held_start, length, over_ns, close_ns);
+    if (length < 64 || length > 1500) begin
+      fail($sformatf("done near a close: the long frame started at %0.1f ns, too far from the close at %0d ns for the case",
+                     u_mac.start_real[port] + tod_offset(), close_ns));
+      return;
+    end
+    granted_before = u_qm.frame_grants[port];
+    u_qm.push(port, 41, length);
+    wait_until_ns(close_ns);
+    if (u_qm.frame_grants[port] != granted_before)
+      fail($sformatf("done near a close: port %0d granted a %0d-octet class 0 frame at %0d ns that ends %0.1f ns after its gate closes at %0d ns behind the held frame",
+                     port, length, u_qm.frame_grant_ns[port][granted_before], over_ns, close_ns));
+    else begin
+      wait_grant(port, granted_before, close_ns + DONE_CASE_SHUT_NS + 2000, granted_ns);
+      if (granted_ns < 0)
+        fail($sformatf("done near a close: port %0d did not grant the held class 0 frame in the next entry 0 from %0d ns",
+                       port, close_ns + DONE_CASE_SHUT_NS));
+    end
+    drain(20000.0, "done near a close");
   endtask
 
   // ==========================================================================

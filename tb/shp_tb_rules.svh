@@ -1004,3 +1004,101 @@
                             {48'd0, 2'd0, 6'(BEHIND_LENGTH), 8'd0}));
     u_ring.flush();
   endtask
+
+  // ==========================================================================
+  // gates: a forward change of the time of day behind a frame on the wire
+  // ==========================================================================
+
+  // Port 9 runs a list whose entry 0 opens every class for 16 us and whose
+  // entry 1 closes class 0 for 2 us. At the start of a pass a 1500-octet
+  // frame of class 1 is granted on the idle port, and its busy_until is
+  // read. The time of day then stands still for 80 ns, moves forward by
+  // 1,000 ns in one update, which is a normal update (Interface and Register
+  // Manual, section 9), and stands still for 80 ns again. 60 cycles later a
+  // class 0 frame arrives, sized to end 40 to 48 ns before class 0 closes
+  // when placed behind the busy_until read. Behind the long frame's end on
+  // the wire it would end past the close, so it must wait for the next pass
+  // (section 5.3).
+  localparam int     FORWARD_PORT      = 9;
+  localparam int     FORWARD_FIRST     = 1500;
+  localparam longint FORWARD_CHANGE_NS = 1000;
+  localparam longint FORWARD_OPEN_NS   = 16000;
+  localparam longint FORWARD_SHUT_NS   = 2000;
+  localparam longint FORWARD_SPARE_NS  = 40;
+  localparam real    FORWARD_STILL_NS  = 80.0;
+
+  task automatic check_forward_change();
+    string     what;
+    int        port;
+    int        granted_before;
+    int        length;
+    longint    base;
+    longint    close_ns;
+    longint    busy_ns;
+    longint    granted_ns;
+    real       wire_end;
+    real       over_ns;
+    bit [63:0] status;
+
+    what = "forward change behind a frame on the wire";
+    port = FORWARD_PORT;
+    void'(u_ring.post_write(hop_of(port), stream_address(port, 50), stream_word(4000, 16384, 250, 1)));
+    void'(u_ring.post_write(hop_of(port), stream_address(port, 51), stream_word(4000, 16384, 250, 0)));
+    u_ring.flush();
+    base = tod_now + 5000;
+    configure_gates(8'h67, port, base);
+    close_ns = base + FORWARD_OPEN_NS;
+
+    // Long frame at the start of the pass, and its busy-until time
+    wait_until_ns(base - 500);
+    granted_before = u_qm.frame_grants[port];
+    u_qm.push(port, 50, FORWARD_FIRST);
+    wait_grant(port, granted_before, base + 1000, granted_ns);
+    wait_cycles(4);
+    if (granted_ns < 0 || !u_mac.busy[port]) begin
+      fail($sformatf("%s: port %0d did not put its %0d-octet frame on the wire at the start of the pass at %0d ns",
+                     what, port, FORWARD_FIRST, base));
+      return;
+    end
+    u_ring.read(hop_of(port), register_address(port, REG_PORT_STATUS), status);
+    busy_ns = tod_now + longint'(signed'(status[47:16] - 32'(tod_now)));
+
+    // The time of day stands still, moves forward and stands still again.
+    // The gates follow the new time only once time_ns has it, so the judge
+    // allows them the change as lag meanwhile.
+    model.gate_lag_ns = normal_gate_lag + FORWARD_CHANGE_NS;
+    u_ptp.tick_ns = 0;
+    #(FORWARD_STILL_NS);
+    step_time_of_day(FORWARD_CHANGE_NS);
+    #(FORWARD_STILL_NS);
+    u_ptp.tick_ns = 8;
+
+    // Class 0 frame that fits behind busy_until but not behind the wire
+    wait_cycles(60);
+    model.gate_lag_ns = normal_gate_lag;
+    length   = int'((close_ns - FORWARD_SPARE_NS - busy_ns) / 8) - 20;
+    wire_end = u_mac.start_real[port] + real'(wire_ns(FORWARD_FIRST)) + tod_offset();
+    over_ns  = wire_end + real'(wire_ns(length)) - real'(close_ns);
+    $display("INFO %s: port %0d busy_until %0d ns, the long frame ends on the wire at %0.1f ns, and a %0d-octet class 0 frame behind it would end %0.1f ns after the close at %0d ns",
+             what, port, busy_ns, wire_end, length, over_ns, close_ns);
+    if (length < 64 || over_ns <= 0.0) begin
+      fail($sformatf("%s: busy_until of port %0d reads %0d ns, which leaves no room for the case before the close at %0d ns",
+                     what, port, busy_ns, close_ns));
+      return;
+    end
+    granted_before = u_qm.frame_grants[port];
+    u_qm.push(port, 51, length);
+    wait_until_ns(close_ns);
+    if (u_qm.frame_grants[port] != granted_before)
+      fail($sformatf("%s: port %0d granted a %0d-octet class 0 frame at %0d ns that ends %0.1f ns after its gate closes at %0d ns behind the frame on the wire",
+                     what, port, length, u_qm.frame_grant_ns[port][granted_before], over_ns, close_ns));
+    else begin
+      wait_grant(port, granted_before, close_ns + FORWARD_SHUT_NS + 2000, granted_ns);
+      if (granted_ns < 0)
+        fail($sformatf("%s: port %0d did not grant the held class 0 frame in the next pass from %0d ns",
+                       what, port, close_ns + FORWARD_SHUT_NS));
+    end
+    drain(20000.0, what);
+    void'(u_ring.post_write(hop_of(port), register_address(port, REG_PORT_CTRL), {48'd0, 2'd0, 6'd2, 8'd0}));
+    u_ring.flush();
+  endtask

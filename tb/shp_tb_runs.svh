@@ -1122,6 +1122,7 @@
     check_time_steps();
     check_change_behind_walk();
     check_time_boundaries();
+    check_forward_change();
   endtask
 
   // Class 5 of port 4 and class 6 of port 5 (local ports 0 and 1 of

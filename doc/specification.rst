@@ -1577,7 +1577,10 @@ written from the manual and this specification, independently of the RTL.
 The model keeps every descriptor, grant, bucket, credit, gate list, counter
 and register and judges each grant and each ring answer. The testbench's
 queue manager keeps the credit rule, and its MACs hold one frame behind the
-frame on the wire. In the workload run the MACs start their frames on one
+frame on the wire. The MACs check that every frame ends by its gate's close
+where the window check placed it, later only by a forward change of the time
+of day made after its judgement or by a delay that the bench itself added.
+In the workload run the MACs start their frames on one
 94-cycle grid and report in port order (section 3.4). Its runs are given in
 the table below. The sign-off command's bench check runs all twelve on the
 RTL of each level, and its gate-level check runs them again on the
@@ -1607,18 +1610,22 @@ window          long frame ahead of a short one near a gate close,          pass
                 judgement at the longest frames (section 13): pairs of
                 16,368 octets and sums of 32,700 and 32,701 octets at a
                 done, closes between the true and the 18-bit need, and
-                the lead and busy-until terms of 16,368-octet frames
+                the lead and busy-until terms of 16,368-octet frames; a
+                frame that would end just past its close behind the
+                frame held at a done
 idle            slow streams left idle, refill by the sweep, spacing of     passed
                 the sweep's visits in an idle bank
 credit          negative credit and its refresh, close grants of one        passed
                 class, dones of two outstanding classes
 gates           schedules, list changes, look-ahead, the 32-bit time        passed
                 wrap, frames too long for the rest of an open entry held
-                to the next window
+                to the next window, a forward change of 1,000 ns of the
+                time of day behind a frame on the wire
 ringmap         every memory and register block of every node, packet       passed
                 rules, traffic before any gate list is written
 reset_core      core reset in traffic, first accesses, memory clear,        passed
-                reset start swept over a ring access and a time transfer
+                reset start swept over a ring access and a time transfer,
+                busy-until after resets of 160 to 400 ns near 2^40 ns
 reset_ring_ptp  ring reset in traffic, first access, sweep over an access,  passed
                 then from a new power-on PTP reset in traffic, sweep over
                 a time-of-day transfer, all three resets together

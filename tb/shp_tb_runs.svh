@@ -489,6 +489,7 @@
     drain(40000.0, "window");
     check_status(5);
     check_busy_after_done();
+    check_done_near_close();
   endtask
 
   // Local port 3 of every partition sends a long frame and a shorter one
@@ -577,6 +578,79 @@
         $display("INFO port %0d: time_ns %0d at the done with a frame behind (reported at %0d), %0d at the last done",
                  port, start, 32'(done_ns[k]), last_done);
     end
+  endtask
+
+  // Port 10 changes to a list whose entry 0 opens classes 0 and 1 and whose
+  // entry 1 keeps class 1 open alone. A 766-octet frame of class 1 goes out
+  // at the start of entry 0 with a 112-octet frame held behind it. A class 0
+  // frame then arrives, sized so that behind the held frame it would end 3
+  // to 11 ns after class 0 closes. The MAC reports the done in the first
+  // cycle after the long frame ends and starts the held frame at once,
+  // while time_ns lags that start by up to 76 ns, so the class 0 frame must
+  // wait for the next entry 0 (Interface and Register Manual, section 5.3).
+  localparam int     DONE_CASE_PORT    = 10;
+  localparam int     DONE_CASE_FIRST   = 766;
+  localparam int     DONE_CASE_HELD    = 112;
+  localparam longint DONE_CASE_OPEN_NS = 10050;
+  localparam longint DONE_CASE_SHUT_NS = 1024;
+  localparam real    DONE_CASE_OVER_NS = 3.0;
+
+  task automatic check_done_near_close();
+    int     port;
+    int     granted_before;
+    int     length;
+    longint base;
+    longint close_ns;
+    longint granted_ns;
+    real    held_start;
+    real    over_ns;
+
+    port = DONE_CASE_PORT;
+    set_grant_lead(port, 256);
+    void'(u_ring.post_write(hop_of(port), stream_address(port, 40), stream_word(4000, 16384, 250, 1)));
+    void'(u_ring.post_write(hop_of(port), stream_address(port, 41), stream_word(4000, 16384, 250, 0)));
+    u_ring.flush();
+    base = tod_now + 5000;
+    configure_gates(8'h14, port, base);
+    close_ns = base + DONE_CASE_OPEN_NS;
+
+    // Long frame and the frame held behind it
+    wait_until_ns(base + 100);
+    granted_before = u_qm.frame_grants[port];
+    u_qm.push(port, 40, DONE_CASE_FIRST);
+    u_qm.push(port, 40, DONE_CASE_HELD);
+    while (u_qm.frame_grants[port] < granted_before + 2 && tod_now < base + 3000)
+      @(posedge clk_core);
+    if (u_qm.frame_grants[port] < granted_before + 2 || !u_mac.busy[port]) begin
+      fail($sformatf("done near a close: port %0d did not put its %0d-octet frame on the wire with the %0d-octet one granted behind it",
+                     port, DONE_CASE_FIRST, DONE_CASE_HELD));
+      return;
+    end
+    held_start = u_mac.start_real[port] + wire_cycles(DONE_CASE_FIRST) * period_ns + tod_offset();
+
+    // Class 0 frame that ends just past the close behind the held frame
+    length  = int'($ceil((real'(close_ns) + DONE_CASE_OVER_NS - held_start - real'(wire_ns(DONE_CASE_HELD))) / 8.0)) - 20;
+    over_ns = held_start + real'(wire_ns(DONE_CASE_HELD) + wire_ns(length)) - real'(close_ns);
+    $display("INFO done near a close: port %0d starts its held frame at %0.1f ns, and a %0d-octet class 0 frame behind it would end %0.1f ns after the close at %0d ns",
+             port, held_start, length, over_ns, close_ns);
+    if (length < 64 || length > 1500) begin
+      fail($sformatf("done near a close: the long frame started at %0.1f ns, too far from the close at %0d ns for the case",
+                     u_mac.start_real[port] + tod_offset(), close_ns));
+      return;
+    end
+    granted_before = u_qm.frame_grants[port];
+    u_qm.push(port, 41, length);
+    wait_until_ns(close_ns);
+    if (u_qm.frame_grants[port] != granted_before)
+      fail($sformatf("done near a close: port %0d granted a %0d-octet class 0 frame at %0d ns that ends %0.1f ns after its gate closes at %0d ns behind the held frame",
+                     port, length, u_qm.frame_grant_ns[port][granted_before], over_ns, close_ns));
+    else begin
+      wait_grant(port, granted_before, close_ns + DONE_CASE_SHUT_NS + 2000, granted_ns);
+      if (granted_ns < 0)
+        fail($sformatf("done near a close: port %0d did not grant the held class 0 frame in the next entry 0 from %0d ns",
+                       port, close_ns + DONE_CASE_SHUT_NS));
+    end
+    drain(20000.0, "done near a close");
   endtask
 
   // ==========================================================================
@@ -1048,6 +1122,7 @@
     check_time_steps();
     check_change_behind_walk();
     check_time_boundaries();
+    check_forward_change();
   endtask
 
   // Class 5 of port 4 and class 6 of port 5 (local ports 0 and 1 of
@@ -1536,6 +1611,56 @@
       core_reset(RESET_NS);
       wait_ready();
       check_time_of_day(0, 127, $sformatf("core reset at %0.1f ns after a PTP edge", 4.0 * step + 0.5));
+    end
+    check_busy_after_resets();
+  endtask
+
+  // The first time update after a core reset is a step for the busy-until
+  // times (Interface and Register Manual, section 8), so busy_until of an
+  // idle port then reads time_ns[31:0] of the release. time_ns lags the
+  // time of day by at most 100 ns (section 9), and a partition takes it
+  // within the 14 cycles of synchronizer and pipeline that the ready time
+  // of section 8 allows after the release (270 less the 256 of the clear).
+  // Each reset starts just after a PTP edge, and its length puts the
+  // release at a different place in the 32 ns between two samples of the
+  // time of day. The time of day is moved 15 us below 2^40 ns in the first
+  // reset, by a multiple of 32 ns, so the releases come on either side of
+  // 2^40 ns. Every partition is read in turn, at a different local port.
+  localparam int  RELEASE_PORTS [4] = '{2, 7, 8, 13};
+  localparam real RELEASE_RESETS_NS [8] = '{160.0, 196.0, 232.0, 268.0, 400.0, 340.0, 376.0, 252.0};
+  localparam real RELEASE_LAG_NS = 100.0;
+
+  task automatic check_busy_after_resets();
+    bit [63:0] status;
+    real       release_ns;
+    real       after_ns;
+    real       latest_ns;
+    bit [31:0] busy;
+    bit [31:0] released;
+    int        port;
+
+    latest_ns = (READY_CYCLES - CLEAR_CYCLES) * period_ns;
+    foreach (RELEASE_RESETS_NS[k]) begin
+      do begin
+        @(posedge clk_ptp);
+        #(0.5);
+      end while (tod_now % 32 != 0);
+      rst_core_n = 1'b0;
+      if (k == 0)
+        u_ptp.set_time((64'd1 << 40) - 15360);
+      core_reset(RELEASE_RESETS_NS[k]);
+      release_ns = tod_exact();
+      released   = 32'(longint'(release_ns));
+      wait_ready();
+      port = RELEASE_PORTS[k % 4];
+      u_ring.read(hop_of(port), register_address(port, REG_PORT_STATUS), status);
+      busy     = status[47:16];
+      after_ns = real'(signed'(busy - released));
+      if (status[7:0] != 0 || after_ns < -RELEASE_LAG_NS - 1.0 || after_ns > latest_ns + 1.0)
+        fail($sformatf("port %0d PORT_STATUS reads %016h after a core reset of %0.0f ns released at %0.1f ns, busy_until %0d must lie from %0.0f ns before to %0.0f ns after the time of day's bits 31:0 at the release, %0d",
+                       port, status, RELEASE_RESETS_NS[k], release_ns, busy, RELEASE_LAG_NS, latest_ns, released));
+      else
+        $display("INFO core reset of %0.0f ns: port %0d busy_until %0.1f ns from the release", RELEASE_RESETS_NS[k], port, after_ns);
     end
   endtask
 

@@ -2707,13 +2707,15 @@ release 1.1                             43,641  9,552      1,073,357
 release 1.2, before the area changes    52,557  10,799     1,205,611
 release 1.2, after the first pass       51,240  10,225     1,171,108
 release 1.2, after the second pass      47,956  8,910      1,089,697
+release 1.2, after the defect mends     47,755  8,944      1,089,777
 ======================================  ======  =========  ==========
 
-The scan cell area at the floorplan is 932,974 um2, and the outline at 52%
-is 1,817.28 x 1,198.26 um (2,177,582 um2), within the goal of 2,180,000 um2.
-The strip, with channels of 25 um and a south band of 11 rows (section
-5.2), is 7,579.20 x 1,515.78 um (11,488,430 um2), within the goal of
-11,500,000 um2 (run layout_r12_2).
+After the mends of the port and reset defects (section 3.8, run
+defects_r12_1) the outline at 52% is 1,818.24 x 1,198.26 um
+(2,178,753 um2), within the goal of 2,180,000 um2. The strip, with channels
+of 25 um and a south band of 11 rows (section 5.2), is 7,579.20 x
+1,515.78 um (11,488,410 um2), within the goal of 11,500,000 um2 (run
+layout_r12_3).
 
 14.5 Open items
 ---------------
@@ -2730,10 +2732,6 @@ top mutant check                 The top's draw on the RTL after the area change
                                  so the check is a pending row and ``make mutant-standin``
                                  stands in. Survivors 3 and 17 change only what the manual
                                  leaves free.
-gate-level simulation            Six of the twelve bench runs fail on the partition's
-                                 netlists, also on those of the RTL before the area
-                                 changes, while the netlists are proved equal to the RTL
-                                 (run gatesim_r12_1). The cause is not found.
 closing and release runs         Release 1.2 has had no closing run from an empty build
                                  folder, no deck check of the top, no gate-level
                                  simulation and no release run.
@@ -2746,7 +2744,7 @@ ring access latency              The sum of section 3.6 gives 322.9 ns against 3
 grant at a step or a move        A grant can come up to 4 cycles after the 19-cycle loop
                                  when its selection meets a step, and on a port with
                                  ``GATE_ENABLE`` 1 up to ``CANDIDATES`` + 2 cycles after it
-                                 when its done meets a move of the busy-until times
+                                 when its done meets a busy-until move of 4 ns or more
                                  (section 3.8). Both bounds are derived, and no case
                                  measures them.
 search bound                     The 825 cycles of section 3.9 are derived, and 509 cycles

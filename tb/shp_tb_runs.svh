@@ -490,6 +490,7 @@
     check_status(5);
     check_busy_after_done();
     check_done_near_close();
+    check_busy_near_close();
   endtask
 
   // Local port 3 of every partition sends a long frame and a shorter one
@@ -651,6 +652,200 @@
                        port, close_ns + DONE_CASE_SHUT_NS));
     end
     drain(20000.0, "done near a close");
+  endtask
+
+  // Port 1 changes to a list that keeps class 0 open for 6,304 ns and then
+  // closed for 1,024 ns. In each window a frame goes out with a second one
+  // granted behind it, and at the done of the first a third frame is pushed,
+  // sized from busy_until to end 104 to 128 ns before the close in the first
+  // window and 136 to 160 ns before it in the second. The busy term holds
+  // 132 ns (Interface and Register Manual, section 5.3), so the third frame
+  // of the first window must wait for the next one, and that of the second
+  // must be granted before its close. The time term leaves room for both
+  // until the frame on the wire is nearly out, and after its done it holds
+  // the first back on its own.
+  localparam int     BUSY_CASE_PORT      = 1;
+  localparam int     BUSY_CASE_STREAM    = 40;
+  localparam int     BUSY_CASE_LEAD      = 256;
+  localparam int     BUSY_CASE_AHEAD     = 250;
+  localparam int     BUSY_CASE_BEHIND    = 300;
+  localparam longint BUSY_CASE_OPEN_NS   = 6304;
+  localparam longint BUSY_CASE_SHUT_NS   = 1024;
+  localparam longint BUSY_CASE_NEED_NS   = 132;
+  localparam longint BUSY_CASE_SETTLE_NS = 1000;
+
+  // Spare before the close of the held frame and of the granted one. Each
+  // lies within 32 ns of the busy term's 132 ns, and the held frame's length
+  // has bit 2 set while the granted one's has it clear, so a need that is
+  // 32 ns off on bit 5 of the wire time, either way, changes an outcome.
+  localparam longint BUSY_CASE_SPARE_NS [2] = '{116, 148};
+  localparam bit     BUSY_CASE_BIT2     [2] = '{1'b1, 1'b0};
+
+  function automatic longint busy_from_status(bit [63:0] status);
+    return tod_now + longint'(signed'(status[47:16] - 32'(tod_now)));
+  endfunction
+
+  // busy_until at the done ahead is time_ns, which moves in steps of 32 ns,
+  // plus the wire time of the frame behind. Its length is chosen so that
+  // the room left after 160 ns of overhead is 16 ns past a multiple of
+  // 32 ns, which gives each kind of frame a length of its own bit 2 within
+  // 12 ns of its spare.
+  function automatic int busy_case_behind(longint close_ns, longint phase);
+    for (int extra = 0; extra < 4; extra++)
+      if ((close_ns - phase - wire_ns(BUSY_CASE_BEHIND + extra) - 160) % 32 == 16)
+        return BUSY_CASE_BEHIND + extra;
+    return BUSY_CASE_BEHIND;
+  endfunction
+
+  function automatic int busy_case_length(longint room_ns, int kind);
+    int     best;
+    longint best_offset;
+    longint offset;
+    best        = 0;
+    best_offset = 13;
+    for (int length = 64; length <= 1500; length++) begin
+      offset = room_ns - wire_ns(length) - BUSY_CASE_SPARE_NS[kind];
+      if (offset < 0)
+        offset = -offset;
+      if (length[2] == BUSY_CASE_BIT2[kind] && offset < best_offset) begin
+        best        = length;
+        best_offset = offset;
+      end
+    end
+    return best;
+  endfunction
+
+  // One window, from the grant of the frame ahead. Returns the grant count
+  // before the third frame, or -1 when the case could not be placed, and
+  // the third frame's length.
+  task automatic busy_case_window(int kind, longint close_ns, longint phase, output int granted_before, output int length);
+    bit [63:0] status;
+    longint    busy;
+    longint    latest_ns;
+    longint    pushed_ns;
+    longint    granted_ns;
+    int        port;
+    int        behind;
+    int        behind_before;
+    string     what;
+
+    port           = BUSY_CASE_PORT;
+    what           = kind == 0 ? "held" : "granted";
+    granted_before = -1;
+    length         = 0;
+
+    // Frame behind the one on the wire
+    behind        = busy_case_behind(close_ns, phase);
+    behind_before = u_qm.frame_grants[port];
+    u_qm.push(port, BUSY_CASE_STREAM, behind);
+    wait_grant(port, behind_before, close_ns, granted_ns);
+    if (granted_ns < 0 || model.ports[port].outstanding.size() != 2) begin
+      fail($sformatf("busy term near a close: port %0d did not grant its %0d-octet frame behind the one on its wire",
+                     port, behind));
+      return;
+    end
+
+    // busy_until after the done ahead
+    while (model.ports[port].outstanding.size() == 2 && tod_now < close_ns)
+      @(posedge clk_core);
+    u_ring.read(hop_of(port), register_address(port, REG_PORT_STATUS), status);
+    busy = busy_from_status(status);
+    if (status[1:0] != 2'd1) begin
+      fail($sformatf("busy term near a close: port %0d PORT_STATUS shows %0d frames outstanding after the done ahead, expected 1",
+                     port, status[1:0]));
+      return;
+    end
+
+    // Third frame, judged while busy_until binds
+    length    = busy_case_length(close_ns - busy, kind);
+    latest_ns = close_ns - BUSY_CASE_LEAD - model.judge_margin(0) - wire_ns(length) - BUSY_CASE_SETTLE_NS;
+    if (length == 0 || tod_now > latest_ns) begin
+      fail($sformatf("busy term near a close: port %0d reads busy_until %0d ns at %0d ns with its close at %0d ns, which leaves no %s case",
+                     port, busy, tod_now, close_ns, what));
+      return;
+    end
+    granted_before = u_qm.frame_grants[port];
+    u_qm.push(port, BUSY_CASE_STREAM, length);
+    pushed_ns = tod_now;
+    $display("INFO busy term near a close: port %0d, busy_until %0d ns, a %0d-octet frame (%0d ns) behind it ends %0d ns before the close at %0d ns, pushed %0d ns before the time term stops it",
+             port, busy, length, wire_ns(length), close_ns - busy - wire_ns(length), close_ns,
+             latest_ns + BUSY_CASE_SETTLE_NS - pushed_ns);
+
+    // busy_until holds until the frame behind is done, or takes the third
+    u_ring.read(hop_of(port), register_address(port, REG_PORT_STATUS), status);
+    if (status[1:0] == 2'd0 || busy_from_status(status) != busy + (status[1:0] == 2'd2 ? wire_ns(length) : 0))
+      fail($sformatf("busy term near a close: port %0d PORT_STATUS reads %0d frames outstanding and busy_until %0d ns after the push, expected %0d ns",
+                     port, status[1:0], busy_from_status(status), busy));
+
+    if (kind == 0) begin
+      wait_until_ns(close_ns);
+      if (u_qm.frame_grants[port] != granted_before)
+        fail($sformatf("busy term near a close: port %0d granted a %0d-octet frame at %0d ns that ends %0d ns before its gate closes at %0d ns behind busy_until %0d ns, less than the %0d ns of the busy term",
+                       port, length, u_qm.frame_grant_ns[port][granted_before], close_ns - busy - wire_ns(length),
+                       close_ns, busy, BUSY_CASE_NEED_NS));
+    end else begin
+      wait_grant(port, granted_before, close_ns, granted_ns);
+      if (granted_ns < 0)
+        fail($sformatf("busy term near a close: port %0d did not grant a %0d-octet frame that ends %0d ns before its gate closes at %0d ns behind busy_until %0d ns, more than the %0d ns of the busy term",
+                       port, length, close_ns - busy - wire_ns(length), close_ns, busy, BUSY_CASE_NEED_NS));
+      else
+        $display("INFO busy term near a close: port %0d granted the %0d-octet frame %0d ns after its push", port, length, granted_ns - pushed_ns);
+    end
+  endtask
+
+  task automatic check_busy_near_close();
+    bit [63:0] status;
+    longint    base;
+    longint    close_ns;
+    longint    granted_ns;
+    longint    phase;
+    int        port;
+    int        granted_before;
+    int        length;
+
+    port = BUSY_CASE_PORT;
+    set_grant_lead(port, BUSY_CASE_LEAD);
+    u_ring.write(hop_of(port), stream_address(port, BUSY_CASE_STREAM), stream_word(4000, 16384, 250, 0));
+    base = tod_now + 5000;
+    configure_gates(8'h24, port, base);
+    close_ns = base + BUSY_CASE_OPEN_NS;
+
+    // First frame at the open, and the phase of time_ns from its busy_until
+    granted_before = u_qm.frame_grants[port];
+    u_qm.push(port, BUSY_CASE_STREAM, BUSY_CASE_AHEAD);
+    wait_grant(port, granted_before, base + 2000, granted_ns);
+    if (granted_ns < 0) begin
+      fail($sformatf("busy term near a close: port %0d did not grant its first frame when its gate opened at %0d ns", port, base));
+      return;
+    end
+    u_ring.read(hop_of(port), register_address(port, REG_PORT_STATUS), status);
+    phase = (busy_from_status(status) - BUSY_CASE_LEAD - wire_ns(BUSY_CASE_AHEAD)) % 32;
+
+    // Held frame, granted in the next window
+    busy_case_window(0, close_ns, phase, granted_before, length);
+    if (granted_before < 0)
+      return;
+
+    // A held frame granted before the close has failed already. A frame of
+    // its length then takes its place, so that the second window still runs.
+    if (u_qm.frame_grants[port] != granted_before) begin
+      granted_before = u_qm.frame_grants[port];
+      u_qm.push(port, BUSY_CASE_STREAM, length);
+    end
+    wait_grant(port, granted_before, close_ns + BUSY_CASE_SHUT_NS + 2000, granted_ns);
+    if (granted_ns < 0) begin
+      fail($sformatf("busy term near a close: port %0d did not grant the held frame in the next window from %0d ns",
+                     port, close_ns + BUSY_CASE_SHUT_NS));
+      return;
+    end
+
+    // Granted frame, behind the held one
+    close_ns += BUSY_CASE_SHUT_NS + BUSY_CASE_OPEN_NS;
+    busy_case_window(1, close_ns, phase, granted_before, length);
+    drain(20000.0, "busy term near a close");
+
+    // The port goes back to open gates, as the next case expects
+    u_ring.write(hop_of(port), register_address(port, REG_PORT_CTRL), {39'd0, 1'b0, 2'd0, 6'd0, 2'd0, 6'd2, 7'd0, 1'b0});
   endtask
 
   // ==========================================================================

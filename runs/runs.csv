@@ -100,3 +100,4 @@ gatesim_r12_2,part,rtl,,,,,,,f0e9c44,six failing partition runs fail the same wa
 defects_r12_1,both,rtl,,,,,,,4002107,five port and reset defects of f2a89c8 mended: busy_until after a core reset; lag allowance in the busy term; busy-until moves at forward updates above 32 ns; PTP reset through two clk_ptp flops; walk read dropped when its walk moved; each test fails on f2a89c8 and passes on the new RTL (bench 16/16 and 17/17; gate-unit; ptp-reset)
 layout_r12_3,both,route,0.157,0,0.112,0,0,2178753,4002107,defect mends laid out at 8 threads: top global route overflow 21 tracks at the middle channel's south mouth cleared by spreading the done pins over 200 um; partition view min period 7.183 ns cleared by a 0.25 ns repair margin (7.074 ns); partition +0.157/+0.132 ns, top +0.278/+0.112 ns; slew 1.119 and 0.967 ns
 mutants_9,both,rtl,,,,,,,612a3ef,draws on the defect-mended RTL: partition 25/30 with a new survivor in the busy term caught by a window-run case (c3f7eb1), 26/30 and 15/20 in closing run 7; top 25/30 at patience 6 and 30, survivors 3 16 27 28 30, pending tool: row stays
+ci_landing_10,both,ci,,,,,,,612a3ef,clean clone .ci/run with CI_CORES=4 beside the closing run on a loaded machine: every landing check passed in 5638 s; partition mutants pass and the top's stand open on their tool: row; not an idle measurement

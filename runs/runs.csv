@@ -101,3 +101,5 @@ defects_r12_1,both,rtl,,,,,,,4002107,five port and reset defects of f2a89c8 mend
 layout_r12_3,both,route,0.157,0,0.112,0,0,2178753,4002107,defect mends laid out at 8 threads: top global route overflow 21 tracks at the middle channel's south mouth cleared by spreading the done pins over 200 um; partition view min period 7.183 ns cleared by a 0.25 ns repair margin (7.074 ns); partition +0.157/+0.132 ns, top +0.278/+0.112 ns; slew 1.119 and 0.967 ns
 mutants_9,both,rtl,,,,,,,612a3ef,draws on the defect-mended RTL: partition 25/30 with a new survivor in the busy term caught by a window-run case (c3f7eb1), 26/30 and 15/20 in closing run 7; top 25/30 at patience 6 and 30, survivors 3 16 27 28 30, pending tool: row stays
 ci_landing_10,both,ci,,,,,,,612a3ef,clean clone .ci/run with CI_CORES=4 beside the closing run on a loaded machine: every landing check passed in 5638 s; partition mutants pass and the top's stand open on their tool: row; not an idle measurement
+closing_7,both,signoff,0.157,0,0.112,0,0,2178753,612a3ef,make signoff --record on the unchanged layouts of layout_r12_3: SIGNOFF PASS shp_part (so_part16) and SIGNOFF OPEN shp_top (so_top10) on its tool: mutant row; DRC with extra decks and LVS clean at both levels; top hold +0.112 ns, partition +0.132 ns
+own_checks_10,both,signoff,,,,,,,612a3ef,own checks beside closing run 7: all pass but the partition's clock skew 0.296 ns against its 0.25 ns budget (flat 0.384 ns within 0.6 ns); flat timing +0.148/+0.093 ns; clock slew 0.278/0.283 ns; hold buffers 1.99%/6.39%; scan shift, xprop, PTP reset and gate engine benches, cases on 1.1 and mutant stand-in pass

@@ -10,104 +10,91 @@ a 20-year, 125 C mission profile.
 
 ![Routed top on the 5:1 strip](runs/shp_top_routed.png)
 
-The picture shows the routed top of release 1.2 on its 7,579 x 1,516 um
-strip (run layout_r12_2), with the four partitions in a row and the
-counter memory in the north band.
+The picture shows the routed top of the main line on its 7,579 x 1,516 um
+strip (closing run 7), with the four partitions in a row and the counter
+memory in the north band.
 
 ## Status
 
 Release 1.1 (commit 6cad032) is the released design, signed off with
 `SIGNOFF PASS` on both levels of its ECO configurations and every own
 check passing (closing run 6, `runs/closing_6.rst`). The release notes
-(`doc/release_notes.rst`) give each release, its commit and how it is
-rebuilt: 1.0 at 7414b0f, 1.0.1 at 2d05aba, 1.1 at 6cad032.
+(`doc/release_notes.rst`) give each release, its commit, its figures and
+how it is rebuilt: 1.0 at 7414b0f, 1.0.1 at 2d05aba, 1.1 at 6cad032. The
+ECO stage of release 1.1 stays in `flow/eco/` and `tools/eco.mk`, outside
+`make signoff` and the landing checks, and runs at 6cad032.
 
-The main line holds release 1.2, which is not yet released or signed off.
-Release 1.2 removes the rules of use of release 1.1 in a new revision of
-the RTL: class credits accrue exactly with a kept part of each accrual,
-every class is refreshed whatever its state, elapsed times run on a stamp
-time that a step of the time of day cannot wrap, frames longer than their
-stream's bucket are discarded, and a gate list enabled late or hit by a
-time step finds its entry in force by a search. Its manual, specification,
-design review and integration notes describe it, and its RTL, reference
-model and testbench are on the main line.
+The main line holds release 1.2, which is not yet released. Release 1.2
+removes the rules of use of release 1.1 in a new revision of the RTL:
+class credits accrue exactly with a kept part of each accrual, every class
+is refreshed whatever its state, elapsed times run on a stamp time that a
+step of the time of day cannot wrap, frames longer than their stream's
+bucket are discarded, and a gate list enabled late or hit by a time step
+finds its entry in force by a search. Two area passes brought the
+partition within its die goal (runs area_r12_2, layout_r12_2).
 
-Two area passes brought the partition back within the die goal: 8,910
-registers and 932,974 um2 of scan-inserted cells, a die of 2,177,582 um2
-against 2,180,000 um2, and a strip of 11,488,430 um2 against 11,500,000
-um2 (runs area_r12_2 and layout_r12_2). Both levels route with no
-router marker, and the sign-off command's timing, logic
-and layout groups pass on them. The testbench passes at both levels with
-the coverage check, and the 23 cases of release 1.2 fail on the RTL of
-release 1.1 as they must (`make cases-released`). The release is still
-open: the mutant check, the deck checks and the closing and release runs
-are listed under Open items.
+The main line also mends five defects of the release 1.2 RTL at f2a89c8
+(run defects_r12_1), each with a test that fails on that RTL and passes
+on the new one: `busy_until` after a core reset, the lag of the time of
+day in the window check's busy term, busy-until moves at forward updates
+of the time of day, the PTP reset's capture of the time of day, and the
+gate engine's walk tag. The partition's gate-level runs, which failed
+before, failed because the testbench released the core reset before the
+first time of day was carried (run gatesim_r12_2), and now pass.
 
-`make signoff` builds from the main line's RTL at both levels and signs off
-the main configurations `signoff/shp_part.toml` and `signoff/shp_top.toml`.
-The ECO stage stays in `flow/eco/` and `tools/eco.mk` as the block's ECO
-stage and is not run by `make signoff`.
+`make signoff SIGNOFF_FLAGS=--record` at 612a3ef (closing run 7,
+`runs/closing_7.rst`) gave `SIGNOFF PASS shp_part` and
+`SIGNOFF OPEN shp_top`. The top's only open item is its mutant check, a pending
+row whose reason starts with `tool:` (see Open items), so release 1.2 is
+not signed off at the top. Every own check passed but one: the
+partition's clock skew is 0.296 ns against the specification's budget of
+0.25 ns inside a partition, while the flat skew of both levels, 0.384 ns,
+meets the 0.6 ns of the requirements. That miss stands in
+`signoff/pending` too.
 
 ## Targets and results
 
-The table gives each target of the specification against the figure of
-release 1.1, the released design. Sign-off figures come from the runs so_part15 and so_top9 of
-`make signoff SIGNOFF_FLAGS=--record` at commit 6cad032, on the ECO's
-configurations (excerpts in `runs/signoff_shp_part.txt` and
-`runs/signoff_shp_top.txt`, figures in `runs/signoff.csv`). Own-check
-figures come from `make own-checks`, `make scan-sim` and `make xprop` on
-the ECO's layouts in the same run (run own_checks_9).
+The table gives each target of the specification against the main line's
+figures. Sign-off figures come from the runs so_part16 and so_top10 of
+closing run 7 (excerpts in `runs/signoff_shp_part.txt` and
+`runs/signoff_shp_top.txt`, figures in `runs/signoff.csv`), and own-check
+figures from `make own-checks`, `make scan-sim` and `make xprop` in the
+same run (run own_checks_10).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Done to next grant, sustained run | 19 cycles | 13 | so_part15, so_top9 |
-| Grant interval, sustained run | 94 cycles | 94 | so_part15, so_top9 |
-| Core clock, slow corner | 7.14 ns (140 MHz) | met, setup +0.127 ns partition, +0.142 ns top | so_part15, so_top9 |
-| Hold, fast corner | 0 ns | +0.111 ns partition, +0.128 ns top | so_part15, so_top9 |
-| Flat setup and hold, both levels together | 0 ns | +0.116 ns slow, +0.061 ns fast | own_checks_9 |
-| Scan shift mode at 20 MHz | 0 ns | met at every corner (top setup +26.9 ns, hold +0.128 ns) | so_top9 |
-| Core insertion delay and skew, flat, slow | 5.1 ns, 0.6 ns | 4.048 ns, 0.444 ns | own_checks_9 |
-| Insertion delay and skew per level, slow | 2.0 and 2.8 ns, 0.25 ns | partition 1.832 and 0.236 ns, top 2.185 and 0.141 ns | own_checks_9 |
-| Clock slew, every clock-tree pin | 0.6 ns | 0.337 ns partition, 0.242 ns top | own_checks_9 |
-| Signal slew, slow | 1.2 ns | 1.182 ns partition, 1.177 ns top | so_part15, so_top9 |
-| Hold buffers | 10% of cell area | 1.58% partition, 4.91% top | own_checks_9 |
-| Static IR drop, per rail | 2% partition, 1% top (3% shared) | 0.020% partition, 0.062% top | so_part15, so_top9 |
-| Die area goal | 2,180,000 and 11,500,000 um2 | 2,160,384 um2 partition, 11,373,909 um2 top | so_part15, so_top9 |
-| Die aspect | 5:1 | 5.00:1 (7,541.28 x 1,508.22 um) | so_top9 |
-| Partition utilization at floorplan | 52% | 51.99% (1,808.64 x 1,194.48 um) | closing run 6 |
-| Power, sustained workload, typical corner | none | 40.2 mW partition, 179.0 mW block | so_part15, so_top9 |
-| DRC, LVS, antennas, router markers | clean | clean at both levels | so_part15, so_top9 |
-| Grade check 1 (graded views only tighten) | clean | clean, 15 views | closing run 6 |
-| Grade check 2 (clock nets on their layers and rule) | clean | clean, 570 partition and 251 top nets | own_checks_9 |
-| Coverage, lines and branches | 90% | 99.1% and 97.5% partition, 99.1% and 97.7% top | so_part15, so_top9 |
-| Mutants caught, all and control | 85%, 70% | partition 29 of 30 and 16 of 20, top 26 of 30 and 17 of 20 | so_part15, so_top9 |
-| Scan shift through every chain | every chain | 8 chains of the partition, 9 of the top (40,169 registers) | own_checks_9 |
-| No unknown control output after reset | none | none, RTL and routed top | own_checks_9 |
-| Cells, synthesized | planned 43,500 partition, 19,000 top | 43,739 partition (patched copy), 7,046 top | so_part15, so_top9 |
-
-Release 1.2 is not signed off yet. Its figures so far come from the
-sign-off command's logic, layout and timing groups on the layouts of run
-layout_r12_2 and from its function checks (run mutants_8), as the table
-below gives them.
-
-| Target | Limit | Release 1.2, measured | Run |
-|---|---|---|---|
-| Core clock, slow corner | 7.14 ns | setup +0.126 ns partition, +0.202 ns top | layout_r12_2 |
-| Hold, every corner | 0 ns | +0.112 ns partition, +0.116 ns top | layout_r12_2 |
-| Signal slew, slow | 1.164 and 1.177 ns (release target) | 0.989 ns partition, 0.953 ns top | layout_r12_2 |
-| Die area goal | 2,180,000 and 11,500,000 um2 | 2,177,574 um2 partition, 11,488,400 um2 top | layout_r12_2 |
-| Power, sustained workload, typical | none | 37.97 mW partition, 17.92 mW top's own logic | layout_r12_2 |
-| Static IR drop | 2% partition, 1% top | 0.021% partition, 0.057% top | layout_r12_2 |
-| Done to next grant, grant interval | 19 and 94 cycles | 13 and 94 | mutants_8 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | see run mutants_8 | mutants_8 |
+| Done to next grant, sustained run | 19 cycles | 13 | so_part16, so_top10 |
+| Grant interval, sustained run | 94 cycles | 94 | so_part16, so_top10 |
+| Core clock, slow corner | 7.14 ns (140 MHz) | met, setup +0.157 ns partition, +0.278 ns top | so_part16, so_top10 |
+| Hold, fast corner | 0 ns | +0.132 ns partition, +0.112 ns top | so_part16, so_top10 |
+| Flat setup and hold, both levels together | 0 ns | +0.148 ns slow, +0.093 ns fast | own_checks_10 |
+| Scan shift mode at 20 MHz | 0 ns | met at every corner (partition setup +24.9 ns, hold +0.132 ns) | so_part16, so_top10 |
+| Core insertion delay and skew, flat, slow | 5.1 ns, 0.6 ns | 4.023 ns, 0.384 ns | own_checks_10 |
+| Insertion delay and skew per level, slow | 2.0 and 2.8 ns, 0.25 ns | partition 1.909 and 0.296 ns (skew over its budget), top 2.168 and 0.176 ns | own_checks_10 |
+| Clock slew, every clock-tree pin | 0.6 ns | 0.278 ns partition, 0.283 ns top | own_checks_10 |
+| Hold buffers | 10% of cell area | 1.99% partition, 6.39% top | own_checks_10 |
+| Grade check 2 (clock nets on their layers and rule) | clean | clean, 555 partition and 246 top nets | own_checks_10 |
+| Scan shift through every chain | every chain | 8,944 partition and 37,739 block registers on their chains | own_checks_10 |
+| No unknown control output after reset | none | none, RTL and routed top | own_checks_10 |
+| Signal slew, slow | 1.164 and 1.177 ns (release 1.0.1) | 1.119 ns partition, 0.967 ns top | so_part16, so_top10 |
+| Static IR drop, per rail | 2% partition, 1% top (3% shared) | 0.020% partition, 0.043% top | so_part16, so_top10 |
+| Die area goal | 2,180,000 and 11,500,000 um2 | 2,178,753 um2 partition, 11,488,410 um2 top | so_part16, so_top10 |
+| Die aspect | 5:1 | 5.00:1 (7,579.20 x 1,515.78 um) | so_top10 |
+| Power, sustained workload, typical corner | none | 37.92 mW partition, 18.14 mW top's own logic | so_part16, so_top10 |
+| DRC, LVS, antennas, router markers | clean | clean at both levels, the top with the kit's extra rule decks | so_part16, so_top10 |
+| Coverage, lines and branches | 90% | 99.0% and 98.0% partition, 99.0% and 98.0% top | so_part16, so_top10 |
+| Mutants caught, all and control | 85%, 70% | partition 26 of 30 and 15 of 20, top 25 of 30 (open on its `tool:` row) and control passing | so_part16, so_top10 |
+| Gate-level runs, synthesized and final netlists | every run | 12 runs from 4 starts on both netlists, both levels | so_part16, so_top10 |
+| Cells, synthesized | planned 43,500 partition, 19,000 top | 47,751 partition, 7,017 top | so_part16, so_top10 |
 
 The requirements estimate about 15,000 cells for a partition and 69,500
 placed cells for the block. With `CANDIDATES` at 4, the least value that
-the specification allows, the partition synthesizes to 43,478 cells and
-places 54,899 standard cells (fill aside), and the top's own logic places
-12,531, so the block has 232,127 placed standard cells and 17 SRAMs, more
-than three times the estimate. The Issoire-SHP Specification (section 1.2) derives
-where the cells go. Nothing was padded or cut to meet the estimate.
+the specification allows, release 1.1's partition synthesized to 43,478
+cells and placed 54,899 standard cells (fill aside), and the block had
+232,127 placed standard cells and 17 SRAMs, more than three times the
+estimate. Release 1.2's partition synthesizes to 47,751 cells. The
+Issoire-SHP Specification (section 1.2) derives where the cells go.
+Nothing was padded or cut to meet the estimate.
 
 Layout figures rest on the kit's SRAM timing views, with the -55 C view
 standing in at the fast corner. The top's power and IR drop count each
@@ -116,40 +103,52 @@ estimates.
 
 ## Open items
 
-- The top's mutant check on the release 1.2 RTL catches 25 of 30 against
-  its bar of 26. Of its five survivors, two change only SRAM read enables
-  in cycles whose read data no logic takes (27, 28) and one only the reset
-  of a register that the reset's own cycles clear (30), which the sign-off
+- The top's mutant check catches 25 of 30 against its bar of 26 (run
+  mutants_9). Of its five survivors, two change only SRAM read enables in
+  cycles whose read data no logic takes (27, 28) and one only the reset of
+  a register that the reset's own cycles clear (30), which the sign-off
   command sets aside or replaces on smaller designs, but its analysis
-  stopped undecided at this size. The other two are a reorder and a
-  half-cycle clock shift that the manual leaves free (run mutants_8). The
-  check stands as a pending row whose reason starts with `tool:`, and the
-  own check `make mutant-standin` compares every top output of the bench
-  with those three changes against the unchanged design.
-- The gate-level simulation of the release 1.2 partition fails six of
-  its twelve runs on both netlists (stream words and credits that the
-  sweep and the refresh should have updated), as the RTL before the area
-  passes did, while the equivalence checks prove the netlists equal to the
-  RTL (run gatesim_r12_1). The cause is not found yet.
-- Release 1.2 has not had its closing run (`make signoff
-  SIGNOFF_FLAGS=--record` from an empty build folder), its deck checks at
-  the top, its gate-level simulation, its own checks on the new layouts,
-  its release runs or `make handoff`. The partition's DRC and LVS and every
-  logic, layout and timing group of both levels were run on the layouts of
-  run layout_r12_2.
-- The testbench runs take 58 s in the partition and 53 s at the top (run
-  ci_landing_9), above the 40 s of release 1.1 and the 40 s at which the
-  sign-off command warns that gate-level and mutant runs grow slow. The
-  cases added for the mutant check and the time boundaries account for
-  most of the growth, and the landing checks take 27 minutes on an idle
-  machine against the aim of 20.
+  stopped undecided at this size, at a patience of 6 and again at 30. The
+  other two (3, 16) are a reorder and a half-cycle clock shift that the
+  manual leaves free. The check stands as a pending row whose reason
+  starts with `tool:`, and the own check `make mutant-standin` compares
+  every top output of the bench with those three changes against the
+  unchanged design. While it stands, the top cannot reach `SIGNOFF PASS`.
+- The partition's core clock skew at the slow corner is 0.296 ns against
+  the specification's budget of 0.25 ns inside a partition (closing run
+  7). Its late sinks are the gate engine's close-time registers behind
+  their clock gates, and the cause in the tree was not worked through. The
+  flat skew of both levels, 0.384 ns, meets the requirements' 0.6 ns.
+- Release 1.2 has had no release runs (`signoff run --release`) and no
+  `make handoff`, and its closing run reused the layouts of run
+  layout_r12_3, built from the same RTL and scripts, rather than an empty
+  build folder.
+- The testbench runs take 66 s in the partition and 71 s at the top
+  (closing run 7), above the 40 s at which the sign-off command warns that
+  gate-level and mutant runs grow slow, and the landing checks took 27
+  minutes on an idle machine (run ci_landing_9) against the aim of 20,
+  before the cases of the defect mends were added.
+- A done that meets a busy-until move of 4 ns or more on a gated port can
+  see its grant up to `CANDIDATES` + 2 cycles after the 19-cycle loop, and
+  one that meets a step up to 4 cycles after it (manual, section 9). Both
+  bounds are derived, and no run measures them or drives a time of day
+  that moves by 33 to 35 ns at updates.
+- The first new time after a PTP reset reaches the partitions within
+  99.7 ns by derivation (specification, section 2.5), against the manual's
+  100 ns, with no allowance for a late-resolving synchronizer stage.
+- A ring packet whose header reaches a node in the first `clk_ring` cycles
+  of a core reset can be accepted with status 1 and then not carried out,
+  since the node's copy of the core's ready level lags by about 2 ring
+  cycles (seen in a simulation of the ring node alone, not in the
+  testbench). The manual, sections 7.1 and 8, says that such accesses are
+  refused.
 - The review of release 1.2 (`doc/design_review.rst`, finding C2) found
   that the ring access budget of specification section 3.6 sums to
   322.9 ns against 320 ns, a case that release 1.1 already had. No run
   measures ring latency.
 - The review of the second area pass (finding A1) found a window of about
   32 cycles around a grant in which a new class may or may not count in
-  the deficit refill test. The manual now states it, and no case tests it.
+  the deficit refill test. The manual states it, and no case tests it.
 - The refresh's 256-cycle bound and the search's 825-cycle bound rest on
   derivations and unit simulations that the project does not keep.
 - The credit run's cross-check of quiet classes has not been seen to fail
@@ -184,9 +183,11 @@ RTL took 1,632 s on the 15 cores of an idle machine (run ci_landing_9),
 above the aim of 20 minutes, because the longer bench runs repeat for
 every mutant.
 
-`make gate-unit` runs the unit testbench of the gate schedule engine, and
-`make gate-unit-before` shows it failing on the RTL of commit f2a89c8
-(specification, section 11.2). Neither is part of the landing checks.
+`make gate-unit` runs the unit testbench of the gate schedule engine and
+`make ptp-reset` the four-state testbench of the time-of-day capture under
+a PTP reset, and `make gate-unit-before` and `make ptp-reset-before` show
+them failing on the RTL of commit f2a89c8 (specification, section 11.2).
+`make signoff` runs them among its own checks; the landing checks do not.
 
 `make signoff` rebuilds both levels from the RTL to GDS, runs the sign-off
 command on `signoff/shp_part.toml` and `signoff/shp_top.toml`

@@ -2725,16 +2725,19 @@ The points that release 1.2 leaves open are given in the table below.
 ===============================  ==========================================================
 Item                             State
 ===============================  ==========================================================
-top mutant check                 The top's draw on the RTL after the area changes catches
-                                 25 of 30 against 26 (run mutants_8). Of its survivors, 27,
+top mutant check                 The top's draw on the RTL with the defect mends catches
+                                 25 of 30 against 26 (run mutants_9). Of its survivors, 27,
                                  28 and 30 are of the kinds that the sign-off command
                                  replaces or sets aside, but its proofs stopped undecided,
                                  so the check is a pending row and ``make mutant-standin``
-                                 stands in. Survivors 3 and 17 change only what the manual
+                                 stands in. Survivors 3 and 16 change only what the manual
                                  leaves free.
-closing and release runs         Release 1.2 has had no closing run from an empty build
-                                 folder, no deck check of the top, no gate-level
-                                 simulation and no release run.
+closing and release runs         Closing run 7 reused the layouts of run layout_r12_3 and
+                                 gave ``SIGNOFF PASS`` on the partition and ``SIGNOFF
+                                 OPEN`` on the top. No release run or hand-off was made.
+partition clock skew             0.296 ns at the slow corner against the 0.25 ns budget
+                                 inside a partition of section 5 (own_checks_10). The flat
+                                 skew, 0.384 ns, meets the 0.6 ns target.
 ring access latency              The sum of section 3.6 gives 322.9 ns against 320 ns, a
                                  case that release 1.1 had too. The issue rules make the
                                  waits overlap (244.3 ns in that case), but no derivation

@@ -783,6 +783,47 @@ proc clock_net_levels {} {
     return $found
 }
 
+# Names of the clock nets that lie behind a clock gate, the gate's own
+# output included, as a dict.
+proc nets_behind_clock_gates {} {
+    set behind [dict create]
+    set nets {}
+    foreach inst [[block] getInsts] {
+        set output [$inst findITerm GCLK]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+        }
+    }
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $behind [$net getName]]} {
+            continue
+        }
+        dict set behind [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set output [tree_cell_output [$iterm getInst]]
+            if {$output ne "" && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+    return $behind
+}
+
+# The output pin that drives a net, or "" for one driven by a port.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
 # Latest arrival of each clock at its flops and at its macros, at the
 # corner that sets it, with the largest slew there. The spread over
 # flops is the level's own skew, which its budget holds. Clock gates

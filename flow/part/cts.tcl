@@ -26,6 +26,44 @@ clock_tree_synthesis -sink_clustering_size $clock_leaf_size \
     -max_skew $part_tree_skew -max_sink_slew $clock_sink_slew -apply_ndr none \
     -buf_list $part_tree_buffers -sink_clustering_buffer $part_leaf_buffer
 
+# ==================================================================
+# Buffers behind clock gates
+# ==================================================================
+# The estimate that balances the tree missed the routed delay of the
+# branches behind clock gates more than that of the rest. On the routed
+# partition of the closing run at 612a3ef, routing added 0.155 ns on
+# average to the sinks behind gate branches over 700 um long, and
+# 0.096 ns to ungated sinks, and the excess followed the gated branch's
+# length (correlation 0.64). The gate engine's close-time registers,
+# each gate's 27 spread over up to 600 um, came last, and the
+# partition's skew was 0.296 ns against its 0.25 ns budget. The 4x and
+# 8x buffers inside those branches that already drive a slew over
+# 80 ps here, the long and loaded nets, become 16x: their branches then
+# lie early in the estimate by about what routing adds, and their delay
+# depends less on the routed load.
+estimate_parasitics -placement
+set behind_gates [nets_behind_clock_gates]
+set gated_upsized 0
+foreach {net leaf} [clock_net_levels] {
+    if {$leaf || ![dict exists $behind_gates [$net getName]]} {
+        continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        continue
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8}} {
+        continue
+    }
+    set slew [get_property [get_pins "[$inst getName]/X"] slew_max_rise]
+    if {$slew > $gated_tree_slew} {
+        replace_cell [$inst getName] $gated_tree_buffer
+        incr gated_upsized
+    }
+}
+puts "clock buffers behind gates: $gated_upsized of [dict size $behind_gates] nets' drivers set to $gated_tree_buffer"
+
 # A clock gate that drives more than four flops directly gets a buffer
 # behind it, so the gate's own weak output sees one load.
 set buffered 0

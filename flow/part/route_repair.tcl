@@ -21,7 +21,7 @@ define_process_corner -ext_model_index 0 X
 # their routed delay reaches 0.25 ns where the estimate gave 0.1 ns.
 # Scan links behind them missed hold at the fast corner by up to
 # 0.04 ns after routing, so timing is repaired on the extracted routes.
-extract_parasitics -ext_model_file $extraction_rules
+extract_parasitics -for_timing -ext_model_file $extraction_rules
 puts "before repair:"
 report_worst_slack -max
 report_worst_slack -min

@@ -42,9 +42,11 @@ if {[dict size $before] == 0} {
 # The repair names each cell it inserts hold followed by a number, and
 # each cell of its rebuffering rebuffer followed by a number. A delay
 # cell of the rebuffering is counted with the hold buffers, since it
-# only adds delay. Any delay cell added after placement under another
-# name means that the naming has changed, and then the count below
-# cannot be trusted.
+# only adds delay. So is a slew buffer of the design repair (load_slew
+# followed by a number) that the hold repair has resized into a delay
+# cell. Any delay cell added after placement under another name means
+# that the naming has changed, and then the count below cannot be
+# trusted.
 proc area_of {master} {
     return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
 }
@@ -78,7 +80,7 @@ foreach inst [[block] getInsts] {
     }
     set cell [sta::find_liberty_cell [$master getName]]
     set delay_cell [string match *dlygate* [$master getName]]
-    if {$delay_cell && [regexp {^rebuffer[0-9]+$} $name]} {
+    if {$delay_cell && [regexp {^(rebuffer|load_slew)[0-9]+$} $name]} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_count
         incr rebuffer_delays
@@ -107,7 +109,7 @@ set share [expr {$hold_area / $cell_area}]
 puts "hold buffers of $level"
 puts [format "  %-44s %7s %11s %8s" cells count "area um2" "share"]
 puts [format "  %-44s %7d %11.0f %7.2f%%" "hold repair, and delay cells of rebuffering" $hold_count $hold_area [expr {100 * $share}]]
-puts [format "  %-44s %7d" "of them delay cells of rebuffering" $rebuffer_delays]
+puts [format "  %-44s %7d" "of them delay cells of rebuffering or resized" $rebuffer_delays]
 puts [format "  %-44s %7d %11.0f %7.2f%%" "other buffers and delay cells since placement" \
           $added_count $added_area [expr {100 * $added_area / $cell_area}]]
 puts [format "  %-44s %7d" "cells kept from placement" $kept]

@@ -7,6 +7,9 @@
 # ==================================================================
 set pad_master    sg13g2_buf_1
 set pad_tolerance 0.04
+# Rounds of the balance on routed wires in each routing stage; a round
+# that adds no pad ends them.
+set route_balance_rounds 4
 
 # ==================================================================
 # Groups
@@ -241,4 +244,163 @@ proc clock_trunk_net_names {} {
         }
     }
     return $names
+}
+
+# ==================================================================
+# Routing and the balance on routed wires
+# ==================================================================
+# Filler cells only, and before the wires: the kit's decap cells break
+# a Metal1 rule. A clock net above the leaves that the router leaves
+# narrow or off its layers beyond its pins' reach is routed again with
+# the faulty pieces blocked (the partition's obstruction rounds), and so
+# is a net that still breaks the antenna ratio, with a diode in room
+# made by taking the fill out. The calling stage sets clock_layers and
+# violations_file.
+proc route_top {} {
+    filler_placement $::fill_cells
+    global_connect
+    check_placement -verbose
+    file delete -force $::violations_file
+    detailed_route -output_drc $::violations_file -verbose 1
+
+    mend_clock_rule $::clock_layers $::pin_access_reach $::clock_reroutes $::violations_file
+
+    for {set round 1} {$round <= 2} {incr round} {
+        set antenna_nets [check_antennas]
+        puts "antennas, round $round: $antenna_nets nets over the ratio"
+        if {$antenna_nets == 0} {
+            break
+        }
+        remove_fillers
+        repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
+        filler_placement $::fill_cells
+        global_connect
+        detailed_route -output_drc $::violations_file -verbose 0
+    }
+}
+
+proc extract_routes {spef_name} {
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef [stage_file $spef_name]
+    read_spef [stage_file $spef_name]
+}
+
+# Pads in front of a group's cell, nearest first: the chain of pad
+# cells that add_pads put between the cell and the tree.
+proc group_pads {clock_name inst} {
+    set pads {}
+    set current $inst
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set net [[$current findITerm A] getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            break
+        }
+        set cell [$driver getInst]
+        if {![string match ${clock_name}_pad* [$cell getName]] \
+                || [[$cell getMaster] getName] ne $::pad_master} {
+            break
+        }
+        lappend pads $cell
+        set current $cell
+    }
+    return $pads
+}
+
+# Takes out the pad nearest to a group's cell: the cell's input joins
+# the pad's input net, and the pad and its output net go.
+proc remove_pad {clock_name inst} {
+    set pads [group_pads $clock_name $inst]
+    if {[llength $pads] == 0} {
+        return 0
+    }
+    set pad [lindex $pads 0]
+    set load [$inst findITerm A]
+    set output [$load getNet]
+    set input [[$pad findITerm A] getNet]
+    set kept [$inst isDoNotTouch]
+    set input_kept [$input isDoNotTouch]
+    $inst setDoNotTouch 0
+    $pad setDoNotTouch 0
+    $output setDoNotTouch 0
+    $input setDoNotTouch 0
+    foreach net [list $output $input] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    $load disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+    $load connect $input
+    $input setDoNotTouch $input_kept
+    $inst setDoNotTouch $kept
+    lappend ::padded_nets [$input getName]
+    incr ::pads_removed
+    return 1
+}
+
+# One round of the balance on extracted wires, both ways. The aim of a
+# clock is set in the stage's first round: the median group, or later
+# where a group cannot come that early with all its pads taken out.
+# Each round then pads the groups that are early by more than the
+# tolerance and takes pads out of those that are late, each by the
+# nearest whole number of pads, so the rounds
+# hold the aim instead of following the latest group upwards. The fill
+# is out and the global route open; the nets that the changes cut lose
+# their wires, and the caller closes the global route and routes again.
+# Returns the number of pads added and taken out.
+proc pad_routed_groups {} {
+    remove_fillers
+    global_route -start_incremental
+    set ::padded_nets {}
+    set ::pads_added 0
+    set ::pads_removed 0
+    set pad_delay 0.11
+    foreach {clock_name pin_name} {clk_core clk_core clk_ring clk_ring} {
+        set arrivals [group_arrivals $clock_name $pin_name]
+        set times [lsort -real [lmap item $arrivals {lindex $item 3}]]
+        if {![info exists ::balance_aim($clock_name)]} {
+            set aim [lindex $times [expr {[llength $times] / 2}]]
+            foreach item $arrivals {
+                lassign $item band part inst arrival
+                set floor [expr {$arrival - $pad_delay * [llength [group_pads $clock_name $inst]]}]
+                set aim [expr {max($aim, $floor)}]
+            }
+            set ::balance_aim($clock_name) $aim
+        }
+        set aim $::balance_aim($clock_name)
+        puts [format "%s balance on routes: groups from %.3f to %.3f ns, aim %.3f ns" \
+                  $clock_name [lindex $times 0] [lindex $times end] $aim]
+        foreach item $arrivals {
+            lassign $item band part inst arrival
+            if {$arrival < $aim - $::pad_tolerance} {
+                set count [expr {int(($aim - $arrival) / $pad_delay + 0.5)}]
+                if {$count > 0} {
+                    add_pads $clock_name $inst $count
+                }
+            } elseif {$arrival > $aim + $::pad_tolerance} {
+                set count [expr {int(($arrival - $aim) / $pad_delay + 0.5)}]
+                for {set k 0} {$k < $count} {incr k} {
+                    if {![remove_pad $clock_name $inst]} {
+                        break
+                    }
+                }
+            }
+        }
+    }
+    if {$::pads_added > 0} {
+        detailed_placement
+    }
+    foreach name [lsort -unique $::padded_nets] {
+        set net [[block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "clock balance on routes: $::pads_added pads added, $::pads_removed taken out"
+    return [expr {$::pads_added + $::pads_removed}]
 }

@@ -23,41 +23,8 @@ set violations_file [report_file drc.rpt]
 # ==================================================================
 # Fill and detailed route
 # ==================================================================
-# Filler cells only, and before the wires: the kit's decap cells break
-# a Metal1 rule. A clock net above the leaves that the router leaves
-# narrow or off its layers beyond its pins' reach is routed again with
-# the faulty pieces blocked (the partition's obstruction rounds), and so
-# is a net that still breaks the antenna ratio, with a diode in room
-# made by taking the fill out.
-proc route_top {} {
-    filler_placement $::fill_cells
-    global_connect
-    check_placement -verbose
-    file delete -force $::violations_file
-    detailed_route -output_drc $::violations_file -verbose 1
-
-    mend_clock_rule $::clock_layers $::pin_access_reach $::clock_reroutes $::violations_file
-
-    for {set round 1} {$round <= 2} {incr round} {
-        set antenna_nets [check_antennas]
-        puts "antennas, round $round: $antenna_nets nets over the ratio"
-        if {$antenna_nets == 0} {
-            break
-        }
-        remove_fillers
-        repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
-        filler_placement $::fill_cells
-        global_connect
-        detailed_route -output_drc $::violations_file -verbose 0
-    }
-}
-
-proc extract_routes {} {
-    extract_parasitics -ext_model_file $::extraction_rules
-    write_spef [stage_file 9_route.spef]
-    read_spef [stage_file 9_route.spef]
-}
-
+# route_top (flow/top/clock_balance.tcl) places the fill, routes, mends
+# the clock rule and cures antennas.
 route_top
 
 # ==================================================================
@@ -69,24 +36,15 @@ route_top
 # the extracted wires, and only the nets that the pads cut are routed
 # again. Routing the whole design afresh moved two west forks onto
 # 1.7 mm of Metal3 each, because the north band's Metal5 between the
-# straps' via stacks was taken by then.
+# straps' via stacks was taken by then. The pads of a round change the routes beside them, and a pad's own
+# output can go round a blockage (90 um for a pad 8 um from its tap in
+# run layout_r12_5), so each round is judged on the wires of the next,
+# and the rounds go on until one adds no pad.
 set hook [setting_from_env ROUTE_HOOK ""]
-for {set round 1} {$round <= 2} {incr round} {
-    extract_routes
-    remove_fillers
-    global_route -start_incremental
-    set ::padded_nets {}
-    set pads 0
-    foreach {clock_name pin_name} {clk_core clk_core clk_ring clk_ring} {
-        incr pads [balance_clock $clock_name $pin_name 1 {} 0.11]
-    }
+for {set round 1} {$round <= $route_balance_rounds} {incr round} {
+    extract_routes 9_route.spef
+    set pads [pad_routed_groups]
     puts "clock balance on the routes, round $round: $pads pads"
-    foreach name [lsort -unique $::padded_nets] {
-        set net [[block] findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
     set clock_trunk_nets [clock_trunk_net_names]
     if {$hook ne ""} {
         require_file $hook "routing hook"
@@ -100,9 +58,6 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     route_top
 }
-foreach {clock_name pin_name} {clk_core clk_core clk_ring clk_ring} {
-    report_groups $clock_name $pin_name
-}
 set violations [count_violations $violations_file]
 save_stage 9_route
 
@@ -111,7 +66,10 @@ save_stage 9_route
 # ==================================================================
 # The repair stage works on these wires, extracted, and writes the
 # final layout.
-extract_routes
+extract_routes 9_route.spef
+foreach {clock_name pin_name} {clk_core clk_core clk_ring clk_ring} {
+    report_groups $clock_name $pin_name
+}
 set report [report_file 9_route.rpt]
 report_clock_slacks
 report_clock_sinks

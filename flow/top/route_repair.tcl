@@ -14,6 +14,7 @@ add_sram_hold_margin $sram_hold_margin
 read_wire_rc
 set_routing_layers -signal $top_min_layer-$top_max_layer \
     -clock Metal4-$top_max_layer
+set clock_layers [list Metal4 Metal5 $top_max_layer]
 set extraction_rules $platform_dir/rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 
@@ -122,12 +123,43 @@ if {$worst_setup < $setup_floor || $worst_hold < 0 || $limit_misses > 0} {
         detailed_route -output_drc $violations_file -verbose 0
     }
     # The repair's routes can push a clock net off its rule again.
-    mend_clock_rule [list Metal4 Metal5 $top_max_layer] $pin_access_reach $clock_reroutes $violations_file
+    mend_clock_rule $clock_layers $pin_access_reach $clock_reroutes $violations_file
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
 } else {
     puts "repair: none needed"
+}
+
+# ==================================================================
+# Clock balance on the repaired routes
+# ==================================================================
+# The repair's routes can move the clock groups apart again, and so
+# can the routing stage's last round of pads: in run layout_r12_5, with
+# two rounds there, the final layout had the north band's group of
+# u_part0 at 4.165 ns and that of u_part2 at 3.939 ns. The groups are
+# padded on the extracted wires as in the routing stage, round by round
+# until a round adds no pad. Where no repair was needed, a first round
+# without pads only checks the routes.
+set hook [setting_from_env ROUTE_HOOK ""]
+set clock_min_layer Metal4
+set clock_max_layer $top_max_layer
+for {set round 1} {$round <= $route_balance_rounds} {incr round} {
+    extract_routes final_balance.spef
+    set pads [pad_routed_groups]
+    puts "clock balance on the repaired routes, round $round: $pads pads"
+    set clock_trunk_nets [clock_trunk_net_names]
+    if {$hook ne ""} {
+        require_file $hook "routing hook"
+        source $hook
+    }
+    global_route -end_incremental
+    if {$pads == 0} {
+        filler_placement $fill_cells
+        global_connect
+        break
+    }
+    route_top
 }
 set violations [count_violations $violations_file]
 

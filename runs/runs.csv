@@ -103,3 +103,5 @@ mutants_9,both,rtl,,,,,,,612a3ef,draws on the defect-mended RTL: partition 25/30
 ci_landing_10,both,ci,,,,,,,612a3ef,clean clone .ci/run with CI_CORES=4 beside the closing run on a loaded machine: every landing check passed in 5638 s; partition mutants pass and the top's stand open on their tool: row; not an idle measurement
 closing_7,both,signoff,0.157,0,0.112,0,0,2178753,612a3ef,make signoff --record on the unchanged layouts of layout_r12_3: SIGNOFF PASS shp_part (so_part16) and SIGNOFF OPEN shp_top (so_top10) on its tool: mutant row; DRC with extra decks and LVS clean at both levels; top hold +0.112 ns, partition +0.132 ns
 own_checks_10,both,signoff,,,,,,,612a3ef,own checks beside closing run 7: all pass but the partition's clock skew 0.296 ns against its 0.25 ns budget (flat 0.384 ns within 0.6 ns); flat timing +0.148/+0.093 ns; clock slew 0.278/0.283 ns; hold buffers 1.99%/6.39%; scan shift, xprop, PTP reset and gate engine benches, cases on 1.1 and mutant stand-in pass
+part_skew_2,part,route,0.21,,,,,,0e996ae,partition skew over budget traced to 4x/8x buffers heading gated branches (routed slew up to 0.25 ns); those over 80 ps estimated slew set to 16x after the tree (133 cells): own-check skew 0.296 to 0.183 ns and insertion 1.909 to 1.793 ns
+mutants_10,top,rtl,,,,,,,8107ee1,top mutant check run again at patience 6 (2403 s): 25 of 30 against 26 with survivors 3 16 27 28 30 as in mutants_9; control passes; pending tool: row stays

@@ -105,3 +105,7 @@ closing_7,both,signoff,0.157,0,0.112,0,0,2178753,612a3ef,make signoff --record o
 own_checks_10,both,signoff,,,,,,,612a3ef,own checks beside closing run 7: all pass but the partition's clock skew 0.296 ns against its 0.25 ns budget (flat 0.384 ns within 0.6 ns); flat timing +0.148/+0.093 ns; clock slew 0.278/0.283 ns; hold buffers 1.99%/6.39%; scan shift, xprop, PTP reset and gate engine benches, cases on 1.1 and mutant stand-in pass
 part_skew_2,part,route,0.21,,,,,,0e996ae,partition skew over budget traced to 4x/8x buffers heading gated branches (routed slew up to 0.25 ns); those over 80 ps estimated slew set to 16x after the tree (133 cells): own-check skew 0.296 to 0.183 ns and insertion 1.909 to 1.793 ns
 mutants_10,top,rtl,,,,,,,8107ee1,top mutant check run again at patience 6 (2403 s): 25 of 30 against 26 with survivors 3 16 27 28 30 as in mutants_9; control passes; pending tool: row stays
+layout_r12_5,both,route,0.250,0,0.136,0,0,2178753,4f23939,both levels from an empty build folder at 8 threads; top own-check skew 0.316 ns (groups 0.31 ns apart after unchecked last pad round) mended by a two-way balance on routed wires with a fixed aim in both routing stages: top skew 0.149 ns insertion 2.050 ns; flat 0.349 ns; own checks pass
+closing_8,both,signoff,0.250,0,0.116,0,0,2178753,74defdb,make signoff --record on the layouts of layout_r12_5: SIGNOFF PASS shp_part (so_part17) and SIGNOFF OPEN shp_top (so_top11) on its tool: mutant row (25 of 30; control 14 of 20); DRC with extra decks and LVS clean at both levels; setup +0.254/+0.250 ns hold +0.116/+0.136 ns
+own_checks_11,both,signoff,,,,,,,74defdb,own checks in closing run 8: all pass; clock tree partition 1.793/0.183 ns top 2.050/0.149 ns flat 3.770/0.349 ns; flat timing +0.212/+0.095 ns; clock slew 0.207/0.179 ns; hold buffers 1.37%/6.28%; scan shift, xprop, PTP reset and gate engine benches, cases on 1.1 and mutant stand-in
+ci_landing_11,both,ci,,,,,,,74defdb,clean clone .ci/run with CI_CORES=4 and an empty HOME beside closing run 8: every landing check passed in 4132 s; partition mutants pass and the top's stand open on their tool: row; not an idle measurement

@@ -1383,20 +1383,33 @@ fanout limit of 8 binds the clock tree too, so a leaf buffer drives at most
 leaf buffers. Chains of 2x buffers behind clock gates gained up to 0.26 ns
 in routing and broke the skew budget, and 8x leaves on eight sinks cost
 about a fifth of the clock power for nothing (run part_clock_power_1).
+Inside a branch behind a clock gate, a 4x or 8x buffer whose output slew
+exceeds 80 ps on the placement estimate becomes a 16x buffer once the tree
+is built: such branches run up to 600 um along the partition's edge, and
+their 4x heads gained up to 0.25 ns in routing (run part_skew_2).
 
-The core clock has been measured on the routed layouts of release 1.0, at
-the slow corner in functional mode, as the table below gives (run
-own_checks_6). The project's own checks read their own extraction with the
-capacitance scaled per corner, and count every register and SRAM clock
-pin. Clock slew is read at every pin of the clock trees.
+The top's groups (the partition pins, the taps of the top's own registers
+in each band and the counter memory) are balanced by 0.11 ns pads, first
+on the placement estimate and then on the extracted routes after detailed
+routing and again after the route repair. On the routes each stage holds
+one aim, the median group or later where a group cannot come earlier, and
+adds pads before early groups and takes them out before late ones, in up
+to four rounds (run layout_r12_5).
+
+The core clock has been measured on the routed layouts of the release 1.2
+RTL with the defect mends, at the slow corner in functional mode, as the
+table below gives (run own_checks_11, on the layouts of run layout_r12_5).
+The project's own checks read their own extraction with the capacitance
+scaled per corner, and count every register and SRAM clock pin. Clock slew
+is read at every pin of the clock trees, at every corner.
 
 ==============================  ============  ============  ============  ==============
 Figure                          Partition     Top           Flat          Target
 ==============================  ============  ============  ============  ==============
-insertion delay                 1.831 ns      2.185 ns      4.048 ns      2.0, 2.8, 5.1 ns
-skew                            0.235 ns      0.141 ns      0.444 ns      0.25, 0.25, 0.6 ns
-worst clock slew                0.339 ns      0.242 ns      .             0.6 ns
-hold buffers, share of cells    1.60%         4.91%         .             10%
+insertion delay                 1.793 ns      2.050 ns      3.770 ns      2.0, 2.8, 5.1 ns
+skew                            0.183 ns      0.149 ns      0.349 ns      0.25, 0.25, 0.6 ns
+worst clock slew                0.207 ns      0.179 ns      .             0.6 ns
+hold buffers, share of cells    1.37%         6.28%         .             10%
 ==============================  ============  ============  ============  ==============
 
 6.2 Ring and PTP clocks
@@ -2726,18 +2739,17 @@ The points that release 1.2 leaves open are given in the table below.
 Item                             State
 ===============================  ==========================================================
 top mutant check                 The top's draw on the RTL with the defect mends catches
-                                 25 of 30 against 26 (run mutants_9). Of its survivors, 27,
-                                 28 and 30 are of the kinds that the sign-off command
-                                 replaces or sets aside, but its proofs stopped undecided,
-                                 so the check is a pending row and ``make mutant-standin``
-                                 stands in. Survivors 3 and 16 change only what the manual
-                                 leaves free.
-closing and release runs         Closing run 7 reused the layouts of run layout_r12_3 and
-                                 gave ``SIGNOFF PASS`` on the partition and ``SIGNOFF
-                                 OPEN`` on the top. No release run or hand-off was made.
-partition clock skew             0.296 ns at the slow corner against the 0.25 ns budget
-                                 inside a partition of section 5 (own_checks_10). The flat
-                                 skew, 0.384 ns, meets the 0.6 ns target.
+                                 25 of 30 against 26 (runs mutants_9 and mutants_10,
+                                 closing run 8). Of its survivors, 27, 28 and 30 are of
+                                 the kinds that the sign-off command replaces or sets
+                                 aside, but its proofs stopped undecided, so the check is
+                                 a pending row and ``make mutant-standin`` stands in.
+                                 Survivors 3 and 16 change only what the manual leaves
+                                 free.
+closing and release runs         Closing run 8, on layouts built in an empty build folder
+                                 (run layout_r12_5), gave ``SIGNOFF PASS`` on the
+                                 partition and ``SIGNOFF OPEN`` on the top, and every own
+                                 check passed. No release run or hand-off was made.
 ring access latency              The sum of section 3.6 gives 322.9 ns against 320 ns, a
                                  case that release 1.1 had too. The issue rules make the
                                  waits overlap (244.3 ns in that case), but no derivation

@@ -11,7 +11,7 @@ a 20-year, 125 C mission profile.
 ![Routed top on the 5:1 strip](runs/shp_top_routed.png)
 
 The picture shows the routed top of the main line on its 7,579 x 1,516 um
-strip (closing run 7), with the four partitions in a row and the counter
+strip (closing run 8), with the four partitions in a row and the counter
 memory in the north band.
 
 ## Status
@@ -42,50 +42,51 @@ gate engine's walk tag. The partition's gate-level runs, which failed
 before, failed because the testbench released the core reset before the
 first time of day was carried (run gatesim_r12_2), and now pass.
 
-`make signoff SIGNOFF_FLAGS=--record` at 612a3ef (closing run 7,
-`runs/closing_7.rst`) gave `SIGNOFF PASS shp_part` and
-`SIGNOFF OPEN shp_top`. The top's only open item is its mutant check, a pending
-row whose reason starts with `tool:` (see Open items), so release 1.2 is
-not signed off at the top. Every own check passed but one: the
-partition's clock skew is 0.296 ns against the specification's budget of
-0.25 ns inside a partition, while the flat skew of both levels, 0.384 ns,
-meets the 0.6 ns of the requirements. That miss stands in
-`signoff/pending` too.
+`make signoff SIGNOFF_FLAGS=--record` at 74defdb (closing run 8,
+`runs/closing_8.rst`), on layouts built in an empty build folder (run
+layout_r12_5), gave `SIGNOFF PASS shp_part` and `SIGNOFF OPEN shp_top`.
+The top's only open item is its mutant check, a pending row whose reason
+starts with `tool:` (see Open items), so release 1.2 is not signed off at
+the top. Every own check passed. The partition's clock skew, which closing
+run 7 had left over its budget, is 0.183 ns after its tree's gated
+branches were given 16x buffers (run part_skew_2), and the top's skew is
+0.149 ns after its groups were balanced both ways on the routed wires
+(run layout_r12_5).
 
 ## Targets and results
 
 The table gives each target of the specification against the main line's
-figures. Sign-off figures come from the runs so_part16 and so_top10 of
-closing run 7 (excerpts in `runs/signoff_shp_part.txt` and
+figures. Sign-off figures come from the runs so_part17 and so_top11 of
+closing run 8 (excerpts in `runs/signoff_shp_part.txt` and
 `runs/signoff_shp_top.txt`, figures in `runs/signoff.csv`), and own-check
 figures from `make own-checks`, `make scan-sim` and `make xprop` in the
-same run (run own_checks_10).
+same run (run own_checks_11).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Done to next grant, sustained run | 19 cycles | 13 | so_part16, so_top10 |
-| Grant interval, sustained run | 94 cycles | 94 | so_part16, so_top10 |
-| Core clock, slow corner | 7.14 ns (140 MHz) | met, setup +0.157 ns partition, +0.278 ns top | so_part16, so_top10 |
-| Hold, fast corner | 0 ns | +0.132 ns partition, +0.112 ns top | so_part16, so_top10 |
-| Flat setup and hold, both levels together | 0 ns | +0.148 ns slow, +0.093 ns fast | own_checks_10 |
-| Scan shift mode at 20 MHz | 0 ns | met at every corner (partition setup +24.9 ns, hold +0.132 ns) | so_part16, so_top10 |
-| Core insertion delay and skew, flat, slow | 5.1 ns, 0.6 ns | 4.023 ns, 0.384 ns | own_checks_10 |
-| Insertion delay and skew per level, slow | 2.0 and 2.8 ns, 0.25 ns | partition 1.909 and 0.296 ns (skew over its budget), top 2.168 and 0.176 ns | own_checks_10 |
-| Clock slew, every clock-tree pin | 0.6 ns | 0.278 ns partition, 0.283 ns top | own_checks_10 |
-| Hold buffers | 10% of cell area | 1.99% partition, 6.39% top | own_checks_10 |
-| Grade check 2 (clock nets on their layers and rule) | clean | clean, 555 partition and 246 top nets | own_checks_10 |
-| Scan shift through every chain | every chain | 8,944 partition and 37,739 block registers on their chains | own_checks_10 |
-| No unknown control output after reset | none | none, RTL and routed top | own_checks_10 |
-| Signal slew, slow | 1.164 and 1.177 ns (release 1.0.1) | 1.119 ns partition, 0.967 ns top | so_part16, so_top10 |
-| Static IR drop, per rail | 2% partition, 1% top (3% shared) | 0.020% partition, 0.043% top | so_part16, so_top10 |
-| Die area goal | 2,180,000 and 11,500,000 um2 | 2,178,753 um2 partition, 11,488,410 um2 top | so_part16, so_top10 |
-| Die aspect | 5:1 | 5.00:1 (7,579.20 x 1,515.78 um) | so_top10 |
-| Power, sustained workload, typical corner | none | 37.92 mW partition, 18.14 mW top's own logic | so_part16, so_top10 |
-| DRC, LVS, antennas, router markers | clean | clean at both levels, the top with the kit's extra rule decks | so_part16, so_top10 |
-| Coverage, lines and branches | 90% | 99.0% and 98.0% partition, 99.0% and 98.0% top | so_part16, so_top10 |
-| Mutants caught, all and control | 85%, 70% | partition 26 of 30 and 15 of 20, top 25 of 30 (open on its `tool:` row) and control passing | so_part16, so_top10 |
-| Gate-level runs, synthesized and final netlists | every run | 12 runs from 4 starts on both netlists, both levels | so_part16, so_top10 |
-| Cells, synthesized | planned 43,500 partition, 19,000 top | 47,751 partition, 7,017 top | so_part16, so_top10 |
+| Done to next grant, sustained run | 19 cycles | 13 | so_part17, so_top11 |
+| Grant interval, sustained run | 94 cycles | 94 | so_part17, so_top11 |
+| Core clock, slow corner | 7.14 ns (140 MHz) | met, setup +0.254 ns partition, +0.250 ns top | so_part17, so_top11 |
+| Hold, fast corner | 0 ns | +0.116 ns partition, +0.136 ns top | so_part17, so_top11 |
+| Flat setup and hold, both levels together | 0 ns | +0.212 ns slow, +0.095 ns fast | own_checks_11 |
+| Scan shift mode at 20 MHz | 0 ns | met at every corner (partition setup +25.1 ns, hold +0.116 ns) | so_part17, so_top11 |
+| Core insertion delay and skew, flat, slow | 5.1 ns, 0.6 ns | 3.770 ns, 0.349 ns | own_checks_11 |
+| Insertion delay and skew per level, slow | 2.0 and 2.8 ns, 0.25 ns | partition 1.793 and 0.183 ns, top 2.050 and 0.149 ns | own_checks_11 |
+| Clock slew, every clock-tree pin | 0.6 ns | 0.207 ns partition, 0.179 ns top | own_checks_11 |
+| Hold buffers | 10% of cell area | 1.37% partition, 6.28% top | own_checks_11 |
+| Grade check 2 (clock nets on their layers and rule) | clean | clean, 555 partition and 208 top nets | own_checks_11 |
+| Scan shift through every chain | every chain | 8,944 partition and 37,739 block registers on their chains | own_checks_11 |
+| No unknown control output after reset | none | none, RTL and routed top | own_checks_11 |
+| Signal slew, slow | 1.164 and 1.177 ns (release 1.0.1) | 1.052 ns partition, 1.096 ns top | so_part17, so_top11 |
+| Static IR drop, per rail | 2% partition, 1% top (3% shared) | 0.018% partition, 0.039% top | so_part17, so_top11 |
+| Die area goal | 2,180,000 and 11,500,000 um2 | 2,178,753 um2 partition, 11,488,410 um2 top | so_part17, so_top11 |
+| Die aspect | 5:1 | 5.00:1 (7,579.20 x 1,515.78 um) | so_top11 |
+| Power, sustained workload, typical corner | none | 37.92 mW partition, 17.27 mW top's own logic | so_part17, so_top11 |
+| DRC, LVS, antennas, router markers | clean | clean at both levels, the top with the kit's extra rule decks | so_part17, so_top11 |
+| Coverage, lines and branches | 90% | 99.0% and 98.0% partition, 99.0% and 98.0% top | so_part17, so_top11 |
+| Mutants caught, all and control | 85%, 70% | partition 26 of 30 and 15 of 20, top 25 of 30 (open on its `tool:` row) and 14 of 20 | so_part17, so_top11 |
+| Gate-level runs, synthesized and final netlists | every run | 12 runs from 4 starts on both netlists, both levels | so_part17, so_top11 |
+| Cells, synthesized | planned 43,500 partition, 19,000 top | 47,751 partition, 7,067 top | so_part17, so_top11 |
 
 The requirements estimate about 15,000 cells for a partition and 69,500
 placed cells for the block. With `CANDIDATES` at 4, the least value that
@@ -99,35 +100,36 @@ Nothing was padded or cut to meet the estimate.
 Layout figures rest on the kit's SRAM timing views, with the -55 C view
 standing in at the fast corner. The top's power and IR drop count each
 partition only as its Liberty view and its own run give it, so they are
-estimates.
+estimates. The top's own logic is its total of 169.59 mW less the
+152.32 mW that the command gives its macros (the partitions' views and
+the counter memory).
 
 ## Open items
 
 - The top's mutant check catches 25 of 30 against its bar of 26 (run
-  mutants_9). Of its five survivors, two change only SRAM read enables in
-  cycles whose read data no logic takes (27, 28) and one only the reset of
-  a register that the reset's own cycles clear (30), which the sign-off
-  command sets aside or replaces on smaller designs, but its analysis
-  stopped undecided at this size, at a patience of 6 and again at 30. The
-  other two (3, 16) are a reorder and a half-cycle clock shift that the
-  manual leaves free. The check stands as a pending row whose reason
-  starts with `tool:`, and the own check `make mutant-standin` compares
-  every top output of the bench with those three changes against the
-  unchanged design. While it stands, the top cannot reach `SIGNOFF PASS`.
-- The partition's core clock skew at the slow corner is 0.296 ns against
-  the specification's budget of 0.25 ns inside a partition (closing run
-  7). Its late sinks are the gate engine's close-time registers behind
-  their clock gates, and the cause in the tree was not worked through. The
-  flat skew of both levels, 0.384 ns, meets the requirements' 0.6 ns.
+  mutants_9, again in run mutants_10 and in closing run 8). Of its five
+  survivors, two change only SRAM read enables in cycles whose read data
+  no logic takes (27, 28) and one only the reset of a register that the
+  reset's own cycles clear (30), which the sign-off command sets aside or
+  replaces on smaller designs, but its analysis stopped undecided at this
+  size, at a patience of 6 and again at 30. The other two (3, 16) are a
+  reorder and a half-cycle clock shift that the manual leaves free. The
+  check stands as a pending row whose reason starts with `tool:`, and the
+  own check `make mutant-standin` compares every top output of the bench
+  with those three changes against the unchanged design. While it stands,
+  the top cannot reach `SIGNOFF PASS`. Its control draw passes at 14 of
+  20, exactly at its bar.
 - Release 1.2 has had no release runs (`signoff run --release`) and no
-  `make handoff`, and its closing run reused the layouts of run
-  layout_r12_3, built from the same RTL and scripts, rather than an empty
-  build folder.
-- The testbench runs take 66 s in the partition and 71 s at the top
-  (closing run 7), above the 40 s at which the sign-off command warns that
+  `make handoff`.
+- The top's clock balance on routed wires ran all four of its rounds in
+  both routing stages of run layout_r12_5, so the last round of each is
+  judged only by the own checks that follow, not by the stage itself.
+- The testbench runs take 52 s in the partition and 48 s at the top
+  (closing run 8), above the 40 s at which the sign-off command warns that
   gate-level and mutant runs grow slow, and the landing checks took 27
   minutes on an idle machine (run ci_landing_9) against the aim of 20,
-  before the cases of the defect mends were added.
+  before the cases of the defect mends were added. Since then they have
+  run only beside sign-off runs (4,132 s on 4 cores in run ci_landing_11).
 - A done that meets a busy-until move of 4 ns or more on a gated port can
   see its grant up to `CANDIDATES` + 2 cycles after the 19-cycle loop, and
   one that meets a step up to 4 cycles after it (manual, section 9). Both

@@ -27,8 +27,12 @@ clock tree::
 
 The flat skew was 0.485 ns (limit 0.6) and the flat setup slack at the slow
 corner +0.098 ns. The top's clock wires kept to their layers in this build
-(``clock_layers top``: 244 nets, none off their layers); the south band's
-fork that an earlier build had left on 1.7 mm of Metal3 did not recur.
+(``clock_layers top``: 244 nets, none off their layers). An earlier build
+of the same scripts (commit 0e996ae, 8 threads, in another build folder)
+had read the top's skew at 0.272 ns and had left the south band's fork
+``clk_core_south_e_4_out`` on 1.7 mm of Metal3, where the router's antenna
+cure had routed it again during the clock rule's rounds. Neither recurred
+here, and what made the two builds differ was not found.
 
 The top's register sinks were grouped by the clock group in front of them
 (a scratch script on the own check's extraction, slow corner):

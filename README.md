@@ -122,8 +122,16 @@ the counter memory).
 - Release 1.2 has had no release runs (`signoff run --release`) and no
   `make handoff`.
 - The top's clock balance on routed wires ran all four of its rounds in
-  both routing stages of run layout_r12_5, so the last round of each is
-  judged only by the own checks that follow, not by the stage itself.
+  both routing stages of run layout_r12_5, so the changes of the last
+  round of each are judged only by the reports and own checks that
+  follow.
+- An earlier build of the same layout scripts (commit 0e996ae, 8 threads)
+  gave a different top: own-check skew 0.272 ns, and the south band's
+  clock fork `clk_core_south_e_4_out` on 1.7 mm of Metal3 after the
+  router's own antenna cure, which failed the clock-layer check. Run
+  layout_r12_5 did not repeat either, and the cause of the difference
+  between the builds was not found; a rebuild is judged by the own checks
+  again.
 - The testbench runs take 52 s in the partition and 48 s at the top
   (closing run 8), above the 40 s at which the sign-off command warns that
   gate-level and mutant runs grow slow, and the landing checks took 27

@@ -109,3 +109,4 @@ layout_r12_5,both,route,0.250,0,0.136,0,0,2178753,4f23939,both levels from an em
 closing_8,both,signoff,0.250,0,0.116,0,0,2178753,74defdb,make signoff --record on the layouts of layout_r12_5: SIGNOFF PASS shp_part (so_part17) and SIGNOFF OPEN shp_top (so_top11) on its tool: mutant row (25 of 30; control 14 of 20); DRC with extra decks and LVS clean at both levels; setup +0.254/+0.250 ns hold +0.116/+0.136 ns
 own_checks_11,both,signoff,,,,,,,74defdb,own checks in closing run 8: all pass; clock tree partition 1.793/0.183 ns top 2.050/0.149 ns flat 3.770/0.349 ns; flat timing +0.212/+0.095 ns; clock slew 0.207/0.179 ns; hold buffers 1.37%/6.28%; scan shift, xprop, PTP reset and gate engine benches, cases on 1.1 and mutant stand-in
 ci_landing_11,both,ci,,,,,,,74defdb,clean clone .ci/run with CI_CORES=4 and an empty HOME beside closing run 8: every landing check passed in 4132 s; partition mutants pass and the top's stand open on their tool: row; not an idle measurement
+ci_landing_12,both,ci,,,,,,,19a1482,clean clone .ci/run alone on 15 idle cores with an empty HOME: every landing check passed in 1511 s (aim 1200 s not met); function checks 1382 s partition and 1329 s top; flow through placement 127 s; partition mutants pass and the top's stand open on their tool: row

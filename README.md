@@ -134,10 +134,10 @@ the counter memory).
   again.
 - The testbench runs take 52 s in the partition and 48 s at the top
   (closing run 8), above the 40 s at which the sign-off command warns that
-  gate-level and mutant runs grow slow, and the landing checks took 27
-  minutes on an idle machine (run ci_landing_9) against the aim of 20,
-  before the cases of the defect mends were added. Since then they have
-  run only beside sign-off runs (4,132 s on 4 cores in run ci_landing_11).
+  gate-level and mutant runs grow slow, and the landing checks took
+  1,511 s on an idle machine (run ci_landing_12) against the aim of 20
+  minutes, most of it the mutant checks, which repeat the bench runs for
+  every mutant.
 - A done that meets a busy-until move of 4 ns or more on a gated port can
   see its grant up to `CANDIDATES` + 2 cycles after the 19-cycle loop, and
   one that meets a step up to 4 cycles after it (manual, section 9). Both
@@ -188,10 +188,9 @@ line's RTL, the partition's
 layout flow through placement with its floorplan and scan checks, the
 equivalence proof of the placed partition against the RTL, and the sign-off
 command's early check on both levels, in two lanes side by side
-(`CI_CORES` gives them fewer cores). A clean-clone run on the release 1.2
-RTL took 1,632 s on the 15 cores of an idle machine (run ci_landing_9),
-above the aim of 20 minutes, because the longer bench runs repeat for
-every mutant.
+(`CI_CORES` gives them fewer cores). A clean-clone run at 19a1482 took
+1,511 s on the 15 cores of an idle machine (run ci_landing_12), above the
+aim of 20 minutes, because the longer bench runs repeat for every mutant.
 
 `make gate-unit` runs the unit testbench of the gate schedule engine and
 `make ptp-reset` the four-state testbench of the time-of-day capture under

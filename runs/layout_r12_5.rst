@@ -120,3 +120,8 @@ clock layers                         555 partition and 208 top nets
 ===================================  ==================================
 
 The sign-off figures of these layouts stand in closing run 8.
+
+A second build of the top from its floorplan on, at commit a43d2ca in
+another build folder with the same synthesis and partition views
+(``make top-layout LAYOUT_THREADS=8``), gave the same floorplan,
+placement and final DEF and netlist as this run, dates aside.

@@ -129,8 +129,10 @@ the counter memory).
   gave a different top: own-check skew 0.272 ns, and the south band's
   clock fork `clk_core_south_e_4_out` on 1.7 mm of Metal3 after the
   router's own antenna cure, which failed the clock-layer check. Run
-  layout_r12_5 did not repeat either, and the cause of the difference
-  between the builds was not found; a rebuild is judged by the own checks
+  layout_r12_5 did not repeat either, and a second build of the top from
+  its floorplan in another build folder, on the same partition views,
+  gave the same DEF as run layout_r12_5. The cause of the difference from
+  the earlier build was not found; a rebuild is judged by the own checks
   again.
 - The testbench runs take 52 s in the partition and 48 s at the top
   (closing run 8), above the 40 s at which the sign-off command warns that

@@ -87,6 +87,10 @@ mutant stand-in                            every run of the three variants gives
                                            the unchanged output trace
 =========================================  ==========================================
 
+After the run, ``make checks-bad`` ran each own check of the layouts on
+its bad input, and every one failed as it must, the hold-buffer count's
+input with an unknown delay-cell name among them.
+
 3. Not run
 ==========
 

@@ -214,11 +214,12 @@ module shp_ring_node
   // Crossings
   // ==========================================================================
 
-  // No ring reset on this synchronizer: it keeps following core_ready during a ring reset, so
-  // an access right after the ring reset ends is not refused for want of a fresh copy.
+  // The core reset clears this copy at once, so that no access is accepted in the ring
+  // cycles before core_ready falls through it. A ring reset leaves it following core_ready,
+  // so an access right after the ring reset ends is not refused for want of a fresh copy.
   shp_sync2 u_ready_sync (
     .clk      (clk_ring),
-    .rst_n    (1'b1),
+    .rst_n    (rst_core_n),
     .data_in  (core_ready),
     .data_out (ready_sync)
   );

@@ -176,6 +176,7 @@ module shp_select
   logic [LOCAL_PORTS-1:0]                 busy_write;
   logic [LOCAL_PORTS-1:0]                 busy_past;
   logic [31:0]                            busy_until     [LOCAL_PORTS];
+  logic [LOCAL_PORTS-1:0]                 port_change;
   logic [LOCAL_PORTS-1:0]                 port_event;
   logic                                   judged_move;
   logic [PORT_SLOT_BITS-1:0]              refresh_pointer;
@@ -200,7 +201,8 @@ module shp_select
   // A move below 4 ns keeps the window judgements. A judgement lives at most
   // 2 * CANDIDATES + 7 cycles, so it sees at most eight such moves, which the
   // busy term's 32 ns allowance covers. A servo's rate corrections then never
-  // drop the judgements that the done-to-grant loop relies on.
+  // drop the judgements that the done-to-grant loop relies on. A larger move
+  // keeps only the judgements that hold with the largest move to spare.
   assign judged_move = busy_move & (|move_ns[31:2]);
 
   for (genvar q = 0; q < LOCAL_PORTS; q++) begin : g_port
@@ -219,6 +221,7 @@ module shp_select
     logic                   refresh_valid;
     logic                   refresh_fits;
     logic                   refresh_fits_done;
+    logic                   refresh_spare;
 
     assign arrival_here   = desc_take & (desc_port == LOCAL_PORT_BITS'(q));
     assign answer_here    = answer_valid[BANK] & (answer_port[BANK] == LOCAL_PORT_BITS'(q));
@@ -236,7 +239,8 @@ module shp_select
       assign window_open[c] = close_never[K] | ~gate_enable[q];
     end
 
-    assign port_event[q] = busy_write[q] | commit_frame[q] | done_accepted[q] | lead_changed[q] | judged_move;
+    assign port_change[q] = busy_write[q] | commit_frame[q] | done_accepted[q] | lead_changed[q];
+    assign port_event[q]  = port_change[q] | judged_move;
 
     shp_select_window u_window (
       .clk                 (clk),
@@ -256,6 +260,7 @@ module shp_select
       .refresh_valid       (refresh_valid),
       .refresh_fits        (refresh_fits),
       .refresh_fits_done   (refresh_fits_done),
+      .refresh_spare       (refresh_spare),
       .done_valid          (done_here),
       .commit_frame        (commit_frame[q]),
       .commit_class        (result_class[q]),
@@ -302,7 +307,8 @@ module shp_select
       .refresh_slot      (SLOT_BITS'(judged_pointer)),
       .refresh_fits      (refresh_fits),
       .refresh_fits_done (refresh_fits_done),
-      .port_event        (port_event[q]),
+      .refresh_spare     (refresh_spare),
+      .port_event        (port_change[q]),
       .class_ok          (class_ok),
       .window_open       (window_open),
       .port_room         (port_room),

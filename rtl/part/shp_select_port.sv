@@ -46,6 +46,7 @@ module shp_select_port
   input  logic [SLOT_BITS-1:0]               refresh_slot,
   input  logic                               refresh_fits,
   input  logic                               refresh_fits_done,
+  input  logic                               refresh_spare,
   input  logic                               port_event,
 
   // Eligibility terms
@@ -94,6 +95,7 @@ module shp_select_port
   logic [C-1:0]           slot_assumed;
   logic [C-1:0]           slot_fits;
   logic [C-1:0]           slot_fits_done;
+  logic [C-1:0]           slot_spare;
   logic [C-1:0]           slot_written;
 
   logic                   same_stream   [C][C];
@@ -326,7 +328,8 @@ module shp_select_port
   // A judgement is fresh when it was taken after the last change of the port
   // state. At a done, a fresh judgement made for the case of a done becomes
   // the assumed one until the slot is judged again. A move of the busy-until
-  // time drops both, also in the cycle of a done.
+  // time, also in the cycle of a done, keeps a judgement only if it holds
+  // with the largest move to spare, and that spare is then used up.
   for (genvar s = 0; s < C; s++) begin : g_judge
     assign refresh_hit[s] = refresh_valid & (refresh_slot == SLOT_BITS'(s)) & ~slot_written[s];
 
@@ -337,22 +340,29 @@ module shp_select_port
         slot_assumed[s]   <= 1'b0;
         slot_fits[s]      <= 1'b0;
         slot_fits_done[s] <= 1'b0;
+        slot_spare[s]     <= 1'b0;
       end else begin
         slot_written[s] <= arrival_hit[s] | answer_hit[s];
-        if (arrival_hit[s] || answer_hit[s] || time_step || busy_move) begin
+        if (arrival_hit[s] || answer_hit[s] || time_step) begin
           slot_fresh[s]   <= 1'b0;
           slot_assumed[s] <= 1'b0;
         end else if (done_kill) begin
           slot_fresh[s]   <= 1'b0;
-          slot_assumed[s] <= slot_fresh[s];
+          slot_assumed[s] <= slot_fresh[s] & (slot_spare[s] | ~busy_move);
+          slot_spare[s]   <= slot_spare[s] & ~busy_move;
         end else if (port_event) begin
           slot_fresh[s]   <= 1'b0;
           slot_assumed[s] <= 1'b0;
+        end else if (busy_move) begin
+          slot_fresh[s]   <= slot_fresh[s] & slot_spare[s];
+          slot_assumed[s] <= slot_assumed[s] & slot_spare[s];
+          slot_spare[s]   <= 1'b0;
         end else if (refresh_hit[s]) begin
           slot_fresh[s]     <= 1'b1;
           slot_assumed[s]   <= 1'b0;
           slot_fits[s]      <= refresh_fits;
           slot_fits_done[s] <= refresh_fits_done;
+          slot_spare[s]     <= refresh_spare;
         end
       end
     end

@@ -29,6 +29,7 @@ module shp_select_window
   output logic                           refresh_valid,
   output logic                           refresh_fits,
   output logic                           refresh_fits_done,
+  output logic                           refresh_spare,
 
   // Done and commit events
   input  logic                           done_valid,
@@ -56,8 +57,14 @@ module shp_select_window
   // from time_ns, at a done or at a grant to an idle wire, while the MAC
   // starts the frame on the time of day. MOVE_MARGIN covers the busy-until
   // moves below 4 ns, which leave the judgements in place.
+  //
+  // A larger move keeps a judgement only when each of its positive results
+  // also holds with MOVE_SPARE to spare, the largest move of a normal update
+  // (1,024 ns less the nominal 32 ns). The done-to-grant loop of a frame with
+  // that much room then runs on through the move.
   localparam int LAG_MARGIN  = 100;
   localparam int MOVE_MARGIN = 32;
+  localparam int MOVE_SPARE  = 992;
   localparam int NOW_MARGIN  = 8 * (CANDIDATES + 5) + LAG_MARGIN;
   localparam int DONE_MARGIN = 8 * (2 * CANDIDATES + 7) + LAG_MARGIN;
 
@@ -175,6 +182,8 @@ module shp_select_window
   logic [17:0] need_busy;
   logic [17:0] need_lead;
   logic [18:0] need_done;
+  logic        spare_fits;
+  logic        spare_fits_done;
   logic        event_last;
 
   // A closed gate or one that never closes gives no usable close time, so
@@ -203,6 +212,12 @@ module shp_select_window
   // A busy-until time long past may have wrapped, and the lead term rules.
   assign refresh_fits      = stage_usable & covers(room_time, need_lead) & (busy_past | covers(room_busy, need_busy));
   assign refresh_fits_done = stage_usable & covers_done(room_time, need_done);
+
+  // The same checks with a busy-until move to spare
+  assign spare_fits      = covers(room_time, need_lead + 18'(MOVE_SPARE))
+                         & (busy_past | covers(room_busy, need_busy + 18'(MOVE_SPARE)));
+  assign spare_fits_done = covers_done(room_time, need_done + 19'(MOVE_SPARE));
+  assign refresh_spare   = (~refresh_fits | spare_fits) & (~refresh_fits_done | spare_fits_done);
 
   // A judgement taken across a change of the port state is dropped.
   always_ff @(posedge clk or negedge rst_n) begin

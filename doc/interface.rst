@@ -245,6 +245,8 @@ most 19 cycles after the cycle in which the report is presented on
 ``mac_done_valid``, while ``qm_grant_ready`` is high. This holds when all 16
 ports report in 16 consecutive cycles. A report whose grant meets a step of
 the time of day can see that grant up to 4 cycles later (section 9).
+Section 5.3 gives the later grant of a frame that fits its gate's window
+with little spare.
 
 A port's grant interval is the interval between its reports plus the change
 in its done-to-grant time. The grants of every port are exactly as far apart
@@ -452,12 +454,19 @@ Each slot is judged once in every ``CANDIDATES`` cycles, and the judgement
 for the cycle after a done is prepared in advance. To keep every judgement
 safe until the next one, the time term of the check is taken as
 ``time_ns + GRANT_LEAD + 8 * (CANDIDATES + 5) + 100`` ns, and as
-``time_ns + GRANT_LEAD + 8 * (2 * CANDIDATES + 7) + 100`` ns for the
-judgement prepared for a done. A frame therefore never runs past its gate's
-close within one operational list (section 6 gives the case of a list
-change), but for a frame granted before a forward change of the time of day
-(section 9). A frame that would fit with less spare than these margins waits
-for the next window.
+``time_ns + max(GRANT_LEAD, tx of the next outstanding frame) + 8 * (2 *
+CANDIDATES + 7) + 100`` ns for the judgement prepared for a done. A frame
+therefore never runs past its gate's close within one operational list
+(section 6 gives the case of a list change), but for a frame granted before
+a forward change of the time of day (section 9).
+
+A frame that fits at a done with less spare than the margin prepared for it
+is granted only after its slot is judged again, up to ``CANDIDATES + 2``
+cycles after the 19 cycles of section 4.3 (6 to 14 cycles over the range of
+``CANDIDATES``). The same holds for a frame that fits with less than 992 ns
+more spare than these margins when a move of ``busy_until`` of 4 ns or more
+(section 9) comes between its judgement and the done. Any other frame that
+would fit with less spare than these margins waits for the next window.
 
 5.4 Selection
 -------------
@@ -988,10 +997,9 @@ exactly. When it exceeds the nominal 32 ns of an update, ``busy_until`` of
 every port moves forward by the change less 32 ns, modulo 2^32, 2 cycles
 after the new ``time_ns``, with the same rules for dones and grants in
 flight as at a step (table below). No search runs and no selection under way
-is dropped. A move of 4 ns or more drops the window judgements of every
-port, which are made again, so on a port whose ``GATE_ENABLE`` is 1 the
-grant that a done makes room for can come up to ``CANDIDATES + 2`` cycles
-after the 19 cycles of section 4.3 when the done meets such a move. A frame
+is dropped. A move of 4 ns or more keeps the window judgement of a frame
+that fits with 992 ns, the largest such move, more than the margins of
+section 5.3, and drops every other, which is made again. A frame
 granted before the change, on the wire or held by the MAC, or granted from a
 selection under way at the move, up to 3 cycles after it, can end up to the
 change past its close.

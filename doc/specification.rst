@@ -873,23 +873,39 @@ follows:
   ``busy_until`` and its lead time, chosen again.
 - A busy-until time flagged as passed in those cycles is judged again, and
   none is flagged in the cycle of ``busy_move``.
-- Every judgement of the window check is dropped at a ``busy_move`` whose
-  ``move_ns`` is 4 ns or more, as at a done, and made again from the moved
-  ``busy_until``. A smaller move keeps them. A judgement lives at most
-  2 * ``CANDIDATES`` + 7 cycles, so it sees at most eight moves, and the
-  busy term keeps 32 ns more than the lag for them (``need_busy`` is
-  ``frame_time + 160 + 100 + 32``). A servo's rate corrections, which move
-  the time of day by a few ns at an update, then drop no judgement.
+- A ``busy_move`` whose ``move_ns`` is 4 ns or more keeps a judgement of
+  the window check only when each of its results that lets the frame go
+  also holds with 992 ns to spare, the largest move of a normal update
+  (1,024 ns less the nominal 32 ns). Each judgement is made with and
+  without that spare (``refresh_spare``, held in ``slot_spare``), and the
+  spare is used up at the move, so a second move drops it. The spare
+  covers the move in both terms: the time term has moved by at most
+  ``move_ns`` beyond its margin, and ``busy_until`` by exactly
+  ``move_ns``. A judgement made on a busy-until time flagged as passed in
+  cycles 0 to 2 had its time term taken from a ``time_ns`` later than that
+  busy-until time, so with the spare the moved busy-until time still
+  leaves ``frame_time + 160 + 8 * (CANDIDATES + 5) + 100`` ns, more than
+  the busy term needs. Every other judgement is dropped, as at a done,
+  and made again from the moved ``busy_until``. A smaller move keeps them
+  all. A judgement lives at most 2 * ``CANDIDATES`` + 7 cycles, so it sees
+  at most eight such smaller moves, and the busy term keeps 32 ns more
+  than the lag for them (``need_busy`` is ``frame_time + 160 + 100 +
+  32``). A servo's rate corrections, which move the time of day by a few
+  ns at an update, then drop no judgement.
 - At a step, selections under way are dropped and made again, so a port
   can be granted again 4 cycles after the pulse. A transmit-done that meets
   a step can therefore see its grant up to 4 cycles after the 19-cycle loop
   of section 3.3.
 - A move without a step leaves the selections under way, so a grant
   committed in the cycle of ``busy_move`` or up to 3 cycles after it can
-  rest on a judgement of the old busy-until time. On a port with ``GATE_ENABLE`` 1, a
-  transmit-done less than ``CANDIDATES`` + 2 cycles after a move of 4 ns or more
-  finds its prepared judgement dropped, and its grant waits for the slot to
-  be judged again, up to ``CANDIDATES`` + 2 cycles after the 19-cycle loop.
+  rest on a judgement of the old busy-until time. On a port with
+  ``GATE_ENABLE`` 1, a transmit-done that meets a move of 4 ns or more
+  keeps the 19-cycle loop of section 3.3 for a frame that fits with
+  992 ns more than the margins of manual section 5.3. For a frame with
+  less spare, the prepared judgement is dropped, and the grant waits for
+  the slot to be judged again, up to ``CANDIDATES`` + 2 cycles after the
+  19-cycle loop, as for a frame that fits at a done with less spare than
+  the margin prepared for it (manual, section 5.3).
 
 From cycle 3 the hold of section 3.9 masks the gates of every port with a
 search, so no selection made after the pulse uses the old list's close
@@ -2756,12 +2772,9 @@ ring access latency              The sum of section 3.6 gives 322.9 ns against 3
                                  covers every memory and mix, and no run measures the
                                  latency. A late access is a fetch with status 0, which the
                                  ring master repeats.
-grant at a step or a move        A grant can come up to 4 cycles after the 19-cycle loop
-                                 when its selection meets a step, and on a port with
-                                 ``GATE_ENABLE`` 1 up to ``CANDIDATES`` + 2 cycles after it
-                                 when its done meets a busy-until move of 4 ns or more
-                                 (section 3.8). Both bounds are derived, and no case
-                                 measures them.
+grant at a step                  A grant can come up to 4 cycles after the 19-cycle loop
+                                 when its selection meets a step (section 3.8). The bound
+                                 is derived, and no case measures it.
 search bound                     The 825 cycles of section 3.9 are derived, and 509 cycles
                                  were measured in a simulation of the search before the
                                  area changes. The bench's step cases check that the gates

@@ -111,7 +111,8 @@ Crossing               From      To        Scheme
 =====================  ========  ========  ============================================
 ring request           ring      core      held address and data, handshake bit
 ring answer            core      ring      held read data and status, handshake bit
-core ready             core      ring      level through a synchronizer
+core ready             core      ring      level through a synchronizer that the
+                                           core reset clears
 time of day            ptp       core      held 64-bit time, handshake bit, a new
                                            value every fourth clk_ptp cycle
 reset of a domain      any       any       level through a synchronizer on the far side
@@ -159,19 +160,25 @@ late, two levels may leave reset one cycle apart.
 A domain learns of another domain's reset only as a level through a
 synchronizer on its own clock, and then returns its side of each handshake
 to idle. A glitch on one reset therefore never resets the registers of a
-domain that keeps running. The effect of each reset alone is given in the
-table below. What this means at the ports is given in the manual, section 8.
+domain that keeps running, but for one synchronizer. The core reset clears
+each ring node's copy of the core's ready level at once, because through
+the synchronizer alone a node would accept accesses for two ring cycles
+after the core has gone into reset, and never carry them out. The copy
+comes out of reset low, since the memory clear still runs, so its
+release needs no synchronizer on the ring clock. The effect of each reset
+alone is given in the table below. What this means at the ports is given in the manual, section 8.
 
 ===========  ========================================  ===============================
 Reset alone  Cleared                                   Other domains
 ===========  ========================================  ===============================
 rst_core_n   every core-domain control register of     The ring nodes refuse accesses
              both levels: candidate slots, age         to core registers and memories
-             matrices, outstanding queues, busy-until  with status 0. Time capture
-             times, deficits, held slopes, credit and  goes on.
-             debit flags, pending counter updates,
-             core registers and the core side of
-             every ring crossing. SRAM contents stay
+             matrices, outstanding queues, busy-until  with status 0 from the
+             times, deficits, held slopes, credit and  assertion on. Time capture
+             debit flags, pending counter updates,     goes on.
+             core registers, the core side of every
+             ring crossing and each ring node's copy
+             of the ready level. SRAM contents stay
              until the clear that follows release.
              The core side of the time crossing is
              not reset, so time_ns keeps following

@@ -328,8 +328,9 @@ module shp_select_port
   // A judgement is fresh when it was taken after the last change of the port
   // state. At a done, a fresh judgement made for the case of a done becomes
   // the assumed one until the slot is judged again. A move of the busy-until
-  // time, also in the cycle of a done, keeps a judgement only if it holds
-  // with the largest move to spare, and that spare is then used up.
+  // time, also in the cycle of a done, drops the judgement for the present
+  // case, and keeps the one for the case of a done only when it holds with
+  // the largest move to spare. The spare is then used up.
   for (genvar s = 0; s < C; s++) begin : g_judge
     assign refresh_hit[s] = refresh_valid & (refresh_slot == SLOT_BITS'(s)) & ~slot_written[s];
 
@@ -348,15 +349,18 @@ module shp_select_port
           slot_assumed[s] <= 1'b0;
         end else if (done_kill) begin
           slot_fresh[s]   <= 1'b0;
-          slot_assumed[s] <= slot_fresh[s] & (slot_spare[s] | ~busy_move);
-          slot_spare[s]   <= slot_spare[s] & ~busy_move;
+          slot_assumed[s] <= slot_fresh[s];
+          if (busy_move) begin
+            slot_fits_done[s] <= slot_fits_done[s] & slot_spare[s];
+            slot_spare[s]     <= 1'b0;
+          end
         end else if (port_event) begin
           slot_fresh[s]   <= 1'b0;
           slot_assumed[s] <= 1'b0;
         end else if (busy_move) begin
-          slot_fresh[s]   <= slot_fresh[s] & slot_spare[s];
-          slot_assumed[s] <= slot_assumed[s] & slot_spare[s];
-          slot_spare[s]   <= 1'b0;
+          slot_fits[s]      <= 1'b0;
+          slot_fits_done[s] <= slot_fits_done[s] & slot_spare[s];
+          slot_spare[s]     <= 1'b0;
         end else if (refresh_hit[s]) begin
           slot_fresh[s]     <= 1'b1;
           slot_assumed[s]   <= 1'b0;

@@ -58,10 +58,10 @@ module shp_select_window
   // starts the frame on the time of day. MOVE_MARGIN covers the busy-until
   // moves below 4 ns, which leave the judgements in place.
   //
-  // A larger move keeps a judgement only when each of its positive results
-  // also holds with MOVE_SPARE to spare, the largest move of a normal update
-  // (1,024 ns less the nominal 32 ns). The done-to-grant loop of a frame with
-  // that much room then runs on through the move.
+  // A larger move keeps only the judgement for the case of a done, and only
+  // when it holds with MOVE_SPARE to spare, the largest move of a normal
+  // update (1,024 ns less the nominal 32 ns). The done-to-grant loop of a
+  // frame with that much room then runs on through the move.
   localparam int LAG_MARGIN  = 100;
   localparam int MOVE_MARGIN = 32;
   localparam int MOVE_SPARE  = 992;
@@ -182,8 +182,7 @@ module shp_select_window
   logic [17:0] need_busy;
   logic [17:0] need_lead;
   logic [18:0] need_done;
-  logic        spare_fits;
-  logic        spare_fits_done;
+  logic [19:0] rest_done;
   logic        event_last;
 
   // A closed gate or one that never closes gives no usable close time, so
@@ -203,21 +202,18 @@ module shp_select_window
     return ~room[31] & ((|room[30:18]) | (room[17:0] >= need));
   endfunction
 
-  // Two frames of 16,383 octets with the overhead need up to 262,668 ns,
-  // beyond 18 bits, so the judgement for a done takes a 19-bit need.
-  function automatic logic covers_done(input logic [31:0] room, input logic [18:0] need);
-    return ~room[31] & ((|room[30:19]) | (room[18:0] >= need));
-  endfunction
-
   // A busy-until time long past may have wrapped, and the lead term rules.
-  assign refresh_fits      = stage_usable & covers(room_time, need_lead) & (busy_past | covers(room_busy, need_busy));
-  assign refresh_fits_done = stage_usable & covers_done(room_time, need_done);
+  assign refresh_fits = stage_usable & covers(room_time, need_lead) & (busy_past | covers(room_busy, need_busy));
 
-  // The same checks with a busy-until move to spare
-  assign spare_fits      = covers(room_time, need_lead + 18'(MOVE_SPARE))
-                         & (busy_past | covers(room_busy, need_busy + 18'(MOVE_SPARE)));
-  assign spare_fits_done = covers_done(room_time, need_done + 19'(MOVE_SPARE));
-  assign refresh_spare   = (~refresh_fits | spare_fits) & (~refresh_fits_done | spare_fits_done);
+  // Two frames of 16,383 octets with the overhead need up to 262,668 ns,
+  // beyond 18 bits, so the judgement for a done takes a 19-bit need. Its
+  // rest also gives the spare: MOVE_SPARE is 31 x 32, so a rest below
+  // 1,024 ns holds it when bits 9:5 are all set, and a room of 2^19 ns or
+  // more covers every need with the spare.
+  assign rest_done = {1'b0, room_time[18:0]} - {1'b0, need_done};
+
+  assign refresh_fits_done = stage_usable & ~room_time[31] & ((|room_time[30:19]) | ~rest_done[19]);
+  assign refresh_spare     = (|room_time[30:19]) | (|rest_done[18:10]) | (&rest_done[9:5]);
 
   // A judgement taken across a change of the port state is dropped.
   always_ff @(posedge clk or negedge rst_n) begin

@@ -464,9 +464,10 @@ A frame that fits at a done with less spare than the margin prepared for it
 is granted only after its slot is judged again, up to ``CANDIDATES + 2``
 cycles after the 19 cycles of section 4.3 (6 to 14 cycles over the range of
 ``CANDIDATES``). The same holds for a frame that fits with less than 992 ns
-more spare than these margins when a move of ``busy_until`` of 4 ns or more
-(section 9) comes between its judgement and the done. Any other frame that
-would fit with less spare than these margins waits for the next window.
+more spare than the margin prepared for a done when a move of
+``busy_until`` of 4 ns or more (section 9) comes between that judgement and
+the grant. Any other frame that would fit with less spare than these margins
+waits for the next window.
 
 5.4 Selection
 -------------
@@ -997,9 +998,10 @@ exactly. When it exceeds the nominal 32 ns of an update, ``busy_until`` of
 every port moves forward by the change less 32 ns, modulo 2^32, 2 cycles
 after the new ``time_ns``, with the same rules for dones and grants in
 flight as at a step (table below). No search runs and no selection under way
-is dropped. A move of 4 ns or more keeps the window judgement of a frame
-that fits with 992 ns, the largest such move, more than the margins of
-section 5.3, and drops every other, which is made again. A frame
+is dropped. A move of 4 ns or more keeps the judgement prepared for a done
+of a frame that fits with 992 ns, the largest such move, more than its
+margin (section 5.3), and drops every other window judgement, which is made
+again. A frame
 granted before the change, on the wire or held by the MAC, or granted from a
 selection under way at the move, up to 3 cycles after it, can end up to the
 change past its close.

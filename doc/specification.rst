@@ -880,25 +880,25 @@ follows:
   ``busy_until`` and its lead time, chosen again.
 - A busy-until time flagged as passed in those cycles is judged again, and
   none is flagged in the cycle of ``busy_move``.
-- A ``busy_move`` whose ``move_ns`` is 4 ns or more keeps a judgement of
-  the window check only when each of its results that lets the frame go
-  also holds with 992 ns to spare, the largest move of a normal update
-  (1,024 ns less the nominal 32 ns). Each judgement is made with and
-  without that spare (``refresh_spare``, held in ``slot_spare``), and the
-  spare is used up at the move, so a second move drops it. The spare
-  covers the move in both terms: the time term has moved by at most
-  ``move_ns`` beyond its margin, and ``busy_until`` by exactly
-  ``move_ns``. A judgement made on a busy-until time flagged as passed in
-  cycles 0 to 2 had its time term taken from a ``time_ns`` later than that
-  busy-until time, so with the spare the moved busy-until time still
-  leaves ``frame_time + 160 + 8 * (CANDIDATES + 5) + 100`` ns, more than
-  the busy term needs. Every other judgement is dropped, as at a done,
-  and made again from the moved ``busy_until``. A smaller move keeps them
-  all. A judgement lives at most 2 * ``CANDIDATES`` + 7 cycles, so it sees
-  at most eight such smaller moves, and the busy term keeps 32 ns more
-  than the lag for them (``need_busy`` is ``frame_time + 160 + 100 +
-  32``). A servo's rate corrections, which move the time of day by a few
-  ns at an update, then drop no judgement.
+- A ``busy_move`` whose ``move_ns`` is 4 ns or more drops the judgement
+  of the window check for the present case (``slot_fits``), as at a done,
+  and it is made again from the moved ``busy_until``. The judgement
+  prepared for a done (``slot_fits_done``) is kept only when it also holds
+  with 992 ns to spare, the largest move of a normal update (1,024 ns less
+  the nominal 32 ns). That spare comes from the rest of the judgement's own
+  comparison (``refresh_spare``, held in ``slot_spare``): 992 is 31 x 32,
+  so a rest below 1,024 ns holds it when its bits 9:5 are all set. The spare
+  is used up at the move, so a second move drops the judgement. It covers
+  the move, because the judgement prepared for a done has no busy term of
+  its own (the busy-until time set at the done counts from ``time_ns`` at
+  the done and moves with it), and its time term has moved by at most
+  ``move_ns`` beyond its margin. A
+  smaller move keeps every judgement. A judgement lives at most
+  2 * ``CANDIDATES`` + 7 cycles, so it sees at most eight such smaller
+  moves, and the busy term keeps 32 ns more than the lag for them
+  (``need_busy`` is ``frame_time + 160 + 100 + 32``). A servo's rate
+  corrections, which move the time of day by a few ns at an update, then
+  drop no judgement.
 - At a step, selections under way are dropped and made again, so a port
   can be granted again 4 cycles after the pulse. A transmit-done that meets
   a step can therefore see its grant up to 4 cycles after the 19-cycle loop
@@ -908,8 +908,9 @@ follows:
   rest on a judgement of the old busy-until time. On a port with
   ``GATE_ENABLE`` 1, a transmit-done that meets a move of 4 ns or more
   keeps the 19-cycle loop of section 3.3 for a frame that fits with
-  992 ns more than the margins of manual section 5.3. For a frame with
-  less spare, the prepared judgement is dropped, and the grant waits for
+  992 ns more than the margin prepared for a done (manual, section 5.3).
+  For a frame with less spare, that judgement is dropped, and the grant
+  waits for
   the slot to be judged again, up to ``CANDIDATES`` + 2 cycles after the
   19-cycle loop, as for a frame that fits at a done with less spare than
   the margin prepared for it (manual, section 5.3).

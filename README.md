@@ -140,20 +140,15 @@ the counter memory).
   1,511 s on an idle machine (run ci_landing_12) against the aim of 20
   minutes, most of it the mutant checks, which repeat the bench runs for
   every mutant.
-- A done that meets a busy-until move of 4 ns or more on a gated port can
-  see its grant up to `CANDIDATES` + 2 cycles after the 19-cycle loop, and
-  one that meets a step up to 4 cycles after it (manual, section 9). Both
-  bounds are derived, and no run measures them or drives a time of day
-  that moves by 33 to 35 ns at updates.
+- A done that meets a step of the time of day can see its grant up to 4
+  cycles after the 19-cycle loop (manual, section 9), and a frame that
+  fits its window with less spare than the margins of manual section 5.3
+  up to `CANDIDATES` + 2 cycles after it. Both bounds are derived, and no
+  run measures them or drives a time of day that moves by 33 to 35 ns at
+  updates.
 - The first new time after a PTP reset reaches the partitions within
   99.7 ns by derivation (specification, section 2.5), against the manual's
   100 ns, with no allowance for a late-resolving synchronizer stage.
-- A ring packet whose header reaches a node in the first `clk_ring` cycles
-  of a core reset can be accepted with status 1 and then not carried out,
-  since the node's copy of the core's ready level lags by about 2 ring
-  cycles (seen in a simulation of the ring node alone, not in the
-  testbench). The manual, sections 7.1 and 8, says that such accesses are
-  refused.
 - The review of release 1.2 (`doc/design_review.rst`, finding C2) found
   that the ring access budget of specification section 3.6 sums to
   322.9 ns against 320 ns, a case that release 1.1 already had. No run

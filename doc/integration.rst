@@ -59,7 +59,7 @@ budget of these notes stay as they are. For software, class word 0 gains a
 field, ``DROPS`` gains a counter and the block discards two more kinds of
 frame (section 6.5). Until the closing runs of release 1.2 measure them,
 the layout figures below are those of the runs that they name. These
-figures can change. At its planned 52% utilization the partition of
+figures can change. At 52% utilization the partition of
 release 1.2 needed a die of 2,454,295 um2 before its area changes, against
 the goal of 2,180,000 um2, and after them its cells still take 7.5% more
 area than release 1.1's (specification, section 14.4). The partition's die,

@@ -1163,9 +1163,10 @@ Every macro has a halo of 15 um, which stops at the core edge because every
 macro lies against it.
 
 Utilization is the standard-cell area of the scan-inserted netlist over the
-core area left by the macros and their halos, and it starts at 52%. The core
-height H is solved so that the top strip of section 5.2 comes out at 5:1,
-and the core width W follows from the area. With N the cell area at 52% plus
+core area left by the macros and their halos, and its target is 52.5%. The
+core height H is solved so that the top strip of section 5.2 comes out at
+5:1, and the core width W follows from the area. With N the cell area at the
+target plus
 the macros and their halos, q the height and r the width that the top adds
 around the partitions, and the aspect of 5:
 
@@ -1180,7 +1181,8 @@ partition row longer than the strip allows, the core grows by a row and the
 width is found again. The north band in q is the one the top builds: the
 counter memory, its halos and a channel of 110 um below it (section 5.2).
 The table below gives the outline of the layout built from the 43,478-cell
-netlist with ``CANDIDATES`` at 4 (floorplan stage of run so_part10).
+netlist with ``CANDIDATES`` at 4 at the target of 52% that held until the
+mends of section 14.4 (floorplan stage of run so_part10).
 
 ====================================  ======================
 Quantity                              Value
@@ -2745,14 +2747,18 @@ release 1.2, before the area changes    52,557  10,799     1,205,611
 release 1.2, after the first pass       51,240  10,225     1,171,108
 release 1.2, after the second pass      47,956  8,910      1,089,697
 release 1.2, after the defect mends     47,755  8,944      1,089,777
+release 1.2, window and ring mends      48,350  8,960      1,094,871
 ======================================  ======  =========  ==========
 
-After the mends of the port and reset defects (section 3.8, run
-defects_r12_1) the outline at 52% is 1,818.24 x 1,198.26 um
-(2,178,753 um2), within the goal of 2,180,000 um2. The strip, with channels
-of 25 um and a south band of 11 rows (section 5.2), is 7,579.20 x
-1,515.78 um (11,488,410 um2), within the goal of 11,500,000 um2 (run
-layout_r12_3).
+The mends of the done-to-grant loop at a busy-until move and of the ring
+node's reset window (sections 2.3 and 3.8) add 16 registers and the spare
+of each port's judgement for a done. With them the scan cells take
+938,863 um2, and the outline at 52% would be 1,820.16 x 1,202.04 um
+(2,187,905 um2) in a strip of 11,545,433 um2, over both goals. At the
+target of 52.5% the outline is 1,817.28 x 1,194.48 um (2,170,705 um2),
+within the goal of 2,180,000 um2, and the strip, with channels of 25 um
+and a south band of 11 rows (section 5.2), is 7,560.00 x 1,512.00 um
+(11,430,720 um2), within the goal of 11,500,000 um2 (run layout_r12_6).
 
 14.5 Open items
 ---------------

@@ -1702,6 +1702,8 @@ ringmap         every memory and register block of every node, packet       pass
                 rules, traffic before any gate list is written
 reset_core      core reset in traffic, first accesses, memory clear,        passed
                 reset start swept over a ring access and a time transfer,
+                ring accesses whose header reaches the node 4 to 77 ns
+                after the reset starts, refused and not carried out,
                 busy-until after resets of 160 to 400 ns near 2^40 ns
 reset_ring_ptp  ring reset in traffic, first access, sweep over an access,  passed
                 then from a new power-on PTP reset in traffic, sweep over

@@ -1797,6 +1797,7 @@
       post_check(hop_of(10), register_address(10, REG_GRANT_LEAD));
       finish_checks();
     end
+    check_access_at_reset_start();
 
     // Reset start swept over a time-of-day transfer, 4 ns a step over the
     // four PTP cycles of one sample
@@ -1808,6 +1809,83 @@
       check_time_of_day(0, 127, $sformatf("core reset at %0.1f ns after a PTP edge", 4.0 * step + 0.5));
     end
     check_busy_after_resets();
+  endtask
+
+  // A ring access whose header reaches its node 4 to 77 ns after rst_core_n
+  // falls must be refused, and a refused write leaves its word at the value
+  // of the reset (Interface and Register Manual, sections 7.1 and 8). The
+  // host sends the first word at the clk_ring edge after the post, the top's
+  // input register takes it one edge later, and the node at hop k takes it
+  // k + 1 edges after that. The offsets and reset lengths step evenly over
+  // 4 to 77 ns and 160 to 300 ns, in an order that gives each hop several.
+  localparam int EARLY_ACCESSES = 30;
+
+  task automatic check_access_at_reset_start();
+    shp_ring_op op;
+    bit [63:0]  word;
+    bit [63:0]  value;
+    bit [63:0]  mask;
+    bit [63:0]  data;
+    bit [15:0]  address;
+    bit         write;
+    int         hop;
+    int         group;
+    int         accepted;
+    longint     first_cycle;
+    real        offset_ns;
+    real        length_ns;
+    string      kind;
+    string      access;
+
+    accepted = 0;
+    for (int i = 0; i < EARLY_ACCESSES; i++) begin
+      hop       = i % 5;
+      group     = i / 5;
+      write     = group % 3 != 2;
+      offset_ns = 4.0 + 73.0 * real'((7 * i) % EARLY_ACCESSES) / real'(EARLY_ACCESSES - 1);
+      length_ns = 160.0 + 10.0 * real'((11 * i) % 15);
+      if (hop == 0) begin
+        address = counter_address((5 * i) % PORTS, group % 8, i % 2);
+        data    = 64'h0000_5a00_0000_0000 | (i + 1);
+      end else begin
+        address = register_address(4 * (hop - 1) + group % 4, REG_GRANT_LEAD);
+        data    = 64'd1000 + i;
+      end
+      if (write)
+        kind = "write";
+      else begin
+        kind = "read";
+        data = 0;
+      end
+      access = $sformatf("ring %s of hop %0d address %04h with rst_core_n falling %0.1f ns before its header",
+                         kind, hop, address, offset_ns);
+
+      // Post between edges, then time the reset from the planned header edge
+      @(posedge clk_ring);
+      #(5.0);
+      first_cycle = u_ring.ring_cycle + 1;
+      op = u_ring.post_raw({write, 1'b0, 3'(hop), 1'b0, 1'b0, 9'd0}, address, data);
+      #(35.0 + 40.0 * (hop + 2) - offset_ns);
+      core_reset(length_ns);
+      u_ring.wait_op(op);
+      wait_ready();
+
+      // Status, then the word after the clear
+      if (op.lost || op.first_word_cycle != first_cycle || !op.out_words[0][10]) begin
+        fail($sformatf("%s: the packet was not sent at the planned edge or not taken (header out %04h)",
+                       access, op.out_words[0]));
+        continue;
+      end
+      u_ring.read(hop, address, word);
+      model.ring_expect(hop, address, tod_now, value, mask);
+      if (op.accepted) begin
+        accepted++;
+        fail($sformatf("%s: status 1, the access must be refused%s", access,
+                       !write || word == data ? "" : $sformatf(", and the word reads %0d after the clear, not carried out", word)));
+      end else if ((word & mask) != (value & mask))
+        fail($sformatf("%s: status 0, but the word reads %0d after the clear, not %0d", access, word, value));
+    end
+    $display("INFO ring accesses at the start of a core reset: %0d of %0d accepted", accepted, EARLY_ACCESSES);
   endtask
 
   // The first time update after a core reset is a step for the busy-until

@@ -153,6 +153,12 @@ from   = ["rst_core_n", "rst_ptp_n", "rst_ring_n"]
 modes  = ["func"]
 reason = "asynchronous resets, released through the two-flop reset synchronizers of their own domains"
 
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.second_stage"]
+modes  = ["func"]
+reason = "the synchronized core reset clears the ring node's copy of core_ready at once, so that no ring access is accepted once the core is in reset; it is released while core_ready is still low for the memory clear, so both flops leave reset with their input at the reset value and the release needs no synchronizer on clk_ring"
+
 # ==========================================================================
 # Power feed points
 # ==========================================================================

@@ -124,6 +124,8 @@ set gate_direct_flops    4
 set gate_buffer          sg13g2_buf_4
 set gated_tree_slew      0.08
 set gated_tree_buffer    sg13g2_buf_16
+set gated_inner_buffer   sg13g2_buf_8
+set part_root_buffer     sg13g2_buf_16
 set hold_margin          0.10
 set max_transition       1.2
 set sram_hold_margin     0.05

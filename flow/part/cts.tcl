@@ -41,9 +41,15 @@ clock_tree_synthesis -sink_clustering_size $clock_leaf_size \
 # 80 ps here, the long and loaded nets, become 16x: their branches then
 # lie early in the estimate by about what routing adds, and their delay
 # depends less on the routed load.
+#
+# The 4x buffers above the leaves that this leaves behind a gate become
+# 8x. On the routed partition of the window and ring node mends, the
+# register block's answer gate fed its 32 registers through three 4x
+# stages, and they came 0.045 ns after every other sink.
 estimate_parasitics -placement
 set behind_gates [nets_behind_clock_gates]
 set gated_upsized 0
+set gated_inner 0
 foreach {net leaf} [clock_net_levels] {
     if {$leaf || ![dict exists $behind_gates [$net getName]]} {
         continue
@@ -53,16 +59,35 @@ foreach {net leaf} [clock_net_levels] {
         continue
     }
     set inst [$driver getInst]
-    if {[[$inst getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8}} {
+    set master [[$inst getMaster] getName]
+    if {$master ni {sg13g2_buf_4 sg13g2_buf_8}} {
         continue
     }
     set slew [get_property [get_pins "[$inst getName]/X"] slew_max_rise]
     if {$slew > $gated_tree_slew} {
         replace_cell [$inst getName] $gated_tree_buffer
         incr gated_upsized
+    } elseif {$master eq "sg13g2_buf_4"} {
+        replace_cell [$inst getName] $gated_inner_buffer
+        incr gated_inner
     }
 }
-puts "clock buffers behind gates: $gated_upsized of [dict size $behind_gates] nets' drivers set to $gated_tree_buffer"
+puts "clock buffers behind gates: $gated_upsized of [dict size $behind_gates] nets' drivers set to $gated_tree_buffer, $gated_inner to $gated_inner_buffer"
+
+# The root buffer of clk_core is 16x. The tree builder can place it far
+# from the clock pin with an 8x buffer: in the same layout it stood
+# 690 um from the pin, drove 0.41 pF to the four top branches, and took
+# 0.21 ns more than a 16x buffer.
+set rooted 0
+foreach iterm [[[[block] findBTerm clk_core] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] getName] in $part_tree_buffers
+            && [[$inst getMaster] getName] ne $part_root_buffer} {
+        replace_cell [$inst getName] $part_root_buffer
+        incr rooted
+    }
+}
+puts "clock root: $rooted buffers set to $part_root_buffer"
 
 # A clock gate that drives more than four flops directly gets a buffer
 # behind it, so the gate's own weak output sees one load.

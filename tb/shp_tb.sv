@@ -235,6 +235,12 @@ module shp_tb;
   longint grant_seen_cycle;
   bit     grant_seen;
   int     worst_done_to_grant;
+  int     best_done_to_grant;
+  int     recent_done_to_grant;
+  int     recent_done_port;
+  int     recent_interval;
+  int     recent_interval_port;
+  int     late_grants;
   int     worst_interval;
   int     worst_done_port;
   int     worst_interval_port;
@@ -247,11 +253,15 @@ module shp_tb;
       pending_done[p]  = -1;
       last_grant[p]    = -1;
     end
-    worst_done_to_grant = 0;
-    worst_interval      = 0;
-    latency_samples     = 0;
-    interval_samples    = 0;
-    measuring           = 1;
+    worst_done_to_grant  = 0;
+    best_done_to_grant   = GRANT_INTERVAL;
+    recent_done_to_grant = 0;
+    recent_interval      = 0;
+    late_grants          = 0;
+    worst_interval       = 0;
+    latency_samples      = 0;
+    interval_samples     = 0;
+    measuring            = 1;
   endfunction
 
   initial begin
@@ -267,6 +277,7 @@ module shp_tb;
 
   always @(posedge clk_core) begin
     int port;
+    int delay;
     if (rst_core_n !== 1'b1) begin
       grant_seen = 0;
     end else begin
@@ -282,11 +293,20 @@ module shp_tb;
         port       = qm_grant_data[13:10];
         if (measuring && measured_port[port] && qm_grant_data[2:0] != 3'd7) begin
           if (pending_done[port] >= 0) begin
+            delay = grant_seen_cycle - pending_done[port];
             latency_samples++;
-            if (grant_seen_cycle - pending_done[port] > worst_done_to_grant) begin
-              worst_done_to_grant = grant_seen_cycle - pending_done[port];
+            if (delay > worst_done_to_grant) begin
+              worst_done_to_grant = delay;
               worst_done_port     = port;
             end
+            if (delay < best_done_to_grant)
+              best_done_to_grant = delay;
+            if (delay > recent_done_to_grant) begin
+              recent_done_to_grant = delay;
+              recent_done_port     = port;
+            end
+            if (delay > DONE_TO_GRANT)
+              late_grants++;
             pending_done[port] = -1;
           end
           if (last_grant[port] >= 0) begin
@@ -294,6 +314,10 @@ module shp_tb;
             if (grant_seen_cycle - last_grant[port] > worst_interval) begin
               worst_interval      = grant_seen_cycle - last_grant[port];
               worst_interval_port = port;
+            end
+            if (grant_seen_cycle - last_grant[port] > recent_interval) begin
+              recent_interval      = grant_seen_cycle - last_grant[port];
+              recent_interval_port = port;
             end
           end
           last_grant[port] = grant_seen_cycle;

@@ -69,9 +69,10 @@
     if (latency_samples == 0 || interval_samples == 0)
       fail($sformatf("%s: no done-to-grant or grant interval was measured", what));
     if (worst_done_to_grant > DONE_TO_GRANT)
-      fail($sformatf("%s: a grant came %0d cycles after its transmit-done, over %0d", what, worst_done_to_grant, DONE_TO_GRANT));
+      fail($sformatf("%s: a grant of port %0d came %0d cycles after its transmit-done, over %0d, and %0d grants in all came late",
+                     what, worst_done_port, worst_done_to_grant, DONE_TO_GRANT, late_grants));
     if (worst_interval > GRANT_INTERVAL)
-      fail($sformatf("%s: grants of one port came %0d cycles apart, over %0d", what, worst_interval, GRANT_INTERVAL));
+      fail($sformatf("%s: grants of port %0d came %0d cycles apart, over %0d", what, worst_interval_port, worst_interval, GRANT_INTERVAL));
   endtask
 
   // Longest run of done reports in consecutive cycles

@@ -1697,7 +1697,9 @@ credit          negative credit and its refresh, close grants of one        pass
 gates           schedules, list changes, look-ahead, the 32-bit time        passed
                 wrap, frames too long for the rest of an open entry held
                 to the next window, a forward change of 1,000 ns of the
-                time of day behind a frame on the wire
+                time of day behind a frame on the wire, and 24 forward
+                changes of 36 to 1,024 ns in sustained traffic on every
+                gated port, each grant within 9 to 19 cycles of its done
 ringmap         every memory and register block of every node, packet       passed
                 rules, traffic before any gate list is written
 reset_core      core reset in traffic, first accesses, memory clear,        passed

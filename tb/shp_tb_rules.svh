@@ -1102,3 +1102,110 @@
     void'(u_ring.post_write(hop_of(port), register_address(port, REG_PORT_CTRL), {48'd0, 2'd0, 6'd2, 8'd0}));
     u_ring.flush();
   endtask
+
+  // ==========================================================================
+  // gates: forward changes of the time of day in sustained traffic
+  // ==========================================================================
+
+  // Every port carries the sustained workload of minimum frames, its MAC
+  // reporting on the 94-cycle grid in port order, on a list whose entry 0
+  // opens every class for 16 ms (Interface and Register Manual, section
+  // 4.3). GRANT_LEAD stays at its reset value of 256 ns. Every 6 to 10
+  // bursts the time of day stands still for 80 ns, moves forward by 36 to
+  // 1,024 ns in one normal update and stands still for 80 ns again. The
+  // move of busy_until follows within 16 cycles (section 9), so a change
+  // made from about 14 cycles before the slot of a burst to 9 cycles after
+  // it meets the dones of the burst, and each change lands on another of
+  // those 24 cycles. Every frame fits its window with far more spare than
+  // any such move, so every grant must still come 9 to 19 cycles after its
+  // transmit-done, and every port be granted every 94 cycles.
+  localparam int CHANGE_RUN    = 8'h77;
+  localparam int CHANGE_COUNT  = 24;
+  localparam int CHANGE_LENGTH = 64;
+  localparam int CHANGE_FIRST  = -14;
+  localparam int CHANGE_LEAST  = 9;
+
+  // Cycle of the slot grid, 0 in the cycle in which a burst of frames starts
+  function automatic int slot_cycle();
+    return int'((cycle - u_mac.slot_origin) % u_mac.slot_cycles);
+  endfunction
+
+  task automatic check_changes_in_traffic();
+    string  what;
+    longint base;
+    int     burst;
+    int     still_cycles;
+    int     size;
+    int     place;
+    int     gap;
+    int     landed;
+    int     late_before;
+
+    what  = "forward changes in sustained traffic";
+    burst = wire_cycles(CHANGE_LENGTH);
+
+    // Streams and lists of every port
+    configure_streams(CHANGE_RUN);
+    base = tod_now + 32000;
+    configure_gates_many(CHANGE_RUN, '1, base, 1);
+    if (tod_now > base - 1000)
+      fail($sformatf("%s: the lists were requested at %0d ns, too late for their base time %0d ns", what, tod_now, base));
+    wait_until_ns(base + 1000);
+
+    start_sustained(CHANGE_RUN, '1, CHANGE_LENGTH);
+    wait_cycles(200 + 3 * burst);
+    start_measuring('1);
+
+    // Sizes rise evenly over the changes, and the cycles are taken in a
+    // stride of 7, so neighbouring cycles get distant sizes.
+    still_cycles = int'(FORWARD_STILL_NS / period_ns);
+    for (int k = 0; k < CHANGE_COUNT; k++) begin
+      size  = 36 + (988 * k) / (CHANGE_COUNT - 1);
+      place = (CHANGE_FIRST + (7 * k) % CHANGE_COUNT + burst) % burst;
+      gap   = 6 + (3 * k) % 5;
+      wait_cycles((gap - 1) * burst);
+      while (slot_cycle() != (place - still_cycles + burst) % burst)
+        @(posedge clk_core);
+      late_before          = late_grants;
+      recent_done_to_grant = 0;
+      recent_interval      = 0;
+
+      // Stand still, change in one update and stand still again
+      model.gate_lag_ns = normal_gate_lag + size;
+      u_ptp.tick_ns     = 0;
+      #(FORWARD_STILL_NS);
+      landed = slot_cycle();
+      step_time_of_day(size);
+      #(FORWARD_STILL_NS);
+      u_ptp.tick_ns = 8;
+      wait_cycles(60);
+      model.gate_lag_ns = normal_gate_lag;
+
+      // Grants of the dones that the change met
+      wait_cycles(burst);
+      $display("INFO %s: change of %0d ns in cycle %0d of the slot, done to grant at most %0d cycles (port %0d), grant interval at most %0d cycles (port %0d)",
+               what, size, landed, recent_done_to_grant, recent_done_port, recent_interval, recent_interval_port);
+      if (late_grants != late_before)
+        fail($sformatf("%s: after a change of %0d ns in cycle %0d of the slot, %0d grants came late, the latest of port %0d %0d cycles after its transmit-done, over %0d",
+                       what, size, landed, late_grants - late_before, recent_done_port, recent_done_to_grant, DONE_TO_GRANT));
+      if (recent_interval > GRANT_INTERVAL)
+        fail($sformatf("%s: after a change of %0d ns in cycle %0d of the slot, grants of port %0d came %0d cycles apart, over %0d",
+                       what, size, landed, recent_interval_port, recent_interval, GRANT_INTERVAL));
+    end
+
+    wait_cycles(2 * burst);
+    u_qm.stop_feeds();
+    measuring = 0;
+    check_throughput(what);
+    if (best_done_to_grant < CHANGE_LEAST)
+      fail($sformatf("%s: a grant came %0d cycles after its transmit-done, under %0d", what, best_done_to_grant, CHANGE_LEAST));
+    $display("INFO %s: done to grant from %0d to %0d cycles, %0d grants later than %0d cycles",
+             what, best_done_to_grant, worst_done_to_grant, late_grants, DONE_TO_GRANT);
+
+    drain(20000.0, what);
+    foreach (u_mac.slotted[p])
+      u_mac.slotted[p] = 0;
+    for (int p = 0; p < PORTS; p++)
+      void'(u_ring.post_write(hop_of(p), register_address(p, REG_PORT_CTRL), {48'd0, 2'd0, 6'd2, 8'd0}));
+    u_ring.flush();
+  endtask

@@ -1238,7 +1238,7 @@
   task automatic run_gates();
     bit [63:0] word;
     longint    base;
-    watchdog_ns = 500000.0;
+    watchdog_ns = 800000.0;
 
     // time_ns[31:0] wraps about 25 us into the run
     power_on(64'h0000_0008_0000_0000 - 25000);
@@ -1319,6 +1319,7 @@
     check_change_behind_walk();
     check_time_boundaries();
     check_forward_change();
+    check_changes_in_traffic();
   endtask
 
   // Class 5 of port 4 and class 6 of port 5 (local ports 0 and 1 of

@@ -69,9 +69,10 @@
     if (latency_samples == 0 || interval_samples == 0)
       fail($sformatf("%s: no done-to-grant or grant interval was measured", what));
     if (worst_done_to_grant > DONE_TO_GRANT)
-      fail($sformatf("%s: a grant came %0d cycles after its transmit-done, over %0d", what, worst_done_to_grant, DONE_TO_GRANT));
+      fail($sformatf("%s: a grant of port %0d came %0d cycles after its transmit-done, over %0d, and %0d grants in all came late",
+                     what, worst_done_port, worst_done_to_grant, DONE_TO_GRANT, late_grants));
     if (worst_interval > GRANT_INTERVAL)
-      fail($sformatf("%s: grants of one port came %0d cycles apart, over %0d", what, worst_interval, GRANT_INTERVAL));
+      fail($sformatf("%s: grants of port %0d came %0d cycles apart, over %0d", what, worst_interval_port, worst_interval, GRANT_INTERVAL));
   endtask
 
   // Longest run of done reports in consecutive cycles
@@ -1237,7 +1238,7 @@
   task automatic run_gates();
     bit [63:0] word;
     longint    base;
-    watchdog_ns = 500000.0;
+    watchdog_ns = 800000.0;
 
     // time_ns[31:0] wraps about 25 us into the run
     power_on(64'h0000_0008_0000_0000 - 25000);
@@ -1318,6 +1319,7 @@
     check_change_behind_walk();
     check_time_boundaries();
     check_forward_change();
+    check_changes_in_traffic();
   endtask
 
   // Class 5 of port 4 and class 6 of port 5 (local ports 0 and 1 of

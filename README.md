@@ -42,6 +42,17 @@ gate engine's walk tag. The partition's gate-level runs, which failed
 before, failed because the testbench released the core reset before the
 first time of day was carried (run gatesim_r12_2), and now pass.
 
+Two more defects of the release 1.2 RTL at 80514e9 are mended (run
+defects_r12_2), each with a test that fails on that RTL and passes on the
+new one. A forward update of the time of day that moves `busy_until` by
+4 ns or more now keeps the judgement prepared for a done when it holds
+with 992 ns to spare, so the done-to-grant loop keeps its 19 cycles, and
+each ring node's copy of the core's ready level is cleared by the core
+reset at once, so an access that reaches a node in the first ring cycles
+of a core reset is refused. The partition's outline is solved at 52.5%
+utilization to stay within its die goal with the new registers (run
+layout_r12_6).
+
 `make signoff SIGNOFF_FLAGS=--record` at 74defdb (closing run 8,
 `runs/closing_8.rst`), on layouts built in an empty build folder (run
 layout_r12_5), gave `SIGNOFF PASS shp_part` and `SIGNOFF OPEN shp_top`.

@@ -568,10 +568,12 @@ Ports                     Behaviour                                             
                           most two frame grants outstanding.
 ``qm_grant_valid`` after  The grant that a transmit-done makes room for comes 9 to    4.3, 9
 ``mac_done_valid``        19 cycles after the report, when the port has an eligible
-                          candidate and ``qm_grant_ready`` is high, and up to 4
-                          cycles later when it meets a step of the time of day. The
-                          workload run measured at most 13 cycles (bench check of
-                          runs so_part12 and so_top6).
+                          candidate and ``qm_grant_ready`` is high, up to 4 cycles
+                          later when it meets a step of the time of day, and up to
+                          ``CANDIDATES`` + 2 cycles later for a frame that fits its
+                          gate's window with less spare than the manual's margins
+                          (section 5.3). The workload run measured at most 13
+                          cycles (bench check of runs so_part12 and so_top6).
 grant interval            Every port is granted every 94 cycles when every port       4.3
                           reports at the same place in every burst, as in the
                           workload run (94 cycles measured). A report d cycles later

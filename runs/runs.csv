@@ -110,3 +110,6 @@ closing_8,both,signoff,0.250,0,0.116,0,0,2178753,74defdb,make signoff --record o
 own_checks_11,both,signoff,,,,,,,74defdb,own checks in closing run 8: all pass; clock tree partition 1.793/0.183 ns top 2.050/0.149 ns flat 3.770/0.349 ns; flat timing +0.212/+0.095 ns; clock slew 0.207/0.179 ns; hold buffers 1.37%/6.28%; scan shift, xprop, PTP reset and gate engine benches, cases on 1.1 and mutant stand-in
 ci_landing_11,both,ci,,,,,,,74defdb,clean clone .ci/run with CI_CORES=4 and an empty HOME beside closing run 8: every landing check passed in 4132 s; partition mutants pass and the top's stand open on their tool: row; not an idle measurement
 ci_landing_12,both,ci,,,,,,,19a1482,clean clone .ci/run alone on 15 idle cores with an empty HOME: every landing check passed in 1511 s (aim 1200 s not met); function checks 1382 s partition and 1329 s top; flow through placement 127 s; partition mutants pass and the top's stand open on their tool: row
+defects_r12_2,both,rtl,,,,,,,774b3da,two defects of 80514e9 mended: judgement prepared for a done kept across a busy-until move of 4 ns or more when it holds with 992 ns to spare; ring node's core_ready copy cleared by the core reset; gates case fails on 80514e9 (24 errors; done to grant up to 22 cycles; intervals up to 103) and reset_core case (30 of 30 accepted); both pass on the new RTL with all 12 runs
+layout_r12_6,both,route,0.29,0,0.12,0,0,2170705,feb8cd6,both levels at 8 threads on the mended RTL: partition at 52.5% (1817.28 x 1194.48 um; 52% missed the die and strip goals); 16x clk_core root and 8x inner buffers behind gates: partition skew 0.265 to 0.215 ns insertion 2.125 to 1.896 ns; top skew 0.169 ns insertion 2.088 ns; flat 0.304 ns; top feed points written again
+own_checks_12,both,signoff,,,,,,,feb8cd6,own checks on the layouts of layout_r12_6: all pass; clock tree partition 1.896/0.215 ns top 2.088/0.169 ns flat 3.823/0.304 ns; flat timing +0.125/+0.095 ns; clock slew 0.297/0.300 ns; hold buffers 1.26%/3.77%

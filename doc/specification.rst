@@ -1727,11 +1727,13 @@ gates           schedules, list changes, look-ahead, the 32-bit time        pass
                 changes of 36 to 1,024 ns in sustained traffic on every
                 gated port, each grant within 9 to 19 cycles of its done
 ringmap         every memory and register block of every node, packet       passed
-                rules, traffic before any gate list is written
+                rules, traffic before any gate list is written, fetches
+                1 to 11 cycles behind a read of another word at each node
 reset_core      core reset in traffic, first accesses, memory clear,        passed
                 reset start swept over a ring access and a time transfer,
                 ring accesses whose header reaches the node 4 to 77 ns
                 after the reset starts, refused and not carried out,
+                and at the first or second clk_ring edge after release,
                 busy-until after resets of 160 to 400 ns near 2^40 ns
 reset_ring_ptp  ring reset in traffic, first access, sweep over an access,  passed
                 then from a new power-on PTP reset in traffic, sweep over

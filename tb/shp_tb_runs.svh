@@ -1477,7 +1477,7 @@
     shp_ring_op second;
     shp_ring_op op;
     bit [63:0]  word;
-    watchdog_ns = 300000.0;
+    watchdog_ns = 400000.0;
     power_on(64'h0000_0006_6000_0000);
 
     // Reset values
@@ -1594,6 +1594,7 @@
                      first.out_words[0][9], second.out_words[0][9], word));
     $display("INFO a second write right behind the first was %s", second.out_words[0][9] ? "accepted" : "refused");
     model.ports[9].grant_lead = word;
+    check_fetch_behind_read();
 
     // Traffic before any gate list is written, and the port status. An
     // empty bucket holds the two frames of port 3, since a stream word left
@@ -1639,6 +1640,94 @@
       for (int i = 0; i < model.candidates; i++)
         u_qm.push(p, 40 + i, 64 + 16 * i);
     drain(40000.0, "ringmap heads");
+  endtask
+
+  // A fetch sent right behind a read must not return the data of the read
+  // before it (Interface and Register Manual, section 7.1). Two words of
+  // each node that hold different values are read in turn, and each read's
+  // fetch leaves the host 1 to 11 idle cycles after the read's last word.
+  // The fetch must have status 0, or status 1 with the new word. The node
+  // still holds the word before, since that read is complete by then. The
+  // early spacings find the read in progress and the late ones find it
+  // complete, so both outcomes must be seen at every node.
+  localparam int FETCH_SPACINGS = 11;
+
+  task automatic check_fetch_behind_read();
+    shp_ring_op read_op;
+    shp_ring_op fetch_op;
+    bit [15:0]  addresses [2];
+    bit [63:0]  values [2];
+    bit [63:0]  fetched;
+    longint     fetch_cycle;
+    int         port;
+    int         next;
+    int         refused_fetches;
+    int         valid_fetches;
+    string      access;
+
+    for (int hop = 0; hop <= 4; hop++) begin
+      if (hop == 0) begin
+        addresses[0] = counter_address(3, 2, 0);
+        addresses[1] = counter_address(12, 5, 1);
+      end else begin
+        port         = 4 * (hop - 1) + 1;
+        addresses[0] = gate_address(port, 1, 20);
+        addresses[1] = gate_address(port, 1, 21);
+        u_ring.write(hop, addresses[0], {32'd0, 8'(port), 24'(5000 + hop)});
+        u_ring.write(hop, addresses[1], {32'd0, 8'(~port), 24'(6000 + hop)});
+      end
+      u_ring.read(hop, addresses[1], values[1]);
+      u_ring.read(hop, addresses[0], values[0]);
+      if (values[0] == values[1]) begin
+        fail($sformatf("fetch behind a read: hop %0d words %04h and %04h both read %016h",
+                       hop, addresses[0], addresses[1], values[0]));
+        continue;
+      end
+
+      refused_fetches = 0;
+      valid_fetches   = 0;
+      for (int spacing = 0; spacing < FETCH_SPACINGS; spacing++) begin
+        next   = 1 - spacing % 2;
+        access = $sformatf("fetch at hop %0d sent %0d idle cycles after the last word of a read of %04h",
+                           hop, spacing + 1, addresses[next]);
+
+        // Read of the other word, then its fetch at the chosen spacing
+        u_ring.flush();
+        read_op = u_ring.post_raw({1'b0, 1'b0, 3'(hop), 1'b0, 1'b0, 9'd0}, addresses[next], 64'd0);
+        read_op.eager = 1;
+        wait_first_word(read_op);
+        fetch_cycle = read_op.first_word_cycle + 7 + spacing;
+        do begin
+          @(posedge clk_ring);
+          #(5.0);
+        end while (u_ring.ring_cycle < fetch_cycle - 1);
+        fetch_op = u_ring.post_raw({1'b0, 1'b1, 3'(hop), 1'b0, 1'b0, 9'd0}, addresses[next], 64'd0);
+        fetch_op.eager = 1;
+        u_ring.wait_op(fetch_op);
+
+        if (!read_op.accepted || fetch_op.lost || fetch_op.first_word_cycle != fetch_cycle) begin
+          fail($sformatf("%s: the read was not accepted or the fetch not sent at its planned edge", access));
+          continue;
+        end
+        fetched = {fetch_op.out_words[2], fetch_op.out_words[3], fetch_op.out_words[4], fetch_op.out_words[5]};
+        if (!fetch_op.accepted) begin
+          refused_fetches++;
+          if (fetched != 0)
+            fail($sformatf("%s: status 0, but the data words changed to %016h", access, fetched));
+        end else begin
+          valid_fetches++;
+          if (fetched == values[1 - next])
+            fail($sformatf("%s: status 1 with the data of the read before it, %016h, not %016h",
+                           access, fetched, values[next]));
+          else if (fetched != values[next])
+            fail($sformatf("%s: status 1 with %016h, not %016h", access, fetched, values[next]));
+        end
+      end
+      $display("INFO fetches behind a read at hop %0d: %0d refused, %0d with the new data", hop, refused_fetches, valid_fetches);
+      if (refused_fetches == 0 || valid_fetches == 0)
+        fail($sformatf("fetch behind a read: hop %0d gave %0d refused and %0d valid fetches over %0d spacings, both must occur",
+                       hop, refused_fetches, valid_fetches, FETCH_SPACINGS));
+    end
   endtask
 
   // ==========================================================================
@@ -1800,6 +1889,7 @@
       finish_checks();
     end
     check_access_at_reset_start();
+    check_access_after_release();
 
     // Reset start swept over a time-of-day transfer, 4 ns a step over the
     // four PTP cycles of one sample
@@ -1888,6 +1978,90 @@
         fail($sformatf("%s: status 0, but the word reads %0d after the clear, not %0d", access, word, value));
     end
     $display("INFO ring accesses at the start of a core reset: %0d of %0d accepted", accepted, EARLY_ACCESSES);
+  endtask
+
+  // A ring access whose header reaches its node at the first or second
+  // clk_ring edge after the node leaves a core reset finds the memory clear
+  // running, so it must be refused, and a refused write leaves its word at
+  // the reset value (Interface and Register Manual, sections 7.1 and 8).
+  // rst_core_n rises 1 to 17 ns after a clk_ring edge, and the node leaves
+  // reset two clk_core edges later, before the next clk_ring edge. Reset
+  // lengths step over 160 to 300 ns.
+  localparam int RELEASE_ACCESSES = 20;
+
+  task automatic check_access_after_release();
+    shp_ring_op op;
+    bit [63:0]  word;
+    bit [63:0]  value;
+    bit [63:0]  mask;
+    bit [63:0]  data;
+    bit [15:0]  address;
+    bit         write;
+    int         hop;
+    int         edge_after;
+    int         posts_after;
+    longint     first_cycle;
+    real        offset_ns;
+    real        length_ns;
+    real        fall_ns;
+    string      access;
+
+    for (int i = 0; i < RELEASE_ACCESSES; i++) begin
+      hop        = i % 5;
+      edge_after = 1 + (i / 5) % 2;
+      write      = i < 10;
+      offset_ns  = 1.0 + real'((7 * i) % 17);
+      length_ns  = 160.0 + 10.0 * real'((11 * i) % 15);
+      if (hop == 0) begin
+        address = counter_address((3 * i) % PORTS, i % 8, i % 2);
+        data    = 64'h0000_a500_0000_0000 | (i + 1);
+      end else begin
+        address = register_address(4 * (hop - 1) + i % 4, REG_GRANT_LEAD);
+        data    = 64'd2000 + i;
+      end
+      if (!write)
+        data = 0;
+      access = $sformatf("ring %s of hop %0d address %04h with its header at clk_ring edge %0d after a core reset of %0.0f ns",
+                         write ? "write" : "read", hop, address, edge_after, length_ns);
+
+      // The header reaches the node hop + 3 edges after the post edge, and
+      // rst_core_n rises offset_ns after the edge edge_after before that.
+      posts_after = 0;
+      fall_ns     = 40.0 * real'(hop + 3 - edge_after) + offset_ns - length_ns;
+      while (fall_ns < 1.0) begin
+        posts_after++;
+        fall_ns += 40.0;
+      end
+      @(posedge clk_ring);
+      fork
+        begin
+          #(fall_ns);
+          core_reset(length_ns);
+        end
+        begin
+          repeat (posts_after)
+            @(posedge clk_ring);
+          #(5.0);
+          first_cycle = u_ring.ring_cycle + 1;
+          op = u_ring.post_raw({write, 1'b0, 3'(hop), 1'b0, 1'b0, 9'd0}, address, data);
+        end
+      join
+      u_ring.wait_op(op);
+      wait_ready();
+
+      if (op.lost || op.first_word_cycle != first_cycle || !op.out_words[0][10]) begin
+        fail($sformatf("%s: the packet was not sent at the planned edge or not taken (header out %04h)",
+                       access, op.out_words[0]));
+        continue;
+      end
+      u_ring.read(hop, address, word);
+      model.ring_expect(hop, address, tod_now, value, mask);
+      if (op.accepted)
+        fail($sformatf("%s: status 1 during the memory clear, the access must be refused%s", access,
+                       !write || word != data ? "" : ", and the write was carried out"));
+      else if ((word & mask) != (value & mask))
+        fail($sformatf("%s: status 0, but the word reads %016h after the clear, not %016h", access, word, value));
+    end
   endtask
 
   // The first time update after a core reset is a step for the busy-until

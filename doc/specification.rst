@@ -1719,7 +1719,9 @@ window          long frame ahead of a short one near a gate close,          pass
 idle            slow streams left idle, refill by the sweep, spacing of     passed
                 the sweep's visits in an idle bank
 credit          negative credit and its refresh, close grants of one        passed
-                class, dones of two outstanding classes
+                class, dones of two outstanding classes, chains of frames
+                of one class each pushed 0 to 47 cycles before the done
+                ahead of it, credit exact to the unit
 gates           schedules, list changes, look-ahead, the 32-bit time        passed
                 wrap, frames too long for the rest of an open entry held
                 to the next window, a forward change of 1,000 ns of the

@@ -690,6 +690,7 @@ module shp_tb;
       "idle":       run_idle();
       "credit": begin
         run_credit();
+        check_done_behind_grant();
         check_slopes();
         check_quiet_classes();
       end

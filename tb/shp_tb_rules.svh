@@ -366,6 +366,111 @@
   endtask
 
   // ==========================================================================
+  // credit: dones close behind grants of their class
+  // ==========================================================================
+
+  // One port of each partition sends a chain of frames of one class, each
+  // pushed a different number of cycles before the done of the frame ahead
+  // of it, so that grants and dones of the class meet the class table in
+  // every order and spacing. A frame behind an empty bucket keeps the class
+  // active, and the credit is written 5,000 octets up, so no frame waits
+  // for credit and no update clips. The credit must then equal the written
+  // credit, plus the accrual over the stamps since the write, less the
+  // debit of every frame, to the unit.
+  localparam int CLOSE_CASES  = 4;
+  localparam int CLOSE_PORTS [CLOSE_CASES] = '{3, 7, 9, 12};
+  localparam int CLOSE_CLASS  = 0;
+  localparam int CLOSE_STREAM = 44;
+  localparam int CLOSE_HOLD   = 45;
+  localparam int CLOSE_FRAMES = 48;
+  localparam int CLOSE_SLOPE  = 1638;
+  localparam int CLOSE_CREDIT = 5000;
+
+  task automatic check_done_behind_grant();
+    int        pushed [CLOSE_CASES];
+    int        granted_before [CLOSE_CASES];
+    longint    push_cycle [CLOSE_CASES];
+    longint    debit [CLOSE_CASES];
+    bit [15:0] written;
+    bit [63:0] word;
+    longint    expected;
+    int        port;
+    int        length;
+    int        waited;
+    bit        busy;
+
+    for (int i = 0; i < CLOSE_CASES; i++) begin
+      port = CLOSE_PORTS[i];
+      void'(u_ring.post_write(hop_of(port), stream_address(port, CLOSE_HOLD), stream_word(0, 0, 96, CLOSE_CLASS)));
+      void'(u_ring.post_write(hop_of(port), stream_address(port, CLOSE_STREAM), stream_word(1536, 16384, 96, CLOSE_CLASS)));
+      void'(u_ring.post_write(hop_of(port), class_address(port, CLOSE_CLASS, 1), class_word(CLOSE_SLOPE, 8000, 3000)));
+    end
+    u_ring.flush();
+    for (int i = 0; i < CLOSE_CASES; i++)
+      u_qm.push(CLOSE_PORTS[i], CLOSE_HOLD, 64);
+    wait_cycles(40);
+    written = last_update_at((tod_now - 200) & ~64'd7);
+    for (int i = 0; i < CLOSE_CASES; i++)
+      void'(u_ring.post_write(hop_of(CLOSE_PORTS[i]), class_address(CLOSE_PORTS[i], CLOSE_CLASS, 0),
+                              credit_word(CLOSE_CREDIT * 32, written, 0)));
+    u_ring.flush();
+
+    // Chains of frames. The next frame goes once the last one is alone on
+    // its wire, 0 to 47 cycles before that frame's end.
+    for (int i = 0; i < CLOSE_CASES; i++) begin
+      granted_before[i] = u_qm.frame_grants[CLOSE_PORTS[i]];
+      pushed[i]         = 0;
+      push_cycle[i]     = cycle;
+      debit[i]          = 0;
+    end
+    waited = 0;
+    do begin
+      busy = 0;
+      for (int i = 0; i < CLOSE_CASES; i++) begin
+        port = CLOSE_PORTS[i];
+        if (pushed[i] < CLOSE_FRAMES) begin
+          busy = 1;
+          if (pushed[i] == 0 || (u_qm.frame_grants[port] - granted_before[i] == pushed[i] && u_mac.busy[port]
+                                 && mac_queue[port].size() == 0 && push_cycle[i] < 0))
+            push_cycle[i] = pushed[i] == 0 ? cycle
+                          : u_mac.wire_end_cycle[port] - (pushed[i] * 11 + i * 12) % 48;
+          if (push_cycle[i] >= 0 && cycle >= push_cycle[i]) begin
+            length = 64 + (pushed[i] + i) % 4;
+            u_qm.push(port, CLOSE_STREAM, length);
+            debit[i] += 32 * (length + 20);
+            pushed[i]++;
+            push_cycle[i] = -1;
+          end
+        end else if (u_qm.frame_grants[port] - granted_before[i] != pushed[i] || model.ports[port].outstanding.size() != 0)
+          busy = 1;
+      end
+      wait_cycles(1);
+      waited++;
+    end while (busy && waited < 200 * CLOSE_FRAMES);
+    if (busy)
+      fail("the chains of frames close behind their dones were not all granted and sent");
+    wait_cycles(20);
+
+    for (int i = 0; i < CLOSE_CASES; i++) begin
+      port = CLOSE_PORTS[i];
+      u_ring.read(hop_of(port), class_address(port, CLOSE_CLASS, 0), word);
+      expected = longint'(CLOSE_CREDIT * 32 - debit[i]) * 512
+               + longint'(CLOSE_SLOPE) * stamps_between(written, word[31:16]);
+      if (credit_sum(word) != expected)
+        fail($sformatf("port %0d class %0d credit %0d/32 octets and %0d/16384 after %0d frames pushed close to the dones ahead of them, expected %0d/16384 octets in all but read %0d/16384, a grant's debit lost or doubled",
+                       port, CLOSE_CLASS, signed'(word[63:32]), word[15:0], CLOSE_FRAMES, expected, credit_sum(word)));
+      model.check_credit(port, CLOSE_CLASS, word, tod_now);
+    end
+
+    // Fill the empty buckets, so the frames that held the class go
+    for (int i = 0; i < CLOSE_CASES; i++)
+      void'(u_ring.post_write(hop_of(CLOSE_PORTS[i]), stream_address(CLOSE_PORTS[i], CLOSE_HOLD),
+                              stream_word(1536, 16384, 96, CLOSE_CLASS)));
+    u_ring.flush();
+    drain(20000.0, "dones close behind grants");
+  endtask
+
+  // ==========================================================================
   // order: frames that no bucket can pass
   // ==========================================================================
 

@@ -2776,18 +2776,15 @@ The points that release 1.2 leaves open are given in the table below.
 ===============================  ==========================================================
 Item                             State
 ===============================  ==========================================================
-top mutant check                 The top's draw on the RTL with the defect mends catches
-                                 25 of 30 against 26 (runs mutants_9 and mutants_10,
-                                 closing run 8). Of its survivors, 27, 28 and 30 are of
-                                 the kinds that the sign-off command replaces or sets
-                                 aside, but its proofs stopped undecided, so the check is
-                                 a pending row and ``make mutant-standin`` stands in.
-                                 Survivors 3 and 16 change only what the manual leaves
-                                 free.
-closing and release runs         Closing run 8, on layouts built in an empty build folder
-                                 (run layout_r12_5), gave ``SIGNOFF PASS`` on the
-                                 partition and ``SIGNOFF OPEN`` on the top, and every own
-                                 check passed. No release run or hand-off was made.
+mutant draws                     Both draws catch exactly their bar of 26 of 30 (run
+                                 mutants_11). The partition's survivors 3, 5, 8 and 17
+                                 are shown only by stimulus that the manual does not
+                                 allow. The top's survivors 27 and 28 stay undecided by
+                                 the sign-off command's analysis, and 3 and 16 change
+                                 only what the manual leaves free.
+closing and release runs         Closing run 9, on the layouts of run layout_r12_6, gave
+                                 ``SIGNOFF PASS`` on both levels, and every own check
+                                 passed. No release run or hand-off was made.
 ring access latency              The sum of section 3.6 gives 322.9 ns against 320 ns, a
                                  case that release 1.1 had too. The issue rules make the
                                  waits overlap (244.3 ns in that case), but no derivation

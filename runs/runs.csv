@@ -113,3 +113,7 @@ ci_landing_12,both,ci,,,,,,,19a1482,clean clone .ci/run alone on 15 idle cores w
 defects_r12_2,both,rtl,,,,,,,774b3da,two defects of 80514e9 mended: judgement prepared for a done kept across a busy-until move of 4 ns or more when it holds with 992 ns to spare; ring node's core_ready copy cleared by the core reset; gates case fails on 80514e9 (24 errors; done to grant up to 22 cycles; intervals up to 103) and reset_core case (30 of 30 accepted); both pass on the new RTL with all 12 runs
 layout_r12_6,both,route,0.29,0,0.12,0,0,2170705,feb8cd6,both levels at 8 threads on the mended RTL: partition at 52.5% (1817.28 x 1194.48 um; 52% missed the die and strip goals); 16x clk_core root and 8x inner buffers behind gates: partition skew 0.265 to 0.215 ns insertion 2.125 to 1.896 ns; top skew 0.169 ns insertion 2.088 ns; flat 0.304 ns; top feed points written again
 own_checks_12,both,signoff,,,,,,,feb8cd6,own checks on the layouts of layout_r12_6: all pass; clock tree partition 1.896/0.215 ns top 2.088/0.169 ns flat 3.823/0.304 ns; flat timing +0.125/+0.095 ns; clock slew 0.297/0.300 ns; hold buffers 1.26%/3.77%
+mutants_11,both,rtl,,,,,,,cd17ebd,draws on the RTL of the mends: partition 25 of 30 at a0b9303 (survivors 3 5 6 8 17); 6 caught by a new credit case (0920086) for 26 of 30 and 15 of 20; 3 5 8 17 shown only by stimulus outside the manual; top 26 of 30 and 14 of 20 passes and its tool: pending row is removed
+closing_9,both,signoff,0.161,0,0.112,0,0,2170705,cd17ebd,make signoff --record on the layouts of layout_r12_6: SIGNOFF PASS shp_part (so_part19) and SIGNOFF PASS shp_top (so_top13); a first attempt at a0b9303 failed on the partition's mutants (so_part18 25 of 30) and the top's levels (so_top12); setup +0.161/+0.248 ns hold +0.112/+0.119 ns
+own_checks_13,both,signoff,,,,,,,cd17ebd,own checks in closing run 9: all pass with the figures of own_checks_12; scan shift 8960 and 37803 registers; xprop; PTP reset and gate engine benches and their runs on f2a89c8
+ci_landing_13,both,ci,,,,,,,cd17ebd,clean clone .ci/run with CI_CORES=3 and an empty HOME beside closing run 9: every landing check passed in 5644 s; not an idle measurement

@@ -10,8 +10,8 @@ a 20-year, 125 C mission profile.
 
 ![Routed top on the 5:1 strip](runs/shp_top_routed.png)
 
-The picture shows the routed top of the main line on its 7,579 x 1,516 um
-strip (closing run 8), with the four partitions in a row and the counter
+The picture shows the routed top of the main line on its 7,560 x 1,512 um
+strip (closing run 9), with the four partitions in a row and the counter
 memory in the north band.
 
 ## Status
@@ -53,87 +53,82 @@ of a core reset is refused. The partition's outline is solved at 52.5%
 utilization to stay within its die goal with the new registers (run
 layout_r12_6).
 
-`make signoff SIGNOFF_FLAGS=--record` at 74defdb (closing run 8,
-`runs/closing_8.rst`), on layouts built in an empty build folder (run
-layout_r12_5), gave `SIGNOFF PASS shp_part` and `SIGNOFF OPEN shp_top`.
-The top's only open item is its mutant check, a pending row whose reason
-starts with `tool:` (see Open items), so release 1.2 is not signed off at
-the top. Every own check passed. The partition's clock skew, which closing
-run 7 had left over its budget, is 0.183 ns after its tree's gated
-branches were given 16x buffers (run part_skew_2), and the top's skew is
-0.149 ns after its groups were balanced both ways on the routed wires
-(run layout_r12_5).
+`make signoff SIGNOFF_FLAGS=--record` at cd17ebd (closing run 9,
+`runs/closing_9.rst`), on the layouts of run layout_r12_6, gave
+`SIGNOFF PASS shp_part` and `SIGNOFF PASS shp_top`, and every own check
+passed (run own_checks_13). The top's mutant check passes on the draw of
+the new RTL (run mutants_11), so its pending row is gone and the pending
+list is empty. The partition's tree now has a 16x root and 8x buffers
+above the leaves behind its clock gates, which keep its skew within
+budget on the new outline (run layout_r12_6). Release 1.2 has had no
+release run and no hand-off.
 
 ## Targets and results
 
 The table gives each target of the specification against the main line's
-figures. Sign-off figures come from the runs so_part17 and so_top11 of
-closing run 8 (excerpts in `runs/signoff_shp_part.txt` and
+figures. Sign-off figures come from the runs so_part19 and so_top13 of
+closing run 9 (excerpts in `runs/signoff_shp_part.txt` and
 `runs/signoff_shp_top.txt`, figures in `runs/signoff.csv`), and own-check
 figures from `make own-checks`, `make scan-sim` and `make xprop` in the
-same run (run own_checks_11).
+same run (run own_checks_13).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Done to next grant, sustained run | 19 cycles | 13 | so_part17, so_top11 |
-| Grant interval, sustained run | 94 cycles | 94 | so_part17, so_top11 |
-| Core clock, slow corner | 7.14 ns (140 MHz) | met, setup +0.254 ns partition, +0.250 ns top | so_part17, so_top11 |
-| Hold, fast corner | 0 ns | +0.116 ns partition, +0.136 ns top | so_part17, so_top11 |
-| Flat setup and hold, both levels together | 0 ns | +0.212 ns slow, +0.095 ns fast | own_checks_11 |
-| Scan shift mode at 20 MHz | 0 ns | met at every corner (partition setup +25.1 ns, hold +0.116 ns) | so_part17, so_top11 |
-| Core insertion delay and skew, flat, slow | 5.1 ns, 0.6 ns | 3.770 ns, 0.349 ns | own_checks_11 |
-| Insertion delay and skew per level, slow | 2.0 and 2.8 ns, 0.25 ns | partition 1.793 and 0.183 ns, top 2.050 and 0.149 ns | own_checks_11 |
-| Clock slew, every clock-tree pin | 0.6 ns | 0.207 ns partition, 0.179 ns top | own_checks_11 |
-| Hold buffers | 10% of cell area | 1.37% partition, 6.28% top | own_checks_11 |
-| Grade check 2 (clock nets on their layers and rule) | clean | clean, 555 partition and 208 top nets | own_checks_11 |
-| Scan shift through every chain | every chain | 8,944 partition and 37,739 block registers on their chains | own_checks_11 |
-| No unknown control output after reset | none | none, RTL and routed top | own_checks_11 |
-| Signal slew, slow | 1.164 and 1.177 ns (release 1.0.1) | 1.052 ns partition, 1.096 ns top | so_part17, so_top11 |
-| Static IR drop, per rail | 2% partition, 1% top (3% shared) | 0.018% partition, 0.039% top | so_part17, so_top11 |
-| Die area goal | 2,180,000 and 11,500,000 um2 | 2,178,753 um2 partition, 11,488,410 um2 top | so_part17, so_top11 |
-| Die aspect | 5:1 | 5.00:1 (7,579.20 x 1,515.78 um) | so_top11 |
-| Power, sustained workload, typical corner | none | 37.92 mW partition, 17.27 mW top's own logic | so_part17, so_top11 |
-| DRC, LVS, antennas, router markers | clean | clean at both levels, the top with the kit's extra rule decks | so_part17, so_top11 |
-| Coverage, lines and branches | 90% | 99.0% and 98.0% partition, 99.0% and 98.0% top | so_part17, so_top11 |
-| Mutants caught, all and control | 85%, 70% | partition 26 of 30 and 15 of 20, top 25 of 30 (open on its `tool:` row) and 14 of 20 | so_part17, so_top11 |
-| Gate-level runs, synthesized and final netlists | every run | 12 runs from 4 starts on both netlists, both levels | so_part17, so_top11 |
-| Cells, synthesized | planned 43,500 partition, 19,000 top | 47,751 partition, 7,067 top | so_part17, so_top11 |
+| Done to next grant, sustained run | 19 cycles | 13 | so_part19, so_top13 |
+| Grant interval, sustained run | 94 cycles | 94 | so_part19, so_top13 |
+| Core clock, slow corner | 7.14 ns (140 MHz) | met, setup +0.161 ns partition, +0.248 ns top | so_part19, so_top13 |
+| Hold, fast corner | 0 ns | +0.112 ns partition, +0.119 ns top | so_part19, so_top13 |
+| Flat setup and hold, both levels together | 0 ns | +0.125 ns slow, +0.095 ns fast | own_checks_13 |
+| Scan shift mode at 20 MHz | 0 ns | met at every corner (partition setup +24.3 ns, hold +0.112 ns) | so_part19, so_top13 |
+| Core insertion delay and skew, flat, slow | 5.1 ns, 0.6 ns | 3.823 ns, 0.304 ns | own_checks_13 |
+| Insertion delay and skew per level, slow | 2.0 and 2.8 ns, 0.25 ns | partition 1.896 and 0.215 ns, top 2.088 and 0.169 ns | own_checks_13 |
+| Clock slew, every clock-tree pin | 0.6 ns | 0.297 ns partition, 0.300 ns top | own_checks_13 |
+| Hold buffers | 10% of cell area | 1.26% partition, 3.77% top | own_checks_13 |
+| Grade check 2 (clock nets on their layers and rule) | clean | clean, 528 partition and 218 top nets | own_checks_13 |
+| Scan shift through every chain | every chain | 8,960 partition and 37,803 block registers on their chains | own_checks_13 |
+| No unknown control output after reset | none | none, RTL and routed top | own_checks_13 |
+| Signal slew, slow | 1.164 and 1.177 ns (release 1.0.1) | 1.054 ns partition, 0.967 ns top | so_part19, so_top13 |
+| Static IR drop, per rail | 2% partition, 1% top (3% shared) | 0.075% partition, 0.063% top | so_part19, so_top13 |
+| Die area goal | 2,180,000 and 11,500,000 um2 | 2,170,705 um2 partition, 11,430,720 um2 top | so_part19, so_top13 |
+| Die aspect | 5:1 | 5.00:1 (7,560.00 x 1,512.00 um) | so_top13 |
+| Power, sustained workload, typical corner | none | 37.95 mW partition, 17.34 mW top's own logic | so_part19, so_top13 |
+| DRC, LVS, antennas, router markers | clean | clean at both levels, the top with the kit's extra rule decks | so_part19, so_top13 |
+| Coverage, lines and branches | 90% | 99.0% and 98.0% partition, 99.1% and 98.2% top | so_part19, so_top13 |
+| Mutants caught, all and control | 85%, 70% | partition 26 of 30 and 15 of 20, top 26 of 30 and 14 of 20 | so_part19, so_top13 |
+| Gate-level runs, synthesized and final netlists | every run | 12 runs from 4 starts on both netlists, both levels | so_part19, so_top13 |
+| Cells, synthesized | planned 43,500 partition, 19,000 top | 48,346 partition, 7,025 top | so_part19, so_top13 |
 
 The requirements estimate about 15,000 cells for a partition and 69,500
 placed cells for the block. With `CANDIDATES` at 4, the least value that
 the specification allows, release 1.1's partition synthesized to 43,478
 cells and placed 54,899 standard cells (fill aside), and the block had
 232,127 placed standard cells and 17 SRAMs, more than three times the
-estimate. Release 1.2's partition synthesizes to 47,751 cells. The
+estimate. Release 1.2's partition synthesizes to 48,346 cells. The
 Issoire-SHP Specification (section 1.2) derives where the cells go.
 Nothing was padded or cut to meet the estimate.
 
 Layout figures rest on the kit's SRAM timing views, with the -55 C view
 standing in at the fast corner. The top's power and IR drop count each
 partition only as its Liberty view and its own run give it, so they are
-estimates. The top's own logic is its total of 169.59 mW less the
-152.32 mW that the command gives its macros (the partitions' views and
+estimates. The top's own logic is its total of 169.78 mW less the
+152.43 mW that the command gives its macros (the partitions' views and
 the counter memory).
 
 ## Open items
 
-- The top's mutant check catches 25 of 30 against its bar of 26 (run
-  mutants_9, again in run mutants_10 and in closing run 8). Of its five
-  survivors, two change only SRAM read enables in cycles whose read data
-  no logic takes (27, 28) and one only the reset of a register that the
-  reset's own cycles clear (30), which the sign-off command sets aside or
-  replaces on smaller designs, but its analysis stopped undecided at this
-  size, at a patience of 6 and again at 30. The other two (3, 16) are a
-  reorder and a half-cycle clock shift that the manual leaves free. The
-  check stands as a pending row whose reason starts with `tool:`, and the
-  own check `make mutant-standin` compares every top output of the bench
-  with those three changes against the unchanged design. While it stands,
-  the top cannot reach `SIGNOFF PASS`. Its control draw passes at 14 of
-  20, exactly at its bar.
+- Four survivors of the partition's mutant draw (run mutants_11) are shown
+  only by stimulus that the manual does not allow: a register reset whose
+  value no reader ever sees (3), a commit whose class has no
+  deficit entry (5), a ring node state between a read's header and its
+  fifth word (8), and a core reset that spans no `clk_ring` edge (17).
+  The draw catches 26 of 30, exactly its bar, and the command does not
+  set those four aside. The top's draw also catches exactly its bar of 26
+  of 30, and 14 of 20 in its control draw, with survivors 27 and 28 still
+  undecided by the command's analysis.
 - Release 1.2 has had no release runs (`signoff run --release`) and no
   `make handoff`.
 - The top's clock balance on routed wires ran all four of its rounds in
-  both routing stages of run layout_r12_5, so the changes of the last
+  both routing stages of runs layout_r12_5 and layout_r12_6, so the changes of the last
   round of each are judged only by the reports and own checks that
   follow.
 - An earlier build of the same layout scripts (commit 0e996ae, 8 threads)
@@ -145,12 +140,14 @@ the counter memory).
   gave the same DEF as run layout_r12_5. The cause of the difference from
   the earlier build was not found; a rebuild is judged by the own checks
   again.
-- The testbench runs take 52 s in the partition and 48 s at the top
-  (closing run 8), above the 40 s at which the sign-off command warns that
-  gate-level and mutant runs grow slow, and the landing checks took
-  1,511 s on an idle machine (run ci_landing_12) against the aim of 20
+- The testbench runs take 73 s in the partition and 70 s at the top
+  (closing run 9), above the 40 s at which the sign-off command warns that
+  gate-level and mutant runs grow slow. The landing checks took 1,511 s
+  on an idle machine at 19a1482 (run ci_landing_12) against the aim of 20
   minutes, most of it the mutant checks, which repeat the bench runs for
-  every mutant.
+  every mutant. At cd17ebd, with the longer runs, they passed in 5,644 s
+  on 3 cores beside closing run 9 (run ci_landing_13); no idle time was
+  measured.
 - A done that meets a step of the time of day can see its grant up to 4
   cycles after the 19-cycle loop (manual, section 9), and a frame that
   fits its window with less spare than the margins of manual section 5.3
@@ -198,7 +195,9 @@ equivalence proof of the placed partition against the RTL, and the sign-off
 command's early check on both levels, in two lanes side by side
 (`CI_CORES` gives them fewer cores). A clean-clone run at 19a1482 took
 1,511 s on the 15 cores of an idle machine (run ci_landing_12), above the
-aim of 20 minutes, because the longer bench runs repeat for every mutant.
+aim of 20 minutes, because the longer bench runs repeat for every mutant,
+and one at cd17ebd 5,644 s on 3 cores beside a closing run (run
+ci_landing_13).
 
 `make gate-unit` runs the unit testbench of the gate schedule engine and
 `make ptp-reset` the four-state testbench of the time-of-day capture under

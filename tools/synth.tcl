@@ -78,7 +78,13 @@ read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
 # Synthesis
 # --------------------------------------------------------------------------
 
-synthesize -stages $out_dir/stages
+# The partition's outline is solved from its cell area, so it is built at
+# high effort, which also builds at medium effort and keeps the better by
+# the estimate (FLOW-047): 1,086,090 um2 against 1,094,871 um2 at medium,
+# with the clock met by the estimate either way. The top keeps the
+# default effort.
+set effort [expr {$level eq "shp_part" ? "high" : "medium"}]
+synthesize -effort $effort -stages $out_dir/stages
 
 report_results               > $out_dir/results.txt
 report_estimate              > $out_dir/estimate.txt

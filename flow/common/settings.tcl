@@ -47,7 +47,7 @@ set sram_supply_pins     {VDD! VDDARRAY! VSS!}
 set site                 CoreSite
 set row_height           3.78
 set site_width           0.48
-set part_utilization     0.525
+set part_utilization     0.52
 set part_util_tolerance  0.01
 set part_macro_halo      15.0
 set part_core_margin     4.2

@@ -824,6 +824,60 @@ proc net_driver {net} {
     return ""
 }
 
+# Clock pins of the flops and macros that a tree cell feeds, through
+# the buffers, inverters and clock gates below it.
+proc clock_sinks_below {inst} {
+    set sinks {}
+    set output [tree_cell_output $inst]
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+        return {}
+    }
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set below [$iterm getInst]
+        set master [$below getMaster]
+        if {[$master isBlock] || [is_flop_master $master]} {
+            lappend sinks "[$below getName]/[[$iterm getMTerm] getName]"
+        } else {
+            lappend sinks {*}[clock_sinks_below $below]
+        }
+    }
+    return $sinks
+}
+
+# Clock pins of the flops and macros that a clock reaches.
+proc all_clock_sinks {clock_name} {
+    set sinks {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_name [get_property $pin clocks]] eq $clock_name} {
+            lappend sinks [get_full_name $pin]
+        }
+    }
+    return $sinks
+}
+
+# Earliest of the clock's late arrivals at the given pins, in ns. Each
+# pin must have an arrival of that clock.
+proc earliest_clock_arrival {clock_name pins} {
+    if {[llength $pins] == 0} {
+        error "no clock pin to time"
+    }
+    set earliest ""
+    foreach name $pins {
+        set pin [get_pins $name]
+        if {[get_name [get_property $pin clocks]] ne $clock_name} {
+            error "$name is not clocked by $clock_name"
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+        }
+    }
+    return $earliest
+}
+
 # Latest arrival of each clock at its flops and at its macros, at the
 # corner that sets it, with the largest slew there. The spread over
 # flops is the level's own skew, which its budget holds. Clock gates

@@ -46,8 +46,20 @@ clock_tree_synthesis -sink_clustering_size $clock_leaf_size \
 # 8x. On the routed partition of the window and ring node mends, the
 # register block's answer gate fed its 32 registers through three 4x
 # stages, and they came 0.045 ns after every other sink.
+#
+# The 8x rule speeds up every level of a branch, and a branch of several
+# levels can come out ahead of the whole tree: on the partition
+# synthesized at high effort it put the 64 base-time registers, three
+# levels below their gate, 0.066 ns ahead of the tree's earliest sink,
+# and the routed skew was 0.316 ns. A buffer that it changed is set back
+# to 4x where its sinks then arrive before the earliest sink of the tree
+# as built. The 16x buffers stay: they are meant to lie early in the
+# estimate, and a branch set back from 16x came 0.26 ns later after
+# routing than its estimate.
 estimate_parasitics -placement
+set tree_floor [earliest_clock_arrival clk_core [all_clock_sinks clk_core]]
 set behind_gates [nets_behind_clock_gates]
+set changed {}
 set gated_upsized 0
 set gated_inner 0
 foreach {net leaf} [clock_net_levels] {
@@ -69,10 +81,22 @@ foreach {net leaf} [clock_net_levels] {
         incr gated_upsized
     } elseif {$master eq "sg13g2_buf_4"} {
         replace_cell [$inst getName] $gated_inner_buffer
+        lappend changed [$inst getName] $master
         incr gated_inner
     }
 }
 puts "clock buffers behind gates: $gated_upsized of [dict size $behind_gates] nets' drivers set to $gated_tree_buffer, $gated_inner to $gated_inner_buffer"
+estimate_parasitics -placement
+set set_back 0
+foreach {name master} $changed {
+    set sinks [clock_sinks_below [[block] findInst $name]]
+    if {[earliest_clock_arrival clk_core $sinks] < $tree_floor} {
+        replace_cell $name $master
+        incr set_back
+    }
+}
+puts [format "clock buffers behind gates: %d set back, whose sinks came before the tree's earliest at %.3f ns" \
+          $set_back $tree_floor]
 
 # The root buffer of clk_core is 16x. The tree builder can place it far
 # from the clock pin with an 8x buffer: in the same layout it stood

@@ -847,6 +847,81 @@ proc clock_sinks_below {inst} {
     return $sinks
 }
 
+# Leaf buffers of a clock whose first sink comes more than skew before
+# the clock's last sink. Sets ::balance_latest, ::balance_earliest,
+# ::balance_early, the time before which a leaf counts as early, and
+# ::balance_unpadded, the early leaves that are clock gates.
+proc early_clock_leaves {clock_name skew} {
+    set leaves {}
+    set latest ""
+    foreach {net leaf} [clock_net_levels] {
+        if {!$leaf} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && ([$master isBlock] || [is_flop_master $master])} {
+                lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {[llength $sinks] == 0
+                || [get_name [get_property [get_pins [lindex $sinks 0]] clocks]] ne $clock_name} {
+            continue
+        }
+        set first [earliest_clock_arrival $clock_name $sinks]
+        set last [tcl::mathfunc::max {*}[lmap name $sinks {get_property [get_pins $name] arrival_max_rise}]]
+        lappend leaves [list [$driver getInst] $first]
+        if {$latest eq "" || $last > $latest} {
+            set latest $last
+        }
+    }
+    if {[llength $leaves] == 0} {
+        error "no leaf of $clock_name"
+    }
+    set ::balance_latest $latest
+    set ::balance_earliest [tcl::mathfunc::min {*}[lmap item $leaves {lindex $item 1}]]
+    set ::balance_early [expr {$latest - $skew}]
+    set early {}
+    set ::balance_unpadded 0
+    foreach item $leaves {
+        lassign $item inst first
+        if {$first >= $::balance_early} {
+            continue
+        }
+        # A clock gate that drives its flops itself takes no pad.
+        if {[$inst findITerm A] eq "NULL" || [$inst findITerm GCLK] ne "NULL"} {
+            incr ::balance_unpadded
+            continue
+        }
+        lappend early $inst
+    }
+    return $early
+}
+
+# Puts a pad buffer in front of a leaf buffer, at the leaf, and gives
+# the new net the clock rule.
+proc pad_clock_leaf {inst master rule} {
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    set kept [$inst isDoNotTouch]
+    set net_kept [$net isDoNotTouch]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    lassign [pin_location $input] x y
+    set made [insert_buffer -load_pins [list [get_pins [$inst getName]/A]] -buffer_cell $master \
+                  -location [list [um $x] [um $y]] -buffer_name clock_pad -net_name clock_pad_out]
+    set pad [[block] findInst [get_full_name $made]]
+    assign_ndr -ndr $rule -net [[[$pad findITerm X] getNet] getName]
+    $pad setDoNotTouch 1
+    $net setDoNotTouch $net_kept
+    $inst setDoNotTouch $kept
+}
+
 # Clock pins of the flops and macros that a clock reaches.
 proc all_clock_sinks {clock_name} {
     set sinks {}

@@ -126,6 +126,8 @@ set gated_tree_slew      0.08
 set gated_tree_buffer    sg13g2_buf_16
 set gated_inner_buffer   sg13g2_buf_8
 set part_root_buffer     sg13g2_buf_16
+set part_route_skew      0.16
+set part_pad_master     sg13g2_buf_1
 set hold_margin          0.10
 set max_transition       1.2
 set sram_hold_margin     0.05

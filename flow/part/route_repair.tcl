@@ -50,7 +50,41 @@ if {$hook ne ""} {
 
 # The repair's routes can push a clock net off its rule again.
 source [file join [file dirname [info script]] clock_rule.tcl]
-mend_clock_rule [list $part_clock_min_layer $part_clock_max_layer] $pin_access_reach 20 $violations_file
+set clock_layers [list $part_clock_min_layer $part_clock_max_layer]
+mend_clock_rule $clock_layers $pin_access_reach 20 $violations_file
+
+# ==================================================================
+# Clock balance on the routes
+# ==================================================================
+# Routing adds to the tree's branches unevenly: on the partition
+# synthesized at high effort, the leaves of some ungated branches came
+# 0.01 ns after their estimate and others 0.12 ns, and the gate branches
+# that drive their leaves straight from the gate 0.13 ns. The tree's
+# estimated spread of 0.219 ns became 0.272 ns on the routes. Each leaf
+# buffer whose first sink comes more than the balance skew before the
+# tree's last sink, on the extracted routes, gets a pad in front of it,
+# and the pads are routed. The own clock-tree check, at the slow corner
+# on its own scaled extraction, read up to 0.06 ns more than this stage
+# aims at (0.242 ns after pads at 0.20 ns, 0.239 ns at 0.18 ns), so the
+# balance skew is 0.16 ns.
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+set early_leaves [early_clock_leaves clk_core $part_route_skew]
+puts [format "clock balance on routes: %d leaves before %.3f ns, %.3f ns before the last sink at %.3f ns, %d gates among them" \
+          [llength $early_leaves] $balance_early $part_route_skew $balance_latest $balance_unpadded]
+if {[llength $early_leaves] > 0} {
+    global_route -start_incremental
+    foreach leaf $early_leaves {
+        pad_clock_leaf $leaf $part_pad_master $clock_rule
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $violations_file -verbose 0
+    mend_clock_rule $clock_layers $pin_access_reach 20 $violations_file
+    extract_parasitics -for_timing -ext_model_file $extraction_rules
+    early_clock_leaves clk_core $part_route_skew
+    puts [format "clock balance on routes: %d pads, sinks from %.3f to %.3f ns" \
+              [llength $early_leaves] $balance_earliest $balance_latest]
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

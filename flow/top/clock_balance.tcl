@@ -145,6 +145,31 @@ proc report_groups {clock_name pin_name} {
 # ==================================================================
 # Pads
 # ==================================================================
+# A pad whose input hangs on a trunk gets an antenna diode beside it.
+# A pad's 1x gate can be the only gate at the end of 0.9 mm of trunk.
+# In two builds of the partition synthesized at high effort, a fork that
+# drove such pads (clk_ring_fork_e_2_out, then clk_core_south_w_4_out)
+# lay on 1.8 mm of Metal3 each time the detailed router had cured an
+# antenna violation on one net, and eight rounds of the clock rule's
+# mend left it there. A third build left clk_core_fork_e_2_out so too;
+# its log was not kept. With the diodes no trunk left its layers.
+proc add_pad_diode {pad} {
+    set net [[$pad findITerm A] getNet]
+    set driver [net_driver $net]
+    if {$driver ne "" && [[[$driver getInst] getMaster] getName] eq $::pad_master} {
+        return
+    }
+    set diode [odb::dbInst_create [block] [[ord::get_db] findMaster $::antenna_cell] \
+                   "antenna_[$pad getName]_A"]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$diode findITerm A] connect $net
+    $net setDoNotTouch $kept
+    $diode setLocation [[$pad getBBox] xMin] [[$pad getBBox] yMin]
+    $diode setPlacementStatus PLACED
+    incr ::pad_diodes
+}
+
 proc add_pads {clock_name inst count} {
     set location [pin_location [$inst findITerm A]]
     set x [um [lindex $location 0]]
@@ -160,6 +185,7 @@ proc add_pads {clock_name inst count} {
                       -location [list $x $y] -buffer_name ${clock_name}_pad -net_name ${clock_name}_pad_out]
         set pad [[block] findInst [get_full_name $made]]
         set output [[$pad findITerm X] getNet]
+        add_pad_diode $pad
         lappend ::padded_nets [$net getName] [$output getName]
         assign_ndr -ndr $::clock_rule -net [$output getName]
         $pad setDoNotTouch 1
@@ -333,6 +359,10 @@ proc remove_pad {clock_name inst} {
         }
     }
     $load disconnect
+    set diode [[block] findInst "antenna_[$pad getName]_A"]
+    if {$diode ne "NULL"} {
+        odb::dbInst_destroy $diode
+    }
     odb::dbInst_destroy $pad
     odb::dbNet_destroy $output
     $load connect $input

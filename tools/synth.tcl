@@ -49,13 +49,13 @@ foreach {quoted port} [regexp -all -inline {"port"\s*:\s*"(rst_\w+)"} $design] {
     lappend resets $port
 }
 
-# The top holds the partitions as hardened blocks.
+# The top holds the partitions as hardened blocks, as black boxes. Their
+# timing view is not read: it exists only once a partition has been
+# routed, so a build in a used folder read whatever view lay there, that
+# of an earlier partition too, and gave another top netlist than a build
+# from an empty folder, as the landing checks and release runs make.
 if {$level eq "shp_top"} {
     read_rtl -top $level -blackbox shp_part {*}$sources
-    set part_lib build/part/shp_part_slow_1p08V_125C.lib
-    if {[file exists $part_lib]} {
-        read_liberty $part_lib
-    }
 } else {
     read_rtl -top $level {*}$sources
 }

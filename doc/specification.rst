@@ -1163,8 +1163,8 @@ Every macro has a halo of 15 um, which stops at the core edge because every
 macro lies against it.
 
 Utilization is the standard-cell area of the scan-inserted netlist over the
-core area left by the macros and their halos, and its target is 52.5%. The
-core height H is solved so that the top strip of section 5.2 comes out at
+core area left by the macros and their halos, and its target is 52%, the
+figure of the requirements (item 8, Floorplan). The core height H is solved so that the top strip of section 5.2 comes out at
 5:1, and the core width W follows from the area. With N the cell area at the
 target plus
 the macros and their halos, q the height and r the width that the top adds
@@ -1181,8 +1181,8 @@ partition row longer than the strip allows, the core grows by a row and the
 width is found again. The north band in q is the one the top builds: the
 counter memory, its halos and a channel of 110 um below it (section 5.2).
 The table below gives the outline of the layout built from the 43,478-cell
-netlist with ``CANDIDATES`` at 4 at the target of 52% that held until the
-mends of section 14.4 (floorplan stage of run so_part10).
+netlist of release 1.0 with ``CANDIDATES`` at 4 (floorplan stage of run
+so_part10); section 14.4 gives release 1.2's.
 
 ====================================  ======================
 Quantity                              Value
@@ -1412,7 +1412,16 @@ about a fifth of the clock power for nothing (run part_clock_power_1).
 Inside a branch behind a clock gate, a 4x or 8x buffer whose output slew
 exceeds 80 ps on the placement estimate becomes a 16x buffer once the tree
 is built: such branches run up to 600 um along the partition's edge, and
-their 4x heads gained up to 0.25 ns in routing (run part_skew_2).
+their 4x heads gained up to 0.25 ns in routing (run part_skew_2). The 4x
+buffers above the leaves that remain behind a gate become 8x, and the
+root of ``clk_core`` is a 16x buffer (run layout_r12_6). The 8x rule
+speeds every level of a branch, so a buffer that it changed is set back
+to 4x where its sinks would then arrive before the earliest sink of the
+tree as built. Routing adds 0.01 to 0.13 ns to the branches, unevenly, so
+after the route repair each leaf buffer whose first sink comes more than
+0.16 ns before the tree's last sink, on the stage's extracted routes, gets
+a 1x pad in front of it, and the pads are routed (191 pads, run
+layout_r12_7).
 
 The top's groups (the partition pins, the taps of the top's own registers
 in each band and the counter memory) are balanced by 0.11 ns pads, first
@@ -1420,11 +1429,14 @@ on the placement estimate and then on the extracted routes after detailed
 routing and again after the route repair. On the routes each stage holds
 one aim, the median group or later where a group cannot come earlier, and
 adds pads before early groups and takes them out before late ones, in up
-to four rounds (run layout_r12_5).
+to four rounds (run layout_r12_5). A pad whose input hangs on a trunk has
+an antenna diode beside it: a pad's 1x gate at the end of 0.9 mm of trunk
+drew the router's antenna cure, after which the trunk lay on Metal3 (run
+layout_r12_7).
 
 The core clock has been measured on the routed layouts of the release 1.2
 RTL with the defect mends, at the slow corner in functional mode, as the
-table below gives (run own_checks_11, on the layouts of run layout_r12_5).
+table below gives (run own_checks_14, on the layouts of run layout_r12_7).
 The project's own checks read their own extraction with the capacitance
 scaled per corner, and count every register and SRAM clock pin. Clock slew
 is read at every pin of the clock trees, at every corner.
@@ -1432,10 +1444,10 @@ is read at every pin of the clock trees, at every corner.
 ==============================  ============  ============  ============  ==============
 Figure                          Partition     Top           Flat          Target
 ==============================  ============  ============  ============  ==============
-insertion delay                 1.793 ns      2.050 ns      3.770 ns      2.0, 2.8, 5.1 ns
-skew                            0.183 ns      0.149 ns      0.349 ns      0.25, 0.25, 0.6 ns
-worst clock slew                0.207 ns      0.179 ns      .             0.6 ns
-hold buffers, share of cells    1.37%         6.28%         .             10%
+insertion delay                 1.877 ns      1.949 ns      3.711 ns      2.0, 2.8, 5.1 ns
+skew                            0.207 ns      0.143 ns      0.344 ns      0.25, 0.25, 0.6 ns
+worst clock slew                0.253 ns      0.204 ns      .             0.6 ns
+hold buffers, share of cells    1.43%         3.82%         .             10%
 ==============================  ============  ============  ============  ==============
 
 6.2 Ring and PTP clocks
@@ -2756,17 +2768,17 @@ release 1.2, after the first pass       51,240  10,225     1,171,108
 release 1.2, after the second pass      47,956  8,910      1,089,697
 release 1.2, after the defect mends     47,755  8,944      1,089,777
 release 1.2, window and ring mends      48,350  8,960      1,094,871
+the same, synthesized at high effort    47,137  8,960      1,086,090
 ======================================  ======  =========  ==========
 
 The mends of the done-to-grant loop at a busy-until move and of the ring
 node's reset window (sections 2.3 and 3.8) add 16 registers and the spare
-of each port's judgement for a done. With them the scan cells take
-938,863 um2, and the outline at 52% would be 1,820.16 x 1,202.04 um
-(2,187,905 um2) in a strip of 11,545,433 um2, over both goals. At the
-target of 52.5% the outline is 1,817.28 x 1,194.48 um (2,170,705 um2),
+of each port's judgement for a done. The partition is synthesized at high
+effort, and its scan cells take 930,069 um2 (run area_r12_3). At the
+target of 52% the outline is 1,817.28 x 1,194.48 um (2,170,705 um2),
 within the goal of 2,180,000 um2, and the strip, with channels of 25 um
 and a south band of 11 rows (section 5.2), is 7,560.00 x 1,512.00 um
-(11,430,720 um2), within the goal of 11,500,000 um2 (run layout_r12_6).
+(11,430,720 um2), within the goal of 11,500,000 um2 (run layout_r12_7).
 
 14.5 Open items
 ---------------
@@ -2782,7 +2794,7 @@ mutant draws                     Both draws catch exactly their bar of 26 of 30 
                                  allow. The top's survivors 27 and 28 stay undecided by
                                  the sign-off command's analysis, and 3 and 16 change
                                  only what the manual leaves free.
-closing and release runs         Closing run 9, on the layouts of run layout_r12_6, gave
+closing and release runs         Closing run 10, on the layouts of run layout_r12_7, gave
                                  ``SIGNOFF PASS`` on both levels, and every own check
                                  passed. No release run or hand-off was made.
 ring access latency              The sum of section 3.6 gives 322.9 ns against 320 ns, a

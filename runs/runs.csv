@@ -117,3 +117,8 @@ mutants_11,both,rtl,,,,,,,cd17ebd,draws on the RTL of the mends: partition 25 of
 closing_9,both,signoff,0.161,0,0.112,0,0,2170705,cd17ebd,make signoff --record on the layouts of layout_r12_6: SIGNOFF PASS shp_part (so_part19) and SIGNOFF PASS shp_top (so_top13); a first attempt at a0b9303 failed on the partition's mutants (so_part18 25 of 30) and the top's levels (so_top12); setup +0.161/+0.248 ns hold +0.112/+0.119 ns
 own_checks_13,both,signoff,,,,,,,cd17ebd,own checks in closing run 9: all pass with the figures of own_checks_12; scan shift 8960 and 37803 registers; xprop; PTP reset and gate engine benches and their runs on f2a89c8
 ci_landing_13,both,ci,,,,,,,cd17ebd,clean clone .ci/run with CI_CORES=3 and an empty HOME beside closing run 9: every landing check passed in 5644 s; not an idle measurement
+area_r12_3,part,floorplan,,,,,,930069,7ebecdd,partition at high synthesis effort (ab22d2d): 47137 cells 8960 registers 1086090 um2 against 1094871 at medium; scan cell area in the area column; outline at 52% (51.99%) 1817.28 x 1194.48 um (2170705 um2) and strip 11430720 um2 within both goals; goal area and maximum effort gained nothing more
+layout_r12_7,both,route,0.29,0,0.08,0,0,2170705,39130d1,both levels at 52% on the high-effort netlist in 7 builds: partition skew 0.316 ns with the scripts of 7ebecdd; 8x buffers behind gates set back where early and leaves padded on the routes (191 pads at 0.16 ns): 0.207 ns; top forks off their layers after the antenna cure in 4 builds; diodes beside pads on trunks: all own checks pass; wns and hold from the partition repair stage
+closing_10,both,signoff,0.191,0,0.076,0,0,2170705,fb5b420,make signoff --record on the layouts of layout_r12_7: SIGNOFF PASS shp_part (so_part20) and SIGNOFF PASS shp_top (so_top14); a first attempt at 39130d1 was stopped after its layouts because the top synthesis read a stale partition view; setup +0.191/+0.330 ns hold +0.076/+0.114 ns
+own_checks_14,both,signoff,,,,,,,fb5b420,own checks in closing run 10: all pass; clock tree partition 1.877/0.207 ns top 1.949/0.143 ns flat 3.711/0.344 ns; flat timing +0.148/+0.062 ns; clock slew 0.253/0.204 ns; hold buffers 1.43%/3.82%; clock layers 735/197 nets; scan shift 8960 and 37803 registers; xprop; unit benches and their runs on f2a89c8
+ci_landing_14,both,ci,,,,,,,fb5b420,clean clone .ci/run with CI_CORES=3 and an empty HOME beside closing run 10: every landing check passed in 5335 s; not an idle measurement

@@ -1,19 +1,19 @@
 name,figure,value
 shp_part,bench_done_to_grant_cycles,13
 shp_part,bench_grant_interval_cycles,94
-shp_part,cell_area_um2,1.06674e+06
+shp_part,cell_area_um2,1.06244e+06
 shp_part,core_area_um2,2.13304e+06
 shp_part,die_area_um2,2.1707e+06
 shp_part,excepted_endpoints,612
 shp_part,exceptions,16
-shp_part,hold_slack_ns,0.111653
+shp_part,hold_slack_ns,0.076187
 shp_part,max_delays_ns,97.14
 shp_part,period_ns,7.14
-shp_part,power_mw,37.9524
-shp_part,setup_slack_ns,0.161055
-shp_part,synth_cells,48346
+shp_part,power_mw,37.8066
+shp_part,setup_slack_ns,0.190981
+shp_part,synth_cells,47133
 shp_part,timed_endpoints,45638
-shp_part,wire_length_um,4.10482e+06
+shp_part,wire_length_um,4.03195e+06
 shp_part-eco,bench_done_to_grant_cycles,13
 shp_part-eco,bench_grant_interval_cycles,94
 shp_part-eco,cell_area_um2,1.05693e+06
@@ -31,19 +31,19 @@ shp_part-eco,timed_endpoints,48396
 shp_part-eco,wire_length_um,3.90819e+06
 shp_top,bench_done_to_grant_cycles,13
 shp_top,bench_grant_interval_cycles,94
-shp_top,cell_area_um2,223166
+shp_top,cell_area_um2,222269
 shp_top,core_area_um2,1.13035e+07
 shp_top,die_area_um2,1.14307e+07
 shp_top,excepted_endpoints,846
 shp_top,exceptions,21
-shp_top,hold_slack_ns,0.119463
+shp_top,hold_slack_ns,0.113562
 shp_top,max_delays_ns,105.14
 shp_top,period_ns,7.14
-shp_top,power_mw,169.776
-shp_top,setup_slack_ns,0.248352
-shp_top,synth_cells,7025
+shp_top,power_mw,168.855
+shp_top,setup_slack_ns,0.329672
+shp_top,synth_cells,7032
 shp_top,timed_endpoints,9724
-shp_top,wire_length_um,1.80697e+06
+shp_top,wire_length_um,1.84357e+06
 shp_top-eco,bench_done_to_grant_cycles,13
 shp_top-eco,bench_grant_interval_cycles,94
 shp_top-eco,cell_area_um2,225971

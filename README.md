@@ -11,7 +11,7 @@ a 20-year, 125 C mission profile.
 ![Routed top on the 5:1 strip](runs/shp_top_routed.png)
 
 The picture shows the routed top of the main line on its 7,560 x 1,512 um
-strip (closing run 9), with the four partitions in a row and the counter
+strip (closing run 10), with the four partitions in a row and the counter
 memory in the north band.
 
 ## Status
@@ -49,74 +49,78 @@ new one. A forward update of the time of day that moves `busy_until` by
 with 992 ns to spare, so the done-to-grant loop keeps its 19 cycles, and
 each ring node's copy of the core's ready level is cleared by the core
 reset at once, so an access that reaches a node in the first ring cycles
-of a core reset is refused. The partition's outline is solved at 52.5%
-utilization to stay within its die goal with the new registers (run
-layout_r12_6).
+of a core reset is refused. The partition is synthesized at high effort,
+which takes 8,781 um2 off its logic, so that its outline is solved at the
+requirements' 52% utilization within both die goals (runs area_r12_3,
+layout_r12_7).
 
-`make signoff SIGNOFF_FLAGS=--record` at cd17ebd (closing run 9,
-`runs/closing_9.rst`), on the layouts of run layout_r12_6, gave
+`make signoff SIGNOFF_FLAGS=--record` at fb5b420 (closing run 10,
+`runs/closing_10.rst`), on the layouts of run layout_r12_7, gave
 `SIGNOFF PASS shp_part` and `SIGNOFF PASS shp_top`, and every own check
-passed (run own_checks_13). The top's mutant check passes on the draw of
-the new RTL (run mutants_11), so its pending row is gone and the pending
-list is empty. The partition's tree now has a 16x root and 8x buffers
-above the leaves behind its clock gates, which keep its skew within
-budget on the new outline (run layout_r12_6). Release 1.2 has had no
-release run and no hand-off.
+passed (run own_checks_14). The pending list is empty. On the
+high-effort netlist the partition's tree sets back to 4x the 8x buffers
+behind its clock gates whose sinks would come before its earliest sink,
+and pads its early leaves on the routed wires; at the top, each clock
+balance pad on a trunk has an antenna diode beside it (run layout_r12_7).
+The top is synthesized without the partition's timing view, so its
+netlist no longer depends on what an earlier build left in the build
+folder. Release 1.2 has had no release run and no hand-off.
 
 ## Targets and results
 
 The table gives each target of the specification against the main line's
-figures. Sign-off figures come from the runs so_part19 and so_top13 of
-closing run 9 (excerpts in `runs/signoff_shp_part.txt` and
+figures. Sign-off figures come from the runs so_part20 and so_top14 of
+closing run 10 (excerpts in `runs/signoff_shp_part.txt` and
 `runs/signoff_shp_top.txt`, figures in `runs/signoff.csv`), and own-check
 figures from `make own-checks`, `make scan-sim` and `make xprop` in the
-same run (run own_checks_13).
+same run (run own_checks_14).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Done to next grant, sustained run | 19 cycles | 13 | so_part19, so_top13 |
-| Grant interval, sustained run | 94 cycles | 94 | so_part19, so_top13 |
-| Core clock, slow corner | 7.14 ns (140 MHz) | met, setup +0.161 ns partition, +0.248 ns top | so_part19, so_top13 |
-| Hold, fast corner | 0 ns | +0.112 ns partition, +0.119 ns top | so_part19, so_top13 |
-| Flat setup and hold, both levels together | 0 ns | +0.125 ns slow, +0.095 ns fast | own_checks_13 |
-| Scan shift mode at 20 MHz | 0 ns | met at every corner (partition setup +24.3 ns, hold +0.112 ns) | so_part19, so_top13 |
-| Core insertion delay and skew, flat, slow | 5.1 ns, 0.6 ns | 3.823 ns, 0.304 ns | own_checks_13 |
-| Insertion delay and skew per level, slow | 2.0 and 2.8 ns, 0.25 ns | partition 1.896 and 0.215 ns, top 2.088 and 0.169 ns | own_checks_13 |
-| Clock slew, every clock-tree pin | 0.6 ns | 0.297 ns partition, 0.300 ns top | own_checks_13 |
-| Hold buffers | 10% of cell area | 1.26% partition, 3.77% top | own_checks_13 |
-| Grade check 2 (clock nets on their layers and rule) | clean | clean, 528 partition and 218 top nets | own_checks_13 |
-| Scan shift through every chain | every chain | 8,960 partition and 37,803 block registers on their chains | own_checks_13 |
-| No unknown control output after reset | none | none, RTL and routed top | own_checks_13 |
-| Signal slew, slow | 1.164 and 1.177 ns (release 1.0.1) | 1.054 ns partition, 0.967 ns top | so_part19, so_top13 |
-| Static IR drop, per rail | 2% partition, 1% top (3% shared) | 0.075% partition, 0.063% top | so_part19, so_top13 |
-| Die area goal | 2,180,000 and 11,500,000 um2 | 2,170,705 um2 partition, 11,430,720 um2 top | so_part19, so_top13 |
-| Die aspect | 5:1 | 5.00:1 (7,560.00 x 1,512.00 um) | so_top13 |
-| Power, sustained workload, typical corner | none | 37.95 mW partition, 17.34 mW top's own logic | so_part19, so_top13 |
-| DRC, LVS, antennas, router markers | clean | clean at both levels, the top with the kit's extra rule decks | so_part19, so_top13 |
-| Coverage, lines and branches | 90% | 99.0% and 98.0% partition, 99.1% and 98.2% top | so_part19, so_top13 |
-| Mutants caught, all and control | 85%, 70% | partition 26 of 30 and 15 of 20, top 26 of 30 and 14 of 20 | so_part19, so_top13 |
-| Gate-level runs, synthesized and final netlists | every run | 12 runs from 4 starts on both netlists, both levels | so_part19, so_top13 |
-| Cells, synthesized | planned 43,500 partition, 19,000 top | 48,346 partition, 7,025 top | so_part19, so_top13 |
+| Done to next grant, sustained run | 19 cycles | 13 | so_part20, so_top14 |
+| Grant interval, sustained run | 94 cycles | 94 | so_part20, so_top14 |
+| Core clock, slow corner | 7.14 ns (140 MHz) | met, setup +0.191 ns partition, +0.330 ns top | so_part20, so_top14 |
+| Hold, fast corner | 0 ns | +0.076 ns partition, +0.114 ns top | so_part20, so_top14 |
+| Flat setup and hold, both levels together | 0 ns | +0.148 ns slow, +0.062 ns fast | own_checks_14 |
+| Scan shift mode at 20 MHz | 0 ns | met at every corner (partition setup +24.9 ns, hold +0.076 ns) | so_part20, so_top14 |
+| Core insertion delay and skew, flat, slow | 5.1 ns, 0.6 ns | 3.711 ns, 0.344 ns | own_checks_14 |
+| Insertion delay and skew per level, slow | 2.0 and 2.8 ns, 0.25 ns | partition 1.877 and 0.207 ns, top 1.949 and 0.143 ns | own_checks_14 |
+| Clock slew, every clock-tree pin | 0.6 ns | 0.253 ns partition, 0.204 ns top | own_checks_14 |
+| Hold buffers | 10% of cell area | 1.43% partition, 3.82% top | own_checks_14 |
+| Grade check 2 (clock nets on their layers and rule) | clean | clean, 735 partition and 197 top nets | own_checks_14 |
+| Scan shift through every chain | every chain | 8,960 partition and 37,803 block registers on their chains | own_checks_14 |
+| No unknown control output after reset | none | none, RTL and routed top | own_checks_14 |
+| Signal slew, slow | 1.164 and 1.177 ns (release 1.0.1) | 1.108 ns partition, 0.891 ns top | so_part20, so_top14 |
+| Static IR drop, per rail | 2% partition, 1% top (3% shared) | 0.026% partition, 0.063% top | so_part20, so_top14 |
+| Partition utilization at floorplan | 52% (requirements, item 8) | 51.99% | layout_r12_7 |
+| Die area goal | 2,180,000 and 11,500,000 um2 | 2,170,705 um2 partition, 11,430,720 um2 top | so_part20, so_top14 |
+| Die aspect | 5:1 | 5.00:1 (7,560.00 x 1,512.00 um) | so_top14 |
+| Power, sustained workload, typical corner | none | 37.81 mW partition, 17.01 mW top's own logic | so_part20, so_top14 |
+| DRC, LVS, antennas, router markers | clean | clean at both levels, the top with the kit's extra rule decks | so_part20, so_top14 |
+| Coverage, lines and branches | 90% | 99.0% and 98.0% partition, 99.1% and 98.2% top | so_part20, so_top14 |
+| Mutants caught, all and control | 85%, 70% | partition 26 of 30 and 15 of 20, top 26 of 30 and 14 of 20 | so_part20, so_top14 |
+| Gate-level runs, synthesized and final netlists | every run | 12 runs from 4 starts on both netlists, both levels | so_part20, so_top14 |
+| Cells, synthesized | planned 43,500 partition, 19,000 top | 47,133 partition, 7,032 top | so_part20, so_top14 |
 
 The requirements estimate about 15,000 cells for a partition and 69,500
 placed cells for the block. With `CANDIDATES` at 4, the least value that
 the specification allows, release 1.1's partition synthesized to 43,478
 cells and placed 54,899 standard cells (fill aside), and the block had
 232,127 placed standard cells and 17 SRAMs, more than three times the
-estimate. Release 1.2's partition synthesizes to 48,346 cells. The
+estimate. Release 1.2's partition synthesizes to 47,133 cells. The
 Issoire-SHP Specification (section 1.2) derives where the cells go.
 Nothing was padded or cut to meet the estimate.
 
 Layout figures rest on the kit's SRAM timing views, with the -55 C view
 standing in at the fast corner. The top's power and IR drop count each
 partition only as its Liberty view and its own run give it, so they are
-estimates. The top's own logic is its total of 169.78 mW less the
-152.43 mW that the command gives its macros (the partitions' views and
+estimates. The top's own logic is its total of 168.86 mW less the
+151.85 mW that the command gives its macros (the partitions' views and
 the counter memory).
 
 ## Open items
 
-- Four survivors of the partition's mutant draw (run mutants_11) are shown
+- Four survivors of the partition's mutant draw (runs mutants_11, so_part20) are shown
   only by stimulus that the manual does not allow: a register reset whose
   value no reader ever sees (3), a commit whose class has no
   deficit entry (5), a ring node state between a read's header and its
@@ -128,26 +132,29 @@ the counter memory).
 - Release 1.2 has had no release runs (`signoff run --release`) and no
   `make handoff`.
 - The top's clock balance on routed wires ran all four of its rounds in
-  both routing stages of runs layout_r12_5 and layout_r12_6, so the changes of the last
-  round of each are judged only by the reports and own checks that
-  follow.
-- An earlier build of the same layout scripts (commit 0e996ae, 8 threads)
-  gave a different top: own-check skew 0.272 ns, and the south band's
-  clock fork `clk_core_south_e_4_out` on 1.7 mm of Metal3 after the
-  router's own antenna cure, which failed the clock-layer check. Run
-  layout_r12_5 did not repeat either, and a second build of the top from
-  its floorplan in another build folder, on the same partition views,
-  gave the same DEF as run layout_r12_5. The cause of the difference from
-  the earlier build was not found; a rebuild is judged by the own checks
-  again.
-- The testbench runs take 73 s in the partition and 70 s at the top
-  (closing run 9), above the 40 s at which the sign-off command warns that
+  the routing stage of closing run 10 (its last round took out one pad),
+  so that round's change is judged only by the reports and own checks
+  that follow; the route repair stage's balance ended in its second
+  round.
+- Clock trunks of the top that drive 1x balance pads went onto 1.8 mm of
+  Metal3 after the router's antenna cure in four builds of run
+  layout_r12_7, as `clk_core_south_e_4_out` had in an earlier build at
+  0e996ae. The pads on trunks now have antenna diodes, and no trunk left
+  its layers in the last build of that run or in closing run 10; no more
+  builds show that the diodes hold in every layout. The earlier build's
+  other difference (own-check skew 0.272 ns) may come from the top's
+  synthesis, which read whatever partition view lay in the build folder
+  until fb5b420; that build was not repeated to show it.
+- The partition's hold slack at the fast corner fell from +0.112 ns
+  (closing run 9) to +0.076 ns with the routed clock balance, whose pads
+  also delay the launch of the registers behind them (run layout_r12_7).
+- The testbench runs take 78 s in the partition and 64 s at the top
+  (closing run 10), above the 40 s at which the sign-off command warns that
   gate-level and mutant runs grow slow. The landing checks took 1,511 s
   on an idle machine at 19a1482 (run ci_landing_12) against the aim of 20
   minutes, most of it the mutant checks, which repeat the bench runs for
-  every mutant. At cd17ebd, with the longer runs, they passed in 5,644 s
-  on 3 cores beside closing run 9 (run ci_landing_13); no idle time was
-  measured.
+  every mutant. At fb5b420 they passed in 5,335 s on 3 cores beside
+  closing run 10 (run ci_landing_14); no idle time was measured.
 - A done that meets a step of the time of day can see its grant up to 4
   cycles after the 19-cycle loop (manual, section 9), and a frame that
   fits its window with less spare than the margins of manual section 5.3
@@ -196,8 +203,8 @@ command's early check on both levels, in two lanes side by side
 (`CI_CORES` gives them fewer cores). A clean-clone run at 19a1482 took
 1,511 s on the 15 cores of an idle machine (run ci_landing_12), above the
 aim of 20 minutes, because the longer bench runs repeat for every mutant,
-and one at cd17ebd 5,644 s on 3 cores beside a closing run (run
-ci_landing_13).
+and one at fb5b420 5,335 s on 3 cores beside a closing run (run
+ci_landing_14).
 
 `make gate-unit` runs the unit testbench of the gate schedule engine and
 `make ptp-reset` the four-state testbench of the time-of-day capture under

@@ -63,7 +63,7 @@ behind its clock gates whose sinks would come before its earliest sink,
 and pads its early leaves on the routed wires; at the top, each clock
 balance pad on a trunk has an antenna diode beside it (run layout_r12_7).
 The top is synthesized without the partition's timing view, so its
-netlist no longer depends on what an earlier build left in the build
+netlist does not depend on what an earlier build left in the build
 folder. Release 1.2 has had no release run and no hand-off.
 
 ## Targets and results
@@ -145,9 +145,10 @@ the counter memory).
   other difference (own-check skew 0.272 ns) may come from the top's
   synthesis, which read whatever partition view lay in the build folder
   until fb5b420; that build was not repeated to show it.
-- The partition's hold slack at the fast corner fell from +0.112 ns
-  (closing run 9) to +0.076 ns with the routed clock balance, whose pads
-  also delay the launch of the registers behind them (run layout_r12_7).
+- The partition's hold slack at the fast corner is +0.076 ns (so_part20),
+  into a stream bank's data input. The routed clock balance's pads delay
+  the launch of the registers behind them as well as their capture (run
+  layout_r12_7).
 - The testbench runs take 78 s in the partition and 64 s at the top
   (closing run 10), above the 40 s at which the sign-off command warns that
   gate-level and mutant runs grow slow. The landing checks took 1,511 s

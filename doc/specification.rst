@@ -1164,8 +1164,9 @@ macro lies against it.
 
 Utilization is the standard-cell area of the scan-inserted netlist over the
 core area left by the macros and their halos, and its target is 52%, the
-figure of the requirements (item 8, Floorplan). The core height H is solved so that the top strip of section 5.2 comes out at
-5:1, and the core width W follows from the area. With N the cell area at the
+figure of the requirements (item 8, Floorplan). The core height H is
+solved so that the top strip of section 5.2 comes out at 5:1, and the core
+width W follows from the area. With N the cell area at the
 target plus
 the macros and their halos, q the height and r the width that the top adds
 around the partitions, and the aspect of 5:
